@@ -1,0 +1,202 @@
+==============================
+Friedberg-PRE interface
+==============================
+
+1 Overview
+==========
+
+``otdoa_rx`` has three ports: the demodulator port in ``clk_dm``, an AHB-Lite
+slave in ``hclk`` with a level interrupt, and the core clock with its reset and
+the scan ports. Software configures a measurement, starts it, and reads the
+result and, if it wishes, the whole delay profile. The signal processing that
+turns elements into results is specified in the Friedberg-PRE specification,
+section 4.
+
+2 Ports
+=======
+
+The ports are listed below by interface. Every reset is active low.
+
+==================  =====  ======  ==========  ================================================================
+port                dir    width   clock       description
+==================  =====  ======  ==========  ================================================================
+``clk_core``        in     1                   core clock, 117.5 MHz
+``rst_core_n``      in     1       async       core reset
+``scan_en``         in     1                   scan shift enable, 0 in functional mode
+``test_mode``       in     1                   test mode, bypasses the reset synchronizers, 0 in functional mode
+``scan_in``         in     8       per chain   scan chain inputs (chains 0 to 5 ``clk_core``, 6 ``hclk``, 7 ``clk_dm``)
+``scan_out``        out    8       per chain   scan chain outputs, 0 in functional mode
+``clk_dm``          in     1                   demodulator sample clock, 30.72 MHz
+``rst_dm_n``        in     1       async       demodulator domain reset
+``dm_valid``        in     1       ``clk_dm``  element valid
+``dm_ready``        out    1       ``clk_dm``  element accepted when high with ``dm_valid``
+``dm_i``            in     16      ``clk_dm``  in-phase component, signed
+``dm_q``            in     16      ``clk_dm``  quadrature component, signed
+``dm_tag``          in     8       ``clk_dm``  hop in bits 7:4, symbol in bits 3:0
+``hclk``            in     1                   AHB clock, 60 MHz
+``ahb_hresetn``     in     1       ``hclk``    AHB reset, released in step with ``hclk``
+``ahb_hsel``        in     1       ``hclk``    slave select
+``ahb_haddr``       in     12      ``hclk``    byte address
+``ahb_htrans``      in     2       ``hclk``    transfer type
+``ahb_hwrite``      in     1       ``hclk``    write
+``ahb_hsize``       in     3       ``hclk``    transfer size
+``ahb_hwdata``      in     32      ``hclk``    write data
+``ahb_hready``      in     1       ``hclk``    previous transfer complete on the bus
+``ahb_hreadyout``   out    1       ``hclk``    this slave's transfer complete
+``ahb_hresp``       out    1       ``hclk``    0 OKAY, 1 ERROR
+``ahb_hrdata``      out    32      ``hclk``    read data
+``irq``             out    1       ``hclk``    level interrupt, high while an enabled event is pending
+==================  =====  ======  ==========  ================================================================
+
+2.1 Demodulator port
+--------------------
+
+An element is transferred at each rising edge of ``clk_dm`` at which
+``dm_valid`` and ``dm_ready`` are both high. The source holds the element
+while ``dm_valid`` is high and ``dm_ready`` is low. ``dm_ready`` comes from a
+register. It is low while ``rst_dm_n`` or ``rst_core_n`` is asserted, until
+both FIFO sides are out of reset, and while the 8-deep FIFO is full. The core
+drains the FIFO at up to one element per core cycle, so the port takes an
+element every ``clk_dm`` cycle while the core runs.
+
+Elements of a subframe are sent symbol by symbol, the 72 subcarriers of a hop
+in ascending order. The tag names the hop of the occasion (0 to 7) and the
+symbol (0 to 13). Which elements are stored is given in section 5.
+
+2.2 AHB-Lite slave
+------------------
+
+The slave decodes a 4 KB window. Register accesses complete with zero wait
+states. Every access is taken as a 32-bit access to the word at
+``ahb_haddr[11:2]``. A write with ``ahb_hsize`` other than 2 (word), a write
+to a read-only register or to an unused address is ignored and completes
+OKAY. A read of an unused address returns 0.
+
+A read of the profile window is forwarded to the core and completes with wait
+states (``ahb_hreadyout`` low) until the data returns, about 10 ``hclk``
+cycles. It completes with a two-cycle ERROR response instead while a
+measurement is busy or while the core is in reset (STATUS.CORE_DOWN).
+
+The slave uses ``ahb_hresetn`` without a synchronizer, so a transfer in the
+first cycle after its release is taken.
+
+3 Registers
+===========
+
+The register map is given below. Offsets are byte addresses.
+
+========  ===============  ======  ============  ==============================================
+offset    name             access  reset         content
+========  ===============  ======  ============  ==============================================
+0x000     ID               RO      0x4F54_0001   block identifier and revision
+0x004     CTRL             WO      0             command bits, read as 0
+0x008     STATUS           RO/W1C  see fields    state, events, lane count
+0x00C     IRQ_ENABLE       RW      0             interrupt enables, bit positions as STATUS
+0x010     CELL             RW      0             identity, signal, first subframe
+0x014     MEASURE          RW      0x0000_0101   hops, occasions, sequence offset
+0x018     DETECT           RW      0x0000_1640   threshold and power scaling
+0x020     PATH             RO      0             first path result
+0x024     PEAK             RO      0             power at the first path
+0x028     NOISE            RO      0             noise floor
+0x02C     SWEEP_CYCLES     RO      0             combiner read cycles of the last sweep
+0x400     PROFILE[0..255]  RO      undefined     power of bin b at 0x400 + 4 * b
+========  ===============  ======  ============  ==============================================
+
+The fields are listed below. Bits not listed read 0.
+
+==============  =======  ======  =================================================================
+register        bits     access  field
+==============  =======  ======  =================================================================
+CTRL            0        W       START: starts a measurement when idle
+CTRL            1        W       ABORT: stops the measurement in progress
+STATUS          0        RO      BUSY: a measurement is in progress
+STATUS          1        W1C     DONE: a measurement ended with a result
+STATUS          2        W1C     ABORTED: a measurement ended without a result
+STATUS          3        W1C     START_IGNORED: a start was written while busy or while the core was down
+STATUS          4        RO      DETECTED: the last result found a path
+STATUS          5        RO      CORE_DOWN: the core is in reset or its link is not up yet
+STATUS          8        RO      CLIP: reserved for clip handling, reads 0
+STATUS          18:16    RO      LANES: number of delay lanes (3)
+IRQ_ENABLE      1        RW      DONE interrupt enable
+IRQ_ENABLE      2        RW      ABORTED interrupt enable
+CELL            11:0     RW      ID: PRS ID (0 to 4095) or physical cell ID (0 to 503)
+CELL            12       RW      CRS: 0 PRS, 1 CRS
+CELL            19:16    RW      SUBFRAME: subframe number of hop 0 (0 to 9)
+MEASURE         3:0      RW      HOPS: hops per occasion, 1 to 8
+MEASURE         11:8     RW      OCCASIONS: occasions per measurement, 1 to 15
+MEASURE         23:16    RW      SEQ_OFFSET: sequence index of hop 0's first pilot
+DETECT          7:0      RW      THRESHOLD: threshold over the noise floor, unsigned 4.4
+DETECT          13:8     RW      POWER_SHIFT: right shift of the bin sums before the power, 0 to 63
+PATH            7:0      RO      BIN: delay bin of the first path
+PATH            15:8     RO      FRACTION: signed sub-bin offset in 1/128 bin, -64 to 64
+PATH            16       RO      DETECTED: copy of STATUS.DETECTED
+SWEEP_CYCLES    17:0     RO      combiner read cycles of the last sweep
+==============  =======  ======  =================================================================
+
+HOPS of 0 is taken as 1 and above 8 as 8. OCCASIONS of 0 is taken as 1.
+SUBFRAME above 9 is taken modulo 10 together with the hop number.
+
+``irq`` is high while (STATUS.DONE and IRQ_ENABLE.DONE) or (STATUS.ABORTED and
+IRQ_ENABLE.ABORTED).
+
+4 Measurement
+=============
+
+4.1 Sequence
+------------
+
+1. Write CELL, MEASURE and DETECT.
+2. Write CTRL with START = 1. BUSY reads 1 from the next access on.
+3. Send the occasions' elements on the demodulator port, each occasion
+   starting with hop 0, symbol 0.
+4. Wait for ``irq`` or poll STATUS. At the end BUSY falls and either DONE or
+   ABORTED is set.
+5. Read PATH, PEAK, NOISE and SWEEP_CYCLES, and the profile if needed. Write 1
+   to DONE to clear it and the interrupt.
+
+The result is held until the next measurement ends with DONE.
+
+4.2 Results
+-----------
+
+The first-path delay is (BIN + FRACTION / 128) bins of 65.1 ns, from the
+start of the FFT window. PEAK is the power of the path's bin and NOISE the
+mean power of the 256 bins, both in the units of the profile.
+SWEEP_CYCLES is 49,152 at three lanes.
+
+4.3 Concurrent requests
+-----------------------
+
+Where two requests meet on one register or resource, the outcome is as
+follows.
+
+==============================================  ===============================================================
+case                                            outcome
+==============================================  ===============================================================
+START written while BUSY                        ignored, START_IGNORED set; the running measurement goes on
+START written while CORE_DOWN                   ignored, START_IGNORED set
+START and ABORT in one write                    START acts when idle, ABORT acts when busy
+ABORT written while idle                        ignored
+CELL, MEASURE or DETECT written while BUSY      ignored, the register keeps its value
+profile read while BUSY or CORE_DOWN            ERROR response, no data
+profile read while idle                         wait states, then the stored power
+STATUS write of 1 to an event bit in the        the event is set; setting wins over clearing
+cycle that the event arrives
+core reset during a profile read                ERROR response once the core link falls
+core reset while BUSY                           BUSY falls, ABORTED set, results unchanged
+demodulator reset while BUSY                    the core aborts the measurement: BUSY falls, ABORTED set
+AHB reset while BUSY                            registers reset; the core aborts without a report
+element arriving while no capture is armed      accepted and discarded
+==============================================  ===============================================================
+
+5 Capture rules
+===============
+
+After START has reached the core and the combiner has been cleared, the
+capture writer is armed for occasion 0. An armed writer discards elements
+until one with tag 0x00 arrives, and stores from that one on. A stored
+element is at hop = tag[7:4], symbol = tag[3:0] and subcarrier k, which counts
+from 0 within a run of equal tags. An element with hop >= HOPS, symbol > 13
+or k > 71 is discarded. The occasion's capture ends with the element at
+hop HOPS - 1, symbol 13, k = 71, after which elements are discarded until the
+writer is armed for the next occasion, when the equalizer has read every hop.

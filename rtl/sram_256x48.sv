@@ -1,0 +1,35 @@
+// ----------------------------------------------------------------------------
+// sram_256x48.sv : single-port 256x48 SRAM macro wrapper
+// ----------------------------------------------------------------------------
+module sram_256x48 (
+    input  logic          clk,
+    input  logic          enable,
+    input  logic          write,
+    input  logic [7:0]  addr,
+    input  logic [47:0] wdata,
+    input  logic [47:0] wmask,
+    output logic [47:0] rdata
+);
+
+    // BIST port tied off; A_DLY tied high as the macro datasheet asks
+    RM_IHPSG13_1P_256x48_c2_bm_bist u_sram (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        (wmask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR ('0),
+        .A_BIST_DIN  ('0),
+        .A_BIST_BM   ('0)
+    );
+
+endmodule
