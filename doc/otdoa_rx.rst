@@ -423,3 +423,9 @@ any element whose I or Q is at full scale (-32768 or 32767) in the capture
 writer, with a sticky CLIP bit in STATUS. STATUS bit 8 is reserved for it and
 reads 0 in the base revision. The base keeps spare gates and free sites next
 to the capture writer, the combiner and the register file.
+
+The clip event crosses to ``hclk`` by a toggle of its own. Because clipped
+elements can follow each other at one per core cycle, faster than ``hclk``
+samples, the capture writer keeps a pending flag and sends a new toggle only
+after ``hclk`` has acknowledged the previous one, so no even number of events
+can cancel.

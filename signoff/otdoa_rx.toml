@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# otdoa_rx.toml : sign-off configuration of the base revision
+# ----------------------------------------------------------------------------
+include = "signoff/otdoa_rx.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/otdoa_rx/1_synth.v"
+odb   = "build/otdoa_rx/6_final.odb"
+gds   = "build/otdoa_rx/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched on the placed database; the RTL ties scan_out low"
