@@ -196,7 +196,8 @@ After START has reached the core and the combiner has been cleared, the
 capture writer is armed for occasion 0. An armed writer discards elements
 until one with tag 0x00 arrives, and stores from that one on. A stored
 element is at hop = tag[7:4], symbol = tag[3:0] and subcarrier k, which counts
-from 0 within a run of equal tags. An element with hop >= HOPS, symbol > 13
+from 0 within a run of equal tags. The element that starts capture has k = 0,
+whatever tag came before it. An element with hop >= HOPS, symbol > 13
 or k > 71 is discarded. The occasion's capture ends with the element at
 hop HOPS - 1, symbol 13, k = 71, after which elements are discarded until the
 writer is armed for the next occasion, when the equalizer has read every hop.

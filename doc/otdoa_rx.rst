@@ -170,7 +170,7 @@ k = k0 + 6 * m of the hop.
 =======  ==============================  ====================================
 signal   pilot symbols l                 k0
 =======  ==============================  ====================================
-PRS      3, 5, 6, 8, 9, 10, 12, 13       (6 - l' + v_shift) mod 6
+PRS      3, 5, 6, 8, 9, 10, 12, 13       (6 - l' + v_shift) mod 6 (one or two PBCH ports)
 CRS      0, 4, 7, 11 (antenna port 0)    (v + v_shift) mod 6, v = 0 for l' = 0, 3 for l' = 4
 =======  ==============================  ====================================
 
@@ -178,7 +178,8 @@ The sequence index of pilot m in hop h is m' = SEQ_OFFSET + 12 * h + m,
 because hop h lies 6 * h PRBs above hop 0. Software sets SEQ_OFFSET to the
 index of hop 0's first pilot in the sequence of TS 36.211 (for PRS,
 N_RB^max,DL - N_RB^PRS plus twice hop 0's PRB offset within the PRS
-bandwidth). The reference bits are a = c(2m') and b = c(2m' + 1).
+bandwidth; for CRS, N_RB^max,DL - N_RB^DL plus twice hop 0's PRB offset
+within the carrier). The reference bits are a = c(2m') and b = c(2m' + 1).
 
 4.3 Reference strip
 -------------------
@@ -189,7 +190,8 @@ stripped pilot is y times the conjugate reference, scaled by sqrt(2):
     zI = A * yI + B * yQ
     zQ = A * yQ - B * yI
 
-z is 17 bits signed.
+z is 18 bits signed, because yI = yQ = -32768 with A = B = -1 gives
+zI = 65536.
 
 4.4 CORDIC
 ----------
@@ -212,8 +214,11 @@ rotate(x, y, a) turns (x, y) by angle a:
 vector(x, y) returns the angle of (x, y):
 
 1. If x = 0 and y = 0 the result is 0.
-2. Find the smallest n >= 0 for which both x >>> n and y >>> n lie in
-   [-2^21, 2^21 - 1], and shift both by n.
+2. Normalize. With mag(v) = v for v >= 0 and -v - 1 for v < 0, let
+   w be the bit length of max(mag(x), mag(y)) and n = w - 21. If n > 0,
+   both become x >>> n and y >>> n; if n < 0, both are shifted left by -n.
+   Both then lie in [-2^21, 2^21 - 1], and small inputs keep their
+   precision.
 3. If x < 0 and y >= 0, (x, y) becomes (y, -x) and a = 16384. If x < 0 and
    y < 0, (x, y) becomes (-y, x) and a = 49152. Otherwise a = 0.
 4. For i = 0 to 13, with x and y held in 26 bits: if y >= 0, then
@@ -224,27 +229,40 @@ vector(x, y) returns the angle of (x, y):
 4.5 Hop equalizer
 -----------------
 
-Pilots are visited in ascending symbol order and, within a symbol, in
-ascending m. For each hop h of occasion o the equalizer does:
+Within each pass the pilots are visited in ascending symbol order and,
+within a symbol, in ascending m, except that the estimate pass may read them
+in any order, because it only forms exact sums. For each hop h of occasion o
+the equalizer does:
 
-1. Estimate pass. Over every pilot z of the hop it sums, at full precision,
-   S_l (the sum of the 12 pilots of symbol l), the lower edge L (pilots with
-   k < 12) and the upper edge U (pilots with k >= 60).
-2. Frequency offset. C is the sum over the symbol pairs (3, 10), (5, 12) and
-   (6, 13) for PRS, or (0, 7) and (4, 11) for CRS, of S_late times the
-   conjugate of S_early:
+1. Estimate pass. Over the pilots of the hop it forms, at full precision,
+   the lower edge L (sum of pilots with k < 12), the upper edge U (sum of
+   pilots with k >= 60), the symbol correlation C and the subcarrier
+   correlation D:
 
-       CI = sum(Sl_I * Se_I + Sl_Q * Se_Q)
-       CQ = sum(Sl_Q * Se_I - Sl_I * Se_Q)
+       CI = sum(zb_I * za_I + zb_Q * za_Q)
+       CQ = sum(zb_Q * za_I - zb_I * za_Q)
 
-   The pairs are seven symbols apart on the same subcarriers, so the delay
-   of the channel cancels. The phase step per symbol is
+   over m = 0 to 11 of each symbol pair (a, b), which is (3, 10), (5, 12)
+   and (6, 13) for PRS, or (0, 7) and (4, 11) for CRS, with za and zb pilot
+   m of symbols a and b; and D, formed the same way, over every pilot
+   symbol and m = 0 to 10, with za pilot m and zb pilot m + 1 of the same
+   symbol. The pairs of C are seven symbols apart on the same subcarrier, so
+   the channel's delay cancels and only the carrier offset remains. The
+   pilots of D are six subcarriers apart in one symbol, so its phase is the
+   channel's phase slope over six subcarriers.
+2. Frequency offset. The phase step per symbol is
    theta_h = (t7 * 9362 + 32768) >>> 16, with t7 = vector(CI, CQ) read as
    signed.
-3. Stitching. aL_h = vector(L) and aU_h = vector(U). The stitch phase is
-   phi_0 = 0 and phi_h = phi_(h-1) + aL_h - aU_(h-1), so that the lower edge
-   of hop h joins the upper edge of hop h - 1. The recurrence is serial in
-   hop order.
+3. Stitching. aL_h = vector(L), aU_h = vector(U) and aD_h = vector(D). The
+   stitch phase is phi_0 = 0 and
+
+       phi_h = phi_(h-1) + aL_h - aU_(h-1) - 2 * aD_h
+
+   for h >= 1, so that the lower edge of hop h joins the upper edge of hop
+   h - 1. The centres of the two edges lie 12 subcarriers apart, and the
+   term 2 * aD_h restores the channel's own phase slope over that distance,
+   which would otherwise be removed at every hop and move the path. The
+   recurrence is serial in hop order.
 4. Occasion phase, for o >= 1 and h = 0 only. Each pilot of hop 0 is turned,
    w = rotate(z, -(theta_0 * (l - 7))), and sent to the combiner to be
    correlated with the stored sum at subcarrier s = k. The occasion phase is
@@ -256,7 +274,8 @@ ascending m. For each hop h of occasion o the equalizer does:
    p = rotate(z, alpha), and added into the combiner at subcarrier
    s = 72 * h + k.
 
-The product theta_h * (l - 7) is taken modulo 65536.
+The product theta_h * (l - 7) is taken modulo 65536. C and D are below 2^44
+in magnitude, L and U below 2^22.
 
 4.6 Occasion combiner
 ---------------------
@@ -268,8 +287,9 @@ adds the pilot sign-extended to 24 bits, and writes the sum back, wrapping
 modulo 2^24 in this revision.
 
 A correlate request leaves the word unchanged. It takes the stored sum at s,
-cI = sI >>> 8 and cQ = sQ >>> 8 (16 bits), and accumulates into two 40-bit
-registers, cleared before hop 0's correlation:
+cI = sat16(sI >>> 4) and cQ = sat16(sQ >>> 4), where sat16 limits to
+[-32768, 32767], and accumulates into two 40-bit registers (wrapping),
+cleared before hop 0's correlation:
 
     QI = QI + wI * cI + wQ * cQ
     QQ = QQ + wQ * cI - wI * cQ
@@ -315,7 +335,8 @@ counted from the first combiner read of the sweep to the last, inclusive.
 2. Threshold: T = (noise * THRESHOLD) >> 4, where THRESHOLD is unsigned
    (4.4 fixed point), compared at full width.
 3. First path: b1 is the smallest b with P(b) > T. If there is none, the
-   result has DETECTED = 0 and bin, fraction and peak 0.
+   result has DETECTED = 0 and bin, fraction and peak 0, and the noise
+   floor is still reported.
 4. Peak: starting at bp = b1, bp is advanced while bp < 255 and
    P(bp + 1) > P(bp).
 5. Interpolation: Pm = P(bp - 1), or 0 at bp = 0; Pp = P(bp + 1), or 0 at
