@@ -54,8 +54,11 @@ port                dir    width   clock       description
 An element is transferred at each rising edge of ``clk_dm`` at which
 ``dm_valid`` and ``dm_ready`` are both high. The source holds the element
 while ``dm_valid`` is high and ``dm_ready`` is low. ``dm_ready`` comes from a
-register. It is low while ``rst_dm_n`` or ``rst_core_n`` is asserted, until
-both FIFO sides are out of reset, and while the 8-deep FIFO is full. The core
+register. It is low while ``rst_dm_n`` is asserted, falls within four
+``clk_dm`` cycles of the assertion of ``rst_core_n``, stays low until both
+FIFO sides are out of reset and linked, and is low while the 8-deep FIFO is
+full. Elements accepted in the cycles before it falls are lost with the
+measurement. The core
 drains the FIFO at up to one element per core cycle, so the port takes an
 element every ``clk_dm`` cycle while the core runs.
 
@@ -194,10 +197,11 @@ element arriving while no capture is armed      accepted and discarded
 
 After START has reached the core and the combiner has been cleared, the
 capture writer is armed for occasion 0. An armed writer discards elements
-until one with tag 0x00 arrives, and stores from that one on. A stored
+until the first element of a run with tag 0x00 arrives (an element with tag
+0x00 whose predecessor had another tag, or the first element after a core
+reset), and stores from that one on. A stored
 element is at hop = tag[7:4], symbol = tag[3:0] and subcarrier k, which counts
-from 0 within a run of equal tags. The element that starts capture has k = 0,
-whatever tag came before it. An element with hop >= HOPS, symbol > 13
+from 0 within a run of equal tags. An element with hop >= HOPS, symbol > 13
 or k > 71 is discarded. The occasion's capture ends with the element at
 hop HOPS - 1, symbol 13, k = 71, after which elements are discarded until the
 writer is armed for the next occasion, when the equalizer has read every hop.
