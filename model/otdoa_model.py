@@ -1,0 +1,736 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# otdoa_model.py : bit-exact reference model of otdoa_rx
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+from dataclasses import dataclass
+from functools import lru_cache
+
+import numpy as np
+
+# ============================================================================
+# Sizes and tables
+# ============================================================================
+HOP_SUBCARRIERS = 72
+SYMBOLS         = 14
+MAX_HOPS        = 8
+SUBCARRIERS     = MAX_HOPS * HOP_SUBCARRIERS
+BANK_WORDS      = 512
+COMBINER_BANKS  = 3
+BANK_SUBCARRIERS = SUBCARRIERS // COMBINER_BANKS
+BINS            = 256
+TURN            = 65536
+GOLD_NC         = 1600
+
+CORDIC_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
+
+PRS_SYMBOLS = (3, 5, 6, 8, 9, 10, 12, 13)
+CRS_SYMBOLS = (0, 4, 7, 11)
+PRS_PAIRS   = ((3, 10), (5, 12), (6, 13))
+CRS_PAIRS   = ((0, 7), (4, 11))
+
+QUARTER_SINE = tuple(int(np.round(32767 * np.sin(2 * np.pi * i / 1024))) for i in range(257))
+
+COMBINER_BITS    = 24
+CORRELATION_BITS = 40
+LANE_BITS        = 50
+ROTATE_BITS      = 21
+VECTOR_BITS      = 26
+PILOT_BITS       = 18
+
+# ============================================================================
+# Integer helpers
+# ============================================================================
+
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def signed_angle(angle):
+    return wrap(angle, 16)
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def magnitude(value):
+    return value if value >= 0 else -value - 1
+
+
+# ============================================================================
+# Registers
+# ============================================================================
+
+
+@dataclass
+class Config:
+    cell_id: int
+    crs: bool
+    subframe: int
+    hops: int
+    occasions: int
+    seq_offset: int
+    threshold: int
+    power_shift: int
+
+    @classmethod
+    def from_registers(cls, cell, measure, detect):
+        hops = measure & 0xF
+        occasions = (measure >> 8) & 0xF
+        return cls(
+            cell_id=cell & 0xFFF,
+            crs=bool((cell >> 12) & 1),
+            subframe=(cell >> 16) & 0xF,
+            hops=min(max(hops, 1), MAX_HOPS),
+            occasions=max(occasions, 1),
+            seq_offset=(measure >> 16) & 0xFF,
+            threshold=detect & 0xFF,
+            power_shift=(detect >> 8) & 0x3F,
+        )
+
+
+def encode_registers(cell_id, crs, subframe, hops, occasions, seq_offset, threshold, power_shift):
+    cell = (cell_id & 0xFFF) | (int(crs) << 12) | ((subframe & 0xF) << 16)
+    measure = (hops & 0xF) | ((occasions & 0xF) << 8) | ((seq_offset & 0xFF) << 16)
+    detect = (threshold & 0xFF) | ((power_shift & 0x3F) << 8)
+    return cell, measure, detect
+
+
+# ============================================================================
+# Gold sequence
+# ============================================================================
+# Both registers run as 31-bit words, bit j holding x(n + j). The x2 start is
+# advanced by Nc through a precomputed matrix, one column per initial bit.
+
+
+def _step_x1(state):
+    bit = (state ^ (state >> 3)) & 1
+    return (state >> 1) | (bit << 30)
+
+
+def _step_x2(state):
+    bit = (state ^ (state >> 1) ^ (state >> 2) ^ (state >> 3)) & 1
+    return (state >> 1) | (bit << 30)
+
+
+def _advance(step, state, count):
+    for _ in range(count):
+        state = step(state)
+    return state
+
+
+X1_AFTER_NC = _advance(_step_x1, 1, GOLD_NC)
+X2_ADVANCE_COLUMNS = tuple(_advance(_step_x2, 1 << bit, GOLD_NC) for bit in range(31))
+
+
+@lru_cache(maxsize=4096)
+def gold_sequence(c_init, length):
+    x2 = 0
+    for bit in range(31):
+        if (c_init >> bit) & 1:
+            x2 ^= X2_ADVANCE_COLUMNS[bit]
+    x1 = X1_AFTER_NC
+    bits = []
+    for _ in range(length):
+        bits.append((x1 ^ x2) & 1)
+        x1 = _step_x1(x1)
+        x2 = _step_x2(x2)
+    return tuple(bits)
+
+
+def c_init_for(identity, slot, symbol_in_slot):
+    low = identity % 512
+    return ((identity // 512) << 28) + \
+        (1 << 10) * (7 * (slot + 1) + symbol_in_slot + 1) * (2 * low + 1) + 2 * low + 1
+
+
+# ============================================================================
+# Pilot pattern and reference
+# ============================================================================
+
+
+def pilot_symbols(crs):
+    return CRS_SYMBOLS if crs else PRS_SYMBOLS
+
+
+def first_pilot_subcarrier(crs, identity, symbol):
+    symbol_in_slot = symbol % 7
+    v_shift = identity % 6
+    if crs:
+        v = 0 if symbol_in_slot == 0 else 3
+        return (v + v_shift) % 6
+    return (6 - symbol_in_slot + v_shift) % 6
+
+
+def hop_subframe(config, hop):
+    return (config.subframe + hop) % 10
+
+
+def reference_bits(config, hop, symbol):
+    """Twelve (a, b) pairs for the pilots of one symbol of one hop."""
+    slot = 2 * hop_subframe(config, hop) + (symbol >= 7)
+    sequence = gold_sequence(c_init_for(config.cell_id, slot, symbol % 7), 2 * (255 + 12 * MAX_HOPS) + 2)
+    first = config.seq_offset + 12 * hop
+    return tuple((sequence[2 * (first + m)], sequence[2 * (first + m) + 1]) for m in range(12))
+
+
+def hop_pilots(config, hop):
+    """(symbol, m, k, a, b) of every pilot of a hop in visiting order."""
+    pilots = []
+    for symbol in pilot_symbols(config.crs):
+        k0 = first_pilot_subcarrier(config.crs, config.cell_id, symbol)
+        for m, (a, b) in enumerate(reference_bits(config, hop, symbol)):
+            pilots.append((symbol, m, k0 + 6 * m, a, b))
+    return pilots
+
+
+def strip(y_i, y_q, a, b):
+    sign_a = 1 - 2 * a
+    sign_b = 1 - 2 * b
+    return sign_a * y_i + sign_b * y_q, sign_a * y_q - sign_b * y_i
+
+
+# ============================================================================
+# CORDIC
+# ============================================================================
+
+
+def cordic_rotate(x, y, angle):
+    angle = signed_angle(angle)
+    if angle > 16384:
+        x, y, angle = -y, x, angle - 16384
+    elif angle < -16384:
+        x, y, angle = y, -x, angle + 16384
+    x = wrap(x, ROTATE_BITS)
+    y = wrap(y, ROTATE_BITS)
+    for i, step in enumerate(CORDIC_TABLE):
+        if angle >= 0:
+            x, y, angle = x - (y >> i), y + (x >> i), angle - step
+        else:
+            x, y, angle = x + (y >> i), y - (x >> i), angle + step
+        x = wrap(x, ROTATE_BITS)
+        y = wrap(y, ROTATE_BITS)
+    return wrap(x >> 3, 16), wrap(y >> 3, 16)
+
+
+def cordic_vector(x, y):
+    if x == 0 and y == 0:
+        return 0
+
+    # normalize both ways
+    shift = max(magnitude(x), magnitude(y)).bit_length() - 21
+    if shift > 0:
+        x >>= shift
+        y >>= shift
+    else:
+        x <<= -shift
+        y <<= -shift
+
+    if x < 0 and y >= 0:
+        x, y, angle = y, -x, 16384
+    elif x < 0:
+        x, y, angle = -y, x, 49152
+    else:
+        angle = 0
+
+    for i, step in enumerate(CORDIC_TABLE):
+        if y >= 0:
+            x, y, angle = x + (y >> i), y - (x >> i), angle + step
+        else:
+            x, y, angle = x - (y >> i), y + (x >> i), angle - step
+        x = wrap(x, VECTOR_BITS)
+        y = wrap(y, VECTOR_BITS)
+    return angle % TURN
+
+
+# ============================================================================
+# Capture writer and banks
+# ============================================================================
+
+
+class CaptureBanks:
+    def __init__(self):
+        self.words = [[0] * BANK_WORDS for _ in range(MAX_HOPS)]
+
+    def write(self, hop, symbol, k, value_i, value_q):
+        element = HOP_SUBCARRIERS * symbol + k
+        half = ((value_i & 0xFFFF) << 16) | (value_q & 0xFFFF)
+        word = self.words[hop][element >> 1]
+        if element & 1:
+            word = (word & 0xFFFFFFFF) | (half << 32)
+        else:
+            word = (word & ~0xFFFFFFFF) | half
+        self.words[hop][element >> 1] = word
+
+    def read(self, hop, symbol, k):
+        element = HOP_SUBCARRIERS * symbol + k
+        half = (self.words[hop][element >> 1] >> (32 * (element & 1))) & 0xFFFFFFFF
+        return wrap(half >> 16, 16), wrap(half, 16)
+
+
+@dataclass
+class Element:
+    flags: int
+    tag: int
+    value_i: int
+    value_q: int
+
+    @property
+    def wait(self):
+        return bool(self.flags & 1)
+
+    @property
+    def last(self):
+        return bool(self.flags & 2)
+
+
+def capture_occasions(elements, hops, occasions, banks, on_occasion):
+    """Run the capture writer over the element stream.
+
+    The writer is armed for occasion 0 at the start and again at the first
+    element that carries the wait flag after an occasion has ended. This
+    stands for the equalizer finishing within the 40 us gap.
+    on_occasion(o) is called as soon as occasion o is captured.
+    """
+    state = "armed"
+    occasion = 0
+    previous_tag = None
+    k = 0
+    for element in elements:
+        if state == "ended" and element.wait:
+            state = "armed"
+
+        run_start = element.tag != previous_tag
+        if run_start:
+            k = 0
+        else:
+            k += 1
+        previous_tag = element.tag
+
+        # Capture opens only on the first element of a run of tag 0x00
+        if state == "armed" and element.tag == 0 and run_start:
+            state = "running"
+        if state != "running":
+            continue
+
+        hop = element.tag >> 4
+        symbol = element.tag & 0xF
+        if hop < hops and symbol <= 13 and k <= 71:
+            banks.write(hop, symbol, k, element.value_i, element.value_q)
+        if hop == hops - 1 and symbol == 13 and k == 71:
+            on_occasion(occasion)
+            occasion += 1
+            state = "ended" if occasion < occasions else "done"
+            if state == "done":
+                return occasion
+    return occasion
+
+
+# ============================================================================
+# Occasion combiner
+# ============================================================================
+
+
+class Combiner:
+    def __init__(self):
+        self.sum_i = [0] * SUBCARRIERS
+        self.sum_q = [0] * SUBCARRIERS
+
+    def add(self, subcarrier, value_i, value_q):
+        self.sum_i[subcarrier] = wrap(self.sum_i[subcarrier] + value_i, COMBINER_BITS)
+        self.sum_q[subcarrier] = wrap(self.sum_q[subcarrier] + value_q, COMBINER_BITS)
+
+    def correlation_operand(self, subcarrier):
+        return sat16(self.sum_i[subcarrier] >> 4), sat16(self.sum_q[subcarrier] >> 4)
+
+    def word(self, subcarrier):
+        return ((self.sum_i[subcarrier] & 0xFFFFFF) << 24) | (self.sum_q[subcarrier] & 0xFFFFFF)
+
+    def bank_address(self, subcarrier):
+        return subcarrier // BANK_SUBCARRIERS, subcarrier % BANK_SUBCARRIERS
+
+
+# ============================================================================
+# Hop equalizer
+# ============================================================================
+
+
+@dataclass
+class HopRecord:
+    occasion: int
+    hop: int
+    corr_i: int
+    corr_q: int
+    t7: int
+    theta: int
+    lower: int
+    upper: int
+    slope_i: int
+    slope_q: int
+    slope: int
+    phi: int
+    psi: int
+    occasion_i: int = 0
+    occasion_q: int = 0
+
+
+def conjugate_products(pairs):
+    """Sum of zb times the conjugate of za over (za, zb) pairs."""
+    sum_i = sum_q = 0
+    for (a_i, a_q), (b_i, b_q) in pairs:
+        sum_i += b_i * a_i + b_q * a_q
+        sum_q += b_q * a_i - b_i * a_q
+    return sum_i, sum_q
+
+
+def equalize_occasion(config, banks, combiner, occasion, occasion_phase=True, stitch_slope=True):
+    records = []
+    symbol_pairs = CRS_PAIRS if config.crs else PRS_PAIRS
+    phi = 0
+    psi = 0
+    previous_upper = 0
+
+    for hop in range(config.hops):
+        pilots = []
+        by_symbol = {}
+        for symbol, m, k, a, b in hop_pilots(config, hop):
+            value_i, value_q = banks.read(hop, symbol, k)
+            z = strip(value_i, value_q, a, b)
+            pilots.append((symbol, k) + z)
+            by_symbol.setdefault(symbol, []).append(z)
+
+        # estimate pass
+        lower_i = lower_q = upper_i = upper_q = 0
+        for symbol, k, z_i, z_q in pilots:
+            if k < 12:
+                lower_i += z_i
+                lower_q += z_q
+            if k >= 60:
+                upper_i += z_i
+                upper_q += z_q
+        corr_i, corr_q = conjugate_products(
+            (by_symbol[early][m], by_symbol[late][m]) for early, late in symbol_pairs for m in range(12))
+        slope_i, slope_q = conjugate_products(
+            (row[m], row[m + 1]) for row in by_symbol.values() for m in range(11))
+
+        # frequency offset
+        t7 = signed_angle(cordic_vector(corr_i, corr_q))
+        theta = (t7 * 9362 + 32768) >> 16
+
+        # stitching
+        lower = cordic_vector(lower_i, lower_q)
+        upper = cordic_vector(upper_i, upper_q)
+        slope = cordic_vector(slope_i, slope_q)
+        if hop > 0:
+            phi = (phi + lower - previous_upper - (2 * slope if stitch_slope else 0)) % TURN
+        previous_upper = upper
+
+        # occasion phase
+        occasion_i = occasion_q = 0
+        if hop == 0 and occasion >= 1 and occasion_phase:
+            for symbol, k, z_i, z_q in pilots:
+                w_i, w_q = cordic_rotate(z_i, z_q, -(theta * (symbol - 7)) % TURN)
+                c_i, c_q = combiner.correlation_operand(k)
+                occasion_i = wrap(occasion_i + w_i * c_i + w_q * c_q, CORRELATION_BITS)
+                occasion_q = wrap(occasion_q + w_q * c_i - w_i * c_q, CORRELATION_BITS)
+            psi = cordic_vector(occasion_i, occasion_q)
+
+        # derotate pass
+        for symbol, k, z_i, z_q in pilots:
+            alpha = -((theta * (symbol - 7)) % TURN + phi + psi) % TURN
+            p_i, p_q = cordic_rotate(z_i, z_q, alpha)
+            combiner.add(HOP_SUBCARRIERS * hop + k, p_i, p_q)
+
+        records.append(HopRecord(occasion, hop, corr_i, corr_q, t7, theta, lower, upper,
+                                 slope_i, slope_q, slope, phi, psi, occasion_i, occasion_q))
+    return records
+
+
+# ============================================================================
+# Delay sweep
+# ============================================================================
+
+
+def twiddle(index):
+    """(cos, sin) of 2 pi index / 1024 from the quarter-wave table."""
+    def sine(n):
+        quarter, r = (n >> 8) & 3, n & 255
+        return (QUARTER_SINE[r], QUARTER_SINE[256 - r], -QUARTER_SINE[r], -QUARTER_SINE[256 - r])[quarter]
+    index &= 1023
+    return sine((index + 256) & 1023), sine(index)
+
+
+TWIDDLE_COS, TWIDDLE_SIN = (np.array(part, dtype=np.int64) for part in zip(*(twiddle(n) for n in range(1024))))
+
+
+def lane_sum(sum_i, sum_q, bin_index, first, count):
+    subcarriers = np.arange(first, first + count, dtype=np.int64)
+    index = (subcarriers * bin_index) & 1023
+    w_i = TWIDDLE_COS[index]
+    w_q = TWIDDLE_SIN[index]
+    c_i = sum_i[first:first + count]
+    c_q = sum_q[first:first + count]
+    acc_i = int(np.sum(c_i * w_i - c_q * w_q))
+    acc_q = int(np.sum(c_i * w_q + c_q * w_i))
+    return wrap(acc_i, LANE_BITS), wrap(acc_q, LANE_BITS)
+
+
+def delay_sweep(combiner, lanes=3):
+    """Bin sums (AI, AQ) for bins 0 to 255 and the combiner read cycles."""
+    if not 2 <= lanes <= 4:
+        raise ValueError("LANES must be 2 to 4")
+    sum_i = np.array(combiner.sum_i, dtype=np.int64)
+    sum_q = np.array(combiner.sum_q, dtype=np.int64)
+    bins_i = [0] * BINS
+    bins_q = [0] * BINS
+    cycles = 0
+
+    full_passes = BINS // lanes
+    for sweep_pass in range(full_passes):
+        for lane in range(lanes):
+            b = sweep_pass * lanes + lane
+            bins_i[b], bins_q[b] = lane_sum(sum_i, sum_q, b, 0, SUBCARRIERS)
+        cycles += SUBCARRIERS
+
+    # The remaining bin is shared out by combiner bank, one bank per lane.
+    remaining = BINS - full_passes * lanes
+    if remaining:
+        if remaining != 1 or lanes != COMBINER_BANKS:
+            raise ValueError("only a single remaining bin at three lanes is split")
+        b = BINS - 1
+        total_i = total_q = 0
+        for lane in range(lanes):
+            part_i, part_q = lane_sum(sum_i, sum_q, b, lane * BANK_SUBCARRIERS, BANK_SUBCARRIERS)
+            total_i += part_i
+            total_q += part_q
+        bins_i[b], bins_q[b] = wrap(total_i, LANE_BITS), wrap(total_q, LANE_BITS)
+        cycles += BANK_SUBCARRIERS
+    return bins_i, bins_q, cycles
+
+
+def bin_powers(bins_i, bins_q, power_shift):
+    powers = []
+    for acc_i, acc_q in zip(bins_i, bins_q):
+        e_i = sat16(acc_i >> power_shift)
+        e_q = sat16(acc_q >> power_shift)
+        powers.append(e_i * e_i + e_q * e_q)
+    return powers
+
+
+# ============================================================================
+# Detector
+# ============================================================================
+
+
+@dataclass
+class Detection:
+    detected: bool
+    bin: int
+    fraction: int
+    peak: int
+    noise: int
+
+    @property
+    def path_word(self):
+        return (self.bin & 0xFF) | ((self.fraction & 0xFF) << 8) | (int(self.detected) << 16)
+
+    @property
+    def delay_bins(self):
+        return self.bin + self.fraction / 128
+
+
+def detect(powers, threshold):
+    noise = sum(powers) >> 8
+    limit = (noise * threshold) >> 4
+
+    first = next((b for b, power in enumerate(powers) if power > limit), None)
+    if first is None:
+        return Detection(False, 0, 0, 0, noise)
+
+    peak_bin = first
+    while peak_bin < BINS - 1 and powers[peak_bin + 1] > powers[peak_bin]:
+        peak_bin += 1
+
+    centre = powers[peak_bin]
+    before = powers[peak_bin - 1] if peak_bin > 0 else 0
+    after = powers[peak_bin + 1] if peak_bin < BINS - 1 else 0
+    numerator = after - before
+    denominator = 2 * (2 * centre - before - after)
+    magnitude = abs(numerator) * 128 // denominator
+    fraction = -magnitude if numerator < 0 else magnitude
+    fraction = max(-64, min(64, fraction))
+    return Detection(True, peak_bin, fraction, centre, noise)
+
+
+# ============================================================================
+# Measurement
+# ============================================================================
+
+
+@dataclass
+class Result:
+    config: Config
+    records: list
+    combiner: Combiner
+    bins_i: list
+    bins_q: list
+    powers: list
+    detection: Detection
+    cycles: int
+    lanes: int
+    occasions_captured: int = 0
+
+    def expected_words(self):
+        return [self.detection.path_word, self.detection.peak, self.detection.noise, self.cycles] + self.powers
+
+
+def measure(config, elements, lanes=3, occasion_phase=True, banks=None, stitch_slope=True):
+    banks = banks if banks is not None else CaptureBanks()
+    combiner = Combiner()
+    records = []
+
+    def on_occasion(occasion):
+        records.extend(equalize_occasion(config, banks, combiner, occasion, occasion_phase, stitch_slope))
+
+    captured = capture_occasions(elements, config.hops, config.occasions, banks, on_occasion)
+    if captured < config.occasions:
+        raise ValueError(f"element stream ends after {captured} of {config.occasions} occasions")
+
+    bins_i, bins_q, cycles = delay_sweep(combiner, lanes)
+    powers = bin_powers(bins_i, bins_q, config.power_shift)
+    detection = detect(powers, config.threshold)
+    return Result(config, records, combiner, bins_i, bins_q, powers, detection, cycles, lanes, captured)
+
+
+# ============================================================================
+# Case files
+# ============================================================================
+HEADER = "// generated by model/gen_cases.py\n"
+
+
+def read_hex(path):
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("//")[0].strip()
+            if text:
+                values.append(int(text, 16))
+    return values
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        handle.write(HEADER)
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def element_word(element):
+    return (element.flags << 40) | (element.tag << 32) | ((element.value_i & 0xFFFF) << 16) | (element.value_q & 0xFFFF)
+
+
+def read_elements(path):
+    elements = []
+    for word in read_hex(path):
+        elements.append(Element((word >> 40) & 0xFF, (word >> 32) & 0xFF,
+                                wrap(word >> 16, 16), wrap(word, 16)))
+    return elements
+
+
+def load_case(folder):
+    cell, measure_word, detect_word = read_hex(os.path.join(folder, "regs.hex"))[:3]
+    config = Config.from_registers(cell, measure_word, detect_word)
+    elements = read_elements(os.path.join(folder, "elements.hex"))
+    return config, elements
+
+
+def run_case(folder, lanes=3, occasion_phase=True, stitch_slope=True):
+    config, elements = load_case(folder)
+    return measure(config, elements, lanes, occasion_phase, stitch_slope=stitch_slope)
+
+
+# ============================================================================
+# Trace output
+# ============================================================================
+
+
+def print_trace(result, out=sys.stdout):
+    config = result.config
+    signal = "CRS" if config.crs else "PRS"
+    out.write(f"config  {signal} id {config.cell_id} subframe {config.subframe} hops {config.hops} "
+              f"occasions {config.occasions} seq_offset {config.seq_offset} "
+              f"threshold {config.threshold} power_shift {config.power_shift} lanes {result.lanes}\n\n")
+
+    out.write("occ hop            CI            CQ     t7  theta     aL     aU"
+              "            DI            DQ     aD    phi    psi            QI            QQ\n")
+    for r in result.records:
+        out.write(f"{r.occasion:3d} {r.hop:3d} {r.corr_i:13d} {r.corr_q:13d} {r.t7:6d} {r.theta:6d} "
+                  f"{r.lower:6d} {r.upper:6d} {r.slope_i:13d} {r.slope_q:13d} {r.slope:6d} "
+                  f"{r.phi:6d} {r.psi:6d} {r.occasion_i:13d} {r.occasion_q:13d}\n")
+
+    out.write("\ncombiner  s  bank addr  word          I        Q\n")
+    for s in range(SUBCARRIERS):
+        bank, address = result.combiner.bank_address(s)
+        out.write(f"       {s:3d}  {bank:4d} {address:4d}  {result.combiner.word(s):012x} "
+                  f"{result.combiner.sum_i[s]:8d} {result.combiner.sum_q[s]:8d}\n")
+
+    out.write("\nprofile  b                 AI                 AQ           P\n")
+    for b in range(BINS):
+        out.write(f"       {b:3d} {result.bins_i[b]:18d} {result.bins_q[b]:18d} {result.powers[b]:11d}\n")
+
+    d = result.detection
+    out.write(f"\nresult  detected {int(d.detected)} bin {d.bin} fraction {d.fraction} "
+              f"({d.delay_bins:.3f} bins, {d.delay_bins * 1e3 / 15.36:.1f} ns) peak {d.peak} noise {d.noise} "
+              f"cycles {result.cycles}\n")
+    out.write(f"words   PATH {d.path_word:08x} PEAK {d.peak:08x} NOISE {d.noise:08x} "
+              f"SWEEP_CYCLES {result.cycles:08x}\n")
+
+
+def compare_expected(result, folder, out=sys.stdout):
+    expected = read_hex(os.path.join(folder, "expected.hex"))
+    names = ["PATH", "PEAK", "NOISE", "SWEEP_CYCLES"] + [f"P({b})" for b in range(BINS)]
+    mismatches = 0
+    for name, want, got in zip(names, expected, result.expected_words()):
+        if want != got:
+            mismatches += 1
+            out.write(f"mismatch {name}: expected {want:08x} model {got:08x}\n")
+    return mismatches
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="otdoa_rx reference model")
+    parser.add_argument("case", help="case folder holding regs.hex and elements.hex")
+    parser.add_argument("--trace", action="store_true", help="print per-hop values, combiner words and profile")
+    parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--no-occasion-phase", action="store_true", help="leave psi at 0 on every occasion")
+    parser.add_argument("--no-stitch-slope", action="store_true", help="leave the 2 * aD term out of the stitch phase")
+    parser.add_argument("--check", action="store_true", help="compare with the case's expected.hex")
+    args = parser.parse_args(argv)
+
+    result = run_case(args.case, args.lanes, not args.no_occasion_phase, not args.no_stitch_slope)
+    if args.trace:
+        print_trace(result)
+    else:
+        d = result.detection
+        print(f"detected {int(d.detected)} bin {d.bin} fraction {d.fraction} ({d.delay_bins:.3f} bins) "
+              f"peak {d.peak} noise {d.noise} cycles {result.cycles}")
+    if args.check:
+        mismatches = compare_expected(result, args.case)
+        print(f"{mismatches} mismatches against expected.hex")
+        return 1 if mismatches else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,273 @@
+# ----------------------------------------------------------------------------
+# test_model.py : checks of the reference model and test cases
+# ----------------------------------------------------------------------------
+
+import filecmp
+import io
+import math
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gen_cases
+import otdoa_model as model
+
+CASE_NAMES = [case.name for case in gen_cases.CASES]
+CORDIC_GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(14))
+
+
+def case_folder(name):
+    return os.path.join(gen_cases.CASES_FOLDER, name)
+
+
+def planted_delay(name):
+    return next(case for case in gen_cases.CASES if case.name == name).paths[0][0]
+
+
+# ============================================================================
+# Gold sequence
+# ============================================================================
+
+
+def gold_by_recursion(c_init, length):
+    total = length + model.GOLD_NC
+    x1 = [1] + [0] * 30
+    x2 = [(c_init >> i) & 1 for i in range(31)]
+    for n in range(total - 31):
+        x1.append((x1[n + 3] + x1[n]) % 2)
+        x2.append((x2[n + 3] + x2[n + 2] + x2[n + 1] + x2[n]) % 2)
+    return [(x1[n + model.GOLD_NC] + x2[n + model.GOLD_NC]) % 2 for n in range(length)]
+
+
+@pytest.mark.parametrize("identity, slot, symbol", [
+    (0, 0, 0), (301, 7, 4), (511, 19, 6), (512, 3, 3), (2049, 18, 5), (4095, 19, 6),
+])
+def test_gold_sequence_matches_recursion(identity, slot, symbol):
+    c_init = model.c_init_for(identity, slot, symbol)
+    assert c_init < 2 ** 31
+    assert list(model.gold_sequence(c_init, 702)) == gold_by_recursion(c_init, 702)
+
+
+def test_c_init_matches_crs_form_below_512():
+    for identity in (0, 17, 503):
+        for slot in (0, 9, 19):
+            for symbol in (0, 4):
+                crs_form = 2 ** 10 * (7 * (slot + 1) + symbol + 1) * (2 * identity + 1) + 2 * identity + 1
+                assert model.c_init_for(identity, slot, symbol) == crs_form
+
+
+# ============================================================================
+# CORDIC
+# ============================================================================
+
+
+def angle_error(got, want):
+    return (got - want + 32768) % 65536 - 32768
+
+
+def test_cordic_vector_within_a_tenth_of_a_degree():
+    rng = random.Random(11)
+    limit = 0.1 * 65536 / 360
+    points = [(1 << 20, 0), (0, 1 << 20), (-(1 << 20), 0), (0, -(1 << 20)), (-(1 << 21), -(1 << 21)),
+              ((1 << 43) - 1, -(1 << 43))]
+    points += [(0, -1), (-1, -1), (-1, 0), (3, 4), (-5, 2), (1, -7)]
+    for _ in range(3000):
+        radius = 2.0 ** rng.uniform(4, 44)
+        angle = rng.uniform(0, 2 * math.pi)
+        points.append((int(radius * math.cos(angle)), int(radius * math.sin(angle))))
+    for x, y in points:
+        want = math.atan2(y, x) / (2 * math.pi) * 65536
+        assert abs(angle_error(model.cordic_vector(x, y), want)) <= limit, (x, y)
+    assert model.cordic_vector(0, 0) == 0
+
+
+def test_cordic_rotate_matches_scaled_rotation():
+    rng = random.Random(12)
+    cases = [(65535, -65536, 0), (-65536, -65536, 32768), (65535, 65535, 16384), (-65536, 0, 49152)]
+    cases += [(rng.randint(-65536, 65535), rng.randint(-65536, 65535), rng.randint(0, 65535)) for _ in range(5000)]
+    for x, y, angle in cases:
+        turn = angle / 65536 * 2 * math.pi
+        want_x = CORDIC_GAIN * (x * math.cos(turn) - y * math.sin(turn)) / 8
+        want_y = CORDIC_GAIN * (x * math.sin(turn) + y * math.cos(turn)) / 8
+        tolerance = 2 + math.hypot(want_x, want_y) * 2 * math.pi * 4 / 65536
+        got_x, got_y = model.cordic_rotate(x, y, angle)
+        assert abs(got_x - want_x) <= tolerance and abs(got_y - want_y) <= tolerance, (x, y, angle)
+
+
+def test_cordic_vector_normalizes_both_ways():
+    assert model.cordic_vector(3, 4) == model.cordic_vector(3 << 18, 4 << 18)
+    assert model.cordic_vector(-3, -4) == model.cordic_vector(-3 << 18, -4 << 18)
+    assert model.cordic_vector((3 << 30) + 5, 4 << 30) == model.cordic_vector(3 << 18, 4 << 18)
+
+
+# ============================================================================
+# Strip, combiner, capture and detector details
+# ============================================================================
+
+
+def test_strip_largest_pilot_needs_eighteen_bits():
+    assert model.strip(-32768, -32768, 1, 1) == (65536, 0)
+    assert model.strip(-32768, 32767, 1, 0) == (65535, 1)
+    assert 65536 < 2 ** (model.PILOT_BITS - 1) and 65536 >= 2 ** (model.PILOT_BITS - 2)
+
+    # full_scale carries that pilot in every hop
+    config, elements = model.load_case(case_folder("full_scale"))
+    banks = model.CaptureBanks()
+    model.capture_occasions(elements, config.hops, 1, banks, lambda occasion: None)
+    for hop in range(config.hops):
+        stripped = [model.strip(*banks.read(hop, symbol, k), a, b) for symbol, m, k, a, b in model.hop_pilots(config, hop)]
+        assert (65536, 0) in stripped
+
+
+def test_correlation_operand_saturates():
+    combiner = model.Combiner()
+    for s, value in enumerate((2 ** 23 - 1, -2 ** 23, 1000, -1, 524287, -524289)):
+        combiner.add(s, value, -value if value > -2 ** 23 else 0)
+    assert [combiner.correlation_operand(s)[0] for s in range(6)] == [32767, -32768, 62, -1, 32767, -32768]
+    assert [combiner.correlation_operand(s)[1] for s in range(6)] == [-32768, 0, -63, 0, -32768, 32767]
+
+
+def test_capture_word_layout_and_discards():
+    banks = model.CaptureBanks()
+    elements = [model.Element(0, 0x13, 5, 5)]
+    elements += [model.Element(0, 0x00, 100 + k, -k) for k in range(73)]
+    elements += [model.Element(0, 0x20, 7, 7)]
+    elements += [model.Element(0, 0x1D, 1000 + k, k) for k in range(72)]
+    captured = model.capture_occasions(elements, 2, 1, banks, lambda occasion: None)
+    assert captured == 1
+    assert banks.words[0][0] == (101 << 48) | ((-1 & 0xFFFF) << 32) | (100 << 16)
+    assert banks.words[0][36] == 0
+    assert banks.read(1, 13, 71) == (1071, 71)
+    assert all(word == 0 for word in banks.words[2])
+
+
+def test_capture_opens_only_on_a_new_run_of_tag_zero():
+    banks = model.CaptureBanks()
+    first = [model.Element(0, 0x00, k, 0) for k in range(72)]
+    first += [model.Element(0, 0x0D, 500 + k, 0) for k in range(72)]
+    # Armed again at the wait flag in the middle of a run of tag 0x00, which
+    # must not be stored at a shifted position
+    second = [model.Element(0, 0x00, 900 + k, 0) for k in range(5)]
+    second += [model.Element(1, 0x00, 2000, 0)]
+    second += [model.Element(0, 0x00, 2001 + k, 0) for k in range(71)]
+    second += [model.Element(0, 0x0D, 3000 + k, 0) for k in range(72)]
+    second += [model.Element(0, 0x00, 4000 + k, 0) for k in range(72)]
+    second += [model.Element(0, 0x0D, 5000 + k, 0) for k in range(72)]
+    starts = []
+    model.capture_occasions(first + second, 1, 2, banks,
+                            lambda occasion: starts.append(banks.read(0, 0, 0)))
+    assert starts == [(0, 0), (4000, 0)]
+    assert banks.read(0, 0, 71) == (4071, 0)
+
+
+def test_detector_interpolation_and_no_path():
+    powers = [10] * 256
+    powers[40:43] = [500, 1000, 800]
+    result = model.detect(powers, 0x40)
+    assert (result.detected, result.bin, result.peak) == (True, 41, 1000)
+    assert result.fraction == (800 - 500) * 128 // (2 * (2000 - 1300))
+    assert result.noise == (sum(powers) >> 8)
+    nothing = model.detect([7] * 256, 0x40)
+    assert (nothing.path_word, nothing.peak, nothing.noise) == (0, 0, 7)
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+
+def test_cases_regenerate_identically(tmp_path):
+    gen_cases.main(["--out", str(tmp_path)])
+    for name in CASE_NAMES:
+        for file_name in ("regs.hex", "elements.hex", "expected.hex"):
+            assert filecmp.cmp(tmp_path / name / file_name, os.path.join(case_folder(name), file_name),
+                               shallow=False), f"{name}/{file_name}"
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_expected_file_matches_model(name):
+    result = model.run_case(case_folder(name))
+    assert model.read_hex(os.path.join(case_folder(name), "expected.hex")) == result.expected_words()
+    assert result.cycles == 49152
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_detected_path_near_planted_delay(name):
+    path, peak, noise = model.read_hex(os.path.join(case_folder(name), "expected.hex"))[:3]
+    fraction = model.wrap(path >> 8, 8)
+    assert (path >> 16) & 1
+    assert abs((path & 0xFF) + fraction / 128 - planted_delay(name)) <= 1.0
+    assert peak < 2 ** 31
+
+
+@pytest.mark.parametrize("name", ["workload", "crs", "full_scale"])
+def test_lane_counts_give_one_profile(name):
+    results = {lanes: model.run_case(case_folder(name), lanes) for lanes in (2, 3, 4)}
+    for lanes, result in results.items():
+        assert result.cycles == 576 * 256 // lanes
+        assert result.bins_i == results[3].bins_i
+        assert result.bins_q == results[3].bins_q
+        assert result.powers == results[3].powers
+
+
+def test_stitch_slope_term_holds_the_path():
+    config, elements = model.load_case(case_folder("workload"))
+    delay = planted_delay("workload")
+    with_term = model.measure(config, elements)
+    without = model.measure(config, elements, stitch_slope=False)
+    assert abs(with_term.detection.delay_bins - delay) <= 1.0
+    assert [r.phi for r in with_term.records] != [r.phi for r in without.records]
+
+    # Without the term every hop loses the channel's slope and the path moves
+    # toward 5/6 of its delay.
+    strongest = max(range(model.BINS), key=without.powers.__getitem__)
+    assert abs(strongest - delay) >= 2.5
+    assert abs(strongest - delay * 5 / 6) <= 1.5
+
+
+@pytest.mark.parametrize("crs, hops", [(False, 8), (True, 4)])
+@pytest.mark.parametrize("delay", [0.4, 12.0, 30.0, 43.0, 85.0, 120.0, 200.0, 250.0])
+def test_single_path_without_noise_lands_on_its_bin(crs, hops, delay):
+    case = gen_cases.Case("sweep", crs=crs, cell_id=301 if crs else 1234, subframe=2, hops=hops, occasions=1,
+                          seq_offset=62, paths=[(delay, 0.0)], frequency_offset=35.0, snr_db=60.0, seed=1)
+    cell, measure_word, detect_word = model.encode_registers(case.cell_id, crs, case.subframe, hops, 1,
+                                                             case.seq_offset, 0, 0)
+    config = model.Config.from_registers(cell, measure_word, detect_word)
+    elements = gen_cases.element_stream(*gen_cases.quantize(case, gen_cases.simulate(case, config)))
+    result = model.measure(config, elements)
+    powers = model.bin_powers(result.bins_i, result.bins_q, gen_cases.power_shift_for(result))
+    strongest = max(range(model.BINS), key=powers.__getitem__)
+    assert abs(strongest - delay) <= 1.0
+
+
+def test_trace_lists_subcarrier_correlation():
+    result = model.run_case(case_folder("small"))
+    trace = io.StringIO()
+    model.print_trace(result, trace)
+    header = next(line for line in trace.getvalue().splitlines() if line.startswith("occ hop"))
+    assert header.split()[8:11] == ["DI", "DQ", "aD"]
+    row = next(line for line in trace.getvalue().splitlines() if line.startswith("  0   1 "))
+    record = result.records[1]
+    assert row.split()[8:11] == [str(record.slope_i), str(record.slope_q), str(record.slope)]
+
+
+def test_occasion_phase_recovers_flipped_occasion():
+    config, elements = model.load_case(case_folder("occasion_flip"))
+    both = model.measure(config, elements)
+    single_config = model.Config(**{**config.__dict__, "occasions": 1})
+    single = model.measure(single_config, elements)
+    without = model.measure(config, elements, occasion_phase=False)
+
+    delay = planted_delay("occasion_flip")
+    assert abs(both.detection.delay_bins - delay) <= 1.0
+    assert abs(single.detection.delay_bins - delay) <= 1.0
+    assert 3.0 <= both.detection.peak / single.detection.peak <= 6.0
+    second_hop0 = next(r for r in both.records if r.occasion == 1 and r.hop == 0)
+    assert abs(model.signed_angle(second_hop0.psi - 32768)) < 1000
+
+    # Without the occasion phase the two occasions cancel at the path.
+    near_path = max(without.powers[max(0, round(delay) - 1):round(delay) + 2])
+    assert near_path < 0.25 * single.detection.peak
