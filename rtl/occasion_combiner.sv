@@ -1,0 +1,447 @@
+// ----------------------------------------------------------------------------
+// occasion_combiner.sv : per-subcarrier occasion sums and correlation
+// ----------------------------------------------------------------------------
+module occasion_combiner (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_enable,
+    input  logic        abort,
+    input  logic        clear_start,
+    output logic        clear_done,
+    input  logic        pilot_valid,
+    output logic        pilot_ready,
+    input  logic        pilot_correlate,
+    input  logic [9:0]  pilot_index,
+    input  logic [15:0] pilot_i,
+    input  logic [15:0] pilot_q,
+    input  logic        corr_clear,
+    output logic [39:0] corr_i,
+    output logic [39:0] corr_q,
+    output logic        idle,
+    input  logic        sweep_rd_en,
+    input  logic        sweep_rd_all,
+    input  logic [1:0]  sweep_rd_bank,
+    input  logic [7:0]  sweep_rd_addr,
+    output logic [47:0] bank_rd_data [3]
+);
+
+    localparam logic [7:0] LAST_ADDRESS = 8'd191;
+
+    // ========================================================================
+    // Clock gate
+    // ========================================================================
+    logic gated_clk;
+    logic busy;
+    logic wake;
+
+    assign wake = pilot_valid | clear_start | corr_clear | abort | sweep_rd_en | busy;
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (wake),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+    );
+
+    // ========================================================================
+    // Bank clear
+    // ========================================================================
+    logic       clearing;
+    logic [7:0] clear_address;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clearing   <= 1'b0;
+            clear_done <= 1'b0;
+        end else if (abort) begin
+            clearing   <= 1'b0;
+            clear_done <= 1'b0;
+        end else begin
+            clear_done <= clearing && (clear_address == LAST_ADDRESS);
+            if (clear_start) begin
+                clearing <= 1'b1;
+            end else if (clearing && (clear_address == LAST_ADDRESS)) begin
+                clearing <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (clear_start) begin
+            clear_address <= '0;
+        end else if (clearing) begin
+            clear_address <= clear_address + 8'd1;
+        end
+    end
+
+    // ========================================================================
+    // Request decode
+    // ========================================================================
+    logic       accept;
+    logic [2:0] index_bank;
+    logic [7:0] index_address;
+
+    always_comb begin
+        if (pilot_index >= 10'd384) begin
+            index_bank    = 3'b100;
+            index_address = 8'(pilot_index - 10'd384);
+        end else if (pilot_index >= 10'd192) begin
+            index_bank    = 3'b010;
+            index_address = 8'(pilot_index - 10'd192);
+        end else begin
+            index_bank    = 3'b001;
+            index_address = pilot_index[7:0];
+        end
+    end
+
+    // ========================================================================
+    // Request pipeline
+    // ========================================================================
+    // request: address at the bank pins, read issued
+    // access:  bank reads the word
+    // operand: word in the output register, sum formed
+    // result:  sum written back, or correlation products formed
+    logic        request_valid;
+    logic        request_correlate;
+    logic [2:0]  request_bank;
+    logic [7:0]  request_address;
+    logic [15:0] request_i;
+    logic [15:0] request_q;
+
+    logic        access_valid;
+    logic        access_correlate;
+    logic [2:0]  access_bank;
+    logic [7:0]  access_address;
+    logic [15:0] access_i;
+    logic [15:0] access_q;
+
+    logic        operand_valid;
+    logic        operand_correlate;
+    logic [2:0]  operand_bank;
+    logic [7:0]  operand_address;
+    logic [15:0] operand_i;
+    logic [15:0] operand_q;
+
+    logic        result_valid;
+    logic        result_correlate;
+    logic [2:0]  result_bank;
+    logic [7:0]  result_address;
+    logic [47:0] result_word;
+
+    logic        write_back;
+
+    // A request is held off when the add three ahead would write in the cycle
+    // its read needs the port, and for one cycle after a correlate, whose
+    // products take two cycles of the multipliers.
+    assign pilot_ready = !clearing
+                       && !(operand_valid && !operand_correlate)
+                       && !(request_valid && request_correlate);
+
+    assign accept     = pilot_valid && pilot_ready;
+    assign write_back = result_valid && !result_correlate;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid     <= 1'b0;
+            access_valid      <= 1'b0;
+            operand_valid     <= 1'b0;
+            result_valid      <= 1'b0;
+            request_correlate <= 1'b0;
+            access_correlate  <= 1'b0;
+            operand_correlate <= 1'b0;
+            result_correlate  <= 1'b0;
+            request_bank      <= '0;
+            access_bank       <= '0;
+            operand_bank      <= '0;
+            result_bank       <= '0;
+        end else if (abort) begin
+            request_valid <= 1'b0;
+            access_valid  <= 1'b0;
+            operand_valid <= 1'b0;
+            result_valid  <= 1'b0;
+        end else begin
+            assert (!(sweep_rd_en && !idle))
+                else $error("occasion_combiner: sweep read while requests are in service");
+            assert (!(request_valid && (write_back || clearing)))
+                else $error("occasion_combiner: read and write on one port");
+            assert (!(accept && (pilot_index > 10'd575)))
+                else $error("occasion_combiner: subcarrier index out of range");
+
+            request_valid <= accept;
+            access_valid  <= request_valid;
+            operand_valid <= access_valid;
+            result_valid  <= operand_valid;
+            if (accept) begin
+                request_correlate <= pilot_correlate;
+                request_bank      <= index_bank;
+            end
+            if (request_valid) begin
+                access_correlate <= request_correlate;
+                access_bank      <= request_bank;
+            end
+            if (access_valid) begin
+                operand_correlate <= access_correlate;
+                operand_bank      <= access_bank;
+            end
+            if (operand_valid) begin
+                result_correlate <= operand_correlate;
+                result_bank      <= operand_bank;
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (accept) begin
+            request_address <= index_address;
+            request_i       <= pilot_i;
+            request_q       <= pilot_q;
+        end
+        if (request_valid) begin
+            access_address <= request_address;
+            access_i       <= request_i;
+            access_q       <= request_q;
+        end
+        if (access_valid) begin
+            operand_address <= access_address;
+            operand_i       <= access_i;
+            operand_q       <= access_q;
+        end
+    end
+
+    // ========================================================================
+    // Stored word and forwarding
+    // ========================================================================
+    // The read of a request overtakes the write-back of the two requests
+    // before it, so a word still on its way to the bank is taken from the
+    // result register or from the copy of the last write instead.
+    logic        last_write_valid;
+    logic [2:0]  last_write_bank;
+    logic [7:0]  last_write_address;
+    logic [47:0] last_write_word;
+    logic [47:0] bank_word;
+    logic        forward_result;
+    logic        forward_last_write;
+    logic [47:0] stored_word;
+
+    always_comb begin
+        bank_word = '0;
+        for (int bank = 0; bank < 3; bank++) begin
+            if (operand_bank[bank]) begin
+                bank_word = bank_word | bank_rd_data[bank];
+            end
+        end
+    end
+
+    assign forward_result = write_back
+                         && (result_bank == operand_bank)
+                         && (result_address == operand_address);
+
+    assign forward_last_write = last_write_valid
+                             && (last_write_bank == operand_bank)
+                             && (last_write_address == operand_address);
+
+    always_comb begin
+        if (forward_result) begin
+            stored_word = result_word;
+        end else if (forward_last_write) begin
+            stored_word = last_write_word;
+        end else begin
+            stored_word = bank_word;
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_write_valid <= 1'b0;
+        end else if (clear_start || abort) begin
+            last_write_valid <= 1'b0;
+        end else if (write_back) begin
+            last_write_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (write_back) begin
+            last_write_bank    <= result_bank;
+            last_write_address <= result_address;
+            last_write_word    <= result_word;
+        end
+    end
+
+    // ========================================================================
+    // Read-add-write sum
+    // ========================================================================
+    logic [23:0] sum_i;
+    logic [23:0] sum_q;
+
+    // Wraps modulo 2^24
+    always_comb begin
+        sum_i = stored_word[47:24] + {{8{operand_i[15]}}, operand_i};
+        sum_q = stored_word[23:0] + {{8{operand_q[15]}}, operand_q};
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (operand_valid) begin
+            result_address <= operand_address;
+            if (operand_correlate) begin
+                result_word <= stored_word;
+            end else begin
+                result_word <= {sum_i, sum_q};
+            end
+        end
+    end
+
+    // ========================================================================
+    // Bank ports
+    // ========================================================================
+    logic [2:0]  bank_enable;
+    logic [2:0]  bank_write;
+    logic [7:0]  bank_address [3];
+    logic [7:0]  own_address;
+    logic [47:0] write_word;
+    logic [47:0] macro_data [3];
+    logic [2:0]  read_pending;
+
+    always_comb begin
+        if (clearing) begin
+            own_address = clear_address;
+        end else if (write_back) begin
+            own_address = result_address;
+        end else begin
+            own_address = request_address;
+        end
+    end
+
+    assign write_word = clearing ? '0 : result_word;
+
+    for (genvar bank = 0; bank < 3; bank++) begin : gen_bank
+        // Sweep reads go from the sweep's address register through this mux
+        // alone, to keep the combiner read within its four cycles
+        always_comb begin
+            if (sweep_rd_en) begin
+                bank_enable[bank]  = sweep_rd_all || (sweep_rd_bank == 2'(bank));
+                bank_write[bank]   = 1'b0;
+                bank_address[bank] = sweep_rd_addr;
+            end else begin
+                bank_enable[bank]  = clearing
+                                  || (write_back && result_bank[bank])
+                                  || (request_valid && request_bank[bank]);
+                bank_write[bank]   = clearing || (write_back && result_bank[bank]);
+                bank_address[bank] = own_address;
+            end
+        end
+
+        sram_256x48 u_bank (
+            .clk   (gated_clk),
+            .enable(bank_enable[bank]),
+            .write (bank_write[bank]),
+            .addr  (bank_address[bank]),
+            .wdata (write_word),
+            .wmask ({48{1'b1}}),
+            .rdata (macro_data[bank])
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_pending[bank] <= 1'b0;
+            end else begin
+                read_pending[bank] <= bank_enable[bank] && !bank_write[bank];
+            end
+        end
+
+        // Output register beside the bank
+        always_ff @(posedge gated_clk) begin
+            if (read_pending[bank]) begin
+                bank_rd_data[bank] <= macro_data[bank];
+            end
+        end
+    end
+
+    // ========================================================================
+    // Correlation
+    // ========================================================================
+    // Two multipliers take the four products of a correlate over two cycles.
+    // Each product is formed as two 16x8 halves that the accumulator adds,
+    // so that one multiplier fits in a cycle. wI is negated for the second
+    // QQ product, so both sums only ever add.
+    logic               multiply_first;
+    logic               multiply_second;
+    logic signed [15:0] factor_a;
+    logic signed [16:0] factor_b;
+    logic [15:0]        factor_c;
+    logic signed [7:0]  factor_c_high;
+    logic signed [8:0]  factor_c_low;
+    logic               product_valid;
+    logic signed [23:0] product_a_high;
+    logic signed [23:0] product_a_low;
+    logic signed [23:0] product_b_high;
+    logic signed [23:0] product_b_low;
+    logic [39:0]        term_a_high;
+    logic [39:0]        term_a_low;
+    logic [39:0]        term_b_high;
+    logic [39:0]        term_b_low;
+
+    assign multiply_first = result_valid && result_correlate;
+
+    // wI * cI and wQ * cI first, then wQ * cQ and -wI * cQ
+    always_ff @(posedge gated_clk) begin
+        if (operand_valid && operand_correlate) begin
+            factor_a <= operand_i;
+            factor_b <= {operand_q[15], operand_q};
+            factor_c <= stored_word[47:32];
+        end else if (multiply_first) begin
+            factor_a <= 16'(factor_b);
+            factor_b <= -17'(factor_a);
+            factor_c <= result_word[23:8];
+        end
+    end
+
+    assign factor_c_high = factor_c[15:8];
+    assign factor_c_low  = {1'b0, factor_c[7:0]};
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            multiply_second <= 1'b0;
+            product_valid   <= 1'b0;
+        end else if (abort) begin
+            multiply_second <= 1'b0;
+            product_valid   <= 1'b0;
+        end else begin
+            multiply_second <= multiply_first;
+            product_valid   <= multiply_first || multiply_second;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (multiply_first || multiply_second) begin
+            product_a_high <= factor_a * factor_c_high;
+            product_a_low  <= factor_a * factor_c_low;
+            product_b_high <= factor_b * factor_c_high;
+            product_b_low  <= factor_b * factor_c_low;
+        end
+    end
+
+    assign term_a_high = {{8{product_a_high[23]}}, product_a_high, 8'd0};
+    assign term_a_low  = {{16{product_a_low[23]}}, product_a_low};
+    assign term_b_high = {{8{product_b_high[23]}}, product_b_high, 8'd0};
+    assign term_b_low  = {{16{product_b_low[23]}}, product_b_low};
+
+    always_ff @(posedge gated_clk) begin
+        if (corr_clear) begin
+            corr_i <= '0;
+            corr_q <= '0;
+        end else if (product_valid) begin
+            corr_i <= corr_i + term_a_high + term_a_low;
+            corr_q <= corr_q + term_b_high + term_b_low;
+        end
+    end
+
+    // ========================================================================
+    // Status
+    // ========================================================================
+    assign idle = !(request_valid || access_valid || operand_valid || result_valid
+                    || multiply_second || product_valid || clearing);
+
+    assign busy = !idle || clear_done || (|read_pending);
+
+endmodule
