@@ -30,22 +30,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "hclk", "period_ns": 16.667, "target_ns": 16.667},
-    {"port": "clk_dm", "period_ns": 32.552, "target_ns": 32.552}
+    {
+      "port": "clk_core",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "hclk",
+      "period_ns": 16.667,
+      "target_ns": 16.667
+    },
+    {
+      "port": "clk_dm",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": false},
-    {"port": "rst_dm_n", "active": "low", "sync": false}
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_dm_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "otdoa_rx_tb",
-    "files": ["tb/otdoa_rx_tb.sv"],
+    "files": [
+      "tb/otdoa_rx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=crs",
+      "+test=full_scale",
+      "+test=stalls +seed=2",
+      "+test=occasion_flip",
+      "+test=cell_change",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_dm",
+      "+test=busy"
+    ]
   },
   "spec": "doc/otdoa_rx.rst",
   "model": "model/otdoa_model.py",
@@ -55,7 +94,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/otdoa_rx.func.sdc"]},
-  "goal": {"figure": "profile_lane_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "profile_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

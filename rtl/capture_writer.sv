@@ -27,7 +27,8 @@ module capture_writer (
     logic [2:0]  last_hop;
     logic        element_valid;
     logic [7:0]  element_tag;
-    logic [7:0]  previous_tag;
+    logic        tag_zero;
+    logic        previous_zero;
     logic [15:0] element_i;
     logic [15:0] element_q;
     logic [7:0]  run_tag;
@@ -68,19 +69,18 @@ module capture_writer (
 
     always_ff @(posedge gated_clk) begin
         if (fifo_valid) begin
-            element_i <= fifo_data[31:16];
-            element_q <= fifo_data[15:0];
+            {element_tag, element_i, element_q} <= fifo_data;
         end
     end
 
-    // Tag of each element and of the one before it
+    // Hop 0, symbol 0 flags of each element and of the one before it
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            element_tag  <= 8'hff;
-            previous_tag <= 8'hff;
+            tag_zero      <= 1'b0;
+            previous_zero <= 1'b0;
         end else if (fifo_valid) begin
-            element_tag  <= fifo_data[39:32];
-            previous_tag <= element_tag;
+            tag_zero      <= (fifo_data[39:32] == 8'h00);
+            previous_zero <= tag_zero;
         end
     end
 
@@ -102,7 +102,7 @@ module capture_writer (
 
     // Capture opens on the first element of a run of hop 0, symbol 0, so an
     // arm that lands inside such a run can't store it at a shifted position
-    assign opening = ~started & (element_tag == 8'h00) & (previous_tag != 8'h00);
+    assign opening = ~started & tag_zero & ~previous_zero;
     assign taken   = element_valid & armed & (started | opening);
 
     // The count stops at 72 so that a long run never wraps back into the grid

@@ -330,9 +330,11 @@ module delay_sweep #(
     end
 
     always_ff @(posedge sweep_clk) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            assert (operand_valid[lane] == read_history[3])
-                else $error("lane %0d operand not loaded 4 edges after its read", lane);
+        if (rst_n) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                assert (operand_valid[lane] == read_history[3])
+                    else $error("lane %0d operand not loaded 4 edges after its read", lane);
+            end
         end
     end
 

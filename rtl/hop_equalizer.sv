@@ -279,7 +279,7 @@ module hop_equalizer (
     end
 
     always_ff @(posedge gated_clk) begin
-        if (tag_valid[4]) begin
+        if (rst_n && tag_valid[4]) begin
             assert (rd_valid) else $error("capture read data missing at edge 4");
         end
     end
@@ -670,7 +670,7 @@ module hop_equalizer (
 
     always_ff @(posedge gated_clk) begin
         for (int target = 0; target < 4; target++) begin
-            assert (!(partial_operation[0].valid && partial_operation[1].valid
+            assert (!rst_n || !(partial_operation[0].valid && partial_operation[1].valid
                       && (partial_operation[0].slope == partial_operation[1].slope)
                       && (target[0] ? (partial_operation[0].imag_weight[1] && partial_operation[1].imag_weight[1])
                                     : (partial_operation[0].real_weight[1] && partial_operation[1].real_weight[1]))))

@@ -383,16 +383,25 @@ module occasion_combiner (
 
     assign multiply_first = result_valid && result_correlate;
 
+    // Correlation operand sat16(sum >>> 4)
+    function automatic logic [15:0] operand_of(input logic [23:0] sum);
+        if (sum[23:19] == 5'b00000 || sum[23:19] == 5'b11111) begin
+            operand_of = sum[19:4];
+        end else begin
+            operand_of = sum[23] ? 16'h8000 : 16'h7fff;
+        end
+    endfunction
+
     // wI * cI and wQ * cI first, then wQ * cQ and -wI * cQ
     always_ff @(posedge gated_clk) begin
         if (operand_valid && operand_correlate) begin
             factor_a <= operand_i;
             factor_b <= {operand_q[15], operand_q};
-            factor_c <= stored_word[47:32];
+            factor_c <= operand_of(stored_word[47:24]);
         end else if (multiply_first) begin
             factor_a <= 16'(factor_b);
             factor_b <= -17'(factor_a);
-            factor_c <= result_word[23:8];
+            factor_c <= operand_of(result_word[23:0]);
         end
     end
 

@@ -22,6 +22,25 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ============================================================================
+# Ports outside the locked budgets
+# ============================================================================
+# Scan shift runs every port at 25 MHz, with budgets of 40% of the period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# Clock, reset and test pins of the functional mode
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "sg13g2_buf_2"
+load_ff = 20
+
+# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]

@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : flow settings of otdoa_rx by stage
+# ----------------------------------------------------------------------------
+# Sourced by Yosys (yosys -c) and by every OpenROAD stage, from the project root.
+
+package require json
+
+# ============================================================================
+# Design
+# ============================================================================
+set design_file   design.json
+set design        [json::json2dict [read [open $design_file]]]
+set design_name   [dict get $design top]
+set rtl_files     [dict get $design files]
+set macro_masters [dict get $design macros]
+
+set build_dir   build/$design_name
+set report_dir  $build_dir/reports
+set log_dir     $build_dir/logs
+file mkdir $build_dir $report_dir $log_dir
+
+# ============================================================================
+# Kit views
+# ============================================================================
+# Views are read where the kit and the ORFS platform keep them. A macro is
+# taken from the kit's SRAM folder first: the platform's copies of the SRAM
+# Liberty give max_capacitance in farads on a picofarad scale (6.4e-14), which
+# stops the resizer (RSZ-0169).
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+
+# corner     cell library            macro library
+set corners {
+    slow      slow_1p08V_125C        slow_1p08V_125C
+    fast      fast_1p32V_m40C        fast_1p32V_m55C
+    typical   typ_1p20V_25C          typ_1p20V_25C
+}
+
+proc kit_view {name kind} {
+    foreach folder [list $::sram_dir $::platform_dir] {
+        set path $folder/$kind/$name.$kind
+        if {[file exists $path]} { return $path }
+    }
+    error "no $kind view of $name in the platform or the kit"
+}
+
+proc corner_libs {corner} {
+    foreach {name cells macros} $::corners {
+        if {$name ne $corner} continue
+        set libs [list $::platform_dir/lib/sg13g2_stdcell_$cells.lib]
+        foreach master $::macro_masters {
+            lappend libs [kit_view ${master}_$macros lib]
+        }
+        return $libs
+    }
+    error "unknown corner $corner"
+}
+
+proc macro_lefs {} {
+    lmap master $::macro_masters { kit_view $master lef }
+}
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+set synth_corner      slow
+set synth_period_ps   8510
+set abc_script        $::env(FLOW_HOME)/scripts/abc_area.script
+set clock_gate_cell   sg13g2_slgcp_1
+set clock_gate_ports  GATE:CLK:GCLK
+set clock_gate_test   SCE
+set clock_gate_min    4
+set test_enable_port  scan_en
+set tie_high          {sg13g2_tiehi L_HI}
+set tie_low           {sg13g2_tielo L_LO}
+set clock_ports       {clk_core hclk clk_dm}
+
+# Clock gates are placed by hand or by clockgate only, the scan flops by the
+# scan step, and the wide drive of dfrbp_2 is left to the resizer.
+set dont_use_cells {
+    sg13g2_lgcp_1
+    sg13g2_slgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_sdfbbp_1
+    sg13g2_sdfrbp_1
+    sg13g2_sdfrbp_2
+    sg13g2_sdfrbpq_1
+    sg13g2_sdfrbpq_2
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The outline was derived from the first synthesis of the full design, with
+# the mapping buffers removed and scan flops counted: 1.096 mm2 of cells and
+# 1.463 mm2 of macros at 52% give 4.92 mm2 of core. The die is 4:1, and the
+# core is a whole number of sites (0.48 um) and rows (3.78 um).
+set site            CoreSite
+set target_util     0.52
+set aspect_ratio    4.0
+set core_width      4470.24
+set core_height     1099.98
+set margin_x        10.08
+set margin_y        11.34
+set row_height      3.78
+
+# Macro plan
+set macro_spacing   20.0
+set dm_gap          80.0
+set macro_halo      10.0
+set channel_halo    20.0
+
+# Pins
+set pin_layer_ns    Metal2
+set pin_layer_we    Metal3
+
+# Scan flops replace plain ones before the grid, because scan_replace
+# crashes on IHP once the grid exists.
+set scan_cells {
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set rail_width       0.44
+set tm1_strap_width  5.0
+set tm1_strap_pitch  75.6
+set tm1_strap_offset 18.9
+set macro_m5_width   2.0
+set macro_m5_pitch   40.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+set min_route_layer  Metal2
+set max_route_layer  Metal5
+set place_density    0.62
+set place_corner     slow
+set threads          8
+set spare_cells {
+    sg13g2_nand2_2 6
+    sg13g2_nor2_2  6
+    sg13g2_inv_2   6
+    sg13g2_a21oi_1 4
+    sg13g2_o21ai_1 4
+    sg13g2_mux2_1  4
+    sg13g2_xor2_1  4
+    sg13g2_buf_4   2
+}
+set spare_units      {u_writer u_combiner u_regfile}
+set spare_room       {24.0 22.68}
+
+# ============================================================================
+# OpenROAD session helpers
+# ============================================================================
+proc read_views {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach lef [macro_lefs] { read_lef $lef }
+}
+
+proc read_corner_libs {corner} {
+    foreach lib [corner_libs $corner] { read_liberty $lib }
+}
+
+proc set_layer_parasitics {} {
+    set ::env(MIN_ROUTING_LAYER) $::min_route_layer
+    set ::env(MAX_ROUTING_LAYER) $::max_route_layer
+    source $::platform_dir/setRC.tcl
+}
