@@ -186,7 +186,7 @@ def threshold_for(powers, first_delay):
 # ============================================================================
 
 
-def build_case(case, lanes=3):
+def build_case(case, lanes=model.DESIGN_LANES):
     cell, measure, detect = model.encode_registers(case.cell_id, case.crs, case.subframe, case.hops,
                                                    case.occasions, case.seq_offset, 0, 0)
     config = model.Config.from_registers(cell, measure, detect)

@@ -25,6 +25,9 @@ BINS            = 256
 TURN            = 65536
 GOLD_NC         = 1600
 
+# Lane count of the design (the LANES parameter of otdoa_rx)
+DESIGN_LANES    = 2
+
 CORDIC_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 
 PRS_SYMBOLS = (3, 5, 6, 8, 9, 10, 12, 13)
@@ -481,7 +484,7 @@ def lane_sum(sum_i, sum_q, bin_index, first, count):
     return wrap(acc_i, LANE_BITS), wrap(acc_q, LANE_BITS)
 
 
-def delay_sweep(combiner, lanes=3):
+def delay_sweep(combiner, lanes=DESIGN_LANES):
     """Bin sums (AI, AQ) for bins 0 to 255 and the combiner read cycles."""
     if not 2 <= lanes <= 4:
         raise ValueError("LANES must be 2 to 4")
@@ -590,7 +593,7 @@ class Result:
         return [self.detection.path_word, self.detection.peak, self.detection.noise, self.cycles] + self.powers
 
 
-def measure(config, elements, lanes=3, occasion_phase=True, banks=None, stitch_slope=True):
+def measure(config, elements, lanes=DESIGN_LANES, occasion_phase=True, banks=None, stitch_slope=True):
     banks = banks if banks is not None else CaptureBanks()
     combiner = Combiner()
     records = []
@@ -650,7 +653,7 @@ def load_case(folder):
     return config, elements
 
 
-def run_case(folder, lanes=3, occasion_phase=True, stitch_slope=True):
+def run_case(folder, lanes=DESIGN_LANES, occasion_phase=True, stitch_slope=True):
     config, elements = load_case(folder)
     return measure(config, elements, lanes, occasion_phase, stitch_slope=stitch_slope)
 
@@ -712,7 +715,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="otdoa_rx reference model")
     parser.add_argument("case", help="case folder holding regs.hex and elements.hex")
     parser.add_argument("--trace", action="store_true", help="print per-hop values, combiner words and profile")
-    parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--lanes", type=int, default=DESIGN_LANES)
     parser.add_argument("--no-occasion-phase", action="store_true", help="leave psi at 0 on every occasion")
     parser.add_argument("--no-stitch-slope", action="store_true", help="leave the 2 * aD term out of the stitch phase")
     parser.add_argument("--check", action="store_true", help="compare with the case's expected.hex")

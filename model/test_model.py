@@ -191,7 +191,7 @@ def test_cases_regenerate_identically(tmp_path):
 def test_expected_file_matches_model(name):
     result = model.run_case(case_folder(name))
     assert model.read_hex(os.path.join(case_folder(name), "expected.hex")) == result.expected_words()
-    assert result.cycles == 49152
+    assert result.cycles == 576 * 256 // model.DESIGN_LANES
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)

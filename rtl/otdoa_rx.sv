@@ -2,7 +2,7 @@
 // otdoa_rx.sv : LTE-M OTDOA positioning receiver top level
 // ----------------------------------------------------------------------------
 module otdoa_rx #(
-    parameter int LANES = 3
+    parameter int LANES = 2
 ) (
     // Core clock, reset and test
     input  logic        clk_core,
