@@ -119,7 +119,7 @@ STATUS          3        W1C     START_IGNORED: a start was written while busy o
 STATUS          4        RO      DETECTED: the last result found a path
 STATUS          5        RO      CORE_DOWN: the core is in reset or its link is not up yet
 STATUS          8        RO      CLIP: reserved for clip handling, reads 0
-STATUS          18:16    RO      LANES: number of delay lanes (3)
+STATUS          18:16    RO      LANES: number of delay lanes (2)
 IRQ_ENABLE      1        RW      DONE interrupt enable
 IRQ_ENABLE      2        RW      ABORTED interrupt enable
 CELL            11:0     RW      ID: PRS ID (0 to 4095) or physical cell ID (0 to 503)
@@ -165,7 +165,7 @@ The result is held until the next measurement ends with DONE.
 The first-path delay is (BIN + FRACTION / 128) bins of 65.1 ns, from the
 start of the FFT window. PEAK is the power of the path's bin and NOISE the
 mean power of the 256 bins, both in the units of the profile.
-SWEEP_CYCLES is 49,152 at three lanes.
+SWEEP_CYCLES is 73,728 at two lanes.
 
 4.3 Concurrent requests
 -----------------------

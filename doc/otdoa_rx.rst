@@ -327,6 +327,8 @@ last pass: lane l reads its own bank, all three banks at the same address, and
 the three partial sums are added before the power. One profile then takes
 576 * 256 / LANES core cycles of combiner reads (49,152 at three lanes),
 counted from the first combiner read of the sweep to the last, inclusive.
+The design is built with two lanes, so a profile takes 73,728 cycles
+(627 us).
 
 4.8 Detector
 ------------
