@@ -21,7 +21,7 @@ module cordic_rotate #(
     output logic [TAG_WIDTH-1:0] out_tag
 );
 
-    localparam int STAGES = 4;
+    localparam int STAGES = 7;
 
     function automatic logic [15:0] arctan(logic [3:0] i);
         case (i)
@@ -48,35 +48,21 @@ module cordic_rotate #(
         logic signed [15:0] angle;
     } point_t;
 
-    function automatic point_t step(point_t point, logic [3:0] i);
-        point_t result;
-        if (!point.angle[15]) begin
-            result.x     = point.x - (point.y >>> i);
-            result.y     = point.y + (point.x >>> i);
-            result.angle = point.angle - arctan(i);
-        end else begin
-            result.x     = point.x + (point.y >>> i);
-            result.y     = point.y - (point.x >>> i);
-            result.angle = point.angle + arctan(i);
-        end
-        return result;
-    endfunction
-
     // ========================================================================
     // Phase and flow
     // ========================================================================
-    // Every stage does two micro-rotations on the data of the stage before
-    // in phase 0 and two more on its own data in phase 1. The pipeline stops
-    // only at a phase 0 edge that would overwrite an output not yet taken.
-    logic              phase;
-    logic              advance;
-    logic [STAGES:0]   valid;
-    logic              taken;
-    logic              gated_clk;
+    // Stage s does step 2s - 2 on the data of the stage before in phase 0
+    // and step 2s - 1 on its own data in phase 1. The result is offered in
+    // phase 0 only, and the pipeline stops at a phase 0 edge while it is not
+    // taken.
+    logic            phase;
+    logic            advance;
+    logic [STAGES:0] valid;
+    logic            gated_clk;
 
     assign advance   = phase || !out_valid || out_ready;
     assign in_ready  = advance && !phase;
-    assign out_valid = valid[STAGES] && !taken;
+    assign out_valid = valid[STAGES] && !phase;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -89,21 +75,14 @@ module cordic_rotate #(
         if (!rst_n) begin
             phase <= 1'b0;
             valid <= '0;
-            taken <= 1'b0;
         end else if (flush) begin
             phase <= 1'b0;
             valid <= '0;
-            taken <= 1'b0;
         end else if (advance) begin
             phase <= !phase;
             if (!phase) begin
                 valid <= {valid[STAGES-1:0], in_valid};
-                taken <= 1'b0;
-            end else if (out_valid && out_ready) begin
-                taken <= 1'b1;
             end
-        end else if (out_valid && out_ready) begin
-            taken <= 1'b1;
         end
     end
 
@@ -136,29 +115,35 @@ module cordic_rotate #(
     // ========================================================================
     // Micro-rotations
     // ========================================================================
-    // One pair of adders a stage, fed from the stage before in phase 0
-    for (genvar stage = 1; stage < STAGES; stage++) begin : gen_stage
-        point_t     stage_input;
-        logic [3:0] first_step;
+    for (genvar stage = 1; stage <= STAGES; stage++) begin : gen_stage
+        localparam int EVEN = 2 * stage - 2;
+        localparam int ODD  = 2 * stage - 1;
 
-        assign stage_input = phase ? point[stage] : point[stage-1];
-        assign first_step  = 4'(4 * stage - 4) + {2'b00, phase, 1'b0};
+        point_t             source;
+        logic signed [20:0] shifted_x;
+        logic signed [20:0] shifted_y;
+        logic        [15:0] step_angle;
+
+        assign source     = phase ? point[stage] : point[stage-1];
+        assign shifted_x  = phase ? (point[stage].x >>> ODD) : (point[stage-1].x >>> EVEN);
+        assign shifted_y  = phase ? (point[stage].y >>> ODD) : (point[stage-1].y >>> EVEN);
+        assign step_angle = phase ? arctan(4'(ODD)) : arctan(4'(EVEN));
 
         always_ff @(posedge gated_clk) begin
             if (advance) begin
-                point[stage] <= step(step(stage_input, first_step), first_step + 4'd1);
+                if (!source.angle[15]) begin
+                    point[stage].x     <= source.x - shifted_y;
+                    point[stage].y     <= source.y + shifted_x;
+                    point[stage].angle <= source.angle - step_angle;
+                end else begin
+                    point[stage].x     <= source.x + shifted_y;
+                    point[stage].y     <= source.y - shifted_x;
+                    point[stage].angle <= source.angle + step_angle;
+                end
             end
             if (advance && !phase) begin
                 tag[stage] <= tag[stage-1];
             end
-        end
-    end
-
-    // Steps 12 and 13 end the pipeline, phase 1 holds the output
-    always_ff @(posedge gated_clk) begin
-        if (advance && !phase) begin
-            tag[STAGES]   <= tag[STAGES-1];
-            point[STAGES] <= step(step(point[STAGES-1], 4'd12), 4'd13);
         end
     end
 

@@ -38,23 +38,10 @@ module cordic_vector (
         logic        [15:0] angle;
     } point_t;
 
-    function automatic point_t step(point_t point, logic [3:0] i);
-        point_t result;
-        if (!point.y[25]) begin
-            result.x     = point.x + (point.y >>> i);
-            result.y     = point.y - (point.x >>> i);
-            result.angle = point.angle + arctan(i);
-        end else begin
-            result.x     = point.x - (point.y >>> i);
-            result.y     = point.y + (point.x >>> i);
-            result.angle = point.angle - arctan(i);
-        end
-        return result;
-    endfunction
-
     typedef enum logic [2:0] {
         IDLE,
         SHIFT,
+        QUADRANT,
         ROTATE,
         RESULT
     } phase_t;
@@ -98,13 +85,61 @@ module cordic_vector (
     // ========================================================================
     // Micro-rotations
     // ========================================================================
+    // The shifted inputs are parked in point for one cycle, and the quadrant
+    // is folded in on the next, to keep the shift and the negation apart.
+    // Steps run in pairs 2k and 2k + 1, with k one-hot in pair.
     point_t             point;
-    logic [3:0]         index;
+    logic [6:0]         pair;
     logic signed [25:0] short_x;
     logic signed [25:0] short_y;
+    logic signed [25:0] even_x;
+    logic signed [25:0] even_y;
+    logic [15:0]        even_angle;
+    logic [15:0]        odd_angle;
+    point_t             middle;
+    logic signed [25:0] odd_x;
+    logic signed [25:0] odd_y;
 
     assign short_x = 26'(signed'(22'(frame_x >>> shift)));
     assign short_y = 26'(signed'(22'(frame_y >>> shift)));
+
+    always_comb begin
+        even_x     = '0;
+        even_y     = '0;
+        even_angle = '0;
+        odd_angle  = '0;
+        for (int k = 0; k < 7; k++) begin
+            if (pair[k]) begin
+                even_x     = even_x | (point.x >>> (2 * k));
+                even_y     = even_y | (point.y >>> (2 * k));
+                even_angle = even_angle | arctan(4'(2 * k));
+                odd_angle  = odd_angle | arctan(4'(2 * k + 1));
+            end
+        end
+    end
+
+    always_comb begin
+        if (!point.y[25]) begin
+            middle.x     = point.x + even_y;
+            middle.y     = point.y - even_x;
+            middle.angle = point.angle + even_angle;
+        end else begin
+            middle.x     = point.x - even_y;
+            middle.y     = point.y + even_x;
+            middle.angle = point.angle - even_angle;
+        end
+    end
+
+    always_comb begin
+        odd_x = '0;
+        odd_y = '0;
+        for (int k = 0; k < 7; k++) begin
+            if (pair[k]) begin
+                odd_x = odd_x | (middle.x >>> (2 * k + 1));
+                odd_y = odd_y | (middle.y >>> (2 * k + 1));
+            end
+        end
+    end
 
     always_ff @(posedge gated_clk) begin
         case (phase)
@@ -113,16 +148,25 @@ module cordic_vector (
                 zero  <= (in_x == '0) && (in_y == '0);
             end
             SHIFT: begin
-                if (short_x[25] && !short_y[25]) begin
-                    point <= {short_y, -short_x, 16'd16384};
-                end else if (short_x[25]) begin
-                    point <= {-short_y, short_x, 16'd49152};
-                end else begin
-                    point <= {short_x, short_y, 16'd0};
+                point <= {short_x, short_y, 16'd0};
+            end
+            QUADRANT: begin
+                if (point.x[25] && !point.y[25]) begin
+                    point <= {point.y, -point.x, 16'd16384};
+                end else if (point.x[25]) begin
+                    point <= {-point.y, point.x, 16'd49152};
                 end
             end
             ROTATE: begin
-                point <= step(step(point, index), index + 4'd1);
+                if (!middle.y[25]) begin
+                    point.x     <= middle.x + odd_y;
+                    point.y     <= middle.y - odd_x;
+                    point.angle <= middle.angle + odd_angle;
+                end else begin
+                    point.x     <= middle.x - odd_y;
+                    point.y     <= middle.y + odd_x;
+                    point.angle <= middle.angle - odd_angle;
+                end
             end
             default: begin
             end
@@ -135,7 +179,7 @@ module cordic_vector (
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
-            index <= '0;
+            pair  <= '0;
         end else if (flush) begin
             phase <= IDLE;
         end else begin
@@ -146,12 +190,15 @@ module cordic_vector (
                     end
                 end
                 SHIFT: begin
+                    phase <= QUADRANT;
+                end
+                QUADRANT: begin
                     phase <= ROTATE;
-                    index <= '0;
+                    pair  <= 7'd1;
                 end
                 ROTATE: begin
-                    index <= index + 4'd2;
-                    if (index == 4'd12) begin
+                    pair <= {pair[5:0], 1'b0};
+                    if (pair[6]) begin
                         phase <= RESULT;
                     end
                 end

@@ -15,7 +15,9 @@ module descrambler (
     output logic        ready,
     input  logic [3:0]  symbol,
     output logic        pilot,
+    output logic [2:0]  pilot_lane,
     output logic [2:0]  first_subcarrier,
+    input  logic [2:0]  read_lane,
     output logic [23:0] bits
 );
 
@@ -306,15 +308,19 @@ module descrambler (
     // ========================================================================
     // Lookup
     // ========================================================================
+    // The bits are read by read_lane, which the caller registers from
+    // pilot_lane, so that the symbol decode and the state select fall in
+    // separate cycles.
     logic [3:0]  lookup;
     logic [30:0] lane_x2;
     logic [46:0] window;
 
-    assign lookup  = symbol_lane(crs, symbol);
-    assign pilot   = lookup[3];
-    assign lane_x2 = x2_state[lookup[2:0]];
-    assign window  = {x1_extension(x1_state), x1_state} ^ {x2_extension(lane_x2), lane_x2};
-    assign bits    = 24'(window >> position[3:0]);
+    assign lookup     = symbol_lane(crs, symbol);
+    assign pilot      = lookup[3];
+    assign pilot_lane = lookup[2:0];
+    assign lane_x2    = x2_state[read_lane];
+    assign window     = {x1_extension(x1_state), x1_state} ^ {x2_extension(lane_x2), lane_x2};
+    assign bits       = 24'(window >> position[3:0]);
 
     always_comb begin
         logic [3:0] slot_position;

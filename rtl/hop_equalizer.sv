@@ -57,31 +57,6 @@ module hop_equalizer (
         OCCASION           = 3'd4
     } vector_source_t;
 
-    // Lane of a pilot symbol in the reference buffer
-    function automatic logic [2:0] symbol_lane(logic crs_signal, logic [3:0] symbol);
-        logic [2:0] lane;
-        if (crs_signal) begin
-            case (symbol)
-                4'd4:    lane = 3'd1;
-                4'd7:    lane = 3'd2;
-                4'd11:   lane = 3'd3;
-                default: lane = 3'd0;
-            endcase
-        end else begin
-            case (symbol)
-                4'd5:    lane = 3'd1;
-                4'd6:    lane = 3'd2;
-                4'd8:    lane = 3'd3;
-                4'd9:    lane = 3'd4;
-                4'd10:   lane = 3'd5;
-                4'd12:   lane = 3'd6;
-                4'd13:   lane = 3'd7;
-                default: lane = 3'd0;
-            endcase
-        end
-        return lane;
-    endfunction
-
     // Estimate order: the symbols of a pair alternate, single symbols follow
     function automatic logic [8:0] estimate_group(logic crs_signal, logic [2:0] group);
         logic [8:0] entry;
@@ -120,7 +95,9 @@ module hop_equalizer (
     logic        reference_ready;
     logic [3:0]  issue_symbol;
     logic        symbol_pilot;
+    logic [2:0]  symbol_lane;
     logic [2:0]  symbol_first;
+    logic [2:0]  issued_lane;
     logic [23:0] symbol_bits;
 
     descrambler u_descrambler (
@@ -137,7 +114,9 @@ module hop_equalizer (
         .ready            (reference_ready),
         .symbol           (issue_symbol),
         .pilot            (symbol_pilot),
+        .pilot_lane       (symbol_lane),
         .first_subcarrier (symbol_first),
+        .read_lane        (issued_lane),
         .bits             (symbol_bits)
     );
 
@@ -168,7 +147,6 @@ module hop_equalizer (
     logic [1:0]  issue_cost;
     logic [6:0]  issue_subcarrier;
     logic [9:0]  issue_element;
-    logic [23:0] issue_bits;
     logic [23:0] reference [8];
     logic        pop;
 
@@ -203,15 +181,8 @@ module hop_equalizer (
 
     assign issue_subcarrier = 7'(symbol_first) + 7'({issue_index, 2'b00}) + 7'({issue_index, 1'b0});
     assign issue_element    = {issue_symbol, 6'd0} + {3'd0, issue_symbol, 3'd0} + 10'(issue_subcarrier);
-    assign issue_bits       = mode_send ? reference[symbol_lane(crs, issue_symbol)] : symbol_bits;
 
     assign rd_bank = hop;
-
-    always_ff @(posedge gated_clk) begin
-        if (issue && !mode_send) begin
-            reference[symbol_lane(crs, issue_symbol)] <= symbol_bits;
-        end
-    end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -249,9 +220,10 @@ module hop_equalizer (
         logic       bit_b;
     } read_tag_t;
 
-    logic [23:0] issued_bits;
+    logic        issued_send;
     logic [3:0]  issued_index;
     logic [14:0] issued_tag;
+    logic [23:0] issued_bits;
     logic [4:0]  tag_valid;
     read_tag_t   tag [1:4];
 
@@ -265,9 +237,20 @@ module hop_equalizer (
         end
     end
 
+    // Reference bits are looked up in the cycle after the issue, by the
+    // registered lane, to keep the symbol decode out of the lookup.
+    assign issued_bits = issued_send ? reference[issued_lane] : symbol_bits;
+
+    always_ff @(posedge gated_clk) begin
+        if (tag_valid[0] && !issued_send) begin
+            reference[issued_lane] <= symbol_bits;
+        end
+    end
+
     always_ff @(posedge gated_clk) begin
         if (issue) begin
-            issued_bits  <= issue_bits;
+            issued_send  <= mode_send;
+            issued_lane  <= symbol_lane;
             issued_index <= issue_index;
             issued_tag   <= {issue_symbol, issue_subcarrier, issue_element[0], issue_last, issue_late,
                              issue_index == '0};
@@ -588,6 +571,7 @@ module hop_equalizer (
     logic signed [24:0] partial_low  [2];
     logic signed [24:0] partial_high [2];
     operation_t         partial_operation [2];
+    operation_t         product_operation [2];
     logic signed [32:0] product [2];
 
     always_ff @(posedge gated_clk) begin
@@ -596,6 +580,7 @@ module hop_equalizer (
             operand_w[j]    <= next_w[j];
             partial_low[j]  <= operand_x[j] * signed'({1'b0, operand_w[j][7:0]});
             partial_high[j] <= operand_x[j] * signed'(operand_w[j][16:8]);
+            product[j]      <= 33'(partial_low[j]) + 33'({partial_high[j], 8'd0});
         end
     end
 
@@ -603,18 +588,15 @@ module hop_equalizer (
         if (!rst_n) begin
             operation         <= '{default: '0};
             partial_operation <= '{default: '0};
+            product_operation <= '{default: '0};
         end else if (abort) begin
             operation         <= '{default: '0};
             partial_operation <= '{default: '0};
+            product_operation <= '{default: '0};
         end else begin
             operation         <= next_operation;
             partial_operation <= operation;
-        end
-    end
-
-    always_comb begin
-        for (int j = 0; j < 2; j++) begin
-            product[j] = 33'(partial_low[j]) + 33'({partial_high[j], 8'd0});
+            product_operation <= partial_operation;
         end
     end
 
@@ -657,23 +639,23 @@ module hop_equalizer (
             slope_i       <= '0;
             slope_q       <= '0;
         end else begin
-            correlation_i <= accumulate(correlation_i, partial_operation[0], product[0],
-                                        partial_operation[1], product[1], 1'b0, 1'b0);
-            correlation_q <= accumulate(correlation_q, partial_operation[0], product[0],
-                                        partial_operation[1], product[1], 1'b0, 1'b1);
-            slope_i       <= accumulate(slope_i, partial_operation[0], product[0],
-                                        partial_operation[1], product[1], 1'b1, 1'b0);
-            slope_q       <= accumulate(slope_q, partial_operation[0], product[0],
-                                        partial_operation[1], product[1], 1'b1, 1'b1);
+            correlation_i <= accumulate(correlation_i, product_operation[0], product[0],
+                                        product_operation[1], product[1], 1'b0, 1'b0);
+            correlation_q <= accumulate(correlation_q, product_operation[0], product[0],
+                                        product_operation[1], product[1], 1'b0, 1'b1);
+            slope_i       <= accumulate(slope_i, product_operation[0], product[0],
+                                        product_operation[1], product[1], 1'b1, 1'b0);
+            slope_q       <= accumulate(slope_q, product_operation[0], product[0],
+                                        product_operation[1], product[1], 1'b1, 1'b1);
         end
     end
 
     always_ff @(posedge gated_clk) begin
         for (int target = 0; target < 4; target++) begin
-            assert (!rst_n || !(partial_operation[0].valid && partial_operation[1].valid
-                      && (partial_operation[0].slope == partial_operation[1].slope)
-                      && (target[0] ? (partial_operation[0].imag_weight[1] && partial_operation[1].imag_weight[1])
-                                    : (partial_operation[0].real_weight[1] && partial_operation[1].real_weight[1]))))
+            assert (!rst_n || !(product_operation[0].valid && product_operation[1].valid
+                      && (product_operation[0].slope == product_operation[1].slope)
+                      && (target[0] ? (product_operation[0].imag_weight[1] && product_operation[1].imag_weight[1])
+                                    : (product_operation[0].real_weight[1] && product_operation[1].real_weight[1]))))
                 else $error("two products reach one correlation sum");
         end
     end
@@ -773,7 +755,8 @@ module hop_equalizer (
     logic send_empty;
 
     assign estimate_empty = (outstanding == '0) && !s1_valid && !operation[0].valid && !operation[1].valid
-                          && !partial_operation[0].valid && !partial_operation[1].valid;
+                          && !partial_operation[0].valid && !partial_operation[1].valid
+                          && !product_operation[0].valid && !product_operation[1].valid;
     assign send_empty     = (outstanding == '0) && !s1_valid;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
