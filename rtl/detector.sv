@@ -23,10 +23,12 @@ module detector (
     output logic [31:0] host_rd_data
 );
 
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         IDLE,
         SUM,
+        NOISE,
         SCALE,
+        LEVEL,
         SEARCH,
         DIFFERENCE,
         MAGNITUDE,
@@ -169,11 +171,29 @@ module detector (
     // ========================================================================
     // Detection
     // ========================================================================
-    // accumulator holds the bin sum, then noise * threshold, then the
-    // remainder of the division
+    // accumulator holds the bin sum, then noise * threshold, then |num| and
+    // the remainder of the division. Every add is split into two halves of
+    // about 20 bits to keep the carry chains short. The carry out of the low
+    // half is held in carry and enters the high half one cycle later, and
+    // NOISE and LEVEL fold the last one in.
     logic [39:0] accumulator;
-    logic [39:0] sum_next;
-    logic [39:0] scaled_next;
+    logic [1:0]  carry;
+    logic        phase;
+    logic [20:0] sum_low;
+    logic [19:0] sum_high;
+    logic [21:0] scaled_low;
+    logic [19:0] scaled_high;
+    logic [19:0] folded_high;
+    logic [20:0] difference_low;
+    logic [19:0] difference_high;
+    logic [20:0] negated_low;
+    logic [19:0] negated_high;
+    logic [18:0] denominator_low;
+    logic [15:0] denominator_high;
+    logic [18:0] trial_low;
+    logic [17:0] trial_high;
+    logic [17:0] trial_part;
+    logic [34:0] remainder_twice;
     logic [35:0] level;
     logic        above_level;
     logic        above_center;
@@ -184,22 +204,47 @@ module detector (
     logic [32:0] denominator_half;
     logic [2:0]  step;
     logic [7:0]  scale_bits;
+    logic [31:0] scale_addend;
     logic        negative;
     logic [6:0]  quotient;
-    logic [34:0] remainder_twice;
-    logic [35:0] trial;
 
-    assign sum_next     = accumulator + 40'(sample_power);
-    assign scaled_next  = {accumulator[38:0], 1'b0} + (scale_bits[7] ? 40'(noise) : 40'd0);
+    // Bin sum
+    assign sum_low  = {1'b0, accumulator[19:0]} + {1'b0, sample_power[19:0]};
+    assign sum_high = accumulator[39:20] + 20'(sample_power[31:20]) + 20'(carry);
+
+    // Shift and add, threshold bits from the top; the carry can reach 2 here
+    assign scale_addend = scale_bits[7] ? noise : 32'd0;
+    assign scaled_low   = {1'b0, accumulator[19:0], 1'b0} + 22'(scale_addend[19:0]);
+    assign scaled_high  = {accumulator[38:20], 1'b0} + {17'd0, carry, 1'b0}
+                        + 20'(scale_addend[31:20]);
+
+    assign folded_high = accumulator[39:20] + 20'(carry);
+
+    // num = P(bp + 1) - P(bp - 1) and its magnitude
+    assign difference_low  = {1'b0, plus_power[19:0]} - {1'b0, minus_power[19:0]};
+    assign difference_high = 20'(plus_power[31:20]) - 20'(minus_power[31:20]) - 20'(carry[0]);
+    assign negated_low     = {1'b0, ~accumulator[19:0]} + 21'd1;
+    assign negated_high    = ~accumulator[39:20] + 20'(carry[0]);
+
+    // den / 2 = 2 P(bp) - P(bp - 1) - P(bp + 1), low half with a borrow of
+    // up to two
+    assign denominator_low  = {2'b00, peak[15:0], 1'b0}
+                            - {2'b00, minus_power[16:0]} - {2'b00, plus_power[16:0]};
+    assign denominator_high = peak[31:16] - 16'(minus_power[31:17]) - 16'(plus_power[31:17])
+                            + {{14{denominator_half[18]}}, denominator_half[18:17]};
+
+    // Restoring division step, low half in phase 0 and sign in phase 1
+    assign remainder_twice = {accumulator[33:0], 1'b0};
+    assign trial_low       = {1'b0, remainder_twice[17:0]} - {1'b0, denominator_half[16:0], 1'b0};
+    assign trial_high      = {1'b0, remainder_twice[34:18]} - {2'b00, denominator_half[32:17]}
+                           - 18'(carry[0]);
+
     assign level        = accumulator[39:4];
     assign above_level  = 36'(sample_power) > level;
     assign above_center = sample_power > peak;
     assign last_bin     = sample_bin == 8'd255;
 
-    assign remainder_twice = {accumulator[33:0], 1'b0};
-    assign trial           = {1'b0, remainder_twice} - {2'b00, denominator_half, 1'b0};
-
-    assign stream_start = (state == SCALE) && (step == 3'd7);
+    assign stream_start = (state == LEVEL);
     assign stream_stop  = (state == SEARCH) && sample_valid && climbing && !above_center;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -209,6 +254,7 @@ module detector (
             detected <= 1'b0;
             climbing <= 1'b0;
             negative <= 1'b0;
+            phase    <= 1'b0;
             step     <= '0;
         end else if (abort) begin
             state <= IDLE;
@@ -227,19 +273,28 @@ module detector (
 
                 SUM: begin
                     if (sample_valid && last_bin) begin
-                        state <= SCALE;
-                        step  <= '0;
+                        state <= NOISE;
                     end
+                end
+
+                NOISE: begin
+                    state <= SCALE;
+                    step  <= '0;
                 end
 
                 SCALE: begin
                     step <= step + 3'd1;
                     if (step == 3'd7) begin
-                        state <= SEARCH;
+                        state <= LEVEL;
                     end
                 end
 
+                LEVEL: begin
+                    state <= SEARCH;
+                end
+
                 SEARCH: begin
+                    phase <= 1'b0;
                     if (sample_valid) begin
                         if (!climbing) begin
                             if (above_level) begin
@@ -258,19 +313,29 @@ module detector (
                 end
 
                 DIFFERENCE: begin
-                    state <= MAGNITUDE;
+                    phase <= !phase;
+                    if (phase) begin
+                        state <= MAGNITUDE;
+                    end
                 end
 
                 MAGNITUDE: begin
-                    state    <= DIVIDE;
-                    negative <= accumulator[39];
-                    step     <= '0;
+                    phase <= !phase;
+                    step  <= '0;
+                    if (!phase) begin
+                        negative <= accumulator[39];
+                    end else begin
+                        state <= DIVIDE;
+                    end
                 end
 
                 DIVIDE: begin
-                    step <= step + 3'd1;
-                    if (step == 3'd6) begin
-                        state <= FINISH;
+                    phase <= !phase;
+                    if (phase) begin
+                        step <= step + 3'd1;
+                        if (step == 3'd6) begin
+                            state <= FINISH;
+                        end
                     end
                 end
 
@@ -296,6 +361,7 @@ module detector (
             IDLE: begin
                 if (start) begin
                     accumulator <= '0;
+                    carry       <= '0;
                     minus_power <= '0;
                     peak        <= '0;
                     path_bin    <= '0;
@@ -306,19 +372,27 @@ module detector (
 
             SUM: begin
                 if (sample_valid) begin
-                    if (last_bin) begin
-                        noise       <= sum_next[39:8];
-                        accumulator <= '0;
-                        scale_bits  <= threshold;
-                    end else begin
-                        accumulator <= sum_next;
-                    end
+                    accumulator <= {sum_high, sum_low[19:0]};
+                    carry       <= {1'b0, sum_low[20]};
                 end
             end
 
+            NOISE: begin
+                noise       <= {folded_high, accumulator[19:8]};
+                accumulator <= '0;
+                carry       <= '0;
+                scale_bits  <= threshold;
+            end
+
             SCALE: begin
-                accumulator <= scaled_next;
+                accumulator <= {scaled_high, scaled_low[19:0]};
+                carry       <= scaled_low[21:20];
                 scale_bits  <= {scale_bits[6:0], 1'b0};
+            end
+
+            LEVEL: begin
+                accumulator[39:20] <= folded_high;
+                carry              <= '0;
             end
 
             SEARCH: begin
@@ -341,23 +415,37 @@ module detector (
                 end
             end
 
-            // num = P(bp + 1) - P(bp - 1), den / 2 = 2 P(bp) - P(bp - 1) - P(bp + 1)
+            // Low halves of num and den / 2, then the high halves
             DIFFERENCE: begin
-                accumulator      <= 40'(plus_power) - 40'(minus_power);
-                denominator_half <= {peak, 1'b0} - 33'(minus_power);
-            end
-
-            MAGNITUDE: begin
-                denominator_half <= denominator_half - 33'(plus_power);
-                if (accumulator[39]) begin
-                    accumulator <= -accumulator;
+                if (!phase) begin
+                    accumulator[19:0]      <= difference_low[19:0];
+                    carry                  <= {1'b0, difference_low[20]};
+                    denominator_half[18:0] <= denominator_low;
+                end else begin
+                    accumulator[39:20]      <= difference_high;
+                    denominator_half[32:17] <= denominator_high;
                 end
             end
 
-            // Restoring division of |num| * 128 by den, one quotient bit a cycle
+            MAGNITUDE: begin
+                if (!phase) begin
+                    if (accumulator[39]) begin
+                        accumulator[19:0] <= negated_low[19:0];
+                        carry             <= {1'b0, negated_low[20]};
+                    end
+                end else if (negative) begin
+                    accumulator[39:20] <= negated_high;
+                end
+            end
+
+            // Restoring division of |num| * 128 by den, one quotient bit in
+            // two cycles
             DIVIDE: begin
-                if (!trial[35]) begin
-                    accumulator <= 40'(trial);
+                if (!phase) begin
+                    trial_part <= trial_low[17:0];
+                    carry      <= {1'b0, trial_low[18]};
+                end else if (!trial_high[17]) begin
+                    accumulator <= 40'({trial_high[16:0], trial_part});
                     quotient    <= {quotient[5:0], 1'b1};
                 end else begin
                     accumulator <= 40'(remainder_twice);

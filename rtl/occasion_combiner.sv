@@ -213,50 +213,90 @@ module occasion_combiner (
     // ========================================================================
     // The read of a request overtakes the write-back of the two requests
     // before it, so a word still on its way to the bank is taken from the
-    // result register or from the copy of the last write instead.
+    // result register or from the copy of the last write instead. The choice
+    // is made in the access stage and registered, so that the operand stage
+    // has a plain one-hot AND-OR in front of its adders.
     logic        last_write_valid;
     logic [2:0]  last_write_bank;
     logic [7:0]  last_write_address;
     logic [47:0] last_write_word;
-    logic [47:0] bank_word;
+    logic        next_forward_result;
+    logic        next_forward_last_write;
     logic        forward_result;
     logic        forward_last_write;
+    logic [2:0]  select_bank;
     logic [47:0] stored_word;
 
+    assign next_forward_result = operand_valid && !operand_correlate && !abort
+                              && (operand_bank == access_bank)
+                              && (operand_address == access_address);
+
     always_comb begin
-        bank_word = '0;
-        for (int bank = 0; bank < 3; bank++) begin
-            if (operand_bank[bank]) begin
-                bank_word = bank_word | bank_rd_data[bank];
+        if (clear_start || abort) begin
+            next_forward_last_write = 1'b0;
+        end else if (write_back) begin
+            next_forward_last_write = (result_bank == access_bank)
+                                   && (result_address == access_address);
+        end else begin
+            next_forward_last_write = last_write_valid
+                                   && (last_write_bank == access_bank)
+                                   && (last_write_address == access_address);
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            forward_result     <= 1'b0;
+            forward_last_write <= 1'b0;
+            select_bank        <= '0;
+        end else begin
+            forward_result     <= next_forward_result;
+            forward_last_write <= next_forward_last_write && !next_forward_result;
+            if (next_forward_result || next_forward_last_write) begin
+                select_bank <= '0;
+            end else begin
+                select_bank <= access_bank;
             end
         end
     end
 
-    assign forward_result = write_back
-                         && (result_bank == operand_bank)
-                         && (result_address == operand_address);
-
-    assign forward_last_write = last_write_valid
-                             && (last_write_bank == operand_bank)
-                             && (last_write_address == operand_address);
-
     always_comb begin
+        stored_word = '0;
+        for (int bank = 0; bank < 3; bank++) begin
+            if (select_bank[bank]) begin
+                stored_word = stored_word | bank_rd_data[bank];
+            end
+        end
         if (forward_result) begin
-            stored_word = result_word;
-        end else if (forward_last_write) begin
-            stored_word = last_write_word;
-        end else begin
-            stored_word = bank_word;
+            stored_word = stored_word | result_word;
+        end
+        if (forward_last_write) begin
+            stored_word = stored_word | last_write_word;
         end
     end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             last_write_valid <= 1'b0;
-        end else if (clear_start || abort) begin
-            last_write_valid <= 1'b0;
-        end else if (write_back) begin
-            last_write_valid <= 1'b1;
+        end else begin
+            // The registered choice must match the one of the operand stage
+            if (operand_valid) begin
+                assert (forward_result == (write_back && (result_bank == operand_bank)
+                                           && (result_address == operand_address)))
+                    else $error("occasion_combiner: result forwarding out of step");
+                assert (forward_result || (forward_last_write == (last_write_valid
+                                           && (last_write_bank == operand_bank)
+                                           && (last_write_address == operand_address))))
+                    else $error("occasion_combiner: last-write forwarding out of step");
+                assert (forward_result || forward_last_write || (select_bank == operand_bank))
+                    else $error("occasion_combiner: bank selection out of step");
+            end
+
+            if (clear_start || abort) begin
+                last_write_valid <= 1'b0;
+            end else if (write_back) begin
+                last_write_valid <= 1'b1;
+            end
         end
     end
 
@@ -361,25 +401,25 @@ module occasion_combiner (
     // Correlation
     // ========================================================================
     // Two multipliers take the four products of a correlate over two cycles.
-    // Each product is formed as two 16x8 halves that the accumulator adds,
-    // so that one multiplier fits in a cycle. wI is negated for the second
-    // QQ product, so both sums only ever add.
+    // Each product is formed from four 16x4 partial products in one cycle,
+    // summed to two 16x8 halves in the next, and the accumulator adds both
+    // halves in the third. wI is negated for the second QQ product, so both
+    // sums only ever add.
     logic               multiply_first;
     logic               multiply_second;
     logic signed [15:0] factor_a;
     logic signed [16:0] factor_b;
     logic [15:0]        factor_c;
-    logic signed [7:0]  factor_c_high;
-    logic signed [8:0]  factor_c_low;
+    logic signed [3:0]  factor_c_top;
+    logic signed [4:0]  factor_c_nibble [3];
+    logic               partial_valid;
+    logic signed [19:0] partial_a [4];
+    logic signed [19:0] partial_b [4];
     logic               product_valid;
     logic signed [23:0] product_a_high;
     logic signed [23:0] product_a_low;
     logic signed [23:0] product_b_high;
     logic signed [23:0] product_b_low;
-    logic [39:0]        term_a_high;
-    logic [39:0]        term_a_low;
-    logic [39:0]        term_b_high;
-    logic [39:0]        term_b_low;
 
     assign multiply_first = result_valid && result_correlate;
 
@@ -405,43 +445,114 @@ module occasion_combiner (
         end
     end
 
-    assign factor_c_high = factor_c[15:8];
-    assign factor_c_low  = {1'b0, factor_c[7:0]};
+    // Top nibble signed, the other three unsigned
+    assign factor_c_top = factor_c[15:12];
+    for (genvar nibble = 0; nibble < 3; nibble++) begin : gen_nibble
+        assign factor_c_nibble[nibble] = {1'b0, factor_c[4 * nibble +: 4]};
+    end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             multiply_second <= 1'b0;
+            partial_valid   <= 1'b0;
             product_valid   <= 1'b0;
         end else if (abort) begin
             multiply_second <= 1'b0;
+            partial_valid   <= 1'b0;
             product_valid   <= 1'b0;
         end else begin
             multiply_second <= multiply_first;
-            product_valid   <= multiply_first || multiply_second;
+            partial_valid   <= multiply_first || multiply_second;
+            product_valid   <= partial_valid;
         end
     end
 
     always_ff @(posedge gated_clk) begin
         if (multiply_first || multiply_second) begin
-            product_a_high <= factor_a * factor_c_high;
-            product_a_low  <= factor_a * factor_c_low;
-            product_b_high <= factor_b * factor_c_high;
-            product_b_low  <= factor_b * factor_c_low;
+            for (int nibble = 0; nibble < 3; nibble++) begin
+                partial_a[nibble] <= factor_a * factor_c_nibble[nibble];
+                partial_b[nibble] <= factor_b * factor_c_nibble[nibble];
+            end
+            partial_a[3] <= factor_a * factor_c_top;
+            partial_b[3] <= factor_b * factor_c_top;
         end
     end
+
+    // Both factors times 16-bit cI or cQ stay within 24 bits per half. The
+    // products are zero whenever product_valid is low, so that the sums
+    // below need no gate on their terms.
+    always_ff @(posedge gated_clk) begin
+        if (partial_valid && !abort) begin
+            product_a_high <= {partial_a[3], 4'd0} + 24'(partial_a[2]);
+            product_a_low  <= {partial_a[1], 4'd0} + 24'(partial_a[0]);
+            product_b_high <= {partial_b[3], 4'd0} + 24'(partial_b[2]);
+            product_b_low  <= {partial_b[1], 4'd0} + 24'(partial_b[0]);
+        end else begin
+            product_a_high <= '0;
+            product_a_low  <= '0;
+            product_b_high <= '0;
+            product_b_low  <= '0;
+        end
+    end
+
+    // ========================================================================
+    // Correlation sums
+    // ========================================================================
+    // Each 40-bit sum adds in two halves split at bit 20. The carry of the
+    // low half, up to 2, enters the high half one cycle later, and settle
+    // folds the last one in before idle is raised.
+    logic        settle;
+    logic [39:0] term_a_high;
+    logic [39:0] term_a_low;
+    logic [39:0] term_b_high;
+    logic [39:0] term_b_low;
+    logic [1:0]  carry_i;
+    logic [1:0]  carry_q;
+    logic [21:0] corr_i_low;
+    logic [21:0] corr_q_low;
+    logic [19:0] corr_i_high;
+    logic [19:0] corr_q_high;
 
     assign term_a_high = {{8{product_a_high[23]}}, product_a_high, 8'd0};
     assign term_a_low  = {{16{product_a_low[23]}}, product_a_low};
     assign term_b_high = {{8{product_b_high[23]}}, product_b_high, 8'd0};
     assign term_b_low  = {{16{product_b_low[23]}}, product_b_low};
 
+    assign corr_i_low  = 22'(corr_i[19:0]) + 22'(term_a_high[19:0]) + 22'(term_a_low[19:0]);
+    assign corr_q_low  = 22'(corr_q[19:0]) + 22'(term_b_high[19:0]) + 22'(term_b_low[19:0]);
+    assign corr_i_high = corr_i[39:20] + term_a_high[39:20] + term_a_low[39:20] + 20'(carry_i);
+    assign corr_q_high = corr_q[39:20] + term_b_high[39:20] + term_b_low[39:20] + 20'(carry_q);
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle <= 1'b0;
+        end else begin
+            assert (!(idle && (carry_i != 2'd0 || carry_q != 2'd0)))
+                else $error("occasion_combiner: correlation carry left over while idle");
+            settle <= product_valid;
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carry_i <= '0;
+            carry_q <= '0;
+        end else if (corr_clear) begin
+            carry_i <= '0;
+            carry_q <= '0;
+        end else if (product_valid || settle) begin
+            carry_i <= corr_i_low[21:20];
+            carry_q <= corr_q_low[21:20];
+        end
+    end
+
     always_ff @(posedge gated_clk) begin
         if (corr_clear) begin
             corr_i <= '0;
             corr_q <= '0;
-        end else if (product_valid) begin
-            corr_i <= corr_i + term_a_high + term_a_low;
-            corr_q <= corr_q + term_b_high + term_b_low;
+        end else if (product_valid || settle) begin
+            corr_i <= {corr_i_high, corr_i_low[19:0]};
+            corr_q <= {corr_q_high, corr_q_low[19:0]};
         end
     end
 
@@ -449,7 +560,8 @@ module occasion_combiner (
     // Status
     // ========================================================================
     assign idle = !(request_valid || access_valid || operand_valid || result_valid
-                    || multiply_second || product_valid || clearing);
+                    || multiply_second || partial_valid || product_valid || settle
+                    || clearing);
 
     assign busy = !idle || clear_done || (|read_pending);
 
