@@ -83,7 +83,8 @@
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_dm",
-      "+test=busy"
+      "+test=busy",
+      "+test=weak"
     ]
   },
   "spec": "doc/otdoa_rx.rst",

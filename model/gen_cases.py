@@ -29,7 +29,8 @@ FLAG_LAST = 2
 # Paths are (delay in bins of 65.1 ns, power in dB relative to the first).
 # occasion_phases fixes the carrier phase of each occasion in turns, and
 # same_hop_phases repeats the first occasion's retuning phases in the others.
-# Both are drawn at random where a case leaves them out.
+# Both are drawn at random where a case leaves them out. power_shift, where a
+# case gives it, replaces the smallest shift that keeps the bin sums in 16 bits.
 
 
 @dataclass
@@ -49,6 +50,7 @@ class Case:
     full_scale: bool = False
     occasion_phases: list = None
     same_hop_phases: bool = False
+    power_shift: int = None
 
 
 CASES = [
@@ -67,6 +69,11 @@ CASES = [
          paths=[(240.6, 0.0), (247.3, -3.0)], frequency_offset=12.0, snr_db=8.0, seed=606),
     Case("cell_change/b", crs=True, cell_id=58, subframe=4, hops=3, occasions=1, seq_offset=90,
          paths=[(1.2, 0.0), (21.7, -5.0)], frequency_offset=-40.0, snr_db=12.0, seed=707),
+    # Elements of a few LSBs give vector inputs of a few bits, and the large
+    # shift leaves bins of zero power
+    Case("weak", crs=False, cell_id=1500, subframe=3, hops=2, occasions=2, seq_offset=70,
+         paths=[(12.3, 0.0), (19.8, -4.0)], frequency_offset=15.0, snr_db=10.0, seed=808, rms=3.0,
+         power_shift=19),
 ]
 
 # ============================================================================
@@ -196,7 +203,7 @@ def build_case(case, lanes=model.DESIGN_LANES):
     elements = element_stream(value_i, value_q)
 
     trial = model.measure(config, elements, lanes)
-    config.power_shift = power_shift_for(trial)
+    config.power_shift = power_shift_for(trial) if case.power_shift is None else case.power_shift
     powers = model.bin_powers(trial.bins_i, trial.bins_q, config.power_shift)
     config.threshold, threshold_range = threshold_for(powers, case.paths[0][0])
     if config.threshold is None:
