@@ -5,7 +5,10 @@ module delay_sweep #(
     parameter int LANES = 3
 ) (
     input  logic        clk,
+    // rst_n also quiets the read-path assertion
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic        test_enable,
     /* verilator lint_off SYMRSVDWORD */
     input  logic        abort,
