@@ -25,7 +25,7 @@ port                dir    width   clock       description
 ``scan_en``         in     1                   scan shift enable, 0 in functional mode
 ``test_mode``       in     1                   test mode, bypasses the reset synchronizers, 0 in functional mode
 ``scan_in``         in     8       per chain   scan chain inputs (chains 0 to 5 ``clk_core``, 6 ``hclk``, 7 ``clk_dm``)
-``scan_out``        out    8       per chain   scan chain outputs, 0 in functional mode
+``scan_out``        out    8       per chain   scan chain outputs, gated by ``test_mode``, so 0 in functional mode
 ``clk_dm``          in     1                   demodulator sample clock, 30.72 MHz
 ``rst_dm_n``        in     1       async       demodulator domain reset
 ``dm_valid``        in     1       ``clk_dm``  element valid

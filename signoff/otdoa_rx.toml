@@ -59,4 +59,4 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched on the placed database; the RTL ties scan_out low"
+reason = "scan chains are stitched on the placed database, and each scan_out is its chain end ANDed with test_mode"
