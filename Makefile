@@ -5,6 +5,8 @@
 DESIGN    := otdoa_rx
 BUILD     := build/$(DESIGN)
 LOGS      := $(BUILD)/logs
+STAMPS    := $(BUILD)/stamps
+SHELL     := /bin/bash
 OPENROAD  := openroad -exit -no_init
 YOSYS     := yosys
 
@@ -13,11 +15,50 @@ SETTINGS  := flow/settings.tcl design.json
 SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sdc
 
 # Yosys's ABC hangs with a long TMPDIR
-export TMPDIR := /tmp
+export TMPDIR    := /tmp
+export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place check clean
+.PHONY: all synth floorplan pdn place check ci ci-checks clean FORCE
+.DELETE_ON_ERROR:
 
 all: place
+
+# ============================================================================
+# Stamps
+# ============================================================================
+# A checkout gives every file a new date, so a stage is rerun only when the
+# checksums of its inputs change. Each stamp is rewritten on every run but
+# replaced only when its content differs, and keeps its date otherwise.
+# Of design.json only the keys that the flow reads count, so a change to
+# the testbench's entries reruns nothing.
+DESIGN_KEYS := top files inc macros
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE design.json,$^); echo "tools $(1)"; \
+	   python3 -c "import json; d = json.load(open('design.json')); \
+	       print(json.dumps({k: d.get(k) for k in '$(DESIGN_KEYS)'.split()}))"; \
+	   env | grep '^ABC_VARIANT=' || true; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+YOSYS_VERSION    = $(shell $(YOSYS) -V)
+OPENROAD_VERSION = $(shell openroad -version 2>/dev/null | tail -1)
+
+$(STAMPS)/synth: flow/synth.tcl $(RTL) $(SETTINGS) FORCE
+	$(call stamp,$(YOSYS_VERSION))
+
+$(STAMPS)/floorplan: flow/floorplan.tcl $(BUILD)/1_synth.v $(SDC) $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(STAMPS)/pdn: flow/pdn.tcl $(BUILD)/2_1_floorplan.odb $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(STAMPS)/place: flow/place.tcl $(BUILD)/2_2_pdn.odb $(SDC) $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(STAMPS)/picture: flow/picture.py $(BUILD)/3_place.def FORCE
+	$(call stamp,$(shell klayout -v))
 
 # ============================================================================
 # Stages
@@ -27,22 +68,22 @@ floorplan: $(BUILD)/2_2_pdn.odb
 pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb $(BUILD)/reports/place.png
 
-$(BUILD)/1_synth.v: flow/synth.tcl $(RTL) $(SETTINGS)
+$(BUILD)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	@cat $(BUILD)/reports/synth_summary.txt
 
-$(BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(BUILD)/1_synth.v $(SDC) $(SETTINGS)
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_1_floorplan.log; exit 1)
 
-$(BUILD)/2_2_pdn.odb: flow/pdn.tcl $(BUILD)/2_1_floorplan.odb $(SETTINGS)
+$(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/2_2_pdn.log 2>&1 || (tail -20 $(LOGS)/2_2_pdn.log; exit 1)
 
-$(BUILD)/3_place.odb: flow/place.tcl $(BUILD)/2_2_pdn.odb $(SDC) $(SETTINGS)
+$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
-	@cat $(BUILD)/reports/place_timing.txt
+	@cat $(BUILD)/reports/place_timing.txt $(BUILD)/reports/place_units.txt
 
-$(BUILD)/reports/place.png: flow/picture.py $(BUILD)/3_place.odb
+$(BUILD)/reports/place.png: $(STAMPS)/picture
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/3_place.def -rd png=$@ \
 	    > $(LOGS)/3_picture.log 2>&1 || (tail -20 $(LOGS)/3_picture.log; exit 1)
 
@@ -51,6 +92,23 @@ $(BUILD)/reports/place.png: flow/picture.py $(BUILD)/3_place.odb
 # ============================================================================
 check: $(BUILD)/3_place.odb
 	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Constraints in both modes, macros, supplies and the floorplan targets of
+# the placed database, the three sessions side by side
+ci-checks: $(BUILD)/3_place.odb
+	MODE=func  $(OPENROAD) scripts/ci_checks.tcl > $(LOGS)/ci_func.log 2>&1 & func=$$!; \
+	MODE=shift $(OPENROAD) scripts/ci_checks.tcl > $(LOGS)/ci_shift.log 2>&1 & shift=$$!; \
+	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/ci_floorplan.log 2>&1; \
+	floorplan=$$?; wait $$func; func=$$?; wait $$shift; shift=$$?; \
+	grep -hE '^(pass|FAIL|note|  )' $(LOGS)/ci_func.log $(LOGS)/ci_shift.log $(LOGS)/ci_floorplan.log; \
+	echo "func $$func, shift $$shift, floorplan $$floorplan"; \
+	test $$func -eq 0 -a $$shift -eq 0 -a $$floorplan -eq 0
+
+# From a clean build folder, as CI runs it. One make for all goals, so that
+# the stamps are read once and a file changed meanwhile reruns nothing.
+ci:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory place ci-checks
 
 clean:
 	rm -rf $(BUILD)

@@ -23,17 +23,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 # TopMetal1 straps are the block's supply pins. TopMetal2 belongs to the
-# chip, so the grid stops below it. Metal5 carries straps only over the
-# macros: core straps on Metal5 lie parallel to the rails and block the via
-# stacks from the rails to TopMetal1 (PDN-0179, seen with straps of either
-# net over the rails).
+# chip, so the grid stops below it. The rails reach TopMetal1 by via stacks
+# where the straps cross them. Metal5 runs parallel to the rails, so a core
+# strap over a rail would block those stacks (PDN-0179): the Metal5 straps
+# are centred between two rails, and their pitch is the TopMetal1 pitch, a
+# whole number of rows, so every one of them stays clear of the stacks.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer Metal5 -width $core_m5_width \
+    -pitch $core_m5_pitch -offset $core_m5_offset -spacing $core_m5_spacing
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_strap_width \
     -pitch $tm1_strap_pitch -offset $tm1_strap_offset
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # ============================================================================
 # Macro grid

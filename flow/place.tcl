@@ -7,8 +7,12 @@ set_thread_count $threads
 # ============================================================================
 # Design and parasitics
 # ============================================================================
+# Setup is repaired and reported at the slow corner, hold at both
 read_views
-read_corner_libs $place_corner
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+}
 read_db $build_dir/2_2_pdn.odb
 read_sdc constraints/func.sdc
 
@@ -46,6 +50,13 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+
+# ============================================================================
+# Setup repair
+# ============================================================================
+# The margin covers what legalisation, the clock tree and routing take back
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util \
+    -repair_tns $repair_tns
 
 # ============================================================================
 # ECO spares
@@ -118,7 +129,10 @@ proc add_spares {unit} {
               [expr {$anchor_x / double($dbu)}] [expr {$anchor_y / double($dbu)}]]
 }
 
+# Repair buffers, ties and spares get their supplies here, the spares
+# before dont_touch, which global_connect respects (ODB-0383)
 foreach unit $spare_units { add_spares $unit }
+global_connect
 set_dont_touch [get_cells spare_*]
 
 # ============================================================================
@@ -126,7 +140,15 @@ set_dont_touch [get_cells spare_*]
 # ============================================================================
 detailed_placement
 optimize_mirroring
+
+# Legalisation costs the worst paths 0.1 to 0.4 ns, so a second repair runs
+# on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util \
+    -repair_tns $repair_tns
+detailed_placement
 check_placement -verbose
+global_connect
 
 # ============================================================================
 # Reports
@@ -135,16 +157,102 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
-set timing [open $report_dir/place_timing.txt w]
-puts $timing "func mode, slow corner, placement parasitics, derates and uncertainty of the SDC"
-close $timing
-report_worst_slack -max -digits 3 >> $report_dir/place_timing.txt
-report_tns -digits 3 >> $report_dir/place_timing.txt
-report_worst_slack -min -digits 3 >> $report_dir/place_timing.txt
-report_checks -path_delay max -group_path_count 1 -format end >> $report_dir/place_timing.txt
+set summary [open $report_dir/place_timing.txt w]
+puts $summary "func mode, placement parasitics, derates and uncertainty of the SDC"
+puts $summary ""
+puts $summary [format "%-32s %10s" item value]
+# A later search frees the paths of an earlier one, so each is read at once
+proc slacks {paths} {
+    lmap path $paths { get_property $path slack }
+}
 
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+set worst_setup [tcl::mathfunc::min {*}[slacks [find_timing_paths -path_delay max -scenes slow]]]
+# Endpoints within this slack are listed by unit, failing or not
+set unit_slack 0.5
+set critical {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $unit_slack] {
+    lappend critical [list [get_property $path endpoint] [get_property $path startpoint] \
+                          [get_property $path slack]]
+}
+set failing [lmap path $critical { if {[lindex $path 2] < 0} { set path } else continue }]
+set tns 0.0
+foreach path $failing { set tns [expr {$tns + [lindex $path 2]}] }
+puts $summary [format "%-32s %10.3f" "setup WNS, slow (ns)" $worst_setup]
+puts $summary [format "%-32s %10.3f" "setup TNS, slow (ns)" $tns]
+puts $summary [format "%-32s %10d" "failing endpoints, slow" [llength $failing]]
+foreach corner {slow fast} {
+    set worst [tcl::mathfunc::min {*}[slacks [find_timing_paths -path_delay min -scenes $corner]]]
+    puts $summary [format "%-32s %10.3f" "hold WNS, $corner (ns)" $worst]
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts $summary [format "%-32s %10d" "instances" [llength [$block getInsts]]]
+puts $summary [format "%-32s %10.0f" "cell area (um2)" $cell_area]
+puts $summary [format "%-32s %10.1f" "utilization (%)" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary ""
+close $summary
+report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report_dir/place_timing.txt
+report_checks -path_delay min -scenes fast -group_path_count 1 -format end >> $report_dir/place_timing.txt
+
+# Endpoints by unit, the hierarchy above each endpoint's register
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} { return "(ports)" }
+    set inst [lindex [split $name /] 0]
+    set dot [string last . $inst]
+    expr {$dot < 0 ? "(top)" : [string range $inst 0 [expr {$dot - 1}]]}
+}
+
+set units {}
+foreach path $critical {
+    lassign $path endpoint startpoint slack
+    set unit [unit_of $endpoint]
+    if {![dict exists $units $unit]} {
+        dict set units $unit [list 0 0 0.0 $slack $endpoint $startpoint]
+    }
+    lassign [dict get $units $unit] near count tns worst worst_end worst_start
+    if {$slack < $worst} { lassign [list $slack $endpoint $startpoint] worst worst_end worst_start }
+    if {$slack < 0} {
+        incr count
+        set tns [expr {$tns + $slack}]
+    }
+    dict set units $unit [list [incr near] $count $tns $worst $worst_end $worst_start]
+}
+set by_unit [open $report_dir/place_units.txt w]
+puts $by_unit "setup, slow corner: endpoints under $unit_slack ns of slack by unit, worst first"
+puts $by_unit ""
+puts $by_unit [format "%-40s %7s %7s %9s %9s  %s" unit "< $unit_slack" failing "WNS (ns)" "TNS (ns)" \
+                   "worst path"]
+set rows [lsort -real -index 4 [lmap {unit row} $units { list $unit {*}$row }]]
+foreach row $rows {
+    lassign $row unit near count tns worst worst_end worst_start
+    puts $by_unit [format "%-40s %7d %7d %9.3f %9.2f  %s -> %s" $unit $near $count $worst $tns \
+                       [get_full_name $worst_start] [get_full_name $worst_end]]
+}
+close $by_unit
+set paths [open $report_dir/place_unit_paths.txt w]
+close $paths
+foreach row $rows {
+    report_checks -path_delay max -scenes slow -to [lindex $row 5] -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 >> $report_dir/place_unit_paths.txt
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $report_dir/place_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    -digits 3 > $report_dir/place_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/place_electrical.txt
 report_design_area

@@ -14,7 +14,9 @@ set design_name   [dict get $design top]
 set rtl_files     [dict get $design files]
 set macro_masters [dict get $design macros]
 
+# A trial build goes to its own folder (BUILD_DIR)
 set build_dir   build/$design_name
+if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 set report_dir  $build_dir/reports
 set log_dir     $build_dir/logs
 file mkdir $build_dir $report_dir $log_dir
@@ -68,7 +70,22 @@ proc macro_lefs {} {
 # ============================================================================
 set synth_corner      slow
 set synth_period_ps   8510
-set abc_script        $::env(FLOW_HOME)/scripts/abc_area.script
+# The area script (map -B 0.9 against the period) placed faster than the
+# delay script at two lanes: -2.52 against -3.01 ns before repair, with 6%
+# fewer cells and 9% less area.
+set abc_variant       area
+if {[info exists ::env(ABC_VARIANT)]} { set abc_variant $::env(ABC_VARIANT) }
+
+# ABC scripts without the platform's 'buffer -c', which fanned every net out
+# through tens of thousands of buffers that the floorplan then removed. The
+# resizer buffers the placed netlist instead.
+set abc_scripts {
+    area    {strash; dch; map -B 0.9; topo; stime -c; upsize -c; dnsize -c}
+    delay   {&get -n; &st; &dch; &nf; &st; &syn2; &if -g -K 6; &synch2; &nf;
+             &st; &syn2; &if -g -K 6; &synch2; &nf; &put;
+             topo; stime -c; upsize -c; dnsize -c}
+}
+set abc_script +[string map {"\n" " "} [dict get $abc_scripts $abc_variant]]
 set clock_gate_cell   sg13g2_slgcp_1
 set clock_gate_ports  GATE:CLK:GCLK
 set clock_gate_test   SCE
@@ -95,15 +112,15 @@ set dont_use_cells {
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The outline was derived from the first synthesis of the full design, with
-# the mapping buffers removed and scan flops counted: 1.096 mm2 of cells and
-# 1.463 mm2 of macros at 52% give 4.92 mm2 of core. The die is 4:1, and the
-# core is a whole number of sites (0.48 um) and rows (3.78 um).
+# The outline was derived from the synthesis at two lanes, with scan flops
+# counted: 0.946 mm2 of cells and 1.463 mm2 of macros at 52% give 4.63 mm2
+# of core. The die is 4:1, and the core is a whole number of sites (0.48 um)
+# and rows (3.78 um).
 set site            CoreSite
 set target_util     0.52
 set aspect_ratio    4.0
-set core_width      4470.24
-set core_height     1099.98
+set core_width      4334.40
+set core_height     1065.96
 set margin_x        10.08
 set margin_y        11.34
 set row_height      3.78
@@ -137,14 +154,25 @@ set tm1_strap_offset 18.9
 set macro_m5_width   2.0
 set macro_m5_pitch   40.0
 
+# Core straps on Metal5, VDD then VSS half a pitch above, each centred
+# between two rails. pdngen measures this offset to the strap's centre: at
+# the lower edge, every strap lay on a VDD rail (PDN-0179).
+set core_m5_width    2.0
+set core_m5_pitch    $tm1_strap_pitch
+set core_m5_offset   [expr {5.5 * $row_height}]
+set core_m5_spacing  [expr {$core_m5_pitch / 2 - $core_m5_width}]
+
 # ============================================================================
 # Placement
 # ============================================================================
 set min_route_layer  Metal2
 set max_route_layer  Metal5
 set place_density    0.62
-set place_corner     slow
+set setup_margin     0.2
+set repair_max_util  70
+set repair_tns       100
 set threads          8
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set spare_cells {
     sg13g2_nand2_2 6
     sg13g2_nor2_2  6

@@ -21,7 +21,8 @@ delete t:\$print
 # ============================================================================
 # Generic synthesis, flat
 # ============================================================================
-synth -top $design_name -flatten -run :fine
+# Booth encoding halves the partial products of every multiplier
+synth -top $design_name -flatten -booth -run :fine
 opt -full
 synth -top $design_name -run fine:check -noabc
 
@@ -61,8 +62,8 @@ opt
 
 setundef -zero
 
-# The stock script of ABC gives slow logic on IHP, so the area script is
-# used, which maps for delay against the core period.
+# The platform's default script gives slow logic on IHP, so both scripts
+# here map for delay against the core period.
 set constraint_file $build_dir/abc.constr
 set constraint [open $constraint_file w]
 puts $constraint "set_driving_cell sg13g2_buf_4"
@@ -142,8 +143,15 @@ puts $summary [format "%-34s %14.1f" "cell area without buffers (um2)" $logic_ar
 puts $summary [format "%-34s %14.1f" "scan flop increase (um2)" [dict get $totals scan_area]]
 puts $summary [format "%-34s %14.1f" "cell area with scan (um2)" $placed_area]
 puts $summary [format "%-34s %14.1f" "macro area (um2)" [dict get $totals macro_area]]
-puts $summary [format "%-34s %14.1f" "core area at 52% (um2)" \
-    [expr {($placed_area + [dict get $totals macro_area]) / $target_util}]]
+set core_area [expr {($placed_area + [dict get $totals macro_area]) / $target_util}]
+puts $summary [format "%-34s %14.1f" "core area at 52% (um2)" $core_area]
+
+# Core of that area inside a 4:1 die, in whole rows and sites
+set offset [expr {2 * ($aspect_ratio * $margin_y - $margin_x)}]
+set height [expr {(sqrt($offset ** 2 + 4 * $aspect_ratio * $core_area) - $offset) / (2 * $aspect_ratio)}]
+set height [expr {round($height / $row_height) * $row_height}]
+set width  [expr {round(($aspect_ratio * ($height + 2 * $margin_y) - 2 * $margin_x) / 0.48) * 0.48}]
+puts $summary [format "%-34s %14s" "core outline, die 4:1 (um)" [format "%.2f x %.2f" $width $height]]
 puts $summary ""
 puts $summary [format "%-34s %14s %8s" "clock domain" flops gates]
 foreach clock $clock_ports {
