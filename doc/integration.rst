@@ -1,0 +1,102 @@
+===================================
+Friedberg-PRE integration notes
+===================================
+
+1 Block
+=======
+
+``otdoa_rx`` is delivered as a hard block for the modem top: GDS, the
+gate-level netlist, the SDC of each mode, a LEF abstract and Liberty timing
+views. It sits in the strip between the OFDM demodulator to the south and the
+DSP subsystem to the north. Its signals use Metal1 to Metal5, its supply pins
+are TopMetal1 straps, and TopMetal2 is left to the chip.
+
+2 Floorplan
+===========
+
+2.1 Outline
+-----------
+
+The outline follows from the first synthesis at the chosen lane count.
+Utilization is the standard-cell area with scan flops plus the macro area,
+over the core area, and is 52% at the floorplan. The outline is a 4:1
+rectangle with the long edges north and south, so the core height is
+sqrt(A / 4) for a core area A.
+
+The derivation is given below for the two-lane synthesis of run 02
+(``runs/``). The core was fixed from an earlier synthesis of the same RTL at
+52.25%, and the final synthesis fills it to 52.6%.
+
+================================  ========================  ======================
+quantity                          formula                   value
+================================  ========================  ======================
+cell area with scan               synthesis                 0.965 mm2
+macro area                        12 macros                 1.463 mm2
+core area at 52%                  (cells + macros) / 0.52   4.67 mm2
+core outline                      4:1, on the site grid     4334.40 x 1065.96 um
+die outline                       core plus margins         4354.56 x 1088.64 um
+================================  ========================  ======================
+
+2.2 Macros
+----------
+
+The macros are placed from the data flow by ``flow/floorplan.tcl``, which
+finds them by master and instance name. The capture banks B0 to B7 stand in
+two rows of four along the south and north core edges, flush with the edge,
+with their pins facing the central band. The south row is mirrored (MX) and
+leaves an 80 um gap between B1 and B2 for the demodulator pins. The three
+combiner banks form a middle row in the east half with their pins facing
+south, and the profile bank stands on the north edge east of B7.
+
+The central band between the capture rows is 1065.96 - 2 x 191.34 = 683 um
+high, of which the combiner row takes 118.78 um, which leaves channels of
+about 282 um above and below it. The
+channels above and below the combiner row carry the capture banks' 64-bit
+read buses to the bank mux and the combiner words to the lanes.
+
+2.3 Pins
+--------
+
+The pins are placed by edge as listed below. No pin is placed on the east
+edge.
+
+=========  ================================================  =====
+edge       pins                                              count
+=========  ================================================  =====
+south      ``clk_dm``, ``rst_dm_n``, ``dm_*``                44
+north      ``hclk``, ``ahb_*``, ``irq``                      89
+west       ``clk_core``, ``rst_core_n``, ``scan_en``,        20
+           ``test_mode``, ``scan_in``, ``scan_out``
+=========  ================================================  =====
+
+The 44 demodulator pins lie in the 80 um gap between B1 and B2, at a pitch of
+about 1.8 um on two layers.
+
+3 Clocks and resets
+===================
+
+The three clocks are asynchronous to each other and have no phase
+relationship at the boundary. ``clk_core`` enters at the middle of the west
+edge. Every crossing is inside the block. The top must keep each reset
+asserted for at least 130 ns (four cycles of ``clk_dm``) so that every
+neighbouring domain sees it. ``ahb_hresetn`` must be released in step with
+``hclk``, as the AHB fabric does.
+
+The port budgets are counted from the mean clock arrival at the port
+registers. They are the specification's: 13.0 ns in and out on the
+demodulator port, 8.3 ns in and 9.2 ns out on AHB-Lite, and 9.2 ns on
+``irq``.
+
+4 Power
+=======
+
+The block's grid has Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, which are the block's supply pins. Over the macros the
+Metal5 straps cross the macros' Metal4 supply pins at a 40 um pitch. Over the
+standard cells one VDD and one VSS strap, 2 um wide, run every 75.6 um
+(20 rows), each centred between two rails, so that the via stacks from the
+rails to TopMetal1 pass beside them. The static IR-drop analysis feeds each rail where the
+chip's TopMetal2 straps are assumed to cross the block's TopMetal1 straps.
+The specification's 3% limit on each rail applies to the drop inside the
+block, from those crossings down; the drop on the chip's own grid above them
+adds to it and must be budgeted by the chip.

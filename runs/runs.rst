@@ -1,0 +1,15 @@
+=============
+Run table
+=============
+
+Every run that decided something is listed below, with a record in the
+folder of its name. Timing is at the slow corner with OCV and uncertainty;
+hold before the clock tree uses ideal clocks. Overflow and DRC are given once
+the run reaches global and detailed routing.
+
+=================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================
+run                stage        WNS (ns)     TNS (ns)    hold (ns)   overflow  DRC    cell area    note
+=================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================
+r01_first_synth    placement    -2.61        -149.6      -0.53       -         -      1.096 mm2    three lanes, no repair
+r02_two_lanes      placement    -0.385       -5.40       -0.456      -         -      0.965 mm2    two lanes, RTL timing fixes
+=================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================
