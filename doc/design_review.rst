@@ -25,7 +25,9 @@ R1     A reset of one domain alone leaves the other side of  high      Every cro
        done toggle seen as an event, no ERROR possible.                falls first. ``dm_ready`` stays low until both FIFO sides are up.
 R2     Bin 255 at three lanes needs three words in one       high      Each combiner bank holds 192 contiguous subcarriers, and each     ``test=workload`` (FIGURE
        cycle, so the profile takes 49,536 cycles.                      lane has a second operand select for its own bank in the last     profile_cycles), profile compared
-                                                                       pass.                                                             with the model
+                                                                       pass. The design is built with two lanes, which need no split;    with the model
+                                                                       the split stays in the RTL for three lanes and is not exercised
+                                                                       by the testbench.
 R3     Registers at the bank inputs make the capture read    medium    The read address goes from the reader's register to the macro     assertions in ``bank_mux`` and
        five cycles against a bound of four.                            pins with no register between.                                    ``delay_sweep``, placed slow-corner
                                                                                                                                          timing of both paths
@@ -35,8 +37,8 @@ R5     48-bit lane accumulators wrap on a full-scale bin.    medium    50-bit ac
                                                                        POWER_SHIFT with saturation to 16 bits.
 R6     A synchronized AHB reset loses the write in the       medium    ``ahb_hresetn`` is used directly and timed by recovery and        ``test=reset_ahb``
        first cycle after release.                                      removal against the AHB input budget.
-R7     Synthesis ties the test enable of inserted clock      medium    The synthesis script connects every inserted gate's test enable   scan shift simulation through every
-       gates low, so flops miss shift clocks.                          to ``scan_en``.                                                   chain
+R7     Synthesis ties the test enable of inserted clock      medium    The synthesis script connects every inserted gate's test enable   ``scripts/scan_flush.sh``, shift
+       gates low, so flops miss shift clocks.                          to ``scan_en``.                                                   through every chain
 R8     The ECO clip bit has no crossing and no spare room    medium    The ECO carries the clip event by its own toggle and              ECO sign-off run and its bench run
        at the register file.                                           synchronizer; spares and free sites are kept at the register
                                                                        file, the capture writer and the combiner.
