@@ -75,3 +75,35 @@ S6     The clip toggle can lose an even number of clip       medium    Not built
        events that follow each other closely.                          and sends a new toggle only after ``hclk`` has acknowledged the
                                                                        last (specification, section 8).
 =====  ====================================================  ========  ================================================================  =====================================
+
+4 Known weaknesses
+==================
+
+The weaknesses below were found by the model's delay sweeps, by the mutant
+check or by reasoning. None has a fix in this revision.
+
+=====  ================================================================  ===============================================
+id     weakness                                                          evidence
+=====  ================================================================  ===============================================
+W1     The edge sums L and U add pilots six subcarriers apart and        model sweep: at 6 dB the path near 85 and 250
+       cancel near 85.3 bins of delay, and are weak beyond about 50      bins is missed or moved by up to 9 bins; exact
+       bins, so stitching is noise-limited there. A correlation of the   without noise at every delay tried
+       adjacent pilots of neighbouring hops would avoid it.
+W2     Two paths 4 to 7 bins apart make the channel's phase non-linear   model sweep: the ``small`` channel (two hops) is
+       across the stitch, which leaves a phase step at every hop.        not found from 50 bins up
+W3     The occasion phase aligns hop 0 only; at low SNR the later hops   model: ``occasion_flip`` at 60 bins and 3 dB
+       of different occasions add less than coherently.                  gives 1.3 times one occasion's peak, not 4
+W4     The carrier offset is estimated per hop and is noisy at low SNR.  model: theta spread of about +-500 at 3 dB
+W5     The PRS pattern leaves an alias 18 dB down, 170.67 bins before    model
+       the path, which a low THRESHOLD can take as the first path.
+W6     The 24-bit combiner wrap and the 50-bit reach of the lane         arithmetic: sums stay below 2^20 with 15
+       accumulators can't be reached from the demodulator port.          occasions; ``full_scale`` reaches 2^40
+W7     Three mutants survive: the capture writer left armed after an     mutant check of ``signoff``; the bench's abort
+       abort (visible only in a two-cycle window before a new arm),      runs pass on all three
+       a start condition of the equalizer's hop counter stuck at 1 and
+       the descrambler's load stuck at 1 (both need a start while busy,
+       which the control never sends).
+W8     The worst occasion takes 4,046 of the 4,096 equalizer cycles.     equalizer unit bench
+W9     The bin-255 split is built for three lanes but not exercised by   the lane unit bench checked it against the model
+       the committed testbench at two lanes.                             at 2, 3 and 4 lanes; that bench is not kept
+=====  ================================================================  ===============================================
