@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : flow of otdoa_rx from RTL through placement
+# Makefile : flow of otdoa_rx from RTL through scan stitching
 # ----------------------------------------------------------------------------
 
 DESIGN    := otdoa_rx
@@ -18,10 +18,10 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place check ci ci-checks clean FORCE
+.PHONY: all synth floorplan pdn place scan flush check ci ci-checks clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: scan
 
 # ============================================================================
 # Stamps
@@ -57,6 +57,9 @@ $(STAMPS)/pdn: flow/pdn.tcl $(BUILD)/2_1_floorplan.odb $(SETTINGS) FORCE
 $(STAMPS)/place: flow/place.tcl $(BUILD)/2_2_pdn.odb $(SDC) $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
+$(STAMPS)/scan: scripts/scan_stitch.tcl $(BUILD)/3_place.odb $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
 $(STAMPS)/picture: flow/picture.py $(BUILD)/3_place.def FORCE
 	$(call stamp,$(shell klayout -v))
 
@@ -67,6 +70,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
 pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb $(BUILD)/reports/place.png
+scan: $(BUILD)/3_scan.odb
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
@@ -83,6 +87,10 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
 	@cat $(BUILD)/reports/place_timing.txt $(BUILD)/reports/place_units.txt
 
+$(BUILD)/3_scan.odb: $(STAMPS)/scan
+	$(OPENROAD) scripts/scan_stitch.tcl > $(LOGS)/3_scan.log 2>&1 || (tail -20 $(LOGS)/3_scan.log; exit 1)
+	@cat $(BUILD)/reports/scan_chains.txt
+
 $(BUILD)/reports/place.png: $(STAMPS)/picture
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/3_place.def -rd png=$@ \
 	    > $(LOGS)/3_picture.log 2>&1 || (tail -20 $(LOGS)/3_picture.log; exit 1)
@@ -90,15 +98,20 @@ $(BUILD)/reports/place.png: $(STAMPS)/picture
 # ============================================================================
 # Checks
 # ============================================================================
-check: $(BUILD)/3_place.odb
-	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+check: $(BUILD)/3_scan.odb
+	DATABASE=$(BUILD)/3_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Shift simulation through every chain of the stitched database
+flush: $(BUILD)/3_scan.odb
+	scripts/scan_flush.sh > $(LOGS)/scan_flush.log 2>&1 || (tail -20 $(LOGS)/scan_flush.log; exit 1)
+	@tail -12 $(LOGS)/scan_flush.log
 
 # Constraints in both modes, macros, supplies and the floorplan targets of
 # the placed database, the three sessions side by side
-ci-checks: $(BUILD)/3_place.odb
+ci-checks: $(BUILD)/3_scan.odb
 	MODE=func  $(OPENROAD) scripts/ci_checks.tcl > $(LOGS)/ci_func.log 2>&1 & func=$$!; \
 	MODE=shift $(OPENROAD) scripts/ci_checks.tcl > $(LOGS)/ci_shift.log 2>&1 & shift=$$!; \
-	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/ci_floorplan.log 2>&1; \
+	DATABASE=$(BUILD)/3_scan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/ci_floorplan.log 2>&1; \
 	floorplan=$$?; wait $$func; func=$$?; wait $$shift; shift=$$?; \
 	grep -hE '^(pass|FAIL|note|  )' $(LOGS)/ci_func.log $(LOGS)/ci_shift.log $(LOGS)/ci_floorplan.log; \
 	echo "func $$func, shift $$shift, floorplan $$floorplan"; \
@@ -108,7 +121,7 @@ ci-checks: $(BUILD)/3_place.odb
 # the stamps are read once and a file changed meanwhile reruns nothing.
 ci:
 	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory place ci-checks
+	$(MAKE) --no-print-directory place scan ci-checks flush
 
 clean:
 	rm -rf $(BUILD)

@@ -45,3 +45,22 @@ set_output_delay {*}$ahb_clock -max 9.2 $ahb_outputs
 set_output_delay {*}$ahb_clock -min 0.0 $ahb_outputs
 set_output_delay {*}$ahb_clock -max 9.2 $irq_output
 set_output_delay {*}$ahb_clock -min 0.0 $irq_output
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+# scan_in reaches only the scan inputs of the chain flops, which scan_en
+# holds off in this mode; each gets the input delay of its chain's clock so
+# that no input is left without one. scan_out is held at 0 by test_mode.
+# chain inputs                                                   clock
+set scan_chains {
+    {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}  clk_core
+    {scan_in[6]}                                                       hclk
+    {scan_in[7]}                                                       clk_dm
+}
+
+foreach {inputs clock} $scan_chains {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max [expr {0.4 * $period($clock)}] [get_ports $inputs]
+    set_input_delay {*}$outside -min 0.0 [get_ports $inputs]
+}

@@ -33,6 +33,15 @@ output_ns = [0.0, 16.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
 
+# Scan inputs in the functional mode, held off by scan_en, at 40% of the
+# period of their chain's clock as in shift
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_pct = [0.0, 40.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
 # Clock, reset and test pins of the functional mode
 [[timing.port]]
 name    = "*"
