@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan flush check ci ci-checks clean FORCE
+.PHONY: all synth floorplan pdn place scan cts route finish flush check ci ci-checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -60,6 +60,15 @@ $(STAMPS)/place: flow/place.tcl $(BUILD)/2_2_pdn.odb $(SDC) $(SETTINGS) FORCE
 $(STAMPS)/scan: scripts/scan_stitch.tcl $(BUILD)/3_place.odb $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
+$(STAMPS)/cts: flow/cts.tcl $(BUILD)/3_scan.odb $(SDC) $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(STAMPS)/route: flow/route.tcl $(BUILD)/4_cts.odb $(SDC) $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(STAMPS)/finish: flow/finish.tcl $(BUILD)/5_route.odb $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
 $(STAMPS)/picture: flow/picture.py $(BUILD)/3_place.def FORCE
 	$(call stamp,$(shell klayout -v))
 
@@ -71,6 +80,9 @@ floorplan: $(BUILD)/2_2_pdn.odb
 pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb $(BUILD)/reports/place.png
 scan: $(BUILD)/3_scan.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.gds
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
@@ -90,6 +102,16 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(STAMPS)/place
 $(BUILD)/3_scan.odb: $(STAMPS)/scan
 	$(OPENROAD) scripts/scan_stitch.tcl > $(LOGS)/3_scan.log 2>&1 || (tail -20 $(LOGS)/3_scan.log; exit 1)
 	@cat $(BUILD)/reports/scan_chains.txt
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+
+# Global route stops short of detailed routing while setup is far off
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+
+$(BUILD)/6_final.gds: $(STAMPS)/finish
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)
 
 $(BUILD)/reports/place.png: $(STAMPS)/picture
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/3_place.def -rd png=$@ \

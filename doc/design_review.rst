@@ -103,7 +103,7 @@ W7     Three mutants survive: the capture writer left armed after an     mutant 
        a start condition of the equalizer's hop counter stuck at 1 and
        the descrambler's load stuck at 1 (both need a start while busy,
        which the control never sends).
-W8     The worst occasion takes 4,046 of the 4,096 equalizer cycles.     equalizer unit bench
+W8     The worst occasion takes 4,221 of the 4,608 equalizer cycles.     equalizer unit bench
 W9     The bin-255 split is built for three lanes but not exercised by   the lane unit bench checked it against the model
        the committed testbench at two lanes.                             at 2, 3 and 4 lanes; that bench is not kept
 =====  ================================================================  ===============================================

@@ -206,7 +206,7 @@ or k > 71 is discarded. The occasion's capture ends with the element at
 hop HOPS - 1, symbol 13, k = 71, after which elements are discarded until the
 writer is armed for the next occasion, when the equalizer has read every hop.
 
-Equalizing one occasion takes at most 4,096 core cycles (34.9 us). The first
+Equalizing one occasion takes at most 4,608 core cycles (39.2 us). The first
 element of the next occasion must therefore arrive at least 40 us after the
 last element of the previous one. Occasions of LTE-M positioning are 160 ms or
 more apart, so this holds in service.

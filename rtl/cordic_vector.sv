@@ -87,56 +87,28 @@ module cordic_vector (
     // ========================================================================
     // The shifted inputs are parked in point for one cycle, and the quadrant
     // is folded in on the next, to keep the shift and the negation apart.
-    // Steps run in pairs 2k and 2k + 1, with k one-hot in pair.
+    // One micro-rotation a cycle, with its index one-hot in step, so that a
+    // single adder and a plain select lie between two registers.
     point_t             point;
-    logic [6:0]         pair;
+    logic [13:0]        step;
     logic signed [25:0] short_x;
     logic signed [25:0] short_y;
-    logic signed [25:0] even_x;
-    logic signed [25:0] even_y;
-    logic [15:0]        even_angle;
-    logic [15:0]        odd_angle;
-    point_t             middle;
-    logic signed [25:0] odd_x;
-    logic signed [25:0] odd_y;
+    logic signed [25:0] step_x;
+    logic signed [25:0] step_y;
+    logic [15:0]        step_angle;
 
     assign short_x = 26'(signed'(22'(frame_x >>> shift)));
     assign short_y = 26'(signed'(22'(frame_y >>> shift)));
 
     always_comb begin
-        even_x     = '0;
-        even_y     = '0;
-        even_angle = '0;
-        odd_angle  = '0;
-        for (int k = 0; k < 7; k++) begin
-            if (pair[k]) begin
-                even_x     = even_x | (point.x >>> (2 * k));
-                even_y     = even_y | (point.y >>> (2 * k));
-                even_angle = even_angle | arctan(4'(2 * k));
-                odd_angle  = odd_angle | arctan(4'(2 * k + 1));
-            end
-        end
-    end
-
-    always_comb begin
-        if (!point.y[25]) begin
-            middle.x     = point.x + even_y;
-            middle.y     = point.y - even_x;
-            middle.angle = point.angle + even_angle;
-        end else begin
-            middle.x     = point.x - even_y;
-            middle.y     = point.y + even_x;
-            middle.angle = point.angle - even_angle;
-        end
-    end
-
-    always_comb begin
-        odd_x = '0;
-        odd_y = '0;
-        for (int k = 0; k < 7; k++) begin
-            if (pair[k]) begin
-                odd_x = odd_x | (middle.x >>> (2 * k + 1));
-                odd_y = odd_y | (middle.y >>> (2 * k + 1));
+        step_x     = '0;
+        step_y     = '0;
+        step_angle = '0;
+        for (int k = 0; k < 14; k++) begin
+            if (step[k]) begin
+                step_x     = step_x | (point.x >>> k);
+                step_y     = step_y | (point.y >>> k);
+                step_angle = step_angle | arctan(4'(k));
             end
         end
     end
@@ -158,14 +130,14 @@ module cordic_vector (
                 end
             end
             ROTATE: begin
-                if (!middle.y[25]) begin
-                    point.x     <= middle.x + odd_y;
-                    point.y     <= middle.y - odd_x;
-                    point.angle <= middle.angle + odd_angle;
+                if (!point.y[25]) begin
+                    point.x     <= point.x + step_y;
+                    point.y     <= point.y - step_x;
+                    point.angle <= point.angle + step_angle;
                 end else begin
-                    point.x     <= middle.x - odd_y;
-                    point.y     <= middle.y + odd_x;
-                    point.angle <= middle.angle - odd_angle;
+                    point.x     <= point.x - step_y;
+                    point.y     <= point.y + step_x;
+                    point.angle <= point.angle - step_angle;
                 end
             end
             default: begin
@@ -179,7 +151,7 @@ module cordic_vector (
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
-            pair  <= '0;
+            step  <= '0;
         end else if (flush) begin
             phase <= IDLE;
         end else begin
@@ -194,11 +166,11 @@ module cordic_vector (
                 end
                 QUADRANT: begin
                     phase <= ROTATE;
-                    pair  <= 7'd1;
+                    step  <= 14'd1;
                 end
                 ROTATE: begin
-                    pair <= {pair[5:0], 1'b0};
-                    if (pair[6]) begin
+                    step <= {step[12:0], 1'b0};
+                    if (step[13]) begin
                         phase <= RESULT;
                     end
                 end
