@@ -91,6 +91,12 @@ puts "lane region: $lane_cells cells"
 # functional SDC.
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# The region only steers global placement: the detailed placer keeps every
+# other cell out of a region, so the repair buffers inside it could not be
+# legalized (DPL-0036). The lane registers stay where it put them.
+odb::dbGroup_destroy $lane_group
+odb::dbRegion_destroy $lane_region
+
 # ============================================================================
 # Electrical repair
 # ============================================================================
