@@ -190,7 +190,7 @@ set spare_units      {u_writer u_combiner u_regfile}
 set spare_room       {24.0 22.68}
 
 # ============================================================================
-# OpenROAD session helpers
+# OpenROAD session procedures
 # ============================================================================
 proc read_views {} {
     read_lef $::tech_lef
