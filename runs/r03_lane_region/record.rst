@@ -57,8 +57,15 @@ lead.
 4 Open
 ======
 
-Global routing needed more than 20 extra passes to remove overflow; its
-timing and the routed stages are given in the run table when they end. The
+Global routing did not converge: it was still in its extra passes to
+remove overflow (pass 37 of 50, about 2 minutes a pass) after 35 minutes,
+and the run was stopped there, so it gives no overflow figure, timing or
+routed database. The scratch global route of run 02's placement, without
+the region, removed its overflow in 13 passes. The region packs the lanes'
+and the combiner's logic into the lower channel, and the 64-bit and 48-bit
+buses through that channel now meet it there; the congestion map of the
+next run decides whether the region needs more room (further west, or the
+upper channel's east end) or a lower density. The
 1.3 ns spread of the core clock will fail the sign-off rule for registers on
 port paths (within 3% of the period or 500 ps of the mean), and the setup
 misses after the tree follow from it; a flatter tree (one gate level) is the

@@ -34,7 +34,7 @@ are in `runs/`.
 | profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 = 147,456 | bench `workload` |
 | function | testbench, 90% coverage, mutants | 11 of 11 runs pass, coverage and mutants pass | `signoff --only` |
 | scan | full scan, 8 chains | 8 chains stitched on the placed database, shift simulation passes | `scripts/scan_flush.sh` |
-| routing | no overflow, Metal1 to Metal5 | global route running at the end of run r03; not detailed-routed | r03 |
+| routing | no overflow, Metal1 to Metal5 | global route of r03 did not converge (stopped after 37 overflow passes); not detailed-routed | r03 |
 | static IR drop | 3% per rail | not measured | - |
 | DRC, LVS, antennas | clean, no waiver | not run | - |
 
