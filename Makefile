@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts route finish flush check ci ci-checks clean FORCE
+.PHONY: all synth floorplan pdn place scan cts route finish flush check ci ci-checks power-sources clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -122,6 +122,11 @@ $(BUILD)/reports/place.png: $(STAMPS)/picture
 # ============================================================================
 check: $(BUILD)/3_scan.odb
 	DATABASE=$(BUILD)/3_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# IR-drop feed points for the sign-off configuration, where the chip's
+# straps cross the block's
+power-sources: $(BUILD)/2_2_pdn.odb
+	$(OPENROAD) scripts/power_sources.tcl
 
 # Shift simulation through every chain of the stitched database
 flush: $(BUILD)/3_scan.odb

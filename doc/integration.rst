@@ -95,8 +95,16 @@ TopMetal1 straps, which are the block's supply pins. Over the macros the
 Metal5 straps cross the macros' Metal4 supply pins at a 40 um pitch. Over the
 standard cells one VDD and one VSS strap, 2 um wide, run every 75.6 um
 (20 rows), each centred between two rails, so that the via stacks from the
-rails to TopMetal1 pass beside them. The static IR-drop analysis feeds each rail where the
-chip's TopMetal2 straps are assumed to cross the block's TopMetal1 straps.
+rails to TopMetal1 pass beside them. The TopMetal1 straps are 5 um wide at a
+75.6 um pitch, VDD and VSS alternating.
+
+The static IR-drop analysis feeds each rail where the chip's TopMetal2 straps
+are assumed to cross the block's TopMetal1 straps. The chip is assumed to run
+horizontal TopMetal2 straps over the block, one VDD and one VSS every 200 um,
+VDD at 100 um above the die's lower edge and VSS 100 um above each VDD strap.
+The chip must place its straps at this pitch or closer, and join them to
+every TopMetal1 strap that they cross. The feed points follow from the grid
+(``make power-sources``) and stand in the sign-off configuration.
 The specification's 3% limit on each rail applies to the drop inside the
 block, from those crossings down; the drop on the chip's own grid above them
 adds to it and must be budgeted by the chip.

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # otdoa_rx.toml : sign-off configuration of the base revision
 # ----------------------------------------------------------------------------
-include = "signoff/otdoa_rx.limits.toml"
+include = ["signoff/otdoa_rx.limits.toml", "signoff/otdoa_rx.power.toml"]
 design  = "design.json"
 patience = 3
 
@@ -69,3 +69,48 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched on the placed database, and each scan_out is its chain end ANDed with test_mode"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_done_sender.toggle", "u_control.u_pack_sender.toggle", "u_regfile.u_abort_sender.toggle",
+          "u_regfile.u_preq_sender.toggle", "u_regfile.u_start_sender.toggle", "u_regfile.preq_addr"]
+reason = "request and acknowledge toggles between hclk and clk_core, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.rd_gray", "u_fifo.wr_gray", "u_fifo.rd_count[3]", "u_fifo.wr_count[3]"]
+reason = "Gray-coded pointers of the demodulator FIFO, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_dm_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, synchronous release through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_dm_link.alive", "u_core_dm_link.u_alive_sync.stage2", "u_core_host_link.u_alive_sync.stage2",
+          "u_dm_core_link.alive", "u_dm_core_link.u_alive_sync.stage2", "u_host_core_link.alive",
+          "u_host_core_link.u_alive_sync.stage2"]
+modes  = ["func"]
+reason = "a domain link clears its crossing flops while the other domain is in reset, and its alive flag is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.storage"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.cfg_threshold", "u_regfile.cfg_subframe", "u_regfile.cfg_seq_offset", "u_regfile.cfg_power_shift",
+          "u_regfile.cfg_num_occasions", "u_regfile.cfg_num_hops", "u_regfile.cfg_crs", "u_regfile.cfg_cell_id"]
+reason = "configuration is held while a measurement runs and taken by clk_core on the synchronized start toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.res_sweep_cycles", "u_control.pack_data", "u_control.res_peak", "u_control.res_path_bin",
+          "u_control.res_noise", "u_control.res_fraction", "u_control.res_detected", "u_control.res_aborted"]
+reason = "results are held until hclk acknowledges, and taken by hclk on the synchronized done or pack toggle"
