@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts route finish flush check ci ci-checks power-sources clean FORCE
+.PHONY: all synth floorplan pdn place scan cts route finish flush check ci ci-checks power-sources xstate clock-report signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -122,6 +122,32 @@ $(BUILD)/reports/place.png: $(STAMPS)/picture
 # ============================================================================
 check: $(BUILD)/3_scan.odb
 	DATABASE=$(BUILD)/3_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Four-state simulation: no control output unknown after reset
+xstate:
+	scripts/xstate_sim.sh
+
+# Clock arrival spread per domain and utilization of the final database,
+# with the sign-off run's extracted parasitics where they exist
+SIGNOFF_OUT := build/signoff/otdoa_rx
+clock-report: $(BUILD)/6_final.gds
+	DATABASE=$(BUILD)/6_final.odb REPORT=$(BUILD)/reports/clock_report.txt \
+	    $$(test -f $(SIGNOFF_OUT)/parasitics/slow.spef && \
+	       echo SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast.spef) \
+	    $(OPENROAD) scripts/clock_report.tcl
+
+# Every result from a clean build folder, the sign-off command, then the
+# project's own checks. Each step runs even when one before it fails.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory finish
+	status=0; \
+	signoff run signoff/otdoa_rx.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory flush || status=1; \
+	$(MAKE) --no-print-directory xstate || status=1; \
+	$(MAKE) --no-print-directory check || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
 
 # IR-drop feed points for the sign-off configuration, where the chip's
 # straps cross the block's

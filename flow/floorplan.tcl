@@ -152,12 +152,13 @@ foreach bank [concat [lrange $capture 4 7] $profile] {
 }
 set profile_x1 [expr {$x - $macro_spacing}]
 
-# Combiner row: centred in the east half and in height, pins facing south
-# into the lower channel where the combiner logic and the lanes sit.
+# Combiner row: centred in the east half, 120 um below the north row, pins
+# facing south into the lower channel where the combiner logic and the
+# lanes sit
 lassign [size_of [lindex $combiner 0]] comb_width comb_height
 set row_width [expr {3 * $comb_width + 2 * $macro_spacing}]
 set x [expr {($core_x0 + $core_x1) / 2 + (($core_x1 - $core_x0) / 2 - $row_width) / 2}]
-set comb_y [expr {($core_y0 + $core_y1 - $comb_height) / 2}]
+set comb_y [expr {$core_y1 - $bank_height - $upper_channel - $comb_height}]
 foreach bank $combiner {
     place $bank $x $comb_y R0
     set x [expr {$x + $comb_width + $macro_spacing}]

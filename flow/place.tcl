@@ -36,66 +36,11 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # ============================================================================
-# Lane region
-# ============================================================================
-# The combiner banks' pins face the lower channel, and the lanes read them
-# there. Left free, the placer split each lane across the combiner row, and
-# lane nets then detoured around the row's ends, because the macros block
-# Metal1 to Metal4 (global route read -4.2 ns). The registers of the lanes
-# and the combiner are kept in the lower channel east of the demodulator
-# gap, and in the corner east of the south row, under the combiner row.
-proc macro_box {pattern} {
-    set box {}
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
-        set bbox [$inst getBBox]
-        set edges [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-        if {$box eq {}} {
-            set box $edges
-        } else {
-            lassign $box x1 y1 x2 y2
-            set box [list [expr {min($x1, [lindex $edges 0])}] [expr {min($y1, [lindex $edges 1])}] \
-                          [expr {max($x2, [lindex $edges 2])}] [expr {max($y2, [lindex $edges 3])}]]
-        }
-    }
-    return $box
-}
-
-set core        [$block getCoreArea]
-set halo_dbu    [expr {round($macro_halo * $dbu)}]
-set combiner    [macro_box {u_combiner.*}]
-set south_row   [macro_box {gen_capture_bank??[0-3]??.*}]
-set lane_west   [expr {[lindex $combiner 0] - round($lane_region_west_um * $dbu)}]
-
-set lane_region [odb::dbRegion_create $block lanes]
-$lane_region setRegionType INCLUSIVE
-odb::dbBox_create $lane_region $lane_west [expr {[lindex $south_row 3] + $halo_dbu}] \
-    [$core xMax] [expr {[lindex $combiner 1] - $halo_dbu}]
-odb::dbBox_create $lane_region [expr {[lindex $south_row 2] + $halo_dbu}] [$core yMin] \
-    [$core xMax] [expr {[lindex $south_row 3] + $halo_dbu}]
-
-set lane_group [odb::dbGroup_create $lane_region lanes]
-set lane_cells 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    if {![string match u_sweep.* [$inst getName]] && ![string match u_combiner.* [$inst getName]]} continue
-    $lane_group addInst $inst
-    incr lane_cells
-}
-puts "lane region: $lane_cells cells"
-
-# ============================================================================
 # Global placement
 # ============================================================================
 # Timing driven at the slow corner, with the derates and uncertainty of the
 # functional SDC.
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
-
-# The region only steers global placement: the detailed placer keeps every
-# other cell out of a region, so the repair buffers inside it could not be
-# legalized (DPL-0036). The lane registers stay where it put them.
-odb::dbGroup_destroy $lane_group
-odb::dbRegion_destroy $lane_region
 
 # ============================================================================
 # Electrical repair

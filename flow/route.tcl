@@ -124,10 +124,10 @@ check_placement -verbose
 # ============================================================================
 # Global routing
 # ============================================================================
-# The placer's adjustments, so that global routing sees the same capacity
-# that placement was spread for
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
+# Wider than the placer's on Metal2 and Metal3, which leaves the detailed
+# router room on its crowded lower layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 pin_access

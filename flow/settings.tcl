@@ -131,8 +131,9 @@ set dm_gap          80.0
 set macro_halo      10.0
 set channel_halo    20.0
 
-# Lane region: how far west of the combiner row it reaches (um)
-set lane_region_west_um 800.0
+# The combiner row stands high in the band, so that the lower channel holds
+# both lanes with their logic, and only short buses cross the upper one
+set upper_channel   120.0
 
 # Pins
 set pin_layer_ns    Metal2

@@ -1,0 +1,233 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl : clock arrival spread and utilization of a database
+# ----------------------------------------------------------------------------
+# Run from the repository root as:
+#   DATABASE=file.odb [SPEF_SLOW=file SPEF_FAST=file] [REPORT=file]
+#   [MAX_SPREAD_NS=1.0] [MAX_UTIL_PCT=70] openroad -exit -no_init scripts/clock_report.tcl
+source flow/settings.tcl
+set_thread_count 2
+
+set failures 0
+
+proc check {passed text} {
+    if {$passed} {
+        puts "pass  $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+
+proc stop {text} {
+    check 0 $text
+    exit 1
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+read_views
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+}
+
+if {![info exists ::env(DATABASE)]} { stop "DATABASE is not set" }
+if {[catch {read_db $::env(DATABASE)} message]} { stop "read_db $::env(DATABASE): $message" }
+
+set ::clock_tree_built 1
+if {[catch {read_sdc constraints/func.sdc} message]} { stop "read_sdc constraints/func.sdc: $message" }
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+set_layer_parasitics
+
+if {[info exists ::env(SPEF_SLOW)] || [info exists ::env(SPEF_FAST)]} {
+    foreach corner {slow fast} {
+        set variable SPEF_[string toupper $corner]
+        if {![info exists ::env($variable)]} { stop "$variable is not set, both corners need a SPEF" }
+        if {[catch {read_spef -corner $corner $::env($variable)} message]} {
+            stop "read_spef $::env($variable): $message"
+        }
+    }
+    set parasitics "extracted ($::env(SPEF_SLOW), $::env(SPEF_FAST))"
+} else {
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed || [grt::have_routes]} {
+        if {[catch {estimate_parasitics -global_routing} message]} {
+            stop "estimate_parasitics -global_routing: $message"
+        }
+        set parasitics "estimated from global routes"
+    } else {
+        estimate_parasitics -placement
+        set parasitics "estimated from placement"
+    }
+}
+puts "parasitics: $parasitics"
+
+# ============================================================================
+# Clock arrival
+# ============================================================================
+# Late arrival of the rising clock edge at each clock pin, per corner, read
+# from the path tags, because pin properties give only the worst corner.
+sta::find_timing
+
+# corner -> list of arrivals (ns) of the rising edge of clock at the pins
+proc rise_arrivals {pins clock} {
+    set found {}
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name]} continue
+            if {$name ne $clock} continue
+            dict lappend found $corner [expr {[$path arrival] * 1e9}]
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# pins, lowest, mean, highest, spread
+proc statistics {values} {
+    if {[llength $values] == 0} { return {0 - - - -} }
+    set sorted [lsort -real $values]
+    set sum 0.0
+    foreach value $sorted { set sum [expr {$sum + $value}] }
+    set lowest  [lindex $sorted 0]
+    set highest [lindex $sorted end]
+    return [list [llength $sorted] $lowest [expr {$sum / [llength $sorted]}] $highest \
+                 [expr {$highest - $lowest}]]
+}
+
+set table [format "%-10s %-7s %-9s %7s %9s %9s %9s %11s" \
+               clock corner pins count "min (ns)" "mean (ns)" "max (ns)" "spread (ns)"]
+set results {}
+
+foreach clock {clk_core hclk clk_dm} {
+    if {[llength [get_clocks -quiet $clock]] == 0} {
+        check 0 "$clock: no such clock"
+        continue
+    }
+
+    set registers {}
+    set srams {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [$pin instance] ref_name] in $macro_masters} {
+            lappend srams $pin
+        } else {
+            lappend registers $pin
+        }
+    }
+
+    set groups [list registers $registers]
+    if {$clock eq "clk_core"} { lappend groups srams $srams }
+    foreach {group pins} $groups {
+        set arrivals [rise_arrivals $pins $clock]
+        foreach corner {slow fast} {
+            set values {}
+            if {[dict exists $arrivals $corner]} { set values [dict get $arrivals $corner] }
+            set figures [statistics $values]
+            dict set results $clock $group $corner [concat [llength $pins] $figures]
+            lassign $figures count lowest mean highest spread
+            if {$count == 0} {
+                append table "\n" [format "%-10s %-7s %-9s %7d %9s %9s %9s %11s" \
+                                      $clock $corner $group [llength $pins] - - - -]
+            } else {
+                append table "\n" [format "%-10s %-7s %-9s %7d %9.3f %9.3f %9.3f %11.3f" \
+                                      $clock $corner $group [llength $pins] $lowest $mean $highest $spread]
+            }
+        }
+    }
+}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+# Fill and decap cells are left out, antenna diodes and spare cells count
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill_* [$master getName]]} continue
+    if {[string match sg13g2_decap_* [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area   [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+append table "\n\n" [format "%-26s %12.1f um2" "standard cells" $cell_area]
+append table "\n"   [format "%-26s %12.1f um2" "macros" $macro_area]
+append table "\n"   [format "%-26s %12.1f um2" "core" $core_area]
+append table "\n"   [format "%-26s %12.2f %%" "utilization" $utilization]
+
+puts "\nArrival of the rising clock edge (late, $parasitics)\n"
+puts $table
+puts ""
+
+if {[info exists ::env(REPORT)]} {
+    set report [open $::env(REPORT) w]
+    puts $report "Arrival of the rising clock edge (late, $parasitics)\n"
+    puts $report $table
+    close $report
+}
+
+# ============================================================================
+# Limits
+# ============================================================================
+set max_spread 1.0
+if {[info exists ::env(MAX_SPREAD_NS)]} { set max_spread $::env(MAX_SPREAD_NS) }
+set max_util 70.0
+if {[info exists ::env(MAX_UTIL_PCT)]} { set max_util $::env(MAX_UTIL_PCT) }
+
+dict for {clock groups} $results {
+    foreach corner {slow fast} {
+        lassign [dict get $groups registers $corner] pins count lowest mean highest spread
+        if {$pins == 0} {
+            check 0 "$clock $corner: no register clock pins"
+        } elseif {$count != $pins} {
+            check 0 "$clock $corner: [expr {$pins - $count}] of $pins register clock pins without arrival"
+        } else {
+            check [expr {$spread <= $max_spread}] [format "%s %s register spread %.3f ns, limit %.3f ns" \
+                                                      $clock $corner $spread $max_spread]
+        }
+    }
+}
+
+# Every macro clock pin must be reached by clk_core
+set macros 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr macros }
+}
+if {[dict exists $results clk_core]} {
+    foreach corner {slow fast} {
+        lassign [dict get $results clk_core srams $corner] pins count
+        check [expr {$count == $macros}] "clk_core $corner: arrival at $count of $macros SRAM clock pins"
+    }
+}
+
+check [expr {$utilization <= $max_util}] [format "utilization %.2f %%, limit %.1f %%" $utilization $max_util]
+
+if {$failures > 0} {
+    puts "clock report: $failures FAIL"
+    exit 1
+}
+puts "clock report: pass"
