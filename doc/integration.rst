@@ -49,10 +49,13 @@ combiner banks form a middle row in the east half with their pins facing
 south, and the profile bank stands on the north edge east of B7.
 
 The central band between the capture rows is 1065.96 - 2 x 191.34 = 683 um
-high, of which the combiner row takes 118.78 um, which leaves channels of
-about 282 um above and below it. The
-channels above and below the combiner row carry the capture banks' 64-bit
-read buses to the bank mux and the combiner words to the lanes.
+high, of which the combiner row takes 118.78 um. The row stands 120 um below
+the north row, which leaves a lower channel of 444 um. Both lanes, with the
+combiner logic, sit in the lower channel beside the combiner's pins, and the
+upper channel carries only the capture banks' read buses and the profile
+writes. With the row centred, the lanes' logic split across it, and their
+nets overflowed global routing on the row, which blocks Metal1 to Metal4
+(run record r04).
 
 2.3 Pins
 --------

@@ -186,6 +186,18 @@ foreach inst [concat $capture $combiner $profile] {
     }
 }
 
+# The channel above the combiner row is kept for routing during global
+# placement. Cells placed there split the lanes and the combiner across the
+# row, whose Metal1 to Metal4 blockage made their nets and gated clocks
+# detour by 400 um and more at global route (setup -2.2 ns). The soft
+# blockage still admits repair and clock buffers.
+set row_box   [[lindex $combiner 0] getBBox]
+set row_x0    [$row_box xMin]
+set row_x1    [[[lindex $combiner end] getBBox] xMax]
+set north_y0  [[[lindex $capture 4] getBBox] yMin]
+set upper_channel_blockage [odb::dbBlockage_create $block $row_x0 [$row_box yMax] $row_x1 $north_y0]
+$upper_channel_blockage setSoft
+
 # ============================================================================
 # Pins
 # ============================================================================

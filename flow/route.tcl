@@ -137,11 +137,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 timing_summary $report_dir/route_global_initial.txt "func mode at global route before repair"
 
-# Repair on global routes recovers a few tenths of a nanosecond, slowly. A
-# worse start points back at placement, so the run stops here and keeps the
-# routed database for inspection. ROUTE_ANYWAY=1 overrides this gate and the
-# one before detailed routing.
-set route_repair_limit -1.0
+# Repair on global routes took run 05 from -1.02 to -0.18 ns in 20 minutes.
+# A worse start points back at placement, so the run stops here and keeps
+# the routed database for inspection. ROUTE_ANYWAY=1 overrides this gate and
+# the one before detailed routing.
+set route_repair_limit -1.5
 set initial_wns [setup_wns]
 puts [format "global route before repair: setup WNS slow %.3f ns" $initial_wns]
 if {!$route_anyway && $initial_wns < $route_repair_limit} {

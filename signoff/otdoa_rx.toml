@@ -62,6 +62,16 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ============================================================================
+# Netlist structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[24]",
+          "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+          "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word-aligned, htrans[1] alone tells a transfer from IDLE or BUSY, and no register has write bits 14, 15 or 24 to 31"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
