@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts route finish flush check ci ci-checks power-sources xstate clock-report signoff clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route finish flush check ci ci-checks power-sources xstate clock-report signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -66,6 +66,9 @@ $(STAMPS)/cts: flow/cts.tcl $(BUILD)/3_scan.odb $(SDC) $(SETTINGS) FORCE
 $(STAMPS)/route: flow/route.tcl $(BUILD)/4_cts.odb $(SDC) $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
+$(STAMPS)/droute: flow/droute.tcl $(BUILD)/5_1_grt.odb $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
 $(STAMPS)/finish: flow/finish.tcl $(BUILD)/5_route.odb $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
@@ -81,6 +84,7 @@ pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb $(BUILD)/reports/place.png
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
+groute: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.gds
 
@@ -107,8 +111,12 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
 
 # Global route stops short of detailed routing while setup is far off
-$(BUILD)/5_route.odb: $(STAMPS)/route
-	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+$(BUILD)/5_1_grt.odb: $(STAMPS)/route
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_1_grt.log 2>&1 || (tail -20 $(LOGS)/5_1_grt.log; exit 1)
+	@cat $(BUILD)/reports/route_global_timing.txt
+
+$(BUILD)/5_route.odb: $(STAMPS)/droute
+	$(OPENROAD) flow/droute.tcl > $(LOGS)/5_2_droute.log 2>&1 || (tail -20 $(LOGS)/5_2_droute.log; exit 1)
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl : global and detailed routing of otdoa_rx
+# route.tcl : global routing and repair of otdoa_rx
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 set_thread_count $threads
@@ -145,8 +145,7 @@ set route_repair_limit -1.5
 set initial_wns [setup_wns]
 puts [format "global route before repair: setup WNS slow %.3f ns" $initial_wns]
 if {!$route_anyway && $initial_wns < $route_repair_limit} {
-    write_guides $build_dir/5_1_grt.guide
-    write_db $build_dir/5_1_grt.odb
+    write_db $build_dir/5_1_grt_stopped.odb
     error "setup at global route beyond repair, see $report_dir/route_global_initial.txt"
 }
 
@@ -185,9 +184,6 @@ estimate_parasitics -global_routing
 timing_summary $report_dir/route_global_timing.txt "func mode at global route, global route parasitics"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $report_dir/route_global_setup_paths.txt
-write_guides $build_dir/5_1_grt.guide
-write_db $build_dir/5_1_grt.odb
-
 # ============================================================================
 # Gate before detailed routing
 # ============================================================================
@@ -198,30 +194,9 @@ set route_wns_limit -0.5
 set global_wns [setup_wns]
 puts [format "global route after repair: setup WNS slow %.3f ns" $global_wns]
 if {!$route_anyway && $global_wns < $route_wns_limit} {
+    write_db $build_dir/5_1_grt_stopped.odb
     error "global route not ready for detailed routing"
 }
 
-# ============================================================================
-# Detailed routing
-# ============================================================================
-detailed_route \
-    -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer $max_route_layer \
-    -droute_end_iter 40 \
-    -verbose 1
-
-# One more round where the diodes did not suffice
-if {[check_antennas -report_file $report_dir/route_antennas.txt] > 0} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    global_connect
-    detailed_route \
-        -output_drc $report_dir/route_drc.rpt \
-        -bottom_routing_layer Metal1 \
-        -top_routing_layer $max_route_layer \
-        -droute_end_iter 20 \
-        -verbose 1
-    check_antennas -report_file $report_dir/route_antennas.txt
-}
-
-write_db $build_dir/5_route.odb
+write_guides $build_dir/5_1_grt.guide
+write_db $build_dir/5_1_grt.odb
