@@ -131,6 +131,22 @@ $(BUILD)/reports/place.png: $(STAMPS)/picture
 check: $(BUILD)/3_scan.odb
 	DATABASE=$(BUILD)/3_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# One session per corner, because a timing model written with several
+# corners loaded takes slow-corner delays. The typical session also writes
+# the LEF abstract, netlist and SDC, and copies the GDS.
+.PHONY: handoff
+
+handoff: $(BUILD)/6_final.gds
+	@mkdir -p $(LOGS)
+	for corner in slow fast typical; do \
+	    CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(LOGS)/7_handoff_$$corner.log 2>&1 || \
+	        { tail -20 $(LOGS)/7_handoff_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(BUILD)/handoff
+
 # Four-state simulation: no control output unknown after reset
 xstate:
 	scripts/xstate_sim.sh
@@ -148,7 +164,7 @@ clock-report: $(BUILD)/6_final.gds
 # project's own checks. Each step runs even when one before it fails.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory finish handoff
 	status=0; \
 	signoff run signoff/otdoa_rx.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory flush || status=1; \
