@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts groute route finish flush check ci ci-checks power-sources xstate clock-report signoff clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -69,7 +69,10 @@ $(STAMPS)/route: flow/route.tcl $(BUILD)/4_cts.odb $(SDC) $(SETTINGS) FORCE
 $(STAMPS)/droute: flow/droute.tcl $(BUILD)/5_1_grt.odb $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-$(STAMPS)/finish: flow/finish.tcl $(BUILD)/5_route.odb $(SETTINGS) FORCE
+$(STAMPS)/eco: flow/eco.tcl $(BUILD)/5_route.odb $(SDC) $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(STAMPS)/finish: flow/finish.tcl $(BUILD)/5_3_eco.odb $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 $(STAMPS)/picture: flow/picture.py $(BUILD)/3_place.def FORCE
@@ -86,6 +89,7 @@ scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
 groute: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/6_final.gds
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
@@ -117,6 +121,11 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/route
 
 $(BUILD)/5_route.odb: $(STAMPS)/droute
 	$(OPENROAD) flow/droute.tcl > $(LOGS)/5_2_droute.log 2>&1 || (tail -20 $(LOGS)/5_2_droute.log; exit 1)
+
+# Last repairs on the routed database
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
+	@grep -E '^(before|after|ECO)' $(LOGS)/5_3_eco.log
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)
@@ -155,9 +164,9 @@ xstate:
 # with the sign-off run's extracted parasitics where they exist
 SIGNOFF_OUT := build/signoff/otdoa_rx
 clock-report: $(BUILD)/6_final.gds
-	DATABASE=$(BUILD)/6_final.odb REPORT=$(BUILD)/reports/clock_report.txt \
-	    $$(test -f $(SIGNOFF_OUT)/parasitics/slow.spef && \
-	       echo SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast.spef) \
+	env DATABASE=$(BUILD)/6_final.odb REPORT=$(BUILD)/reports/clock_report.txt \
+	    $$(test -f $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef && \
+	       echo SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) \
 	    $(OPENROAD) scripts/clock_report.tcl
 
 # Every result from a clean build folder, the sign-off command, then the

@@ -12,7 +12,7 @@ define_corners slow fast
 foreach corner {slow fast} {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 

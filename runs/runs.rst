@@ -15,4 +15,11 @@ r02_two_lanes      placement    -0.385       -5.40       -0.456      -         -
 r03_lane_region    placement    -0.112       -0.46       -0.381      -         -      0.965 mm2    lane region, vector CORDIC
 r03_lane_region    clock tree   -0.512       -13.54      -0.005      -         -      0.965 mm2    core clock spread 1.32 ns
 r03_lane_region    global rte   -            -           -           stopped   -      0.965 mm2    no convergence after 37 passes
+r04_raised_row     placement    +0.201       0.000       -0.516      -         -      0.970 mm2    row raised, no region
+r04_raised_row     clock tree   +0.310       0.000       +0.012      -         -      0.970 mm2    core clock spread 1.08 ns
+r04_raised_row     global rte   -2.154       -102.2      -0.694      0         -      0.970 mm2    nets detour round the row
+r05_channel_block  placement    +0.166       0.000       -0.454      -         -      0.970 mm2    upper channel kept free
+r05_channel_block  clock tree   +0.277       0.000       -0.060      -         -      0.970 mm2    core clock spread 1.30 ns
+r05_channel_block  global rte   -0.179       -2.49       -0.012      0         -      0.970 mm2    after repair (-1.023 before)
+r05_channel_block  sign-off     -1.305       -58.18      -0.225      0         -      0.970 mm2    extracted, first full run
 =================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

@@ -64,7 +64,15 @@ if {[info exists ::env(SPEF_SLOW)] || [info exists ::env(SPEF_FAST)]} {
             break
         }
     }
-    if {$routed || [grt::have_routes]} {
+    # A detailed-routed database is extracted with the platform's OpenRCX
+    # rules, the same at both corners (they hold one nominal corner)
+    if {$routed} {
+        define_process_corner -ext_model_index 0 nominal
+        if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+            stop "extract_parasitics: $message"
+        }
+        set parasitics "extracted by OpenRCX, nominal rules"
+    } elseif {[grt::have_routes]} {
         if {[catch {estimate_parasitics -global_routing} message]} {
             stop "estimate_parasitics -global_routing: $message"
         }

@@ -1,0 +1,356 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : last repairs on the routed database of otdoa_rx
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+set_thread_count $threads
+
+# ============================================================================
+# Design and extracted parasitics
+# ============================================================================
+read_views
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+}
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set_layer_parasitics
+set_routing_layers -signal $min_route_layer-$max_route_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+# The platform's OpenRCX rules hold one nominal corner. As in sign-off, the
+# slow corner takes their capacitance times 1.12 and the fast corner times
+# 0.88, by the SPEF's capacitance unit.
+define_process_corner -ext_model_index 0 nominal
+proc extract_corners {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/$name.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set input  [open $::build_dir/$name.spef]
+        set output [open $::build_dir/${name}_$corner.spef w]
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $scale}] $unit"
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+        read_spef -corner $corner $::build_dir/${name}_$corner.spef
+    }
+}
+extract_corners eco_before
+
+proc timing_line {label} {
+    set setup [sta::worst_slack_cmd max]
+    set hold  [sta::worst_slack_cmd min]
+    puts [format "%-28s setup %8.3f ns   hold %8.3f ns" $label [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+}
+timing_line "before the ECO"
+
+# ============================================================================
+# Snapshot
+# ============================================================================
+# Every instance's master and place, so that the nets of new, resized and
+# moved cells can be routed again afterwards
+proc snapshot {} {
+    set state [dict create]
+    foreach inst [$::block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+proc net_signature {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+proc net_snapshot {} {
+    set state [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        dict set state [$net getName] [net_signature $net]
+    }
+    return $state
+}
+global_route -start_incremental
+set before [snapshot]
+set nets_before [net_snapshot]
+
+# ============================================================================
+# Electrical and timing repair
+# ============================================================================
+# scan_en is freed, so that hold is also repaired at the scan inputs
+unset_case_analysis [get_ports scan_en]
+set eco_setup_margin 0.15
+set eco_hold_margin  0.05
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_util -repair_tns $repair_tns
+repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -max_utilization $repair_max_util
+set_case_analysis 0 [get_ports scan_en]
+timing_line "after repair"
+
+# ============================================================================
+# Port registers of the core clock
+# ============================================================================
+# Sign-off holds the registers on port paths within 500 ps of the mean
+# arrival. A port register that arrives earlier than 450 ps before the mean
+# gets a buffer on its clock pin.
+set port_window 0.45e-9
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+set arrivals  [lmap {pin corners} $latencies { dict get $corners slow }]
+set mean      [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+proc is_register {inst} {
+    string match *df* [[$inst getMaster] getName]
+}
+
+# Registers reached from a port through buffers and gates, hold buffers too
+proc port_registers {bterm} {
+    set found {}
+    set nets [list [$bterm getNet]]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    for {set depth 0} {$depth < 20 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {$forward != [$iterm isInputSignal]} continue
+                if {[is_register $inst]} {
+                    lappend found [$inst getName]
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$forward == [$other isOutputSignal] && [$other getNet] ne "NULL" &&
+                        [[$other getNet] getSigType] eq "SIGNAL"} {
+                        lappend next [$other getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
+    lappend port_registers {*}[port_registers $bterm]
+}
+set port_registers [lsort -unique $port_registers]
+puts [format "core clock mean arrival %.3f ns, %d port registers" [expr {$mean * 1e9}] [llength $port_registers]]
+set skewed 0
+foreach name [lsort -unique $port_registers] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq "" || ![dict exists $latencies [get_full_name $clock_pin]]} continue
+    set arrival [dict get [dict get $latencies [get_full_name $clock_pin]] slow]
+    if {$arrival < $mean - $port_window} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -buffer_name eco_clock_delay_$skewed
+        puts [format "port register %s at %.3f ns, mean %.3f ns: clock delayed" $name \
+                  [expr {$arrival * 1e9}] [expr {$mean * 1e9}]]
+        incr skewed
+    }
+}
+
+# ============================================================================
+# Pin limits that repair_design leaves
+# ============================================================================
+# repair_design holds drivers to their limits, but not the SRAMs' input
+# slew limit, nor the capacitance limit of an SRAM output or of some long
+# nets. Each such SRAM input gets a buffer of its own 25 um into the
+# channel, and each such driver a strong buffer beside it for all its loads.
+proc pin_violations {} {
+    set report $::report_dir/eco_limits.txt
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000 -no_line_splits > $report
+    set found {}
+    set kind ""
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "max slew*" $line]} { set kind slew }
+        if {[string match "max capacitance*" $line]} { set kind capacitance }
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> pin]} {
+            if {[list $kind $pin] ni $found} { lappend found [list $kind $pin] }
+        }
+    }
+    close $file
+    return $found
+}
+
+proc pin_place {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+set limit_fixes 0
+foreach violation [pin_violations] {
+    lassign $violation kind name
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [$iterm getInst]
+    lassign [pin_place $iterm] x y
+    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+        set into [expr {[$inst getOrient] eq "MX" ? 25.0 : -25.0}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x [expr {$y + $into}]] \
+            -buffer_name eco_limit_buffer_$limit_fixes
+    } elseif {[$iterm isOutputSignal]} {
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] }
+        }
+        if {[[$inst getMaster] isBlock]} {
+            set into [expr {[$inst getOrient] eq "MX" ? 25.0 : -25.0}]
+            set y [expr {$y + $into}]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] \
+            -buffer_name eco_limit_buffer_$limit_fixes
+    } else {
+        continue
+    }
+    incr limit_fixes
+}
+puts "pin limits repaired: $limit_fixes"
+
+# ============================================================================
+# Clock pin slew
+# ============================================================================
+# Sign-off holds clock pins to 150 ps at the typical corner, about 250 ps at
+# the slow one. A clock net with a slower sink gets a buffer of its own
+# before its loads, or a larger driver where it already is a buffer.
+set clock_slew_limit 0.25
+set slow_nets {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ni $slow_nets} { lappend slow_nets $net }
+    }
+}
+set clock_fixes 0
+foreach net $slow_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq ""} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master in {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+        replace_cell [get_cells [[$driver getInst] getName]] sg13g2_buf_16
+    } else {
+        set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name eco_clock_buffer_$clock_fixes
+    }
+    puts "clock net [$net getName] driven by $master: repaired"
+    incr clock_fixes
+}
+
+# ============================================================================
+# Antenna diodes
+# ============================================================================
+# repair_antennas leaves a few gates over the ratio after its rounds. Each
+# of those pins gets a diode beside its cell.
+proc violating_pins {report} {
+    set pins {}
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst term]} { set pin [list $inst $term] }
+        if {[string match "*(VIOLATED)*" $line] && $pin ne "" && $pin ni $pins} { lappend pins $pin }
+    }
+    close $file
+    return $pins
+}
+
+check_antennas -report_file $report_dir/eco_antennas_before.txt
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach pin [violating_pins $report_dir/eco_antennas_before.txt] {
+    lassign $pin inst_name term_name
+    set inst  [$block findInst $inst_name]
+    set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
+    [$diode findITerm A] connect [[$inst findITerm $term_name] getNet]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+puts "antenna diodes added: $diodes"
+
+# ============================================================================
+# Legalization
+# ============================================================================
+# Only new and changed cells may move, so that every other wire stays valid
+proc changed_insts {before} {
+    set changed {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
+    }
+    return $changed
+}
+
+set movable [dict create]
+foreach inst [changed_insts $before] { dict set movable $inst 1 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $movable $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+global_connect
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ============================================================================
+# Routing of the touched nets
+# ============================================================================
+set touched [dict create]
+foreach inst [changed_insts $before] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched $net 1
+    }
+}
+# Nets whose pins changed without a changed cell, by rebuffering or diodes
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+        dict set touched $net 1
+    }
+}
+puts "ECO: [llength [changed_insts $before]] cells new or changed, [dict size $touched] nets changed"
+global_route -end_incremental
+
+# The router, reading the wires of this routed database again, decodes pin
+# stubs as diagonal (DRT-1010) and counts half a million violations, so
+# every signal net is routed again on the new global routes
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1
+
+if {[check_antennas -report_file $report_dir/eco_antennas.txt] > 0} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+    check_antennas -report_file $report_dir/eco_antennas.txt
+}
+
+# ============================================================================
+# Timing after the ECO
+# ============================================================================
+extract_corners eco_after
+timing_line "after the ECO, extracted"
+
+write_db $build_dir/5_3_eco.odb
