@@ -149,7 +149,8 @@ set port_registers [lsort -unique $port_registers]
 puts [format "core clock mean arrival %.3f ns, %d port registers" [expr {$mean * 1e9}] [llength $port_registers]]
 set skewed 0
 foreach name [lsort -unique $port_registers] {
-    set clock_pin [get_pins -quiet $name/CLK]
+    # Brackets in a register's name would read as a pattern
+    set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/CLK]
     if {$clock_pin eq "" || ![dict exists $latencies [get_full_name $clock_pin]]} continue
     set arrival [dict get [dict get $latencies [get_full_name $clock_pin]] slow]
     if {$arrival < $mean - $port_window} {
@@ -222,10 +223,11 @@ puts "pin limits repaired: $limit_fixes"
 # ============================================================================
 # Clock pin slew
 # ============================================================================
-# Sign-off holds clock pins to 150 ps at the typical corner, about 250 ps at
-# the slow one. A clock net with a slower sink gets a buffer of its own
-# before its loads, or a larger driver where it already is a buffer.
-set clock_slew_limit 0.25
+# Sign-off holds clock pins to 150 ps at the typical corner. With a limit of
+# 250 ps at the slow corner 14 pins stayed over, so it is 200 ps. A clock net
+# with a slower sink gets a buffer of its own before its loads, or a larger
+# driver where it already is a buffer.
+set clock_slew_limit 0.20
 set slow_nets {}
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $clock_slew_limit} {
@@ -347,10 +349,12 @@ if {[check_antennas -report_file $report_dir/eco_antennas.txt] > 0} {
     check_antennas -report_file $report_dir/eco_antennas.txt
 }
 
+# The database is written before extraction, which drops the router's
+# patches (16,661 Metal2 minimum-area markers in run 06)
+write_db $build_dir/5_3_eco.odb
+
 # ============================================================================
 # Timing after the ECO
 # ============================================================================
 extract_corners eco_after
 timing_line "after the ECO, extracted"
-
-write_db $build_dir/5_3_eco.odb

@@ -5,7 +5,8 @@ Run table
 Every run that decided something is listed below, with a record in the
 folder of its name. Timing is at the slow corner with OCV and uncertainty;
 hold before the clock tree uses ideal clocks. Overflow and DRC are given once
-the run reaches global and detailed routing.
+the run reaches global and detailed routing; DRC counts the router checker's
+markers in the sign-off run.
 
 =================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================
 run                stage        WNS (ns)     TNS (ns)    hold (ns)   overflow  DRC    cell area    note
@@ -21,5 +22,7 @@ r04_raised_row     global rte   -2.154       -102.2      -0.694      0         -
 r05_channel_block  placement    +0.166       0.000       -0.454      -         -      0.970 mm2    upper channel kept free
 r05_channel_block  clock tree   +0.277       0.000       -0.060      -         -      0.970 mm2    core clock spread 1.30 ns
 r05_channel_block  global rte   -0.179       -2.49       -0.012      0         -      0.970 mm2    after repair (-1.023 before)
-r05_channel_block  sign-off     -1.305       -58.18      -0.225      0         -      0.970 mm2    extracted, first full run
+r05_channel_block  sign-off     -1.305       -58.18      -0.225      0         0      0.970 mm2    extracted, first full run
+r06_eco            sign-off     -0.706       -4.20       -0.020      0         19627  0.970 mm2    ECO; patches lost on write
+r07_eco            sign-off     -0.650       -3.69       -0.015      0         0      0.970 mm2    ECO, database before extraction
 =================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================
