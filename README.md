@@ -9,61 +9,89 @@ fraction over AHB-Lite with an interrupt. It is one flat block in IHP SG13G2
 with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 30.72 MHz demodulator clock.
 
-The design is **not signed off**. It is placed and has a clock tree;
-routing, GDS and the full sign-off run are the next stage (see Status).
+The design is **not signed off**. It is routed and streamed to GDS, and the
+full sign-off run leaves timing, electrical, clock and RTL-comparison items
+open (see Status and `signoff/pending`).
 
-![placed otdoa_rx](runs/r03_lane_region/place.png)
+![routed otdoa_rx](runs/r07_eco/final.png)
 
-*Placed design of run r03 (north up): capture banks along the south and north
-edges, combiner banks in the east half of the central band, the lanes in the
-channel below them.*
+*Routed design of run r07 (north up): capture banks along the south and north
+edges, the combiner row high in the east half of the central band, the lanes
+and the combiner logic in the channel below it.*
 
 ## Targets and results
 
-Figures come from run r03 at commit `af5d254` unless noted; the run records
-are in `runs/`.
+Figures come from run r07, the flow of commit `77167a5` and the sign-off run
+recorded in `runs/signoff.csv`, unless noted. The run records are in `runs/`.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5% | 8.51 ns, slack >= 0 | -0.112 ns WNS at placement; -0.512 ns, TNS -13.5 ns after the clock tree (placement parasitics) | r03 |
-| hold, slow and fast | slack >= 0 | +0.052 / -0.005 ns after the clock tree | r03 |
-| core clock | registers on port paths within 500 ps of the mean | 1.32 ns spread, 6.7 ns insertion at the slow corner | r03 |
-| port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | constrained in both modes; `signoff --early` passes sdc, constrained, exceptions | CI |
-| standard cells | about 32,000 (limit 64,000) | about 60,200 at `LANES` = 2 | r03 |
-| outline | 4:1, 52% starting utilization | core 4334.40 x 1065.96 um, 52.6% at the floorplan, 56.2% placed | r03 |
-| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 = 147,456 | bench `workload` |
-| function | testbench, 90% coverage, mutants | 11 of 11 runs pass, coverage and mutants pass | `signoff --only` |
-| scan | full scan, 8 chains | 8 chains stitched on the placed database, shift simulation passes | `scripts/scan_flush.sh` |
-| routing | no overflow, Metal1 to Metal5 | global route of r03 did not converge (stopped after 37 overflow passes); not detailed-routed | r03 |
-| static IR drop | 3% per rail | not measured | - |
-| DRC, LVS, antennas | clean, no waiver | not run | - |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | -0.650 ns, 23 endpoints (capture bank 3 read data) | r07 sign-off |
+| hold, every corner and mode | slack >= 0 | -0.015 ns at the fast corner, one endpoint | r07 sign-off |
+| port registers of each clock | within 500 ps of the mean | one `clk_core` chain head 0.578 ns early; `hclk` and `clk_dm` pass | r07 sign-off |
+| clock pin slew, typical | 150 ps | one pin at 251 ps | r07 sign-off |
+| core clock spread (own check) | 1.0 ns | 1.72 ns at the slow corner, 5.6 ns mean insertion | r07, `scripts/clock_report.tcl` |
+| slew, capacitance, fanout | Liberty's and the SDC's | 60 SRAM inputs over slew, 16 SRAM outputs over capacitance | r07 sign-off |
+| port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met in both modes | r07 sign-off |
+| standard cells | about 32,000 (limit 64,000) | 60,601 synthesized at `LANES` = 2 | r07 sign-off `size` |
+| outline | 4:1, 52% starting utilization | die 4354.56 x 1088.64 um, 52.6% at the floorplan, 58.3% final | r07 |
+| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 = 147,456 | r07 sign-off `goals` |
+| function | bench, gate simulation, 90% coverage, mutants | 11 runs pass on RTL, synthesized and final netlists; coverage and mutants pass | r07 sign-off |
+| equivalence | final netlist = synthesized netlist = RTL | equiv passes; rtl fails to pair 1,424 registers (synthesis naming) | r07 sign-off |
+| routing | Metal1 to Metal5, no violation | 0 router markers, no overflow, antennas clean | r07 sign-off |
+| power, static IR drop | 3% per rail | 27.9 mW in the workload; 0.04% VDD, 0.05% VSS at the assumed chip straps | r07 sign-off |
+| DRC, LVS | clean, no waiver | LVS passes (r07); DRC passed on r05's layout, not run on r07's | r05, r07 |
+| scan | full scan, chains by domain | 8 chains, 7,232 flops, shift simulation passes | `make flush` |
+| four-state reset | no control output unknown after reset | passes, and fails without reset | `make xstate` |
 
 ## Status
 
-Closed: specification and interface (`doc/`), review table for R1 to R11
-and the second review's cases, bit-exact reference model and test cases,
-full RTL at two lanes, self-checking testbench (11 runs), constraints for
-`func` and `shift`, synthesis with clock gates on `scan_en`, floorplan, power
-grid, timing-driven placement (WNS -0.112 ns), scan stitching and flush, CI.
+Closed: specification and interface (`doc/`), review table, bit-exact
+reference model, full RTL at two lanes, testbench (11 runs), constraints for
+`func` and `shift`, synthesis, floorplan, power grid, placement, scan
+stitching and flush, clock trees, global and detailed routing, an ECO stage on
+the routed database, GDS, hand-off view scripts, and these sign-off checks:
+lock, design, size, structure, bench, coverage, mutants, gatesim, equiv, crossings, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, constrained, exceptions, sdc and goals.
 
-Open: the core clock tree's spread (nested clock gates) and the setup misses
-after it, routing (the scripts stop at global route while setup is far off),
-GDS, the full sign-off run and its pending list, static IR drop, DRC and LVS,
-hand-off views, and the clip-handling ECO. The cell count is about twice the
-plan's estimate, mostly in the equalizer and the lanes. Known weaknesses of
-the algorithm and the tests are listed in the review table, section 4.
+Open, with one row each in `signoff/pending`:
+
+- setup -0.650 ns and hold -0.015 ns (slack), the SRAM pin limits
+  (electrical), one early port register and one slow clock pin (clocks),
+  all in run r07;
+- the comparison with the RTL (rtl), which cannot pair the registers of the
+  layout's synthesis;
+- the core clock's spread of 1.72 ns against the project's 1.0 ns (own
+  check), from nested unit and synthesis clock gates;
+- DRC of the final layout, which takes 83 minutes and was not run after the
+  ECO stage rerouted every net.
+
+Not started: the clip-handling ECO, RTL freeze and die-area goals.
+
+The synthesis script of the commit after `77167a5` keeps register arrays
+and equal registers apart, so that the comparison with the RTL can pair every
+register. On that netlist `rtl` and `equiv` pass (run without layout), and
+the flow through placement, scan stitching and the CI checks passes; the
+layout has not been rebuilt from it. The ECO stage's fixes after run r07 are
+not run either. The cell count is about twice the plan's estimate, mostly in
+the equalizer and the lanes. Known weaknesses of the algorithm and the tests
+are listed in the review table, section 4.
 
 ## Use
 
-The test command is `bash .ci/run`. It runs the model tests, the sign-off
-command's function checks (`signoff run signoff/otdoa_rx.toml --only
+The test command is `bash .ci/run`. It runs the model tests, the four-state
+simulation, the sign-off command's function checks (`signoff run signoff/otdoa_rx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement
 with its checks (`make ci`), `signoff run --early` on the placed database and
 the floorplan check. It takes about 20 minutes.
 
 | command | does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `finish` | one stage each, saved under `build/otdoa_rx/`; a stage reruns when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `finish` | one stage each, saved under `build/otdoa_rx/`; a stage reruns when its inputs' content changes |
+| `make handoff` | GDS, LEF abstract, netlist, SDC, and SPEF and Liberty for each corner, in `build/otdoa_rx/handoff/` |
+| `make signoff` | every stage from an empty build folder, the hand-off views, the sign-off command and the project's own checks |
+| `make xstate` | four-state Icarus simulation: no control output unknown after reset |
+| `make clock-report` | clock arrival spread per domain and utilization of the final database |
+| `make power-sources` | IR-drop feed points for the sign-off configuration |
 | `make ci` | the flow through scan stitching from an empty build folder, with the CI checks and the shift simulation |
 | `make check` | the stitched design against the floorplan and scan targets |
 | `make flush` | shift simulation through every scan chain |
@@ -71,7 +99,7 @@ the floorplan check. It takes about 20 minutes.
 | `python3 model/otdoa_model.py tests/cases/workload --trace` | the model's intermediate values for one case |
 
 The project needs the installed sign-off command `signoff`, Yosys (with
-`read_slang`), OpenROAD, Verilator, KLayout, Python 3 with numpy and pytest,
+`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest,
 the IHP SG13G2 kit under `$PDK_ROOT` and the ORFS ihp-sg13g2 platform under
 `$FLOW_HOME`, whose files are read where they lie.
 
@@ -80,12 +108,12 @@ the IHP SG13G2 kit under `$PDK_ROOT` and the ORFS ihp-sg13g2 platform under
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `otdoa_rx.sv` is the top |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, four-state testbench |
 | `model/` | reference model, case generator, model tests |
 | `tests/cases/` | generated stimulus and expected results |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts by stage |
-| `scripts/` | scan stitching and flush, CI checks, twiddle table |
+| `scripts/` | scan stitching and flush, CI checks, four-state simulation, clock report, feed points, twiddle table |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table, run records and the layout picture |
