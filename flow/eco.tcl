@@ -108,6 +108,8 @@ set port_window 0.45e-9
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
 set arrivals  [lmap {pin corners} $latencies { dict get $corners slow }]
 set mean      [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set arrival_of [dict create]
+dict for {pin corners} $latencies { dict set arrival_of [get_full_name $pin] [dict get $corners slow] }
 proc is_register {inst} {
     string match *df* [[$inst getMaster] getName]
 }
@@ -151,8 +153,11 @@ set skewed 0
 foreach name [lsort -unique $port_registers] {
     # Brackets in a register's name would read as a pattern
     set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/CLK]
-    if {$clock_pin eq "" || ![dict exists $latencies [get_full_name $clock_pin]]} continue
-    set arrival [dict get [dict get $latencies [get_full_name $clock_pin]] slow]
+    if {$clock_pin eq "" || ![dict exists $arrival_of [get_full_name $clock_pin]]} {
+        puts "port register $name: no clock arrival"
+        continue
+    }
+    set arrival [dict get $arrival_of [get_full_name $clock_pin]]
     if {$arrival < $mean - $port_window} {
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -buffer_name eco_clock_delay_$skewed
         puts [format "port register %s at %.3f ns, mean %.3f ns: clock delayed" $name \

@@ -22,7 +22,36 @@ delete t:\$print
 # Generic synthesis, flat
 # ============================================================================
 # Booth encoding halves the partial products of every multiplier
-synth -top $design_name -flatten -booth -run :fine
+synth -top $design_name -flatten -booth -run :coarse
+
+# The coarse steps of synth follow by hand, so that the sign-off comparison
+# with the RTL can pair every register by name. With the stock steps,
+# memory_share widened register arrays (the CORDIC's point[4] became
+# point[1]), memory_dff took three flops into a read port, and opt_merge
+# merged equal registers such as the two lanes' operands.
+yosys proc
+
+# Equal registers stay apart
+setattr -set keep 1 t:\$*ff* t:\$*dlatch*
+
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+# Register arrays keep their words and read ports
+memory -nomap -nordff -nowiden
+opt_clean
 opt -full
 synth -top $design_name -run fine:check -noabc
 
