@@ -67,12 +67,12 @@ Open, with one row each in `signoff/pending`:
 
 Not started: the clip-handling ECO, RTL freeze and die-area goals.
 
-The synthesis script of the commit after `77167a5` keeps register arrays
-and equal registers apart, so that the comparison with the RTL can pair every
+Since commit `fc070af` the synthesis script keeps register arrays and equal
+registers apart, so that the comparison with the RTL can pair every
 register. On that netlist `rtl` and `equiv` pass (run without layout), and
 the flow through placement, scan stitching and the CI checks passes; the
-layout has not been rebuilt from it. The ECO stage's fixes after run r07 are
-not run either. The cell count is about twice the plan's estimate, mostly in
+layout has not been rebuilt from it. The ECO stage's port-register fix of
+the same commit is not run either. The cell count is about twice the plan's estimate, mostly in
 the equalizer and the lanes. Known weaknesses of the algorithm and the tests
 are listed in the review table, section 4.
 
