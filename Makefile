@@ -63,13 +63,13 @@ $(STAMPS)/scan: scripts/scan_stitch.tcl $(BUILD)/3_place.odb $(SETTINGS) FORCE
 $(STAMPS)/cts: flow/cts.tcl $(BUILD)/3_scan.odb $(SDC) $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-$(STAMPS)/route: flow/route.tcl $(BUILD)/4_cts.odb $(SDC) $(SETTINGS) FORCE
+$(STAMPS)/route: flow/route.tcl flow/pin_limits.tcl $(BUILD)/4_cts.odb $(SDC) $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 $(STAMPS)/droute: flow/droute.tcl $(BUILD)/5_1_grt.odb $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-$(STAMPS)/eco: flow/eco.tcl $(BUILD)/5_route.odb $(SDC) $(SETTINGS) FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/pin_limits.tcl $(BUILD)/5_route.odb $(SDC) $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 $(STAMPS)/finish: flow/finish.tcl $(BUILD)/5_3_eco.odb $(SETTINGS) FORCE

@@ -86,9 +86,12 @@ estimate_parasitics -placement
 # SRAMs on the tree
 # ============================================================================
 # Each macro is hung on the tree net, below its own root, whose driver
-# arrives closest to 0.5 ns before the registers around the macro (mean slow
-# latency within 400 um), among nets with room under the fanout limit and a
-# pin within 400 um of the macro's clock pin.
+# arrives closest to 0.5 ns before the earliest register that captures its
+# read data, among nets with room under the fanout limit and a pin within
+# 400 um of the macro's clock pin. The read registers sit behind unit clock
+# gates, so the mean of the registers around a macro (run r07) left capture
+# bank 3 clocked 0.76 ns after its read registers, and its read path 0.65 ns
+# short at sign-off.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -123,8 +126,43 @@ proc tree_nets {root} {
 
 set register_latency [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
 set register_places {}
+set register_arrival [dict create]
 dict for {pin corners} $register_latency {
-    lappend register_places [pin_centre [sta::sta_to_db_pin $pin]] [dict get $corners slow]
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend register_places [pin_centre $iterm] [dict get $corners slow]
+    dict set register_arrival [[$iterm getInst] getName] [dict get $corners slow]
+}
+
+# Registers reached from a macro's read data through buffers and logic
+proc read_registers {inst} {
+    global register_arrival
+    set found {}
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    set seen [dict create]
+    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set sink [$iterm getInst]
+                if {[dict exists $register_arrival [$sink getName]]} {
+                    lappend found [$sink getName]
+                    continue
+                }
+                if {[[$sink getMaster] isBlock]} continue
+                foreach output [$sink getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    lsort -unique $found
 }
 
 set neighbour_radius  [expr {400 * $dbu}]
@@ -147,7 +185,12 @@ foreach {name source} $sram_sources {
         }
     }
     set neighbours [expr {$count ? $sum / $count : 0.0}]
-    set target [expr {$neighbours - ($sram_early + $sram_buffer_delay) * 1e-9}]
+    set readers [read_registers $inst]
+    set reference $neighbours
+    if {[llength $readers]} {
+        set reference [tcl::mathfunc::min {*}[lmap reader $readers { dict get $register_arrival $reader }]]
+    }
+    set target [expr {$reference - ($sram_early + $sram_buffer_delay) * 1e-9}]
 
     if {[lindex $source 0] eq "bterm"} {
         set root [[$block findBTerm [lindex $source 1]] getNet]
@@ -193,7 +236,7 @@ foreach {name source} $sram_sources {
     $clock_iterm connect $leaf
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    lappend sram_report [list $name [$best getName] $neighbours $count]
+    lappend sram_report [list $name [$best getName] $neighbours $count $reference [llength $readers]]
 }
 
 # ============================================================================
@@ -227,14 +270,20 @@ puts "clock nets split under the fanout limit: $split_nets"
 
 estimate_parasitics -placement
 set early [open $report_dir/cts_sram_clock.txt w]
-puts $early "SRAM clock against the registers within 400 um, slow corner, placement parasitics"
+puts $early "SRAM clock against its earliest read register and the registers within 400 um,"
+puts $early "slow corner, placement parasitics"
 puts $early ""
-puts $early [format "%-44s %-30s %9s %9s %9s %6s" macro "tree net" "SRAM ns" "regs ns" "early ns" "regs"]
+puts $early [format "%-44s %-30s %9s %9s %9s %9s %6s %6s" macro "tree net" "SRAM ns" "read ns" "early ns" \
+                 "near ns" readers near]
 foreach row $sram_report {
-    lassign $row name net neighbours count
+    lassign $row name net neighbours count reference readers
     set latency [slow_latency [get_pins $name/$sram_clock_pin]]
-    puts $early [format "%-44s %-30s %9.3f %9.3f %9.3f %6d" $name $net [expr {$latency * 1e9}] \
-                     [expr {$neighbours * 1e9}] [expr {($neighbours - $latency) * 1e9}] $count]
+    set reader_now [tcl::mathfunc::min {*}[lmap reader [read_registers [$block findInst $name]] {
+        slow_latency [get_pins $reader/CLK]
+    }]]
+    puts $early [format "%-44s %-30s %9.3f %9.3f %9.3f %9.3f %6d %6d" $name $net [expr {$latency * 1e9}] \
+                     [expr {$reader_now * 1e9}] [expr {($reader_now - $latency) * 1e9}] \
+                     [expr {$neighbours * 1e9}] $readers $count]
 }
 close $early
 

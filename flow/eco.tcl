@@ -151,8 +151,8 @@ set port_registers [lsort -unique $port_registers]
 puts [format "core clock mean arrival %.3f ns, %d port registers" [expr {$mean * 1e9}] [llength $port_registers]]
 set skewed 0
 foreach name [lsort -unique $port_registers] {
-    # Brackets in a register's name would read as a pattern
-    set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/CLK]
+    # Database names carry their brackets escaped, as get_pins wants them
+    set clock_pin [get_pins -quiet $name/CLK]
     if {$clock_pin eq "" || ![dict exists $arrival_of [get_full_name $clock_pin]]} {
         puts "port register $name: no clock arrival"
         continue
@@ -169,60 +169,8 @@ foreach name [lsort -unique $port_registers] {
 # ============================================================================
 # Pin limits that repair_design leaves
 # ============================================================================
-# repair_design holds drivers to their limits, but not the SRAMs' input
-# slew limit, nor the capacitance limit of an SRAM output or of some long
-# nets. Each such SRAM input gets a buffer of its own 25 um into the
-# channel, and each such driver a strong buffer beside it for all its loads.
-proc pin_violations {} {
-    set report $::report_dir/eco_limits.txt
-    report_check_types -max_slew -max_capacitance -violators -max_count 100000 -no_line_splits > $report
-    set found {}
-    set kind ""
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "max slew*" $line]} { set kind slew }
-        if {[string match "max capacitance*" $line]} { set kind capacitance }
-        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> pin]} {
-            if {[list $kind $pin] ni $found} { lappend found [list $kind $pin] }
-        }
-    }
-    close $file
-    return $found
-}
-
-proc pin_place {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-set limit_fixes 0
-foreach violation [pin_violations] {
-    lassign $violation kind name
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst  [$iterm getInst]
-    lassign [pin_place $iterm] x y
-    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
-        set into [expr {[$inst getOrient] eq "MX" ? 25.0 : -25.0}]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x [expr {$y + $into}]] \
-            -buffer_name eco_limit_buffer_$limit_fixes
-    } elseif {[$iterm isOutputSignal]} {
-        set loads {}
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} { lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] }
-        }
-        if {[[$inst getMaster] isBlock]} {
-            set into [expr {[$inst getOrient] eq "MX" ? 25.0 : -25.0}]
-            set y [expr {$y + $into}]
-        }
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] \
-            -buffer_name eco_limit_buffer_$limit_fixes
-    } else {
-        continue
-    }
-    incr limit_fixes
-}
+source flow/pin_limits.tcl
+set limit_fixes [repair_pin_limits $report_dir/eco_limits.txt eco_limit_buffer]
 puts "pin limits repaired: $limit_fixes"
 
 # ============================================================================

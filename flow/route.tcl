@@ -154,9 +154,11 @@ if {!$route_anyway && $initial_wns < $route_repair_limit} {
 # ============================================================================
 # Placement parasitics read optimistic here, so setup and hold are repaired
 # once more on the global routes, and the moved cells are routed again.
-repair_design
-
 global_route -start_incremental
+repair_design
+source flow/pin_limits.tcl
+puts "SRAM pin limits repaired: [repair_pin_limits $report_dir/route_limits.txt route_limit_buffer]"
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
 
