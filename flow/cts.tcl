@@ -268,6 +268,55 @@ foreach net [$block getNets] {
 }
 puts "clock nets split under the fanout limit: $split_nets"
 
+# ============================================================================
+# Far clock sinks
+# ============================================================================
+# The tree builder hangs a few registers and gates straight on trunk nets,
+# up to a millimetre from the driver. Such a pin saw 251 ps of clock slew at
+# the typical corner in run r07 (limit 150 ps), which upsizing the driver did
+# not cure. Sinks more than 300 um from their driver get a buffer beside
+# them, shared by the sinks within 60 um.
+set far_distance [expr {300 * $dbu}]
+set near_distance [expr {60 * $dbu}]
+set far_groups 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [pin_centre $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} continue
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        lassign [pin_centre $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} { lappend far [list $iterm $x $y] }
+    }
+    while {[llength $far]} {
+        lassign [lindex $far 0] first first_x first_y
+        set group {}
+        set rest {}
+        foreach sink $far {
+            lassign $sink iterm x y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $near_distance && [llength $group] < $tree_fanout_limit} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set pins [lmap sink $group { set iterm [lindex $sink 0]; get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+            -location [list [expr {double($first_x) / $dbu}] [expr {double($first_y) / $dbu}]] \
+            -buffer_name clkbuf_far_$far_groups
+        incr far_groups
+        set far $rest
+    }
+}
+puts "far clock sink groups buffered: $far_groups"
+
 estimate_parasitics -placement
 set early [open $report_dir/cts_sram_clock.txt w]
 puts $early "SRAM clock against its earliest read register and the registers within 400 um,"
