@@ -154,7 +154,7 @@ foreach name [lsort -unique $port_registers] {
     # Database names carry their brackets escaped, as get_pins wants them
     set clock_pin [get_pins -quiet $name/CLK]
     if {$clock_pin eq "" || ![dict exists $arrival_of [get_full_name $clock_pin]]} {
-        puts "port register $name: no clock arrival"
+        puts "port register $name: not on the core clock"
         continue
     }
     set arrival [dict get $arrival_of [get_full_name $clock_pin]]
@@ -177,19 +177,24 @@ puts "pin limits repaired: $limit_fixes"
 # Clock pin slew
 # ============================================================================
 # Sign-off holds clock pins to 150 ps at the typical corner. With a limit of
-# 250 ps at the slow corner 14 pins stayed over, so it is 200 ps. A clock net
-# with a slower sink gets a buffer of its own before its loads, or a larger
-# driver where it already is a buffer.
+# 250 ps at the slow corner 14 pins stayed over, so it is 200 ps. Slow pins
+# more than 300 um from their driver get a buffer beside them, because a
+# larger driver does not cure a long wire (run r07). Otherwise a buffer
+# driver is upsized, and any other driver gets a buffer before its loads.
 set clock_slew_limit 0.20
-set slow_nets {}
+set far_distance     [expr {300 * $dbu}]
+set slow_pins [dict create]
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $clock_slew_limit} {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net ni $slow_nets} { lappend slow_nets $net }
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend slow_pins [$iterm getNet] $iterm
     }
 }
+proc iterm_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
 set clock_fixes 0
-foreach net $slow_nets {
+dict for {net sinks} $slow_pins {
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
@@ -197,14 +202,30 @@ foreach net $slow_nets {
     }
     if {$driver eq ""} continue
     set master [[[$driver getInst] getMaster] getName]
-    if {$master in {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
-        replace_cell [get_cells [[$driver getInst] getName]] sg13g2_buf_16
-    } else {
-        set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name eco_clock_buffer_$clock_fixes
+    lassign [pin_place $driver] driver_x driver_y
+    set farthest 0.0
+    foreach sink $sinks {
+        lassign [pin_place $sink] x y
+        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
     }
-    puts "clock net [$net getName] driven by $master: repaired"
-    incr clock_fixes
+    if {$farthest * $dbu > $far_distance} {
+        foreach sink $sinks {
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [iterm_pin $sink] -location [pin_place $sink] \
+                -buffer_name eco_clock_buffer_$clock_fixes
+            incr clock_fixes
+        }
+        set action "[llength $sinks] far sinks buffered"
+    } elseif {$master in {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+        replace_cell [get_cells [[$driver getInst] getName]] sg13g2_buf_16
+        incr clock_fixes
+        set action "driver upsized"
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $loads { iterm_pin $iterm }] \
+            -buffer_name eco_clock_buffer_$clock_fixes
+        incr clock_fixes
+        set action "loads buffered"
+    }
+    puts "clock net [$net getName] driven by $master: $action"
 }
 
 # ============================================================================
