@@ -86,12 +86,14 @@ estimate_parasitics -placement
 # SRAMs on the tree
 # ============================================================================
 # Each macro is hung on the tree net, below its own root, whose driver
-# arrives closest to 0.5 ns before the earliest register that captures its
-# read data, among nets with room under the fanout limit and a pin within
-# 400 um of the macro's clock pin. The read registers sit behind unit clock
+# arrives closest to 0.5 ns before the earliest register on its read and
+# write paths, among nets with room under the fanout limit and a pin within
+# 400 um of the macro's clock pin. These registers sit behind unit clock
 # gates, so the mean of the registers around a macro (run r07) left capture
 # bank 3 clocked 0.76 ns after its read registers, and its read path 0.65 ns
-# short at sign-off.
+# short at sign-off. Timed from the read registers alone, the banks came
+# 0.8 ns before the capture writer, and its mask net took 1.6 ns of hold
+# delay for the banks that came later.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -165,6 +167,42 @@ proc read_registers {inst} {
     lsort -unique $found
 }
 
+# Registers that reach a macro's inputs through buffers and logic
+proc write_registers {inst} {
+    global register_arrival
+    set found {}
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set seen [dict create]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set source [$iterm getInst]
+                if {[dict exists $register_arrival [$source getName]]} {
+                    lappend found [$source getName]
+                    continue
+                }
+                if {[[$source getMaster] isBlock]} continue
+                foreach input [$source getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    lsort -unique $found
+}
+
 set neighbour_radius  [expr {400 * $dbu}]
 set tree_fanout_limit 8
 set sram_buffer       sg13g2_buf_8
@@ -186,9 +224,12 @@ foreach {name source} $sram_sources {
     }
     set neighbours [expr {$count ? $sum / $count : 0.0}]
     set readers [read_registers $inst]
+    set writers [write_registers $inst]
     set reference $neighbours
-    if {[llength $readers]} {
-        set reference [tcl::mathfunc::min {*}[lmap reader $readers { dict get $register_arrival $reader }]]
+    if {[llength $readers] || [llength $writers]} {
+        set reference [tcl::mathfunc::min {*}[lmap register [concat $readers $writers] {
+            dict get $register_arrival $register
+        }]]
     }
     set target [expr {$reference - ($sram_early + $sram_buffer_delay) * 1e-9}]
 
@@ -236,7 +277,7 @@ foreach {name source} $sram_sources {
     $clock_iterm connect $leaf
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    lappend sram_report [list $name [$best getName] $neighbours $count $reference [llength $readers]]
+    lappend sram_report [list $name [$best getName] $neighbours $count $reference [llength $readers] [llength $writers]]
 }
 
 # ============================================================================
@@ -319,20 +360,24 @@ puts "far clock sink groups buffered: $far_groups"
 
 estimate_parasitics -placement
 set early [open $report_dir/cts_sram_clock.txt w]
-puts $early "SRAM clock against its earliest read register and the registers within 400 um,"
+puts $early "SRAM clock against the earliest register on its read and write paths,"
 puts $early "slow corner, placement parasitics"
 puts $early ""
-puts $early [format "%-44s %-30s %9s %9s %9s %9s %6s %6s" macro "tree net" "SRAM ns" "read ns" "early ns" \
-                 "near ns" readers near]
+puts $early [format "%-44s %-30s %8s %8s %8s %8s %8s %5s %5s" macro "tree net" "SRAM ns" "read ns" "write ns" \
+                 "early ns" "near ns" read write]
+proc earliest {registers} {
+    if {![llength $registers]} { return 0.0 }
+    tcl::mathfunc::min {*}[lmap register $registers { slow_latency [get_pins $register/CLK] }]
+}
 foreach row $sram_report {
-    lassign $row name net neighbours count reference readers
+    lassign $row name net neighbours count reference readers writers
+    set inst    [$block findInst $name]
     set latency [slow_latency [get_pins $name/$sram_clock_pin]]
-    set reader_now [tcl::mathfunc::min {*}[lmap reader [read_registers [$block findInst $name]] {
-        slow_latency [get_pins $reader/CLK]
-    }]]
-    puts $early [format "%-44s %-30s %9.3f %9.3f %9.3f %9.3f %6d %6d" $name $net [expr {$latency * 1e9}] \
-                     [expr {$reader_now * 1e9}] [expr {($reader_now - $latency) * 1e9}] \
-                     [expr {$neighbours * 1e9}] $readers $count]
+    set read    [earliest [read_registers $inst]]
+    set write   [earliest [write_registers $inst]]
+    puts $early [format "%-44s %-30s %8.3f %8.3f %8.3f %8.3f %8.3f %5d %5d" $name $net [expr {$latency * 1e9}] \
+                     [expr {$read * 1e9}] [expr {$write * 1e9}] [expr {(min($read, $write) - $latency) * 1e9}] \
+                     [expr {$neighbours * 1e9}] $readers $writers]
 }
 close $early
 

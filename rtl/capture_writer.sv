@@ -15,7 +15,7 @@ module capture_writer (
     output logic [7:0]  wr_en,
     output logic [8:0]  wr_addr,
     output logic [63:0] wr_data,
-    output logic [63:0] wr_mask
+    output logic [63:0] wr_mask [8]
 );
 
     localparam logic [3:0] LAST_SYMBOL      = 4'd13;
@@ -34,7 +34,7 @@ module capture_writer (
     logic [7:0]  run_tag;
     logic [6:0]  run_subcarrier;
     logic [31:0] write_word;
-    logic        write_odd;
+    logic [7:0]  write_odd;
     logic        write_last;
 
     // ========================================================================
@@ -186,11 +186,25 @@ module capture_writer (
         if (store) begin
             wr_addr    <= address;
             write_word <= {element_i, element_q};
-            write_odd  <= subcarrier[0];
         end
     end
 
     assign wr_data = {write_word, write_word};
-    assign wr_mask = {{32{write_odd}}, {32{~write_odd}}};
+
+    // One mask register for each bank, loaded only for that bank's writes.
+    // A single one drove 512 mask pins along the whole block and missed
+    // setup by 2.3 ns at global route. Equal copies would be merged in
+    // synthesis.
+    always_ff @(posedge gated_clk) begin
+        for (int bank = 0; bank < 8; bank++) begin
+            if (store && hop[2:0] == 3'(bank)) begin
+                write_odd[bank] <= subcarrier[0];
+            end
+        end
+    end
+
+    for (genvar bank = 0; bank < 8; bank++) begin : gen_mask
+        assign wr_mask[bank] = {{32{write_odd[bank]}}, {32{~write_odd[bank]}}};
+    end
 
 endmodule

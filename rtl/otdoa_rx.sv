@@ -305,7 +305,7 @@ module otdoa_rx #(
     logic [7:0]  cap_wr_en;
     logic [8:0]  cap_wr_addr;
     logic [63:0] cap_wr_data;
-    logic [63:0] cap_wr_mask;
+    logic [63:0] cap_wr_mask [8];
 
     capture_writer u_writer (
         .clk          (clk_core),
@@ -338,7 +338,7 @@ module otdoa_rx #(
             .wr_en       (cap_wr_en[bank]),
             .wr_addr     (cap_wr_addr),
             .wr_data     (cap_wr_data),
-            .wr_mask     (cap_wr_mask),
+            .wr_mask     (cap_wr_mask[bank]),
             .rd_en       (eq_rd_en && (eq_rd_bank == bank)),
             .rd_addr     (eq_rd_addr),
             .rd_data     (bank_rd_data[bank])
