@@ -21,8 +21,9 @@ The findings of the plan review are listed below.
 id     failing case                                          severity  fix or reason for none                                            covered by
 =====  ====================================================  ========  ================================================================  =====================================
 R1     A reset of one domain alone leaves the other side of  high      Every crossing is cleared by either domain's reset through the    ``test=reset_core``,
-       a crossing stale: 23 stale FIFO entries popped, a               domain links, with a third flop before every compare so the link  ``test=reset_ahb``, ``test=reset_dm``
-       done toggle seen as an event, no ERROR possible.                falls first. ``dm_ready`` stays low until both FIFO sides are up.
+       a crossing stale: 23 stale FIFO entries popped, a               domain links, with a third flop before every compare so the       ``test=reset_ahb``, ``test=reset_dm``
+       done toggle seen as an event, no ERROR possible.                link falls first. ``dm_ready`` stays low until both FIFO sides
+                                                                       are up.
 R2     Bin 255 at three lanes needs three words in one       high      Each combiner bank holds 192 contiguous subcarriers, and each     ``test=workload`` (FIGURE
        cycle, so the profile takes 49,536 cycles.                      lane has a second operand select for its own bank in the last     profile_cycles), profile compared
                                                                        pass. The design is built with two lanes, which need no split;    with the model
@@ -31,8 +32,9 @@ R2     Bin 255 at three lanes needs three words in one       high      Each comb
 R3     Registers at the bank inputs make the capture read    medium    The read address goes from the reader's register to the macro     assertions in ``bank_mux`` and
        five cycles against a bound of four.                            pins with no register between.                                    ``delay_sweep``, placed slow-corner
                                                                                                                                          timing of both paths
-R4     SRAM input hold at the slow corner (0.85 to 0.99 ns)  medium    Each macro is clocked about 0.5 ns before its neighbouring        hold at slow and fast corners on every
-       is not budgeted, about 1,200 delay cells.                       registers, and the remaining delay cells are in the cell budget.  macro pin, first clock-tree run
+R4     SRAM input hold at the slow corner (0.85 to 0.99 ns)  medium    Each macro is clocked about 0.5 ns before the earliest register   hold at slow and fast corners on every
+       is not budgeted, about 1,200 delay cells.                       on its read and write paths, and the remaining delay cells are    macro pin, ``cts_sram_clock.txt`` of
+                                                                       in the cell budget.                                               each run
 R5     48-bit lane accumulators wrap on a full-scale bin.    medium    50-bit accumulators and bin-255 adder; the power scaling is       ``test=full_scale``
                                                                        POWER_SHIFT with saturation to 16 bits.
 R6     A synchronized AHB reset loses the write in the       medium    ``ahb_hresetn`` is used directly and timed by recovery and        ``test=reset_ahb``

@@ -35,13 +35,13 @@ each period and hold uncertainty is 50 ps.
 
 The clocks are listed below.
 
-=============  ==================  ============  ===================  ============================================
-clock          functional period   shift period  setup uncertainty    content
-=============  ==================  ============  ===================  ============================================
-``clk_core``   8.510 ns (117.5 MHz) 40 ns        0.256 ns             every unit except the two below
-``hclk``       16.667 ns (60 MHz)  40 ns         0.500 ns             AHB-Lite slave, registers, interrupt
-``clk_dm``     32.552 ns (30.72 MHz) 40 ns       0.977 ns             input register, FIFO write side and storage
-=============  ==================  ============  ===================  ============================================
+============  =====================  ============  =================  ===========================================
+clock         functional period      shift period  setup uncertainty  content
+============  =====================  ============  =================  ===========================================
+``clk_core``  8.510 ns (117.5 MHz)   40 ns         0.256 ns           every unit except the two below
+``hclk``      16.667 ns (60 MHz)     40 ns         0.500 ns           AHB-Lite slave, registers, interrupt
+``clk_dm``    32.552 ns (30.72 MHz)  40 ns         0.977 ns           input register, FIFO write side and storage
+============  =====================  ============  =================  ===========================================
 
 2.2 Resets
 ----------
@@ -359,26 +359,26 @@ the demodulator's FFT window.
 Every unit is a module of its own, one per file, and has a clock gate on its
 idle state. The units are listed below in data-flow order.
 
-======================  ====================  ===============================================================
-unit                    module                function
-======================  ====================  ===============================================================
-FIFO                    ``dm_fifo``           input register at the pins, 8-deep asynchronous FIFO, Gray pointers
-capture writer          ``capture_writer``    element address from tag and subcarrier count, bank select, bit mask
-capture banks           ``capture_bank``      8 x 512x64, output registered beside each bank
-bank mux                ``bank_mux``          64-bit 8:1 selection in two pipeline stages
-descrambler             ``descrambler``       Gold sequence, pilot pattern, reference bits
-hop equalizer           ``hop_equalizer``     estimate, stitching, occasion phase, derotation
-CORDIC                  ``cordic_vector``,    pipelined micro-rotations
+======================  ========================  ===============================================================
+unit                    module                    function
+======================  ========================  ===============================================================
+FIFO                    ``dm_fifo``               input register at the pins, 8-deep asynchronous FIFO, Gray pointers
+capture writer          ``capture_writer``        element address from tag and subcarrier count, bank select, bit mask
+capture banks           ``capture_bank``          8 x 512x64, output registered beside each bank
+bank mux                ``bank_mux``              64-bit 8:1 selection in two pipeline stages
+descrambler             ``descrambler``           Gold sequence, pilot pattern, reference bits
+hop equalizer           ``hop_equalizer``         estimate, stitching, occasion phase, derotation
+CORDIC                  ``cordic_vector``,        pipelined micro-rotations
                         ``cordic_rotate``
-occasion combiner       ``occasion_combiner`` read-add-write and correlation on three 256x48 banks
-delay lanes             ``delay_sweep``,      sweep control, LANES lanes with own twiddle generators,
-                        ``delay_lane``,       profile writes
+occasion combiner       ``occasion_combiner``     read-add-write and correlation on three 256x48 banks
+delay lanes             ``delay_sweep``,          sweep control, LANES lanes with own twiddle generators,
+                        ``delay_lane``,           profile writes
                         ``twiddle_gen``
-profile bank            ``profile_bank``      256x32, output registered beside the bank
-detector                ``detector``          noise floor, threshold, first path, serial divider, host reads
-measurement control     ``measurement_control`` phases, configuration capture, host link on the core side
-register file           ``ahb_regfile``       AHB-Lite slave, registers, interrupt, host link on the ``hclk`` side
-======================  ====================  ===============================================================
+profile bank            ``profile_bank``          256x32, output registered beside the bank
+detector                ``detector``              noise floor, threshold, first path, serial divider, host reads
+measurement control     ``measurement_control``   phases, configuration capture, host link on the core side
+register file           ``ahb_regfile``           AHB-Lite slave, registers, interrupt, host link on the ``hclk`` side
+======================  ========================  ===============================================================
 
 5.2 Internal handshakes
 -----------------------
@@ -423,13 +423,13 @@ Both bounds are checked by assertions in ``bank_mux`` and ``delay_sweep``.
 Every memory is a kit macro behind a wrapper. The BIST ports are tied
 inactive and ``A_DLY`` is tied to 1.
 
-=========  ==================================  =====  ==================  ==============================
-memory     macro                               count  size (um)           content
-=========  ==================================  =====  ==================  ==============================
-capture    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  8      784.48 x 191.34     one hop's subframe, two elements a word
-combiner   ``RM_IHPSG13_1P_256x48_c2_bm_bist``  3      596.48 x 118.78     192 subcarriers of 24-bit I and Q
-profile    ``RM_IHPSG13_1P_256x32_c2_bm_bist``  1      416.64 x 118.78     32-bit power per delay bin
-=========  ==================================  =====  ==================  ==============================
+========  ===================================  =====  ===============  =======================================
+memory    macro                                count  size (um)        content
+========  ===================================  =====  ===============  =======================================
+capture   ``RM_IHPSG13_1P_512x64_c2_bm_bist``  8      784.48 x 191.34  one hop's subframe, two elements a word
+combiner  ``RM_IHPSG13_1P_256x48_c2_bm_bist``  3      596.48 x 118.78  192 subcarriers of 24-bit I and Q
+profile   ``RM_IHPSG13_1P_256x32_c2_bm_bist``  1      416.64 x 118.78  32-bit power per delay bin
+========  ===================================  =====  ===============  =======================================
 
 A hop uses 504 of the 512 words of its bank. The macros take 1.463 mm2. They
 block Metal1 to Metal4, their pins lie on one long edge, and only Metal5
