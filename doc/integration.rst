@@ -85,6 +85,15 @@ asserted for at least 130 ns (four cycles of ``clk_dm``) so that every
 neighbouring domain sees it. ``ahb_hresetn`` must be released in step with
 ``hclk``, as the AHB fabric does.
 
+``clk_core`` is distributed from the west edge along the central band, with
+buffers every 200 um on its trunk and leaf clusters of at most 8 sinks.
+Unit and synthesis clock gates nest up to three deep, and the ungated
+branch is delayed to match them, so the insertion delay is large (see the
+Liberty view of each corner). Each SRAM is clocked about 0.5 ns before the
+earliest register on its read and write paths, because the macros hold
+their inputs for up to 1 ns after the clock at the slow corner. ``hclk``
+and ``clk_dm`` have local trees.
+
 The port budgets are counted from the mean clock arrival at the port
 registers. They are the specification's: 13.0 ns in and out on the
 demodulator port, 8.3 ns in and 9.2 ns out on AHB-Lite, and 9.2 ns on

@@ -25,4 +25,9 @@ r05_channel_block  global rte   -0.179       -2.49       -0.012      0         -
 r05_channel_block  sign-off     -1.305       -58.18      -0.225      0         0      0.970 mm2    extracted, first full run
 r06_eco            sign-off     -0.706       -4.20       -0.020      0         19627  0.970 mm2    ECO; patches lost on write
 r07_eco            sign-off     -0.650       -3.69       -0.015      0         0      0.970 mm2    ECO, database before extraction
+r08_rebuild        global rte   -2.304       -90.68      -0.514      -         -      0.980 mm2    stopped: SRAMs timed from reads
+r08_rebuild        placement    +0.196       0.000       -0.533      -         -      0.980 mm2    new synthesis, mask per bank
+r08_rebuild        clock tree   +0.328       0.000       -0.059      -         -      0.980 mm2    SRAMs before read/write regs
+r08_rebuild        global rte   +0.057       0.000       -0.015      0         -      0.980 mm2    after repair (-0.534 before)
+r08_rebuild        sign-off     +0.137       0.000       +0.013      0         0      0.980 mm2    54 SRAM input slews open
 =================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

@@ -91,7 +91,7 @@ reason = "request and acknowledge toggles between hclk and clk_core, each into a
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.rd_gray", "u_fifo.wr_gray", "u_fifo.rd_count[3]", "u_fifo.wr_count[3]"]
+from   = ["u_fifo.rd_gray", "u_fifo.wr_gray"]
 reason = "Gray-coded pointers of the demodulator FIFO, each bit into a two-flop synchronizer"
 
 [[crossing]]
@@ -102,9 +102,9 @@ reason = "asynchronous assertion, synchronous release through each domain's rese
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_dm_link.alive", "u_core_dm_link.u_alive_sync.stage2", "u_core_host_link.u_alive_sync.stage2",
-          "u_dm_core_link.alive", "u_dm_core_link.u_alive_sync.stage2", "u_host_core_link.alive",
-          "u_host_core_link.u_alive_sync.stage2"]
+from   = ["u_core_dm_link.alive", "u_core_dm_link.u_alive_sync.stage2", "u_core_host_link.alive",
+          "u_core_host_link.u_alive_sync.stage2", "u_dm_core_link.alive", "u_dm_core_link.u_alive_sync.stage2",
+          "u_host_core_link.alive", "u_host_core_link.u_alive_sync.stage2"]
 modes  = ["func"]
 reason = "a domain link clears its crossing flops while the other domain is in reset, and its alive flag is synchronized"
 
