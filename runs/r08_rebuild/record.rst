@@ -105,8 +105,11 @@ no extracted parasitics, so the pin-limit pass that follows did not see
 them. The ECO stage after this run repairs design and pin limits a second
 time on global-route parasitics before detailed routing.
 
+``drc`` ran on this layout in a run of its own and passed (3 of 3 items,
+65 minutes), with the kit's SRAMs as black boxes.
+
 4 Not checked
 =============
 
-``drc`` ran on this layout in a run of its own; its result is in the run
-table. The core clock spread stays over the project's 1.0 ns.
+The sign-off command did not check density. The core clock spread stays
+over the project's 1.0 ns.
