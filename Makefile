@@ -69,7 +69,7 @@ $(STAMPS)/route: flow/route.tcl flow/pin_limits.tcl $(BUILD)/4_cts.odb $(SDC) $(
 $(STAMPS)/droute: flow/droute.tcl $(BUILD)/5_1_grt.odb $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-$(STAMPS)/eco: flow/eco.tcl flow/pin_limits.tcl $(BUILD)/5_route.odb $(SDC) $(SETTINGS) FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(BUILD)/5_route.odb $(SDC) $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 $(STAMPS)/finish: flow/finish.tcl $(BUILD)/5_3_eco.odb $(SETTINGS) FORCE

@@ -26,49 +26,16 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+source flow/eco_procs.tcl
 
-# The platform's OpenRCX rules hold one nominal corner. As in sign-off, the
-# slow corner takes their capacitance times 1.12 and the fast corner times
-# 0.88, by the SPEF's capacitance unit.
-define_process_corner -ext_model_index 0 nominal
-proc extract_corners {name} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::build_dir/$name.spef
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set input  [open $::build_dir/$name.spef]
-        set output [open $::build_dir/${name}_$corner.spef w]
-        while {[gets $input line] >= 0} {
-            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-                set line "*C_UNIT [expr {$value * $scale}] $unit"
-            }
-            puts $output $line
-        }
-        close $input
-        close $output
-        read_spef -corner $corner $::build_dir/${name}_$corner.spef
-    }
-}
 extract_corners eco_before
-
-proc timing_line {label} {
-    set setup [sta::worst_slack_cmd max]
-    set hold  [sta::worst_slack_cmd min]
-    puts [format "%-28s setup %8.3f ns   hold %8.3f ns" $label [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
-}
 timing_line "before the ECO"
 
 # ============================================================================
 # Snapshot
 # ============================================================================
-# Every instance's master and place, so that the nets of new, resized and
-# moved cells can be routed again afterwards
-proc snapshot {} {
-    set state [dict create]
-    foreach inst [$::block getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
+# Every instance's master and place, and every net's pins, so that the
+# changed cells and nets can be counted afterwards
 proc net_signature {net} {
     lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
@@ -262,29 +229,7 @@ puts "antenna diodes added: $diodes"
 # ============================================================================
 # Legalization
 # ============================================================================
-# Only new and changed cells may move, so that every other wire stays valid
-proc changed_insts {before} {
-    set changed {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
-    }
-    return $changed
-}
-
-set movable [dict create]
-foreach inst [changed_insts $before] { dict set movable $inst 1 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $movable $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-global_connect
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalize_changed $before
 
 # ============================================================================
 # Routing of the touched nets
@@ -308,20 +253,23 @@ foreach net [$block getNets] {
 puts "ECO: [llength [changed_insts $before]] cells new or changed, [dict size $touched] nets changed"
 global_route -end_incremental
 
-# The router, reading the wires of this routed database again, decodes pin
-# stubs as diagonal (DRT-1010) and counts half a million violations, so
-# every signal net is routed again on the new global routes
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1
+# ============================================================================
+# Second pass on placement parasitics
+# ============================================================================
+# Nets that the repairs above created have no extracted parasitics, so
+# their limits went unseen: in run 08, buf_1 drivers that repair_design
+# added ended at up to 1.96 ns of slew on SRAM inputs. Design and pin
+# limits are repaired once more on placement parasitics. Global-route
+# parasitics stop here on nets of the routed database (RSZ-0074).
+estimate_parasitics -placement
+global_route -start_incremental
+repair_design
+puts "pin limits repaired, second pass: [repair_pin_limits $report_dir/eco_limits_global.txt eco_global_buffer]"
+legalize_changed $before
+global_route -end_incremental
+timing_line "second pass, placement"
 
-if {[check_antennas -report_file $report_dir/eco_antennas.txt] > 0} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    global_connect
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
-    check_antennas -report_file $report_dir/eco_antennas.txt
-}
+reroute_signal_nets eco
 
 # The database is written before extraction, which drops the router's
 # patches (16,661 Metal2 minimum-area markers in run 06)

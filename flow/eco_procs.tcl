@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# eco_procs.tcl : procedures shared by the ECO stages
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Extraction
+# ============================================================================
+# The platform's OpenRCX rules hold one nominal corner. As in sign-off, the
+# slow corner takes their capacitance times 1.12 and the fast corner times
+# 0.88, by the SPEF's capacitance unit.
+define_process_corner -ext_model_index 0 nominal
+proc extract_corners {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/$name.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set input  [open $::build_dir/$name.spef]
+        set output [open $::build_dir/${name}_$corner.spef w]
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $scale}] $unit"
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+        read_spef -corner $corner $::build_dir/${name}_$corner.spef
+    }
+}
+
+proc timing_line {label} {
+    set setup [sta::worst_slack_cmd max]
+    set hold  [sta::worst_slack_cmd min]
+    puts [format "%-28s setup %8.3f ns   hold %8.3f ns" $label [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+}
+
+# ============================================================================
+# Changed cells
+# ============================================================================
+# Every instance's master and place, so that new, resized and moved cells
+# can be found afterwards
+proc snapshot {} {
+    set state [dict create]
+    foreach inst [$::block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc changed_insts {before} {
+    set changed {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
+    }
+    return $changed
+}
+
+# Only new and changed cells may move, so that every other wire stays valid
+proc legalize_changed {before} {
+    set movable [dict create]
+    foreach inst [changed_insts $before] { dict set movable $inst 1 }
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $movable $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    global_connect
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+# The router, reading the wires of a routed database again, decodes pin
+# stubs as diagonal (DRT-1010) and counts half a million violations, so
+# every signal net is routed again on the new global routes
+proc reroute_signal_nets {name} {
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -output_drc $::report_dir/${name}_drc.rpt -droute_end_iter 40 -verbose 1
+
+    if {[check_antennas -report_file $::report_dir/${name}_antennas.txt] > 0} {
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+        global_connect
+        detailed_route -output_drc $::report_dir/${name}_drc.rpt -droute_end_iter 20 -verbose 1
+        check_antennas -report_file $::report_dir/${name}_antennas.txt
+    }
+}
