@@ -30,4 +30,5 @@ r08_rebuild        placement    +0.196       0.000       -0.533      -         -
 r08_rebuild        clock tree   +0.328       0.000       -0.059      -         -      0.980 mm2    SRAMs before read/write regs
 r08_rebuild        global rte   +0.057       0.000       -0.015      0         -      0.980 mm2    after repair (-0.534 before)
 r08_rebuild        sign-off     +0.137       0.000       +0.013      0         0      0.980 mm2    54 SRAM input slews open
+r09_second_pass    sign-off     +0.169       0.000       +0.014      0         0      0.980 mm2    ECO second pass, 11 slews open
 =================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

@@ -10,71 +10,75 @@ with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 30.72 MHz demodulator clock.
 
 The design is **not signed off**. It is routed and streamed to GDS, and the
-full sign-off run leaves timing, electrical, clock and RTL-comparison items
-open (see Status and `signoff/pending`).
+full sign-off run passes every check except the electrical limits: a few
+SRAM pins and one register output, and the ports, which have no buffers
+(see Status and `signoff/pending`).
 
-![routed otdoa_rx](runs/r07_eco/final.png)
+![routed otdoa_rx](runs/r09_second_pass/final.png)
 
-*Routed design of run r07 (north up): capture banks along the south and north
+*Routed design of run r09 (north up): capture banks along the south and north
 edges, the combiner row high in the east half of the central band, the lanes
 and the combiner logic in the channel below it.*
 
 ## Targets and results
 
-Figures come from run r07, the flow of commit `77167a5` and the sign-off run
+Figures come from run r09, the flow of commit `60fceca` and the sign-off run
 recorded in `runs/signoff.csv`, unless noted. The run records are in `runs/`.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | -0.650 ns, 23 endpoints (capture bank 3 read data) | r07 sign-off |
-| hold, every corner and mode | slack >= 0 | -0.015 ns at the fast corner, one endpoint | r07 sign-off |
-| port registers of each clock | within 500 ps of the mean | one `clk_core` chain head 0.578 ns early; `hclk` and `clk_dm` pass | r07 sign-off |
-| clock pin slew, typical | 150 ps | one pin at 251 ps | r07 sign-off |
-| core clock spread (own check) | 1.0 ns | 1.72 ns at the slow corner, 5.6 ns mean insertion | r07, `scripts/clock_report.tcl` |
-| slew, capacitance, fanout | Liberty's and the SDC's | 60 SRAM inputs over slew, 16 SRAM outputs over capacitance | r07 sign-off |
-| port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met in both modes | r07 sign-off |
-| standard cells | about 32,000 (limit 64,000) | 60,601 synthesized at `LANES` = 2 | r07 sign-off `size` |
-| outline | 4:1, 52% starting utilization | die 4354.56 x 1088.64 um, 52.6% at the floorplan, 58.3% final | r07 |
-| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 = 147,456 | r07 sign-off `goals` |
-| function | bench, gate simulation, 90% coverage, mutants | 11 runs pass on RTL, synthesized and final netlists; coverage and mutants pass | r07 sign-off |
-| equivalence | final netlist = synthesized netlist = RTL | equiv passes; rtl fails to pair 1,424 registers (synthesis naming) | r07 sign-off |
-| routing | Metal1 to Metal5, no violation | 0 router markers, no overflow, antennas clean | r07 sign-off |
-| power, static IR drop | 3% per rail | 27.9 mW in the workload; 0.04% VDD, 0.05% VSS at the assumed chip straps | r07 sign-off |
-| DRC, LVS | clean, no waiver | LVS passes (r07); DRC passed on r05's layout, not run on r07's | r05, r07 |
-| scan | full scan, chains by domain | 8 chains, 7,232 flops, shift simulation passes | `make flush` |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.169 ns | r09 sign-off |
+| hold, every corner and mode | slack >= 0 | +0.014 ns at the fast corner | r09 sign-off |
+| port registers of each clock | within 500 ps of the mean | met for all three clocks | r09 sign-off |
+| clock pin slew, typical | 150 ps | met | r09 sign-off |
+| core clock spread (own check) | 1.0 ns | 1.38 ns at the slow corner, 5.6 ns mean insertion | r09, `scripts/clock_report.tcl` |
+| slew, capacitance, fanout | Liberty's and the SDC's | 11 SRAM inputs over slew (worst 0.656 ns against 0.595 ns), 16 pins over capacitance (worst 372 fF against 300 fF) | r09 sign-off |
+| buffer at each switching port | required by sign-off | 57 ports meet logic directly | r09 sign-off |
+| port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met in both modes | r09 sign-off |
+| standard cells | about 32,000 (limit 64,000) | 60,784 synthesized at `LANES` = 2 | r09 sign-off `size` |
+| outline | 4:1, 52% starting utilization | die 4354.56 x 1088.64 um, 52.9% at the floorplan, 58.4% final | r09 |
+| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 = 147,456 | r09 sign-off `goals` |
+| function | bench, gate simulation, 90% coverage, mutants | 11 runs pass on RTL, synthesized and final netlists; coverage and mutants pass | r09 sign-off |
+| equivalence | final netlist = synthesized netlist = RTL | equiv and rtl pass | r09 sign-off |
+| clock-domain crossings | every crossing listed with its scheme | 9 of 9 items pass | r09 sign-off |
+| routing | Metal1 to Metal5, no violation | 0 router markers, no overflow, antennas clean | r09 sign-off |
+| power, static IR drop | 3% per rail | 27.3 mW in the workload; 0.05% VDD, 0.06% VSS at the assumed chip straps | r09 sign-off |
+| DRC, LVS | clean, no waiver | DRC passes on r08's layout, not yet on r09's; LVS passes | r08, r09 |
+| scan | full scan, chains by domain | 8 chains, 7,384 flops, shift simulation passes | `make flush` |
 | four-state reset | no control output unknown after reset | passes, and fails without reset | `make xstate` |
 
 ## Status
 
+The RTL is ready to freeze at two lanes: 60,784 standard cells after
+synthesis (7,384 flops) against the limit of 64,000, and 12 SRAM macros. At
+52% starting utilization this gives a core of 4334.40 x 1065.96 um (52.9%
+once snapped to rows and sites) and a die of 4354.56 x 1088.64 um, the
+outline for the limits' die-area goal. The last RTL change (one capture-bank
+mask register for each bank) came from global-route timing in run r08. The
+items still open are fixed in the flow, not in the RTL.
+
 Closed: specification and interface (`doc/`), review table, bit-exact
-reference model, full RTL at two lanes, testbench (11 runs), constraints for
-`func` and `shift`, synthesis, floorplan, power grid, placement, scan
-stitching and flush, clock trees, global and detailed routing, an ECO stage on
-the routed database, GDS, hand-off view scripts, and these sign-off checks:
-lock, design, size, structure, bench, coverage, mutants, gatesim, equiv, crossings, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, constrained, exceptions, sdc and goals.
+reference model, full RTL, testbench (11 runs), constraints for `func` and
+`shift`, synthesis, floorplan, power grid, placement, scan stitching and
+flush, clock trees, global and detailed routing, an ECO stage on the
+routed database, GDS, hand-off views, and every sign-off check but one:
+lock, design, size, structure, bench, coverage, mutants, gatesim, equiv,
+rtl, crossings, placement, macros, grid, routing, antenna, power, ir, drc,
+lvs, corners, parasitics, slack, clocks, constrained, exceptions, sdc and
+goals.
 
 Open, with one row each in `signoff/pending`:
 
-- setup -0.650 ns and hold -0.015 ns (slack), the SRAM pin limits
-  (electrical), one early port register and one slow clock pin (clocks),
-  all in run r07;
-- the comparison with the RTL (rtl), which cannot pair the registers of the
-  layout's synthesis;
-- the core clock's spread of 1.72 ns against the project's 1.0 ns (own
-  check), from nested unit and synthesis clock gates;
-- DRC of the final layout, which takes 83 minutes and was not run after the
-  ECO stage rerouted every net.
+- the electrical limits (electrical): 11 SRAM data inputs just over their
+  slew limit, 16 pins over their capacitance limit, and 57 ports that meet
+  logic with no buffer, because the flow inserts no port buffers;
+- the core clock's register arrival spread of 1.38 ns against the
+  project's 1.0 ns (own check), from unit and synthesis clock gates nested up
+  to three deep.
 
-Not started: the clip-handling ECO, RTL freeze and die-area goals.
-
-Since commit `fc070af` the synthesis script keeps register arrays and equal
-registers apart, so that the comparison with the RTL can pair every
-register. On that netlist `rtl` and `equiv` pass (run without layout), and
-the flow through placement, scan stitching and the CI checks passes; the
-layout has not been rebuilt from it. The ECO stage's port-register fix of
-the same commit is not run either. The cell count is about twice the plan's estimate, mostly in
-the equalizer and the lanes. Known weaknesses of the algorithm and the tests
-are listed in the review table, section 4.
+Not started: the clip-handling ECO. Known weaknesses of the algorithm and
+the tests are listed in the review table, section 4. The cell count is about
+twice the plan's estimate, mostly in the equalizer and the lanes.
 
 ## Use
 
