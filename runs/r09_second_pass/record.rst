@@ -68,7 +68,8 @@ power (mW)                          27.3          27.3
 utilization (%)                     58.39         58.40
 ==================================  ============  ============
 
-Every check but ``electrical`` passes; ``drc`` runs on its own (section 5). The 11
+Every check but ``electrical`` passes, ``drc`` included (3 of 3 items in a
+run of its own, 71 minutes, the kit's SRAMs as black boxes). The 11
 SRAM inputs are within 0.07 ns of their limit. The worst capacitance is
 ``u_equalizer.u_descrambler.v_shift[1]/Q`` at 372 fF against 300 fF, a
 register that drives its scan neighbour and a buffer 1.6 mm away; the SRAM

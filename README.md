@@ -43,7 +43,7 @@ recorded in `runs/signoff.csv`, unless noted. The run records are in `runs/`.
 | clock-domain crossings | every crossing listed with its scheme | 9 of 9 items pass | r09 sign-off |
 | routing | Metal1 to Metal5, no violation | 0 router markers, no overflow, antennas clean | r09 sign-off |
 | power, static IR drop | 3% per rail | 27.3 mW in the workload; 0.05% VDD, 0.06% VSS at the assumed chip straps | r09 sign-off |
-| DRC, LVS | clean, no waiver | DRC passes on r08's layout, not yet on r09's; LVS passes | r08, r09 |
+| DRC, LVS | clean, no waiver | DRC and LVS pass, with the kit's SRAMs as black boxes | r09 |
 | scan | full scan, chains by domain | 8 chains, 7,384 flops, shift simulation passes | `make flush` |
 | four-state reset | no control output unknown after reset | passes, and fails without reset | `make xstate` |
 
