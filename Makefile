@@ -173,11 +173,13 @@ clock-report: $(BUILD)/6_final.gds
 # check (drc included), then the project's own checks: shift through every
 # chain, four-state reset simulation, floorplan and utilization, clock
 # report. Each step runs even when one before it fails.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory finish handoff
 	status=0; \
-	signoff run signoff/otdoa_rx.toml -j 8 || status=1; \
+	signoff run signoff/otdoa_rx.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory flush || status=1; \
 	$(MAKE) --no-print-directory xstate || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \

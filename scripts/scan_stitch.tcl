@@ -342,11 +342,21 @@ foreach index [lsort -integer [dict keys $chains]] {
         odb::dbInst_destroy $tie
     }
 
+    # The AND stands at the port, beside the port's buffer, so that the
+    # chain end's Q drives the wire to it. That net switches in functional
+    # mode, where the flow repairs it; the AND's own output is constant
+    # there (test_mode = 0) and is left alone by every repair. At the chain
+    # end, run r14's scan_out_gate_4 drove 305.8 fF to the west edge in
+    # shift mode, against a limit of 300 fF.
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $test_mode_net
     [$gate findITerm X] connect $out_net
-    $gate setLocation {*}[[lindex $chain end] getLocation]
+    set core [$block getCoreArea]
+    set pin  [[$port getBPins] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$gate_master getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$gate_master getHeight], [$pin yMin]))}]
+    $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     buffer_port $port
 }
