@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room signoff clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room signoff signoff-base signoff-clip clip-combiner clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -150,9 +150,9 @@ check: $(BUILD)/3_scan.odb
 
 handoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
-	for corner in slow fast typical; do \
-	    CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(LOGS)/7_handoff_$$corner.log 2>&1 || \
-	        { tail -20 $(LOGS)/7_handoff_$$corner.log; exit 1; }; \
+	for view in slow:func fast:func typical:func typical:shift; do \
+	    CORNER=$${view%:*} MODE=$${view#*:} $(OPENROAD) flow/handoff.tcl > $(LOGS)/7_handoff_$${view/:/_}.log 2>&1 || \
+	        { tail -20 $(LOGS)/7_handoff_$${view/:/_}.log; exit 1; }; \
 	done
 	@ls -l $(BUILD)/handoff
 
@@ -176,7 +176,10 @@ clock-report: $(BUILD)/6_final.gds
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(CLIP) build/eco
+	$(MAKE) --no-print-directory signoff-base signoff-clip
+
+signoff-base:
 	$(MAKE) --no-print-directory finish handoff
 	status=0; \
 	signoff run signoff/otdoa_rx.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -186,6 +189,94 @@ signoff:
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory eco-room || status=1; \
 	exit $$status
+
+# The ECO revision after the base, on the base's routed database
+signoff-clip:
+	$(MAKE) --no-print-directory clip clip-handoff
+	status=0; \
+	signoff run signoff/otdoa_rx_clip.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory clip-flush || status=1; \
+	$(MAKE) --no-print-directory clip-xstate || status=1; \
+	$(MAKE) --no-print-directory compare-base || status=1; \
+	$(MAKE) --no-print-directory clip-combiner || status=1; \
+	exit $$status
+
+# ============================================================================
+# Clip revision: the change order by ECO on the base's routed database
+# ============================================================================
+# eco/apply.sh writes the patched RTL, bench and cases to build/eco/rtl; the
+# patched RTL is synthesized for the equivalence check; eco/clip_eco.sv,
+# mapped by eco/clip_eco_synth.tcl, is the logic that flow/clip_eco.tcl adds
+# to the base's 6_final.odb. The base revision's files are not touched.
+CLIP           := build/otdoa_rx_clip
+CLIP_STAMPS    := $(CLIP)/stamps
+CLIP_RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_clip.json'))['files']))")
+CLIP_SDC       := constraints/clip.sdc constraints/clip_func.sdc constraints/clip_shift.sdc
+BENCH_SOURCES  := $(shell find tb tests -type f | sort)
+
+.PHONY: clip-rtl clip-synth clip clip-handoff clip-flush clip-xstate compare-base clip-signoff
+
+$(CLIP_STAMPS)/patch: eco/apply.sh eco/clip.patch eco/tb_clip.patch $(RTL) $(BENCH_SOURCES) FORCE
+	$(call stamp,patch)
+
+$(CLIP_RTL) &: $(CLIP_STAMPS)/patch
+	eco/apply.sh
+
+clip-rtl: $(CLIP_RTL)
+
+$(CLIP_STAMPS)/synth: flow/synth.tcl eco/design_clip.json $(CLIP_RTL) $(SETTINGS) FORCE
+	$(call stamp,$(YOSYS_VERSION))
+
+$(CLIP)/1_synth.v: $(CLIP_STAMPS)/synth
+	@mkdir -p $(CLIP)/logs
+	DESIGN_FILE=eco/design_clip.json BUILD_DIR=$(CLIP) $(YOSYS) -c flow/synth.tcl > $(CLIP)/logs/1_synth.log 2>&1 || \
+	    (tail -20 $(CLIP)/logs/1_synth.log; exit 1)
+
+clip-synth: $(CLIP)/1_synth.v
+
+$(CLIP_STAMPS)/logic: eco/clip_eco.sv eco/clip_eco_synth.tcl $(SETTINGS) FORCE
+	$(call stamp,$(YOSYS_VERSION))
+
+$(CLIP)/clip_eco.json: $(CLIP_STAMPS)/logic
+	@mkdir -p $(CLIP)/logs
+	BUILD_DIR=$(CLIP) $(YOSYS) -c eco/clip_eco_synth.tcl > $(CLIP)/logs/clip_eco_synth.log 2>&1 || \
+	    (tail -20 $(CLIP)/logs/clip_eco_synth.log; exit 1)
+
+$(CLIP_STAMPS)/eco: flow/clip_eco.tcl flow/stream.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(SDC) $(CLIP_SDC) \
+                    $(CLIP)/clip_eco.json $(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.txt $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(CLIP)/6_final.gds: $(CLIP_STAMPS)/eco
+	BUILD_DIR=$(CLIP) BASE_DIR=$(BUILD) $(OPENROAD) flow/clip_eco.tcl > $(CLIP)/logs/6_clip_eco.log 2>&1 || \
+	    (tail -20 $(CLIP)/logs/6_clip_eco.log; exit 1)
+	@cat $(CLIP)/reports/clip_eco.txt
+
+clip: $(CLIP)/6_final.gds $(CLIP)/1_synth.v
+
+clip-handoff: $(CLIP)/6_final.gds
+	for view in slow:func fast:func typical:func typical:shift; do \
+	    BUILD_DIR=$(CLIP) CORNER=$${view%:*} MODE=$${view#*:} $(OPENROAD) flow/handoff.tcl \
+	        > $(CLIP)/logs/7_handoff_$${view/:/_}.log 2>&1 || { tail -20 $(CLIP)/logs/7_handoff_$${view/:/_}.log; exit 1; }; \
+	done
+	@ls -l $(CLIP)/handoff
+
+# Shift through every chain of the ECO revision, in the order its stage traced
+clip-flush: $(CLIP)/6_final.gds
+	BUILD_DIR=$(CLIP) DATABASE=$(CLIP)/6_final.odb scripts/scan_flush.sh > $(CLIP)/logs/scan_flush.log 2>&1 || \
+	    (tail -20 $(CLIP)/logs/scan_flush.log; exit 1)
+	@tail -12 $(CLIP)/logs/scan_flush.log
+
+clip-xstate: clip-rtl
+	BUILD_DIR=$(CLIP) DESIGN_FILE=eco/design_clip.json scripts/xstate_sim.sh
+
+# Macros and the power grid of the ECO revision against the base's
+compare-base: $(CLIP)/6_final.gds
+	BASE=$(BUILD)/6_final.odb ECO=$(CLIP)/6_final.odb $(OPENROAD) scripts/compare_base.tcl
+
+# The combiner's saturation against the model, in a unit bench of the
+# patched combiner (sign-off's extra benches must be of the top)
+clip-combiner: clip-rtl
+	eco/tb/run_occasion_combiner.sh
 
 # Free sites, spare gates and clock leaf fanout kept for the clip change
 eco-room: $(BUILD)/6_final.gds

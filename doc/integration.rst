@@ -76,7 +76,10 @@ west       ``clk_core``, ``rst_core_n``, ``scan_en``,        20
 =========  ================================================  =====
 
 The 44 demodulator pins lie in the 80 um gap between B1 and B2, at a pitch of
-about 1.8 um on two layers.
+about 1.8 um on two layers. The order along each edge, each pin's layer and
+its place are listed in ``doc/pin_order.txt``, which ``scripts/pin_order.tcl``
+writes from the final database (run r14's; both revisions keep the base's
+pins, which the sign-off run of the clip revision checks).
 
 3 Clocks and resets
 ===================
@@ -126,3 +129,83 @@ every TopMetal1 strap that they cross. The feed points follow from the grid
 The specification's 3% limit on each rail applies to the drop inside the
 block, from those crossings down; the drop on the chip's own grid above them
 adds to it and must be budgeted by the chip.
+
+The block's share of the 3% limit is what the sign-off run reads inside the
+block with those feed points: 0.043% on the worse rail in run r14 for the
+base revision. The rest of the 3% is left to the chip's grid and package.
+
+5 Resets
+========
+
+Each of the three resets is asynchronous in assertion and released through
+its domain's two-flop reset synchronizer; ``ahb_hresetn`` is taken as it is,
+released in step with ``hclk``. ``test_mode`` bypasses the synchronizers.
+A reset of one domain alone does the following; the register-level detail is
+in the interface specification, section 4.3.
+
+=================  ==========================================================================================
+reset asserted     effect
+=================  ==========================================================================================
+``rst_core_n``     The core stops; a running measurement ends with BUSY falling and ABORTED set, and the
+                   results keep their last values. Profile reads get an ERROR response while the core link
+                   is down, and STATUS.CORE_DOWN reads 1 until the link is up again.
+``rst_dm_n``       The demodulator side of the FIFO empties and ``dm_ready`` falls; a running measurement is
+                   aborted by the core (BUSY falls, ABORTED set).
+``ahb_hresetn``    The registers return to their reset values; a running measurement is aborted by the
+                   core without a report.
+=================  ==========================================================================================
+
+6 Test mode and scan
+====================
+
+``test_mode`` is 1 only on the tester. It bypasses the reset synchronizers
+and lets each ``scan_out`` follow its chain; in functional mode every
+``scan_out`` is held at 0 by an AND with ``test_mode`` beside its port
+buffer. ``scan_en`` selects shift on every scan flop and opens every clock
+gate. There are eight chains, by clock domain: six of ``clk_core``, one of
+``hclk`` and one of ``clk_dm``, each from ``scan_in[i]`` to ``scan_out[i]``
+on the west edge. Shift runs each clock at 25 MHz (the ``shift`` mode's SDC).
+The chains hold every flop, 7,384 in the base revision and 7,399 in the clip
+revision; ``build/otdoa_rx*/reports/scan_chains.txt`` gives each chain's
+length, first and last flop, and ``make flush`` (``make clip-flush``) shifts
+through all of them in simulation.
+
+7 Hand-off views
+================
+
+For each revision ``make handoff`` (``make clip-handoff``) writes, in
+``build/otdoa_rx/handoff`` (``build/otdoa_rx_clip/handoff``):
+
+=================================  ============================================================
+file                               content
+=================================  ============================================================
+``otdoa_rx.gds``                   layout, the kit's SRAMs as references
+``otdoa_rx.lef``                   abstract: pins and one cover per layer, Metal1 to TopMetal1
+``otdoa_rx.v``                     gate-level netlist without fill
+``otdoa_rx_func.sdc``              functional mode, as the block was closed
+``otdoa_rx_shift.sdc``             scan shift mode
+``otdoa_rx_<corner>.spef``         parasitics, one file per corner (slow, fast, typical)
+``otdoa_rx_<corner>.lib``          timing model, each written in a session with that corner alone
+=================================  ============================================================
+
+The timing models are written without the SDC's driving cells, so that the
+chip's own drivers are not counted twice.
+
+8 Revisions
+===========
+
+The clip revision (interface specification, section 6) is made by ECO on
+the base revision's routed database. Outline, pins and their order, macros,
+power grid and clock tree are the base's; the chip sees the same LEF
+abstract, pins and supply straps in both. What differs:
+
+- STATUS bit 8 (CLIP) and its clear; zeroed full-scale elements and
+  limited combiner sums;
+- 15 more flops (7 in the capture writer, 2 in the combiner, 6 in the
+  register file), each on an existing leaf of its unit's clock, and two
+  more synchronized toggles between ``clk_core`` and ``hclk`` (the clip
+  event and its acknowledge);
+- the SDC of each mode adds the capture writer's acknowledge receiver to the
+  core clock's synchronizer first stages (``constraints/clip.sdc``);
+- the netlist, parasitics and timing models, which the chip must take from
+  the revision it integrates.

@@ -12,16 +12,29 @@ set_thread_count $threads
 if {![info exists ::env(CORNER)]} { error "CORNER is not set (slow, fast or typical)" }
 set corner $::env(CORNER)
 
+# MODE=shift writes only that mode's SDC, in a session of its own. The clip
+# revision's build folder takes its own constraints.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} { error "MODE is func or shift" }
+set sdc_file constraints/$mode.sdc
+if {[string match *_clip [file tail $build_dir]]} { set sdc_file constraints/clip_$mode.sdc }
+
 read_views
 read_corner_libs $corner
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 set block       [ord::get_db_block]
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
+
+if {$mode eq "shift"} {
+    write_sdc $handoff_dir/${design_name}_shift.sdc
+    puts "shift mode SDC written from $sdc_file"
+    exit
+}
 
 # ============================================================================
 # Detailed routes
@@ -90,7 +103,7 @@ if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
     write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} \
         $handoff_dir/$design_name.v
-    write_sdc $handoff_dir/$design_name.sdc
+    write_sdc $handoff_dir/${design_name}_func.sdc
 }
 
 # ============================================================================

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # xstate_sim.sh : four-state simulation of the outputs after reset
 # ----------------------------------------------------------------------------
-# Run from the repository root as: [BUILD_DIR=dir] scripts/xstate_sim.sh
+# Run from the repository root as: [BUILD_DIR=dir] [DESIGN_FILE=file] scripts/xstate_sim.sh
 set -euo pipefail
 
 build=${BUILD_DIR:-build/otdoa_rx}
@@ -14,8 +14,11 @@ platform_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
 sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 corner=typ_1p20V_25C
-macros=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# DESIGN_FILE names the revision's file list (eco/design_clip.json for the
+# clip revision)
+design=${DESIGN_FILE:-design.json}
+macros=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['macros']))")
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 
 # ============================================================================
 # RTL as plain Verilog

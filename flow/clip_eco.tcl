@@ -1,0 +1,788 @@
+# ----------------------------------------------------------------------------
+# clip_eco.tcl : the clip change order by ECO on the base's routed database
+# ----------------------------------------------------------------------------
+# Run with BUILD_DIR set to the ECO revision's folder (build/otdoa_rx_clip)
+# and BASE_DIR to the base's (build/otdoa_rx). Reads the base's 6_final.odb
+# and the mapped ECO logic clip_eco.json (eco/clip_eco_synth.tcl), and
+# writes the ECO revision's 6_final.odb, .def, .v, .sdc and .gds.
+#
+# 1. Fill and the reserved rooms are cleared.
+# 2. The ECO cells and nets are created and bound to the base's nets: inputs
+#    to register outputs and named nets, outputs to the pins they take over.
+# 3. Spare gates of a unit take the place of new cells of their kind.
+# 4. New flops join existing clock leaves (fanout within 8), the unit's
+#    reset net and an existing scan chain beside their room.
+# 5. New cells are placed in their unit's room with every base cell locked.
+# 6. Design and timing repair, global and detailed routing of every signal
+#    net, antenna repair, fill, files and GDS.
+source flow/settings.tcl
+source flow/stream.tcl
+set_thread_count $threads
+
+set base_dir build/otdoa_rx
+if {[info exists ::env(BASE_DIR)]} { set base_dir $::env(BASE_DIR) }
+
+read_views
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+}
+read_db $base_dir/6_final.odb
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+source flow/eco_procs.tcl
+source flow/pin_limits.tcl
+
+set fanout_limit 8
+set eco_report [open $report_dir/clip_eco.txt w]
+proc note {line} {
+    puts $line
+    puts $::eco_report $line
+    flush $::eco_report
+}
+
+# Database names carry the brackets of bus bits escaped
+proc esc {name} { string map {[ \\[ ] \\]} $name }
+proc inst_of {name} {
+    set inst [$::block findInst [esc $name]]
+    if {$inst eq "NULL"} { error "no instance $name in the base database" }
+    return $inst
+}
+proc pin_net {name pin} {
+    set iterm [[inst_of $name] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$name/$pin has no net" }
+    return [$iterm getNet]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+proc is_register {inst} { string match *dfrbpq* [[$inst getMaster] getName] }
+proc is_buffer {inst} {
+    regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]
+}
+proc load_count {net} {
+    expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - ([net_driver $net] ne "" ? 1 : 0)}
+}
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set_routing_layers -signal $min_route_layer-$max_route_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
+set before [snapshot]
+
+# ============================================================================
+# 1. Fill and rooms
+# ============================================================================
+remove_fillers
+
+# A unit's room is the hard blockage nearest its spare gates, within 100 um
+set rooms [dict create]
+foreach unit $spare_units {
+    set name [string map {u_ ""} $unit]
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[string match "spare_${name}_*" [$inst getName]] && ![string match *_tie [$inst getName]]} {
+            lappend spares $inst
+        }
+    }
+    if {![llength $spares]} { error "no spare gates of $unit" }
+    set sx 0.0
+    set sy 0.0
+    foreach inst $spares {
+        lassign [centre_of $inst] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set sx [expr {$sx / [llength $spares]}]
+    set sy [expr {$sy / [llength $spares]}]
+    set best ""
+    set best_distance 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set distance [expr {hypot($cx - $sx, $cy - $sy)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $blockage
+            set best_distance $distance
+        }
+    }
+    if {$best eq "" || $best_distance > 100 * $dbu} { error "no reserved room beside the spares of $unit" }
+    set box [$best getBBox]
+    dict set rooms $unit [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict set rooms $unit,spares $spares
+    lassign [dict get $rooms $unit] x0 y0 x1 y1
+    odb::dbBlockage_destroy $best
+    note [format "room of %-10s %5.1f x %5.1f um at (%.1f, %.1f), %d spare gates" $unit \
+              [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] \
+              [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [llength $spares]]
+}
+proc room_centre {unit} {
+    lassign [dict get $::rooms $unit] x0 y0 x1 y1
+    list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
+# ============================================================================
+# 2. ECO logic
+# ============================================================================
+set netlist [json::json2dict [read [open $build_dir/clip_eco.json]]]
+set module  [dict get $netlist modules clip_eco]
+set ports   [dict get $module ports]
+set cells   [dict get $module cells]
+
+# Inputs, bit 0 first: {q INST}, {pin INST PIN}, {port NAME} (the net behind
+# its buffer), {net NAME}, {splice NET} (the net's old driver, which moves to
+# a new net), or {clock REFERENCE} (a leaf for each flop, see 4.)
+set bank_top    {u_combiner.bank_rd_data[143] u_combiner.bank_rd_data[95] u_combiner.bank_rd_data[47]}
+set bank_bottom {u_combiner.bank_rd_data[119] u_combiner.bank_rd_data[71] u_combiner.bank_rd_data[23]}
+# Bank b's word lies in bank_rd_data at (2 - b) * 48, which each register's
+# input confirms: it comes from that bank's SRAM, through buffers only
+proc check_bank_bit {register bank bit} {
+    set net [pin_net $register D]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set expected "u_combiner.gen_bank\\\[$bank\\\].u_bank.u_sram A_DOUT\[$bit\]"
+            if {"[$inst getName] [[$driver getMTerm] getName]" ne $expected} {
+                error "$register comes from [$inst getName]/[[$driver getMTerm] getName], not bank $bank bit $bit"
+            }
+            return
+        }
+        if {![is_buffer $inst]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    error "$register is not fed by an SRAM output through buffers"
+}
+foreach bank {0 1 2} top $bank_top bottom $bank_bottom {
+    check_bank_bit $top $bank 47
+    check_bank_bit $bottom $bank 23
+}
+
+set inputs [dict create \
+    writer_clk         [list {clock u_writer.armed}] \
+    writer_rst_n       [list {pin u_writer.armed RESET_B}] \
+    element_i          {} \
+    element_q          {} \
+    store              [list {net u_writer.store}] \
+    wake_base          [list {splice u_writer.u_gate.enable}] \
+    host_alive_seen    [list {q u_core_host_link.u_alive_sync.stage2}] \
+    host_ack_seen      [list {q u_core_host_link.u_ack_sync.stage2}] \
+    result_clk         [list {clock u_combiner.result_word[47]}] \
+    result_word        {} \
+    operand_correlate  [list {q u_combiner.operand_correlate}] \
+    operand_i_sign     [list {q u_combiner.operand_i[15]}] \
+    operand_q_sign     [list {q u_combiner.operand_q[15]}] \
+    next_i_top         [list {pin u_combiner.result_word[47] D}] \
+    next_q_top         [list {pin u_combiner.result_word[23] D}] \
+    select_bank        {} \
+    bank_i_top         [lmap name $bank_top { list q $name }] \
+    bank_q_top         [lmap name $bank_bottom { list q $name }] \
+    forward_result     [list {q u_combiner.forward_result}] \
+    forward_last_write [list {q u_combiner.forward_last_write}] \
+    last_write_i_top   [list {q u_combiner.last_write_word[47]}] \
+    last_write_q_top   [list {q u_combiner.last_write_word[23]}] \
+    host_clk           [list {clock u_regfile.done_flag}] \
+    host_rst_n         [list {pin u_regfile.done_flag RESET_B}] \
+    word_address       {} \
+    write_pending      [list {q u_regfile.write_pending}] \
+    hwdata_8           [list {port ahb_hwdata[8]}] \
+    core_alive_seen    [list {q u_host_core_link.u_alive_sync.stage2}] \
+    core_ack_seen      [list {q u_host_core_link.u_ack_sync.stage2}] \
+    hrdata_8_base      [list {splice_port ahb_hrdata[8]}] \
+]
+proc bits_of {name width} {
+    set bits {}
+    for {set k 0} {$k < $width} {incr k} { lappend bits [list q $name\[$k\]] }
+    return $bits
+}
+dict set inputs element_i   [bits_of u_writer.element_i 16]
+dict set inputs element_q   [bits_of u_writer.element_q 16]
+dict set inputs result_word [bits_of u_combiner.result_word 48]
+dict set inputs select_bank [bits_of u_combiner.select_bank 3]
+dict set inputs word_address [bits_of u_regfile.word_address 10]
+
+# Outputs, bit 0 first: {pin INST PIN} (the pin moves to the output),
+# {drive NET} (the output drives the net that a splice freed), or
+# {loads INST} (the loads of the register's output that the change order
+# gives the limited sum)
+set outputs [dict create \
+    write_word_d {} \
+    wake         [list {drive wake_base}] \
+    hrdata_8     [list {drive hrdata_8_base}] \
+]
+set word_bits {}
+set sum_bits  {}
+for {set k 0} {$k < 32} {incr k} { lappend word_bits [list pin u_writer.write_word\[$k\] D] }
+for {set k 0} {$k < 48} {incr k} { lappend sum_bits [list loads u_combiner.result_word\[$k\]] }
+dict set outputs write_word_d $word_bits
+dict set outputs result_sum   $sum_bits
+
+# Every port of the module is bound, bit for bit
+dict for {port info} $ports {
+    set width [llength [dict get $info bits]]
+    set table [expr {[dict get $info direction] eq "input" ? $inputs : $outputs}]
+    if {![dict exists $table $port]} { error "ECO port $port is not bound" }
+    if {[llength [dict get $table $port]] != $width} {
+        error "ECO port $port has $width bits and [llength [dict get $table $port]] bindings"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Bits to nets
+# ----------------------------------------------------------------------------
+set bit_net   [dict create]
+set clock_bit [dict create]
+set spliced   [dict create]
+dict for {port info} $ports {
+    if {[dict get $info direction] ne "input"} continue
+    foreach bit [dict get $info bits] spec [dict get $inputs $port] {
+        set kind [lindex $spec 0]
+        switch $kind {
+            q     { set net [pin_net [lindex $spec 1] Q] }
+            pin   { set net [pin_net [lindex $spec 1] [lindex $spec 2]] }
+            net   {
+                set net [$block findNet [esc [lindex $spec 1]]]
+                if {$net eq "NULL"} { error "no net [lindex $spec 1]" }
+            }
+            port  { set net [port_net [lindex $spec 1]] }
+            splice - splice_port {
+                # The old driver moves to a new net, which the ECO reads; the
+                # ECO's output then drives the old net
+                if {$kind eq "splice"} {
+                    set old [$block findNet [esc [lindex $spec 1]]]
+                    if {$old eq "NULL"} { error "no net [lindex $spec 1]" }
+                } else {
+                    set old [port_net [lindex $spec 1]]
+                }
+                set driver [net_driver $old]
+                if {$driver eq ""} { error "net [$old getName] has no driver" }
+                set net [odb::dbNet_create $block eco_clip_${port}]
+                $driver connect $net
+                dict set spliced $port $old
+                note "splice: [[$driver getInst] getName]/[[$driver getMTerm] getName] now drives eco_clip_${port},\
+                      the ECO drives [$old getName]"
+            }
+            clock {
+                dict set clock_bit $bit [lindex $spec 1]
+                continue
+            }
+            default { error "unknown binding $spec" }
+        }
+        dict set bit_net $bit $net
+    }
+}
+
+dict for {port info} $ports {
+    if {[dict get $info direction] ne "output"} continue
+    set index 0
+    foreach bit [dict get $info bits] spec [dict get $outputs $port] {
+        if {[lindex $spec 0] eq "drive"} {
+            dict set bit_net $bit [dict get $spliced [lindex $spec 1]]
+        } else {
+            dict set bit_net $bit [odb::dbNet_create $block eco_clip_${port}_$index]
+        }
+        incr index
+    }
+}
+
+proc net_of_bit {bit} {
+    if {![dict exists $::bit_net $bit]} {
+        if {![string is integer -strict $bit]} { error "constant bit $bit in the ECO netlist" }
+        dict set ::bit_net $bit [odb::dbNet_create $::block eco_clip_n$bit]
+    }
+    dict get $::bit_net $bit
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+# Tie cells that only hold scan pins are left out, since the flops are
+# stitched below. Registers keep their names from the patched synthesis.
+set scan_pins {SCD SCE}
+set bit_loads [dict create]
+dict for {name cell} $cells {
+    dict for {pin bits} [dict get $cell connections] {
+        if {[dict get $cell port_directions $pin] eq "input"} {
+            foreach bit $bits { dict lappend bit_loads $bit [list [dict get $cell type] $pin] }
+        }
+    }
+}
+
+set new_cells {}
+set new_flops {}
+set counter 0
+dict for {name cell} $cells {
+    set type [dict get $cell type]
+    if {[string match sg13g2_tie* $type]} {
+        set out [lindex [dict values [dict get $cell connections]] 0 0]
+        set only_scan 1
+        foreach load [dict get $bit_loads $out] {
+            if {[lindex $load 1] ni $scan_pins} { set only_scan 0 }
+        }
+        if {$only_scan} continue
+    }
+    set master [[ord::get_db] findMaster $type]
+    if {$master eq "NULL"} { error "no master $type" }
+    if {[dict get $cell hide_name]} {
+        set inst_name eco_clip_[incr counter]
+    } else {
+        set inst_name [esc $name]
+    }
+    if {[$block findInst $inst_name] ne "NULL"} { error "instance $inst_name exists in the base" }
+    set inst [odb::dbInst_create $block $master $inst_name]
+    lappend new_cells $inst
+    set flop [is_register $inst]
+    if {$flop} { lappend new_flops $inst }
+    dict for {pin bits} [dict get $cell connections] {
+        set bit [lindex $bits 0]
+        if {$flop && $pin in $scan_pins} continue
+        if {$flop && $pin eq "CLK"} {
+            if {![dict exists $clock_bit $bit]} { error "clock of $name is not a clock input" }
+            dict set flop_clock $inst [dict get $clock_bit $bit]
+            continue
+        }
+        [$inst findITerm $pin] connect [net_of_bit $bit]
+    }
+}
+note "ECO cells: [llength $new_cells], of which [llength $new_flops] flops"
+# The ECO's own inputs from the result register stay on it
+set is_new [dict create]
+foreach inst $new_cells { dict set is_new $inst 1 }
+
+# ----------------------------------------------------------------------------
+# Output pins
+# ----------------------------------------------------------------------------
+# Endpoints of a cell's fanout, through combinational cells, as register
+# names without their bit and macro pins
+proc endpoints {inst} {
+    set found [dict create]
+    set seen [dict create]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load eq $iterm} continue
+                set next [$load getInst]
+                if {[is_register $next] || [[$next getMaster] isBlock]
+                    || [string match *lgcp* [[$next getMaster] getName]]} {
+                    regsub {\\\[[0-9]+\\\]$} [$next getName] {} register
+                    dict set found $register 1
+                } elseif {![dict exists $seen $next]} {
+                    dict set seen $next 1
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+# The change order gives the limited sum to the forward into the stored
+# word, the last-write copy and the bank write data. The correlation factor
+# taken from the low half of the result register keeps the register itself.
+proc classify_load {load bit} {
+    if {[[$load getMTerm] getName] eq "SCD"} { return keep }
+    if {$bit >= 24} { return move }
+    set inst [$load getInst]
+    if {[is_register $inst]} {
+        set ends [list [regsub {\\\[[0-9]+\\\]$} [$inst getName] {}]]
+    } else {
+        set ends [endpoints $inst]
+    }
+    set keep 0
+    set move 0
+    foreach end $ends {
+        if {$end eq "u_combiner.factor_c"} {
+            incr keep
+        } elseif {$end in {u_combiner.result_word u_combiner.last_write_word u_combiner.result_overflow}
+                  || [string match u_combiner.gen_bank*u_sram $end]} {
+            incr move
+        } else {
+            error "result register load [$inst getName] reaches $end"
+        }
+    }
+    if {$keep && $move} { return mixed }
+    expr {$keep ? "keep" : "move"}
+}
+
+# A cell whose fanout needs both the register and the limited sum is copied:
+# the copy reads the sum where the cell reads the register, and takes the
+# loads that want the sum
+set split_copies 0
+proc split_loads {old new bit} {
+    set moved 0
+    foreach load [$old getITerms] {
+        if {[$load isOutputSignal] || [dict exists $::is_new [$load getInst]]} continue
+        set kind [classify_load $load $bit]
+        if {$kind eq "move"} {
+            $load connect $new
+            incr moved
+        } elseif {$kind eq "mixed"} {
+            set inst [$load getInst]
+            set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+            if {[llength $outputs] != 1} { error "load [$inst getName] of bit $bit has [llength $outputs] outputs" }
+            set copy [odb::dbInst_create $::block [$inst getMaster] eco_clip_split_[incr ::split_copies]]
+            lappend ::new_cells $copy
+            dict set ::is_new $copy 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                [$copy findITerm $pin] connect [expr {$net eq $old ? $new : $net}]
+            }
+            set output_pin [[[lindex $outputs 0] getMTerm] getName]
+            set copy_net [odb::dbNet_create $::block eco_clip_split_net_$::split_copies]
+            [$copy findITerm $output_pin] connect $copy_net
+            $copy setLocation {*}[$inst getLocation]
+            $copy setPlacementStatus PLACED
+            incr moved [split_loads [[lindex $outputs 0] getNet] $copy_net $bit]
+        }
+    }
+    return $moved
+}
+
+set rewired 0
+dict for {port info} $ports {
+    if {[dict get $info direction] ne "output"} continue
+    foreach bit [dict get $info bits] spec [dict get $outputs $port] {
+        set net [dict get $bit_net $bit]
+        switch [lindex $spec 0] {
+            pin {
+                [[inst_of [lindex $spec 1]] findITerm [lindex $spec 2]] connect $net
+                incr rewired
+            }
+            loads {
+                set register [lindex $spec 1]
+                regexp {\[([0-9]+)\]$} $register -> index
+                set moved [split_loads [pin_net $register Q] $net $index]
+                if {$moved == 0} { error "no load of $register takes the limited sum" }
+                incr rewired $moved
+            }
+            drive { }
+        }
+    }
+}
+note "base pins moved onto ECO outputs: $rewired, buffers copied for split fanouts: $split_copies"
+
+# ============================================================================
+# 3. Spare gates
+# ============================================================================
+# A new cell is labelled with the unit of the first base or ECO register it
+# meets; the ECO module's sections keep to their units.
+proc unit_of_name {name} {
+    foreach unit $::spare_units { if {[string match $unit.* $name]} { return $unit } }
+    return ""
+}
+set unit_of [dict create]
+foreach inst $new_flops { dict set unit_of $inst [unit_of_name [$inst getName]] }
+for {set round 0} {$round < 20} {incr round} {
+    set changed 0
+    foreach inst $new_cells {
+        if {[dict exists $unit_of $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {[dict exists $unit_of $neighbour] && [dict get $unit_of $neighbour] ne ""} {
+                    dict set unit_of $inst [dict get $unit_of $neighbour]
+                    break
+                }
+                set unit [unit_of_name [$neighbour getName]]
+                if {$unit ne ""} {
+                    dict set unit_of $inst $unit
+                    break
+                }
+            }
+            if {[dict exists $unit_of $inst]} { incr changed; break }
+        }
+    }
+    if {!$changed} break
+}
+foreach inst $new_cells {
+    if {![dict exists $unit_of $inst] || [dict get $unit_of $inst] eq ""} {
+        error "no unit for ECO cell [$inst getName]"
+    }
+}
+
+set spares_used 0
+set kept_cells {}
+foreach inst $new_cells {
+    set unit [dict get $unit_of $inst]
+    set spare ""
+    foreach candidate [dict get $rooms $unit,spares] {
+        if {[[$candidate getMaster] getName] eq [[$inst getMaster] getName]} { set spare $candidate; break }
+    }
+    if {$spare eq ""} { lappend kept_cells $inst; continue }
+    dict set rooms $unit,spares [lsearch -all -inline -not -exact [dict get $rooms $unit,spares] $spare]
+    # The spare's tie goes with its inputs
+    $spare setDoNotTouch 0
+    set tie_net ""
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set tie_net [$iterm getNet]; $iterm disconnect }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$spare findITerm $pin] connect $net
+    }
+    if {$tie_net ne "" && [load_count $tie_net] == 0} {
+        set tie [[net_driver $tie_net] getInst]
+        $tie setDoNotTouch 0
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+    dict set unit_of $spare $unit
+    odb::dbInst_destroy $inst
+    incr spares_used
+}
+set new_cells $kept_cells
+note "spare gates used: $spares_used"
+
+# ============================================================================
+# 4. Clock leaves, resets and scan
+# ============================================================================
+# The clock root of a reference register: up through buffers to a clock
+# gate's output or the port. Its leaves are reached down through buffers
+# only, so that no other gate lies between root and leaf.
+proc clock_root {reference} {
+    set net [pin_net $reference CLK]
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+# Leaves of registers come first. Where they are full, a net of the same
+# root that clocks only clock gates serves as well: the register file's
+# ungated hclk registers sit on four leaves of seven loads each, which leave
+# room for four of its six new flops.
+proc clock_leaves {root {kind registers}} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set has_register 0
+        set has_gate 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} { set has_register 1 }
+            if {[string match *lgcp* [[$inst getMaster] getName]]} { set has_gate 1 }
+            if {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} { lappend queue [[$inst findITerm X] getNet] }
+        }
+        if {$kind eq "registers" ? $has_register : ($has_gate && !$has_register)} { lappend leaves $net }
+    }
+    return $leaves
+}
+proc sink_centre {net} {
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [dict exists $::is_new [$iterm getInst]]} continue
+        lassign [centre_of [$iterm getInst]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+    }
+    list [expr {$sx / $count}] [expr {$sy / $count}]
+}
+
+set clock_added [dict create]
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $new_flops] {
+    set reference [dict get $flop_clock $inst]
+    set unit [dict get $unit_of $inst]
+    lassign [room_centre $unit] rx ry
+    set best ""
+    foreach kind {registers gates} {
+        foreach leaf [clock_leaves [clock_root $reference] $kind] {
+            if {[load_count $leaf] >= $fanout_limit} continue
+            lassign [sink_centre $leaf] lx ly
+            set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best ne ""} break
+    }
+    if {$best eq ""} { error "no clock leaf with room for [$inst getName]" }
+    [$inst findITerm CLK] connect $best
+    note [format "clock: %-44s on %-36s %d loads, %.1f um from the room" [$inst getName] [$best getName] \
+              [load_count $best] [expr {$best_distance / double($dbu)}]]
+}
+
+# Scan: each new flop goes into a chain after the nearest register of its
+# unit and clock root whose output feeds exactly one scan input, so that the
+# chain's length grows by one and its ends stay where they are
+set used_links [dict create]
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $new_flops] {
+    set unit [dict get $unit_of $inst]
+    set root [clock_root [dict get $flop_clock $inst]]
+    set domain_leaves [concat [clock_leaves $root registers] [clock_leaves $root gates]]
+    lassign [room_centre $unit] rx ry
+    set best ""
+    foreach candidate [$block getInsts] {
+        if {![string match $unit.* [$candidate getName]] || ![is_register $candidate]} continue
+        if {$candidate in $new_flops || [dict exists $used_links $candidate]} continue
+        if {[[$candidate findITerm CLK] getNet] ni $domain_leaves} continue
+        set q [[$candidate findITerm Q] getNet]
+        set next ""
+        set scan_loads 0
+        foreach load [$q getITerms] {
+            if {[[$load getMTerm] getName] eq "SCD"} { incr scan_loads; set next $load }
+        }
+        if {$scan_loads != 1} continue
+        lassign [centre_of $candidate] x y
+        set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_next $next
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no scan link for [$inst getName]" }
+    dict set used_links $best 1
+    [$inst findITerm SCD] connect [[$best findITerm Q] getNet]
+    [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+    $best_next connect [[$inst findITerm Q] getNet]
+    note "scan: [$inst getName] after [$best getName], before [[$best_next getInst] getName]"
+}
+
+# ============================================================================
+# 5. Placement in the rooms
+# ============================================================================
+foreach inst $new_cells {
+    lassign [room_centre [dict get $unit_of $inst]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+global_connect
+legalize_changed $before
+set outside 0
+foreach inst $new_cells {
+    set unit [dict get $unit_of $inst]
+    lassign [dict get $rooms $unit] x0 y0 x1 y1
+    lassign [$inst getLocation] x y
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} { incr outside }
+}
+note "new cells placed: [llength $new_cells], outside their room: $outside"
+
+# ============================================================================
+# 6. Repair, routing and files
+# ============================================================================
+read_sdc constraints/clip_func.sdc
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+global_route -end_incremental
+estimate_parasitics -placement
+timing_line "ECO netlist, placement"
+
+# scan_en is freed, so that hold is repaired at the new scan links too
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 0.15 -max_utilization $repair_max_util -repair_tns $repair_tns
+repair_timing -hold -setup_margin 0.15 -hold_margin 0.05 -max_utilization $repair_max_util
+puts "pin limits repaired: [repair_pin_limits $report_dir/clip_eco_limits.txt clip_limit_buffer]"
+set_case_analysis 0 [get_ports scan_en]
+legalize_changed $before
+global_route -end_incremental
+timing_line "after repair, placement"
+
+reroute_signal_nets clip_eco
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# Each chain is traced from its scan_in buffer to the AND at its scan_out,
+# for the shift simulation of this revision; the clock column is the base's
+set base_clocks [dict create]
+set base_report [open $base_dir/reports/scan_chains.txt]
+foreach line [split [read $base_report] "\n"] {
+    if {[regexp {^([0-9]+)\s+(\S+)} $line -> index clock]} { dict set base_clocks $index $clock }
+}
+close $base_report
+set chain_report [open $report_dir/scan_chains.txt w]
+puts $chain_report [format "%-5s %-9s %6s %10s %9s  %-44s %s" chain clock length "wire (mm)" "hop (um)" first last]
+set chained 0
+foreach index [lsort -integer [dict keys $base_clocks]] {
+    set net [[[inst_of "port_scan_in_$index"] findITerm X] getNet]
+    set flops {}
+    while 1 {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                if {$next ne ""} { error "chain $index forks at [$net getName]" }
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} break
+        if {[llength $flops] > 20000} { error "chain $index does not end" }
+        lappend flops $next
+        set net [[$next findITerm Q] getNet]
+    }
+    set gate_input [[inst_of scan_out_gate_$index] findITerm A]
+    if {[$gate_input getNet] ne $net} { error "chain $index does not end at scan_out_gate_$index" }
+    puts $chain_report [format "%-5d %-9s %6d %10s %9s  %-44s %s" $index [dict get $base_clocks $index] \
+        [llength $flops] - - [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    incr chained [llength $flops]
+}
+set scan_flops 0
+foreach inst [$block getInsts] { if {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} { incr scan_flops } }
+puts $chain_report ""
+puts $chain_report "scan flops: $scan_flops, in chains: $chained"
+close $chain_report
+if {$chained != $scan_flops} { error "$scan_flops scan flops, $chained in chains" }
+note "scan chains traced: $chained flops"
+
+# ============================================================================
+# Counts
+# ============================================================================
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    if {![dict exists $before $name]} { incr added; continue }
+    lassign [dict get $before $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} { incr resized }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
+}
+note "cells added $added, base cells resized $resized, moved $moved"
+
+# ============================================================================
+# Files
+# ============================================================================
+write_db      $build_dir/6_final.odb
+write_def     $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_sdc     $build_dir/6_final.sdc
+write_layout_gds $build_dir 6_final
+
+set_case_analysis 0 [get_ports scan_en]
+extract_corners clip_after
+timing_line "after the ECO, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/clip_electrical.txt
+close $eco_report
