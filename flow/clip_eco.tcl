@@ -707,10 +707,74 @@ global_route -end_incremental
 timing_line "after repair, placement"
 
 reroute_signal_nets clip_eco
-
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+
+# ============================================================================
+# Last repair on extracted parasitics
+# ============================================================================
+# As in the base's finish stage: the files are written before extraction,
+# which drops the router's patches. Where the extracted timing misses, each
+# hold endpoint gets a buffer or delay cell at its pin, setup and design
+# limits are repaired, and the layout is routed and written again.
+proc write_files {} {
+    write_db      $::build_dir/6_final.odb
+    write_def     $::build_dir/6_final.def
+    write_verilog $::build_dir/6_final.v
+    write_sdc     $::build_dir/6_final.sdc
+    write_layout_gds $::build_dir 6_final
+}
+write_files
+set_case_analysis 0 [get_ports scan_en]
+extract_corners clip_after
+timing_line "after the ECO, extracted"
+set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e9}]
+note [format "extracted: setup %.3f ns, hold %.3f ns" $setup_wns $hold_wns]
+
+if {$setup_wns < 0 || $hold_wns < 0} {
+    remove_fillers
+    global_route -start_incremental
+    set before_last [snapshot]
+    set misses [dict create]
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0.0] {
+            set pin [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} { dict set misses $pin $slack }
+        }
+    }
+    repair_design -cap_margin 15 -slew_margin 15
+    if {$setup_wns < 0} {
+        repair_timing -setup -setup_margin 0.05 -max_utilization $repair_max_util -repair_tns $repair_tns
+    }
+    set index 0
+    dict for {name slack} $misses {
+        set pin [get_pins $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [pin_place $iterm] x y
+        set cell [expr {$slack > -0.03 ? "sg13g2_buf_1" : "sg13g2_dlygate4sd1_1"}]
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name clip_hold_$index
+        note [format "hold %s %.3f ns: %s" $name $slack $cell]
+        incr index
+    }
+    note "last repair: [llength [changed_insts $before_last]] cells new or changed"
+    legalize_changed $before_last
+    global_route -end_incremental
+    reroute_signal_nets clip_last
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    write_files
+    set_case_analysis 0 [get_ports scan_en]
+    extract_corners clip_last
+    timing_line "after the last repair, extracted"
+    note [format "extracted after the last repair: setup %.3f ns, hold %.3f ns" \
+              [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/clip_electrical.txt
 
 # ============================================================================
 # Scan chains
@@ -729,12 +793,25 @@ set chained 0
 foreach index [lsort -integer [dict keys $base_clocks]] {
     set net [[[inst_of "port_scan_in_$index"] findITerm X] getNet]
     set flops {}
+    set gate_input [[inst_of scan_out_gate_$index] findITerm A]
     while 1 {
+        # The next scan input, through the hold buffers that repair put on
+        # the shift path
         set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                if {$next ne ""} { error "chain $index forks at [$net getName]" }
-                set next [$iterm getInst]
+        set nets [list $net]
+        set ended 0
+        while {[llength $nets]} {
+            set nets [lassign $nets current]
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                if {$iterm eq $gate_input} { set ended 1; continue }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    if {$next ne ""} { error "chain $index forks after [$net getName]" }
+                    set next $inst
+                } elseif {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
             }
         }
         if {$next eq ""} break
@@ -742,8 +819,7 @@ foreach index [lsort -integer [dict keys $base_clocks]] {
         lappend flops $next
         set net [[$next findITerm Q] getNet]
     }
-    set gate_input [[inst_of scan_out_gate_$index] findITerm A]
-    if {[$gate_input getNet] ne $net} { error "chain $index does not end at scan_out_gate_$index" }
+    if {!$ended} { error "chain $index does not end at scan_out_gate_$index" }
     puts $chain_report [format "%-5d %-9s %6d %10s %9s  %-44s %s" $index [dict get $base_clocks $index] \
         [llength $flops] - - [[lindex $flops 0] getName] [[lindex $flops end] getName]]
     incr chained [llength $flops]
@@ -772,17 +848,4 @@ foreach inst [$block getInsts] {
 }
 note "cells added $added, base cells resized $resized, moved $moved"
 
-# ============================================================================
-# Files
-# ============================================================================
-write_db      $build_dir/6_final.odb
-write_def     $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_sdc     $build_dir/6_final.sdc
-write_layout_gds $build_dir 6_final
-
-set_case_analysis 0 [get_ports scan_en]
-extract_corners clip_after
-timing_line "after the ECO, extracted"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/clip_electrical.txt
 close $eco_report
