@@ -175,6 +175,7 @@ clock-report: $(BUILD)/6_final.gds
 # report. Each step runs even when one before it fails.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 8
 signoff:
 	rm -rf $(BUILD) $(CLIP) build/eco
 	$(MAKE) --no-print-directory signoff-base signoff-clip
@@ -182,7 +183,7 @@ signoff:
 signoff-base:
 	$(MAKE) --no-print-directory finish handoff
 	status=0; \
-	signoff run signoff/otdoa_rx.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/otdoa_rx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory flush || status=1; \
 	$(MAKE) --no-print-directory xstate || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
@@ -194,7 +195,7 @@ signoff-base:
 signoff-clip:
 	$(MAKE) --no-print-directory clip clip-handoff
 	status=0; \
-	signoff run signoff/otdoa_rx_clip.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/otdoa_rx_clip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clip-flush || status=1; \
 	$(MAKE) --no-print-directory clip-xstate || status=1; \
 	$(MAKE) --no-print-directory compare-base || status=1; \
