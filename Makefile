@@ -72,7 +72,7 @@ $(STAMPS)/droute: flow/droute.tcl $(BUILD)/5_1_grt.odb $(SETTINGS) FORCE
 $(STAMPS)/eco: flow/eco.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(BUILD)/5_route.odb $(SDC) $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-$(STAMPS)/finish: flow/finish.tcl $(BUILD)/5_3_eco.odb $(SETTINGS) FORCE
+$(STAMPS)/finish: flow/finish.tcl flow/antenna_diodes.tcl $(BUILD)/5_3_eco.odb $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 $(STAMPS)/picture: flow/picture.py $(BUILD)/3_place.def FORCE
@@ -243,7 +243,7 @@ $(CLIP)/clip_eco.json: $(CLIP_STAMPS)/logic
 	BUILD_DIR=$(CLIP) $(YOSYS) -c eco/clip_eco_synth.tcl > $(CLIP)/logs/clip_eco_synth.log 2>&1 || \
 	    (tail -20 $(CLIP)/logs/clip_eco_synth.log; exit 1)
 
-$(CLIP_STAMPS)/eco: flow/clip_eco.tcl flow/stream.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(SDC) $(CLIP_SDC) \
+$(CLIP_STAMPS)/eco: flow/clip_eco.tcl flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(SDC) $(CLIP_SDC) \
                     $(CLIP)/clip_eco.json $(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.txt $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 

@@ -33,6 +33,7 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 source flow/eco_procs.tcl
 source flow/pin_limits.tcl
+source flow/antenna_diodes.tcl
 
 set fanout_limit 8
 set eco_report [open $report_dir/clip_eco.txt w]
@@ -697,7 +698,8 @@ timing_line "ECO netlist, placement"
 # scan_en is freed, so that hold is repaired at the new scan links too
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+# Margins as in the base's finish stage, for the full reroute that follows
+repair_design -cap_margin 30 -slew_margin 30
 repair_timing -setup -setup_margin 0.15 -max_utilization $repair_max_util -repair_tns $repair_tns
 repair_timing -hold -setup_margin 0.15 -hold_margin 0.05 -max_utilization $repair_max_util
 puts "pin limits repaired: [repair_pin_limits $report_dir/clip_eco_limits.txt clip_limit_buffer]"
@@ -707,6 +709,7 @@ global_route -end_incremental
 timing_line "after repair, placement"
 
 reroute_signal_nets clip_eco
+add_antenna_diodes clip_eco
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
@@ -746,7 +749,7 @@ if {$setup_wns < 0 || $hold_wns < 0} {
             if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} { dict set misses $pin $slack }
         }
     }
-    repair_design -cap_margin 15 -slew_margin 15
+    repair_design -cap_margin 30 -slew_margin 30
     if {$setup_wns < 0} {
         repair_timing -setup -setup_margin 0.05 -max_utilization $repair_max_util -repair_tns $repair_tns
     }
@@ -764,6 +767,7 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     legalize_changed $before_last
     global_route -end_incremental
     reroute_signal_nets clip_last
+    add_antenna_diodes clip_last
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose

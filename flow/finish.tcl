@@ -57,16 +57,17 @@ proc hold_misses {} {
     return $misses
 }
 
-# Drivers within 15% of a capacitance or slew limit are buffered too: run
-# r13 ended with u_control.run_cell_id[7]/Q at 313 fF and scan_out_gate_4/X
-# at 306 fF against 300 in sign-off's extraction, which the flow's own read
-# lower.
+# Drivers within 30% of a capacitance or slew limit are buffered too,
+# because the reroute after this repair changes the wires: run r13 ended
+# with u_control.run_cell_id[7]/Q at 313 fF and scan_out_gate_4/X at 306 fF
+# against 300 in sign-off's extraction, and run r15, with a margin of 15%,
+# with u_control.run_cell_id[6]/Q at 315.8 fF.
 set misses [hold_misses]
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
 puts [format "hold misses in functional mode: %d, setup WNS %.3f ns" [dict size $misses] $setup_wns]
 global_route -start_incremental
 set before [snapshot]
-repair_design -cap_margin 15 -slew_margin 15
+repair_design -cap_margin 30 -slew_margin 30
 if {$setup_wns < 0} {
     repair_timing -setup -setup_margin 0.05 -max_utilization $repair_max_util -repair_tns $repair_tns
 }
@@ -118,6 +119,8 @@ if {$changed} {
     legalize_changed $before
     global_route -end_incremental
     reroute_signal_nets finish
+    source flow/antenna_diodes.tcl
+    incr changed [add_antenna_diodes finish]
 } else {
     global_route -end_incremental
 }
