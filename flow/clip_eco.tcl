@@ -517,13 +517,62 @@ foreach inst $new_cells {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Places
+# ----------------------------------------------------------------------------
+# Each new cell goes to the middle of the cells that it connects to, found
+# by a few rounds of averaging from its unit's room. In the first trial on
+# run r14's database every new cell started in its room, and the overflow
+# flag, whose input is the combiner's adder output, missed setup by 1.27 ns
+# after routing: the room lies up to 190 um from the result register.
+# Nets of more than 24 pins (resets, scan enables) do not pull.
+set position [dict create]
+foreach inst $new_cells { dict set position $inst [room_centre [dict get $unit_of $inst]] }
+for {set round 0} {$round < 12} {incr round} {
+    set next [dict create]
+    foreach inst $new_cells {
+        set sx 0.0
+        set sy 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[llength [$net getITerms]] > 24} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $position $neighbour]} {
+                    lassign [dict get $position $neighbour] x y
+                } else {
+                    lassign [centre_of $neighbour] x y
+                }
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                incr count
+            }
+        }
+        if {$count} {
+            dict set next $inst [list [expr {$sx / $count}] [expr {$sy / $count}]]
+        } else {
+            dict set next $inst [dict get $position $inst]
+        }
+    }
+    set position $next
+}
+
+# A spare gate of the same master within 50 um of a new cell's place takes
+# its part
+set spare_reach [expr {50 * $dbu}]
 set spares_used 0
 set kept_cells {}
 foreach inst $new_cells {
     set unit [dict get $unit_of $inst]
+    lassign [dict get $position $inst] px py
     set spare ""
     foreach candidate [dict get $rooms $unit,spares] {
-        if {[[$candidate getMaster] getName] eq [[$inst getMaster] getName]} { set spare $candidate; break }
+        if {[[$candidate getMaster] getName] ne [[$inst getMaster] getName]} continue
+        lassign [centre_of $candidate] cx cy
+        if {abs($cx - $px) + abs($cy - $py) <= $spare_reach} { set spare $candidate; break }
     }
     if {$spare eq ""} { lappend kept_cells $inst; continue }
     dict set rooms $unit,spares [lsearch -all -inline -not -exact [dict get $rooms $unit,spares] $spare]
@@ -607,7 +656,7 @@ set clock_added [dict create]
 foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $new_flops] {
     set reference [dict get $flop_clock $inst]
     set unit [dict get $unit_of $inst]
-    lassign [room_centre $unit] rx ry
+    lassign [dict get $position $inst] rx ry
     set best ""
     foreach kind {registers gates} {
         foreach leaf [clock_leaves [clock_root $reference] $kind] {
@@ -623,7 +672,7 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
     }
     if {$best eq ""} { error "no clock leaf with room for [$inst getName]" }
     [$inst findITerm CLK] connect $best
-    note [format "clock: %-44s on %-36s %d loads, %.1f um from the room" [$inst getName] [$best getName] \
+    note [format "clock: %-44s on %-36s %d loads, %.1f um from its place" [$inst getName] [$best getName] \
               [load_count $best] [expr {$best_distance / double($dbu)}]]
 }
 
@@ -635,7 +684,7 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
     set unit [dict get $unit_of $inst]
     set root [clock_root [dict get $flop_clock $inst]]
     set domain_leaves [concat [clock_leaves $root registers] [clock_leaves $root gates]]
-    lassign [room_centre $unit] rx ry
+    lassign [dict get $position $inst] rx ry
     set best ""
     foreach candidate [$block getInsts] {
         if {![string match $unit.* [$candidate getName]] || ![is_register $candidate]} continue
@@ -668,7 +717,7 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
 # 5. Placement in the rooms
 # ============================================================================
 foreach inst $new_cells {
-    lassign [room_centre [dict get $unit_of $inst]] x y
+    lassign [dict get $position $inst] x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
 }
@@ -681,7 +730,7 @@ foreach inst $new_cells {
     lassign [$inst getLocation] x y
     if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} { incr outside }
 }
-note "new cells placed: [llength $new_cells], outside their room: $outside"
+note "new cells placed: [llength $new_cells], in their room: [expr {[llength $new_cells] - $outside}]"
 
 # ============================================================================
 # 6. Repair, routing and files
@@ -695,15 +744,48 @@ global_route -end_incremental
 estimate_parasitics -placement
 timing_line "ECO netlist, placement"
 
-# scan_en is freed, so that hold is repaired at the new scan links too
+# Repair runs in functional mode. With scan_en freed, as in the base's ECO
+# stage, the first trial padded the paths from scan_in ports to the chains'
+# first flops with eight delay cells on placement parasitics, which then
+# missed functional setup by 1.53 ns after extraction. The new scan links
+# alone get their shift hold repaired, below.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 # Margins as in the base's finish stage, for the full reroute that follows
 repair_design -cap_margin 30 -slew_margin 30
 repair_timing -setup -setup_margin 0.15 -max_utilization $repair_max_util -repair_tns $repair_tns
 repair_timing -hold -setup_margin 0.15 -hold_margin 0.05 -max_utilization $repair_max_util
 puts "pin limits repaired: [repair_pin_limits $report_dir/clip_eco_limits.txt clip_limit_buffer]"
+
+# Shift hold at the scan inputs of the new flops and of the flops after
+# them, with scan_en free, one buffer or delay cell at each pin within
+# 50 ps of a miss
+unset_case_analysis [get_ports scan_en]
+set link_pins {}
+foreach inst $new_flops {
+    lappend link_pins [get_pins [$inst getName]/SCD]
+    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "SCD"} { lappend link_pins [get_pins [[$load getInst] getName]/SCD] }
+    }
+}
+set link_fixes 0
+foreach pin $link_pins {
+    set worst 1.0
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -to $pin] {
+            set worst [expr {min($worst, [get_property $path slack] * 1e9)}]
+        }
+    }
+    if {$worst >= 0.05} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [pin_place $iterm] x y
+    set cell [expr {$worst > -0.05 ? "sg13g2_buf_1" : "sg13g2_dlygate4sd3_1"}]
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name clip_scan_hold_$link_fixes
+    note [format "scan link hold %s %.3f ns: %s" [get_full_name $pin] $worst $cell]
+    incr link_fixes
+}
 set_case_analysis 0 [get_ports scan_en]
+note "scan link pins checked: [llength $link_pins], buffered: $link_fixes"
 legalize_changed $before
 global_route -end_incremental
 timing_line "after repair, placement"
