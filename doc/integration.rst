@@ -78,7 +78,7 @@ west       ``clk_core``, ``rst_core_n``, ``scan_en``,        20
 The 44 demodulator pins lie in the 80 um gap between B1 and B2, at a pitch of
 about 1.8 um on two layers. The order along each edge, each pin's layer and
 its place are listed in ``doc/pin_order.txt``, which ``scripts/pin_order.tcl``
-writes from the final database (run r14's; both revisions keep the base's
+writes from the final database (run r15's; both revisions keep the base's
 pins, which the sign-off run of the clip revision checks).
 
 3 Clocks and resets

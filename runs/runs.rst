@@ -41,4 +41,8 @@ r12_clean_first      global rte   -0.033       -0.03       +0.012      0        
 r12_clean_first      ECO          -0.942       -           +0.007      0         -      0.982 mm2    stopped: clock-gate enables
 r13_eco_rerun        sign-off     +0.084       0.000       +0.004      0         -      0.982 mm2    patches lost, 2 caps, 4 clock pins
 r14_clean_signoff    sign-off     +0.075       0.000       +0.007      0         0      0.982 mm2    one pin over cap; record stale
+r15_clean_signoff    sign-off     -            -           -           0         -      0.982 mm2    r15a: antenna 211.86, cap 315.8 fF
+r15_clean_signoff    sign-off     +0.179       0.000       +0.009      0         0      0.982 mm2    SIGNOFF PASS, figures recorded
+r16_clip_eco         ECO trial    -1.266       -           -0.453      0         -      0.982 mm2    clip, rooms, on r14's database
+r16_clip_eco         sign-off     -1.640       -5.095      +0.012      0         -      0.982 mm2    clip: 8 setup ends, hclk port skew
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

@@ -1,17 +1,17 @@
 name,figure,value
 otdoa_rx,bench_lanes,2
 otdoa_rx,bench_profile_cycles,73728
-otdoa_rx,cell_area_um2,1.23532e+06
-otdoa_rx,core_area_um2,4.6203e+06
-otdoa_rx,die_area_um2,4.74055e+06
-otdoa_rx,excepted_endpoints,2464
+otdoa_rx,cell_area_um2,1.21808e+06
+otdoa_rx,core_area_um2,4.68553e+06
+otdoa_rx,die_area_um2,4.80662e+06
+otdoa_rx,excepted_endpoints,2472
 otdoa_rx,exceptions,18
-otdoa_rx,hold_slack_ns,0.01359
+otdoa_rx,hold_slack_ns,0.00937
 otdoa_rx,max_delays_ns,81.062
 otdoa_rx,period_ns,8.51
-otdoa_rx,power_mw,27.3131
+otdoa_rx,power_mw,26.9443
 otdoa_rx,profile_lane_cycles,147456
-otdoa_rx,setup_slack_ns,0.168528
+otdoa_rx,setup_slack_ns,0.179013
 otdoa_rx,synth_cells,60784
-otdoa_rx,timed_endpoints,34462
-otdoa_rx,wire_length_um,4.45566e+06
+otdoa_rx,timed_endpoints,34466
+otdoa_rx,wire_length_um,4.31494e+06

@@ -9,48 +9,53 @@ fraction over AHB-Lite with an interrupt. It is one flat block in IHP SG13G2
 with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 30.72 MHz demodulator clock.
 
-The design is **not signed off**. One `make signoff` from a clean checkout
-(run r14) built it to GDS and ran every sign-off check in one run, DRC
-included: 27 checks pass, and two fail, one scan-out gate 2% over its
-capacitance limit in shift mode and the record of figures, which still
-holds run r09's (see Status and `signoff/pending`).
+The base revision is **signed off**: one `make signoff` from a clean checkout
+(run r15) built it to GDS and ended `SIGNOFF PASS otdoa_rx: 29 passed`, with
+every check in one run, DRC included, and the project's own checks passing.
+Two fixes landed during that run and the finish stage and sign-off ran
+again in the same folder (see Status). The clip revision (the change order
+by ECO) is **not signed off**: its sign-off run misses setup on 8 endpoints
+and `hclk` port skew by 19 ps (`signoff/pending`). Release 1.0 is **not**
+made.
 
-![routed otdoa_rx](runs/r14_clean_signoff/final.png)
+![routed otdoa_rx](runs/r15_clean_signoff/final.png)
 
-*Routed design of run r14 (north up): capture banks along the south and north
-edges, the combiner row high in the east half of the central band, the lanes
-and the combiner logic in the channel below it.*
+*Routed base revision of run r15 (north up): capture banks along the south
+and north edges, the combiner row high in the east half of the central band,
+the lanes and the combiner logic in the channel below it.*
 
 ## Targets and results
 
-Figures come from run r14, built from an empty folder at commit `2226d48`
-with the finish stage of commit `ebf8952` (run record in `runs/`). The
-block is flat, so its timing is its own: no lower level shares its
-budgets.
+Base figures come from run r15: stages to the ECO stage from an empty folder
+at commit `99c1e13`, the finish stage at `acc565c`, the sign-off run at
+`46559e9` with `--record` (run record in `runs/`). Clip figures come from
+run r16 at commit `5974512`. The block is flat, so its timing is its own:
+no lower level shares its budgets.
 
-| target | specification | measured | where |
+| target | specification | base, r15 | clip revision, r16 |
 |---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.075 ns | r14 sign-off |
-| hold, every corner and mode | slack >= 0 | +0.007 ns at the fast corner | r14 sign-off |
-| port registers of each clock | within 500 ps of the mean | met for all three clocks | r14 sign-off `clocks` |
-| clock pin slew, typical | 150 ps | met | r14 sign-off `clocks` |
-| core clock spread (own check) | 1.0 ns | 0.816 ns slow, 0.361 ns fast; 3.56 ns mean insertion at slow | r14, `scripts/clock_report.tcl` |
-| slew, capacitance, fanout | Liberty's and the SDC's | one pin over: `scan_out_gate_4/X` 305.8 fF against 300 fF, shift mode | r14 sign-off |
-| buffer at each switching port | required by sign-off | met | r14 sign-off |
-| port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met in both modes | r14 sign-off |
-| standard cells | about 32,000 (limit 64,000) | 60,784 synthesized at `LANES` = 2 | r14 sign-off `size` |
-| die area (locked goal) | 4,770,000 to 4,870,000 um2 | 4384.80 x 1096.20 um, 4,806,618 um2 | r14 sign-off `goals` |
-| outline | 4:1, 52% starting utilization | 52.17% at the floorplan, 57.2% final | r14, `make check` |
-| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 = 147,456 | r14 sign-off `goals` |
-| function | bench, gate simulation, 90% coverage, mutants | 12 runs pass on RTL, synthesized and final netlists; coverage and mutants pass | r14 sign-off |
-| equivalence | final netlist = synthesized netlist = RTL | equiv and rtl pass | r14 sign-off |
-| clock-domain crossings | every crossing listed with its scheme | 10 of 10 items pass | r14 sign-off |
-| routing | Metal1 to Metal5, no violation | routing and antenna pass | r14 sign-off |
-| power, static IR drop | 3% per rail | 26.96 mW in the workload; 0.043% at the assumed chip straps | r14 sign-off |
-| DRC, LVS | clean, no waiver | DRC and LVS pass, with the kit's SRAMs as black boxes | r14 sign-off |
-| scan | full scan, chains by domain | 8 chains, 7,384 flops, longest hop 547 um, shift simulation passes | r14, `make flush` |
-| four-state reset | no control output unknown after reset | passes, and fails without reset | r14, `make xstate` |
-| ECO room | spares, free sites, clock leaf fanout | met at all three units | r14, `make eco-room` |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | **-1.640 ns**, 8 endpoints, -5.095 ns in all |
+| hold, every corner and mode | slack >= 0 | +0.009 ns at the fast corner | +0.012 ns |
+| port registers of each clock | within 500 ps of the mean | met, worst 0.196 ns | **`hclk` 0.519 ns** (2 of 230 registers) |
+| clock pin slew, typical | 150 ps | 90 ps | met |
+| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 ns fast; 3.53 ns mean insertion at slow | not run |
+| slew, capacitance, fanout | Liberty's and the SDC's | met | met |
+| buffer at each switching port | required by sign-off | met | met |
+| port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met in both modes | met |
+| standard cells | about 32,000 (limit 64,000) | 60,784 synthesized at `LANES` = 2 | 61,253 (patched synthesis); +497 cells by ECO |
+| die area (locked goal) | 4,770,000 to 4,870,000 um2 | 4384.80 x 1096.20 um, 4,806,618 um2 | same outline (frozen) |
+| ECO changes (own goal) | moved + resized base cells <= 400 | - | 16 moved, 21 resized |
+| outline | 4:1, 52% starting utilization | 52.17% at the floorplan, 57.2% final | frozen |
+| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 = 147,456 | met |
+| function | bench, gate simulation, 90% coverage, mutants | 12 runs pass on RTL, synthesized and final netlists; coverage 98.7% lines, mutants 100% | 12 runs (7 clip cases) pass; coverage and mutants pass |
+| equivalence | final netlist = synthesized netlist = RTL | equiv and rtl pass | equiv (against the patched synthesis) and rtl pass |
+| frozen | ports, pins, order, outline, clock tree | - | pass; macros and grid equal the base's (`make compare-base`) |
+| clock-domain crossings | every crossing listed with its scheme | 10 of 10 pass | 11 of 11 pass, the clip toggles included |
+| routing | Metal1 to Metal5, no violation | routing and antenna pass | routing and antenna pass |
+| power, static IR drop | 3% per rail | 26.94 mW in the workload; 0.043% at the assumed chip straps | power and IR pass |
+| DRC, LVS | clean, no waiver | DRC (5,238 s) and LVS pass, the kit's SRAMs as black boxes | LVS passes; DRC had not ended when this was written |
+| scan | full scan, chains by domain | 8 chains, 7,384 flops, shift simulation passes | 8 chains, 7,399 flops, traced by the ECO stage |
+| four-state reset | no control output unknown after reset | passes, and fails without reset | not run |
 
 ## Status
 
@@ -60,28 +65,54 @@ a reason from a report, a review or a failing test, stated in its commit
 and in a run record. The core (4364.64 x 1073.52 um) follows from that
 synthesis at 52% (`doc/integration.rst`, section 2.1).
 
-Closed: specification and interface (`doc/`), review table, bit-exact
-reference model, full RTL, testbench (12 runs), constraints for `func` and
-`shift`, synthesis, floorplan, power grid, placement with port buffers,
-scan stitching with bounded hops and flush, clock trees with one gating
-level and a trunk along the central band, global and detailed routing, the
-ECO stage, the finish stage's last repair, GDS, hand-off views, and every
-sign-off check but two.
+Closed, base revision: specification and interface (`doc/`), review table,
+bit-exact reference model, full RTL, testbench (12 runs), constraints for
+`func` and `shift`, synthesis, floorplan, power grid, placement with port
+buffers, scan stitching with bounded hops and scan-out ANDs at their
+ports, clock trees with one gating level and a trunk along the central
+band, global and detailed routing, the ECO stage, the finish stage's last
+repair with antenna diodes, GDS, hand-off views (`doc/integration.rst`,
+section 7), and every sign-off check (run r15).
 
-Open, with one row each in `signoff/pending`:
+How run r15 ran: every stage through the ECO stage ran once from an empty
+folder at `99c1e13`. Its first sign-off run found one antenna violation and
+one 315.8 fF pin left by the finish stage's reroute; both were fixed in the
+finish stage (`acc565c`), which ran again in the same folder. The second
+sign-off run was stopped because `signoff/pending` still held rows of run
+r14 under which nothing failed; the rows were removed and the third run
+passed. So the passing database is not from a single uninterrupted `make
+signoff`.
 
-- electrical: `scan_out_gate_4/X` drives 305.8 fF against 300 fF in shift
-  mode. The scan-out AND sits at the east end of chain 4 and drives the wire
-  to its port buffer on the west edge, and the flow repairs with `test_mode`
-  held at 0, where that output is constant;
-- record: `runs/signoff.csv` still holds run r09's figures, because run r14
-  was not made with `--record`.
+Clip revision: the change order is in `eco/` (RTL and bench patches, cases
+from the model, the ECO logic `eco/clip_eco.sv`) and is applied by
+`flow/clip_eco.tcl` to the base's routed database. Open, one row each in
+`signoff/pending`:
 
-The clip-handling change order is written as patches in `eco/` (RTL,
-testbench, cases from the model, a combiner unit bench that the sign-off
-command cannot list) with its cell count; its function checks pass on a
-scratch configuration. The ECO on the routed database, its sign-off
-configuration and release 1.0 are not done. Known weaknesses of the
+- setup: the ECO stage's hold repair runs on placement parasitics and put
+  up to seven delay cells on the paths from `scan_in[0..5]` to each chain's
+  first flop, which miss functional setup by up to 1.640 ns once extracted;
+  and the two overflow flags, formed from the adder's sign at the result
+  register, miss by up to 0.19 ns. Two placements were tried (run r16);
+- `hclk` port skew: the clip receiver's two synchronizer stages hang on the
+  clock-gate level of the `hclk` tree, 0.52 ns before the register leaves,
+  because the ungated register leaves had room for four of the six new
+  flops.
+
+Also open for the clip revision: its sign-off run's DRC had not finished
+when this README was written; the new cells are placed beside their
+connections rather than in the reserved rooms (in the rooms the overflow
+path missed by 1.27 ns); no spare gate was used; `make clip-flush`,
+`clip-xstate`, `compare-base` and `clip-combiner` are written but were not
+run on run r16's database; the combiner unit bench (`eco/tb`) cannot be an
+extra bench of the sign-off configuration, which takes benches of the top
+only; hand-off views of the clip revision were built by `make
+clip-handoff` in run r16. `signoff run --release` was made for neither
+revision, so release 1.0 is not made.
+
+Known weaknesses: `scripts/eco_room.tcl` counts free pins on gated clock
+leaves as room for ungated flops (it reported 52 free pins at the register
+file, where 4 were usable); hold at sign-off is only +9 ps on the base; the
+finish stage's `repair_design` inserts buf_1 cells; the weaknesses of the
 algorithm and the tests are listed in the review table, section 4.
 
 ## Use
@@ -90,13 +121,16 @@ The test command is `bash .ci/run`. It runs the model tests, the four-state
 simulation, the sign-off command's function checks (`signoff run signoff/otdoa_rx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement
 with its checks (`make ci`), `signoff run --early` on the placed database and
-the floorplan check. It takes about 20 minutes, and passed at commit `f61e7bc`.
+the floorplan check. It takes about 20 minutes, and passed at commit `f61e7bc`;
+it was not run on the commits of this README.
 
 | command | does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `finish` | one stage each, saved under `build/otdoa_rx/`; a stage reruns when its inputs' content changes |
 | `make handoff` | GDS, LEF abstract, netlist, SDC, and SPEF and Liberty for each corner, in `build/otdoa_rx/handoff/` |
-| `make signoff` | every stage from an empty build folder, the hand-off views, the sign-off command and the project's own checks |
+| `make signoff` | both revisions from an empty build folder: `signoff-base` (every stage, hand-off views, the sign-off command, own checks) and `signoff-clip` (patched RTL and synthesis, the ECO, views, sign-off, own checks); `SIGNOFF_FLAGS=--record` or `--release` and `SIGNOFF_JOBS` pass on |
+| `make clip`, `clip-handoff` | the clip revision by ECO on the base's `6_final.odb`, in `build/otdoa_rx_clip/`, and its views |
+| `make clip-flush`, `clip-xstate`, `compare-base`, `clip-combiner` | the clip revision's shift simulation, four-state simulation, macros and grid against the base, combiner unit bench |
 | `make xstate` | four-state Icarus simulation: no control output unknown after reset |
 | `make clock-report` | clock arrival spread per domain and utilization of the final database |
 | `make eco-room` | free sites, spare gates and clock leaf fanout kept for the clip change |
@@ -123,6 +157,7 @@ the IHP SG13G2 kit under `$PDK_ROOT` and the ORFS ihp-sg13g2 platform under
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts by stage |
 | `scripts/` | scan stitching and flush, CI checks, four-state simulation, clock report, feed points, twiddle table |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both revisions and the locked limits |
+| `eco/` | the clip change order: patches, ECO logic, cell count, combiner unit bench |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table, run records and the layout picture |
