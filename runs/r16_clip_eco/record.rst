@@ -92,8 +92,13 @@ The eight endpoints are the scan inputs of the first flop of chains 0 to
 5, reached from their ``scan_in`` ports (-1.640, -1.286, -0.801, -0.581,
 -0.367 ns and one more), and the two overflow flags
 ``u_combiner.result_overflow[0]/D`` and ``[1]/D`` (-0.19 and -0.06 ns in the
-flow's extraction). The rest of the run's checks are in
-``signoff_excerpt.txt``.
+flow's extraction). The run ended ``SIGNOFF FAIL otdoa_rx_clip (not signed off): 28 passed;
+failed: slack, clocks``, with drc passing (5,285 s). The project's own
+checks passed on this database: shift through all 8 chains of 7,399 flops
+(SCAN FLUSH PASS), the four-state simulation of the patched RTL (8,935
+checks, failing without reset), ``compare-base`` (12 macros and every
+supply shape equal to the base's) and the combiner unit bench (BENCH
+PASS). Every line is in ``signoff_excerpt.txt``.
 
 4 Diagnosis and what is open
 ============================

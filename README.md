@@ -38,7 +38,7 @@ no lower level shares its budgets.
 | hold, every corner and mode | slack >= 0 | +0.009 ns at the fast corner | +0.012 ns |
 | port registers of each clock | within 500 ps of the mean | met, worst 0.196 ns | **`hclk` 0.519 ns** (2 of 230 registers) |
 | clock pin slew, typical | 150 ps | 90 ps | met |
-| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 ns fast; 3.53 ns mean insertion at slow | not run |
+| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 ns fast; 3.53 ns mean insertion at slow | not run on the clip revision |
 | slew, capacitance, fanout | Liberty's and the SDC's | met | met |
 | buffer at each switching port | required by sign-off | met | met |
 | port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met in both modes | met |
@@ -53,9 +53,9 @@ no lower level shares its budgets.
 | clock-domain crossings | every crossing listed with its scheme | 10 of 10 pass | 11 of 11 pass, the clip toggles included |
 | routing | Metal1 to Metal5, no violation | routing and antenna pass | routing and antenna pass |
 | power, static IR drop | 3% per rail | 26.94 mW in the workload; 0.043% at the assumed chip straps | power and IR pass |
-| DRC, LVS | clean, no waiver | DRC (5,238 s) and LVS pass, the kit's SRAMs as black boxes | LVS passes; DRC had not ended when this was written |
-| scan | full scan, chains by domain | 8 chains, 7,384 flops, shift simulation passes | 8 chains, 7,399 flops, traced by the ECO stage |
-| four-state reset | no control output unknown after reset | passes, and fails without reset | not run |
+| DRC, LVS | clean, no waiver | DRC (5,238 s) and LVS pass, the kit's SRAMs as black boxes | DRC (5,285 s) and LVS pass |
+| scan | full scan, chains by domain | 8 chains, 7,384 flops, shift simulation passes | 8 chains, 7,399 flops, shift simulation passes (`make clip-flush`) |
+| four-state reset | no control output unknown after reset | passes, and fails without reset | passes, and fails without reset (`make clip-xstate`) |
 
 ## Status
 
@@ -98,12 +98,12 @@ from the model, the ECO logic `eco/clip_eco.sv`) and is applied by
   because the ungated register leaves had room for four of the six new
   flops.
 
-Also open for the clip revision: its sign-off run's DRC had not finished
-when this README was written; the new cells are placed beside their
+The clip revision's sign-off run ended `SIGNOFF FAIL otdoa_rx_clip: 28
+passed; failed: slack, clocks`, and its own checks passed (shift
+simulation, four-state simulation, `compare-base`, combiner unit bench).
+Also open for the clip revision: the new cells are placed beside their
 connections rather than in the reserved rooms (in the rooms the overflow
-path missed by 1.27 ns); no spare gate was used; `make clip-flush`,
-`clip-xstate`, `compare-base` and `clip-combiner` are written but were not
-run on run r16's database; the combiner unit bench (`eco/tb`) cannot be an
+path missed by 1.27 ns); no spare gate was used; the combiner unit bench (`eco/tb`) cannot be an
 extra bench of the sign-off configuration, which takes benches of the top
 only; hand-off views of the clip revision were built by `make
 clip-handoff` in run r16. `signoff run --release` was made for neither
@@ -121,8 +121,8 @@ The test command is `bash .ci/run`. It runs the model tests, the four-state
 simulation, the sign-off command's function checks (`signoff run signoff/otdoa_rx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement
 with its checks (`make ci`), `signoff run --early` on the placed database and
-the floorplan check. It takes about 20 minutes, and passed at commit `f61e7bc`;
-it was not run on the commits of this README.
+the floorplan check. It takes about 20 minutes, and passed at commit `7a21f12`
+from a fresh clone with an empty HOME (7 steps).
 
 | command | does |
 |---|---|
