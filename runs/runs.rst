@@ -45,4 +45,6 @@ r15_clean_signoff    sign-off     -            -           -           0        
 r15_clean_signoff    sign-off     +0.179       0.000       +0.009      0         0      0.982 mm2    SIGNOFF PASS, figures recorded
 r16_clip_eco         ECO trial    -1.266       -           -0.453      0         -      0.982 mm2    clip, rooms, on r14's database
 r16_clip_eco         sign-off     -1.640       -5.095      +0.012      0         -      0.982 mm2    clip: 8 setup ends, hclk port skew
+r17_clean_signoff    sign-off     +0.179       0.000       +0.009      0         0      0.982 mm2    one make signoff-base, PASS, = r15
+r17_clean_signoff    release      +0.179       0.000       +0.009      0         0      0.982 mm2    --release: SIGNOFF PASS, 30 checks
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================
