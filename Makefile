@@ -247,9 +247,19 @@ $(CLIP_STAMPS)/eco: flow/clip_eco.tcl flow/stream.tcl flow/antenna_diodes.tcl fl
                     $(CLIP)/clip_eco.json $(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.txt $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-$(CLIP)/6_final.gds: $(CLIP_STAMPS)/eco
-	BUILD_DIR=$(CLIP) BASE_DIR=$(BUILD) $(OPENROAD) flow/clip_eco.tcl > $(CLIP)/logs/6_clip_eco.log 2>&1 || \
-	    (tail -20 $(CLIP)/logs/6_clip_eco.log; exit 1)
+# The ECO, routed and extracted
+$(CLIP)/6_1_eco.odb: $(CLIP_STAMPS)/eco
+	BUILD_DIR=$(CLIP) BASE_DIR=$(BUILD) $(OPENROAD) flow/clip_eco.tcl > $(CLIP)/logs/6_1_clip_eco.log 2>&1 || \
+	    (tail -20 $(CLIP)/logs/6_1_clip_eco.log; exit 1)
+
+$(CLIP_STAMPS)/last: flow/clip_last.tcl flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(CLIP_SDC) \
+                     $(CLIP)/6_1_eco.odb $(BUILD)/reports/scan_chains.txt $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+# Its last repair on extracted parasitics, files and GDS
+$(CLIP)/6_final.gds: $(CLIP_STAMPS)/last
+	BUILD_DIR=$(CLIP) BASE_DIR=$(BUILD) $(OPENROAD) flow/clip_last.tcl > $(CLIP)/logs/6_2_clip_last.log 2>&1 || \
+	    (tail -20 $(CLIP)/logs/6_2_clip_last.log; exit 1)
 	@cat $(CLIP)/reports/clip_eco.txt
 
 clip: $(CLIP)/6_final.gds $(CLIP)/1_synth.v

@@ -161,10 +161,20 @@ module clip_eco (
     // An add overflows when both operands have one sign and the sum the
     // other. The next result register's top bit is the sum's unless the
     // operand correlates, and then no overflow is registered.
-    assign result_overflow_d[1] = ~operand_correlate & ~(stored_i_top ^ operand_i_sign)
-                                & (next_i_top ^ operand_i_sign);
-    assign result_overflow_d[0] = ~operand_correlate & ~(stored_q_top ^ operand_q_sign)
-                                & (next_q_top ^ operand_q_sign);
+    // The sum's top bit is the adder's last output, so it selects between
+    // the flag for a top bit of 1 (both operands positive) and of 0 (both
+    // negative) in one kit mux, which ABC cannot restructure: run r16's
+    // mapping put an XOR and an AND behind it, and the flags missed setup
+    // at sign-off by 0.19 and 0.06 ns.
+    logic [1:0] overflow_if_top, overflow_if_not_top;
+    assign overflow_if_top[1]     = ~operand_correlate & ~stored_i_top & ~operand_i_sign;
+    assign overflow_if_not_top[1] = ~operand_correlate &  stored_i_top &  operand_i_sign;
+    assign overflow_if_top[0]     = ~operand_correlate & ~stored_q_top & ~operand_q_sign;
+    assign overflow_if_not_top[0] = ~operand_correlate &  stored_q_top &  operand_q_sign;
+    sg13g2_mux2_1 \u_combiner.overflow_select[1] (
+        .A0(overflow_if_not_top[1]), .A1(overflow_if_top[1]), .S(next_i_top), .X(result_overflow_d[1]));
+    sg13g2_mux2_1 \u_combiner.overflow_select[0] (
+        .A0(overflow_if_not_top[0]), .A1(overflow_if_top[0]), .S(next_q_top), .X(result_overflow_d[0]));
 
     // An overflowed sum has the wrong sign, and its limit has the right one
     assign result_sum[47:24] = result_overflow[1] ? {~result_word[47], {23{result_word[47]}}} : result_word[47:24];

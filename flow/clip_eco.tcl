@@ -616,10 +616,11 @@ proc clock_root {reference} {
         set net [[[$driver getInst] findITerm A] getNet]
     }
 }
-# Leaves of registers come first. Where they are full, a net of the same
-# root that clocks only clock gates serves as well: the register file's
-# ungated hclk registers sit on four leaves of seven loads each, which leave
-# room for four of its six new flops.
+# Leaves of registers come first. Where they are full, the net one buffer
+# above them (clock_leaf_parents), and last a net of the same root that
+# clocks only clock gates: the register file's ungated hclk registers sit
+# on four leaves of seven loads each, which leave room for four of its six
+# new flops.
 proc clock_leaves {root {kind registers}} {
     set leaves {}
     set queue [list $root]
@@ -637,6 +638,27 @@ proc clock_leaves {root {kind registers}} {
         if {$kind eq "registers" ? $has_register : ($has_gate && !$has_register)} { lappend leaves $net }
     }
     return $leaves
+}
+# The nets one buffer above the register leaves, which clock only buffers:
+# where every register leaf is full, a flop there arrives one buffer's delay
+# before the leaves' registers, where the clock-gate level arrives about
+# 0.5 ns before them (run r16: the clip receiver's stages on
+# clknet_1_0__leaf_hclk, 0.519 ns from the mean of the hclk port registers)
+proc clock_leaf_parents {root} {
+    set parents {}
+    foreach leaf [clock_leaves $root registers] {
+        set driver [net_driver $leaf]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL" || $net in $parents} continue
+        set only_buffers 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![is_buffer [$iterm getInst]]} { set only_buffers 0 }
+        }
+        if {$only_buffers} { lappend parents $net }
+    }
+    return $parents
 }
 proc sink_centre {net} {
     set sx 0.0
@@ -658,8 +680,13 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
     set unit [dict get $unit_of $inst]
     lassign [dict get $position $inst] rx ry
     set best ""
-    foreach kind {registers gates} {
-        foreach leaf [clock_leaves [clock_root $reference] $kind] {
+    foreach kind {registers parents gates} {
+        if {$kind eq "parents"} {
+            set candidates [clock_leaf_parents [clock_root $reference]]
+        } else {
+            set candidates [clock_leaves [clock_root $reference] $kind]
+        }
+        foreach leaf $candidates {
             if {[load_count $leaf] >= $fanout_limit} continue
             lassign [sink_centre $leaf] lx ly
             set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
@@ -735,8 +762,13 @@ note "new cells placed: [llength $new_cells], in their room: [expr {[llength $ne
 # ============================================================================
 # 6. Repair, routing and files
 # ============================================================================
-read_sdc constraints/clip_func.sdc
+# The tree is built: the SDC's port budgets count from the mean clock
+# arrival only with ::clock_tree_built set before it is read. Runs r16 and
+# r18a read it first, and the ECO's timing saw inputs without the tree's
+# latency (scan_in[1] to its chain's first flop -1.36 ns of hold at the
+# fast corner), which run r16's hold repair padded with seven delay cells.
 set ::clock_tree_built 1
+read_sdc constraints/clip_func.sdc
 set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
@@ -747,14 +779,19 @@ timing_line "ECO netlist, placement"
 # Repair runs in functional mode. With scan_en freed, as in the base's ECO
 # stage, the first trial padded the paths from scan_in ports to the chains'
 # first flops with eight delay cells on placement parasitics, which then
-# missed functional setup by 1.53 ns after extraction. The new scan links
-# alone get their shift hold repaired, below.
+# missed functional setup by 1.53 ns after extraction. With scan_en held at
+# 0, run r16's hold repair still padded the same paths with up to seven
+# delay cells (-1.640 ns of functional setup at sign-off), on nets that the
+# ECO does not touch: the SDC had been read before ::clock_tree_built was
+# set (above). Hold is judged on extracted parasitics only, after routing,
+# one cell at each missing pin (below), so that no base path is padded on
+# estimates; here only setup and the design limits are repaired. The new
+# scan links alone get their shift hold repaired at placement, below.
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 # Margins as in the base's finish stage, for the full reroute that follows
 repair_design -cap_margin 30 -slew_margin 30
 repair_timing -setup -setup_margin 0.15 -max_utilization $repair_max_util -repair_tns $repair_tns
-repair_timing -hold -setup_margin 0.15 -hold_margin 0.05 -max_utilization $repair_max_util
 puts "pin limits repaired: [repair_pin_limits $report_dir/clip_eco_limits.txt clip_limit_buffer]"
 
 # Shift hold at the scan inputs of the new flops and of the flops after
@@ -797,141 +834,18 @@ global_connect
 check_placement -verbose
 
 # ============================================================================
-# Last repair on extracted parasitics
+# Database for the last repair
 # ============================================================================
-# As in the base's finish stage: the files are written before extraction,
-# which drops the router's patches. Where the extracted timing misses, each
-# hold endpoint gets a buffer or delay cell at its pin, setup and design
-# limits are repaired, and the layout is routed and written again.
-proc write_files {} {
-    write_db      $::build_dir/6_final.odb
-    write_def     $::build_dir/6_final.def
-    write_verilog $::build_dir/6_final.v
-    write_sdc     $::build_dir/6_final.sdc
-    write_layout_gds $::build_dir 6_final
-}
-write_files
+# The routed ECO database, its extracted parasitics and the base's cells as
+# they were read, for flow/clip_last.tcl (a stage of its own, so that the
+# last repair can run again without the ECO before it)
+write_db $build_dir/6_1_eco.odb
+set snapshot_file [open $build_dir/6_1_base_cells.txt w]
+dict for {name state} $before { puts $snapshot_file [list $name {*}$state] }
+close $snapshot_file
 set_case_analysis 0 [get_ports scan_en]
 extract_corners clip_after
 timing_line "after the ECO, extracted"
-set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
-set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e9}]
-note [format "extracted: setup %.3f ns, hold %.3f ns" $setup_wns $hold_wns]
-
-if {$setup_wns < 0 || $hold_wns < 0} {
-    remove_fillers
-    global_route -start_incremental
-    set before_last [snapshot]
-    set misses [dict create]
-    foreach corner {slow fast} {
-        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max 0.0] {
-            set pin [get_full_name [get_property $path endpoint]]
-            set slack [get_property $path slack]
-            if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} { dict set misses $pin $slack }
-        }
-    }
-    repair_design -cap_margin 30 -slew_margin 30
-    if {$setup_wns < 0} {
-        repair_timing -setup -setup_margin 0.05 -max_utilization $repair_max_util -repair_tns $repair_tns
-    }
-    set index 0
-    dict for {name slack} $misses {
-        set pin [get_pins $name]
-        set iterm [sta::sta_to_db_pin $pin]
-        lassign [pin_place $iterm] x y
-        set cell [expr {$slack > -0.03 ? "sg13g2_buf_1" : "sg13g2_dlygate4sd1_1"}]
-        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name clip_hold_$index
-        note [format "hold %s %.3f ns: %s" $name $slack $cell]
-        incr index
-    }
-    note "last repair: [llength [changed_insts $before_last]] cells new or changed"
-    legalize_changed $before_last
-    global_route -end_incremental
-    reroute_signal_nets clip_last
-    add_antenna_diodes clip_last
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement -verbose
-    write_files
-    set_case_analysis 0 [get_ports scan_en]
-    extract_corners clip_last
-    timing_line "after the last repair, extracted"
-    note [format "extracted after the last repair: setup %.3f ns, hold %.3f ns" \
-              [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/clip_electrical.txt
-
-# ============================================================================
-# Scan chains
-# ============================================================================
-# Each chain is traced from its scan_in buffer to the AND at its scan_out,
-# for the shift simulation of this revision; the clock column is the base's
-set base_clocks [dict create]
-set base_report [open $base_dir/reports/scan_chains.txt]
-foreach line [split [read $base_report] "\n"] {
-    if {[regexp {^([0-9]+)\s+(\S+)} $line -> index clock]} { dict set base_clocks $index $clock }
-}
-close $base_report
-set chain_report [open $report_dir/scan_chains.txt w]
-puts $chain_report [format "%-5s %-9s %6s %10s %9s  %-44s %s" chain clock length "wire (mm)" "hop (um)" first last]
-set chained 0
-foreach index [lsort -integer [dict keys $base_clocks]] {
-    set net [[[inst_of "port_scan_in_$index"] findITerm X] getNet]
-    set flops {}
-    set gate_input [[inst_of scan_out_gate_$index] findITerm A]
-    while 1 {
-        # The next scan input, through the hold buffers that repair put on
-        # the shift path
-        set next ""
-        set nets [list $net]
-        set ended 0
-        while {[llength $nets]} {
-            set nets [lassign $nets current]
-            foreach iterm [$current getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                if {$iterm eq $gate_input} { set ended 1; continue }
-                set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    if {$next ne ""} { error "chain $index forks after [$net getName]" }
-                    set next $inst
-                } elseif {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
-                    lappend nets [[$inst findITerm X] getNet]
-                }
-            }
-        }
-        if {$next eq ""} break
-        if {[llength $flops] > 20000} { error "chain $index does not end" }
-        lappend flops $next
-        set net [[$next findITerm Q] getNet]
-    }
-    if {!$ended} { error "chain $index does not end at scan_out_gate_$index" }
-    puts $chain_report [format "%-5d %-9s %6d %10s %9s  %-44s %s" $index [dict get $base_clocks $index] \
-        [llength $flops] - - [[lindex $flops 0] getName] [[lindex $flops end] getName]]
-    incr chained [llength $flops]
-}
-set scan_flops 0
-foreach inst [$block getInsts] { if {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} { incr scan_flops } }
-puts $chain_report ""
-puts $chain_report "scan flops: $scan_flops, in chains: $chained"
-close $chain_report
-if {$chained != $scan_flops} { error "$scan_flops scan flops, $chained in chains" }
-note "scan chains traced: $chained flops"
-
-# ============================================================================
-# Counts
-# ============================================================================
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-    if {![dict exists $before $name]} { incr added; continue }
-    lassign [dict get $before $name] master x y orient
-    if {[[$inst getMaster] getName] ne $master} { incr resized }
-    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
-}
-note "cells added $added, base cells resized $resized, moved $moved"
-
+note [format "extracted: setup %.3f ns, hold %.3f ns" \
+          [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 close $eco_report
