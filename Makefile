@@ -256,11 +256,14 @@ $(CLIP_STAMPS)/last: flow/clip_last.tcl flow/stream.tcl flow/antenna_diodes.tcl 
                      $(CLIP)/6_1_eco.odb $(BUILD)/reports/scan_chains.txt $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-# Its last repair on extracted parasitics, files and GDS
+# Its last repair on extracted parasitics, two rounds in sessions of their
+# own, files and GDS
 $(CLIP)/6_final.gds: $(CLIP_STAMPS)/last
-	BUILD_DIR=$(CLIP) BASE_DIR=$(BUILD) $(OPENROAD) flow/clip_last.tcl > $(CLIP)/logs/6_2_clip_last.log 2>&1 || \
-	    (tail -20 $(CLIP)/logs/6_2_clip_last.log; exit 1)
-	@cat $(CLIP)/reports/clip_eco.txt
+	for round in 1 2; do \
+	    ROUND=$$round BUILD_DIR=$(CLIP) BASE_DIR=$(BUILD) $(OPENROAD) flow/clip_last.tcl \
+	        > $(CLIP)/logs/6_2_clip_last_$$round.log 2>&1 || { tail -20 $(CLIP)/logs/6_2_clip_last_$$round.log; exit 1; }; \
+	done
+	@cat $(CLIP)/reports/clip_eco.txt $(CLIP)/reports/clip_last.txt
 
 clip: $(CLIP)/6_final.gds $(CLIP)/1_synth.v
 

@@ -1,13 +1,15 @@
 # ----------------------------------------------------------------------------
 # clip_last.tcl : last repair of the clip ECO on extracted parasitics
 # ----------------------------------------------------------------------------
-# Run with BUILD_DIR set to the ECO revision's folder and BASE_DIR to the
-# base's. Reads the routed ECO database 6_1_eco.odb, its extracted
-# parasitics (clip_after_CORNER.spef) and the base's cells as they were read
-# (6_1_base_cells.txt), all written by flow/clip_eco.tcl. Where the
-# extracted timing misses, it repairs in up to two rounds, each routed again
-# and extracted; then writes the revision's 6_final.odb, .def, .v, .sdc and
-# .gds, traces the scan chains and counts the base cells changed.
+# Run with BUILD_DIR set to the ECO revision's folder, BASE_DIR to the
+# base's and ROUND to 1 or 2, each round in a session of its own. Round 1
+# reads the routed ECO database 6_1_eco.odb and its extracted parasitics
+# (clip_after_CORNER.spef), round 2 round 1's 6_final.odb and
+# clip_last_1_CORNER.spef; both read the base's cells as they were read
+# (6_1_base_cells.txt, from flow/clip_eco.tcl). Where the extracted timing
+# misses, the round repairs, routes again and extracts; then it writes the
+# revision's 6_final.odb, .def, .v, .sdc and .gds, traces the scan chains
+# and counts the base cells changed.
 source flow/settings.tcl
 source flow/stream.tcl
 set_thread_count $threads
@@ -20,7 +22,10 @@ define_corners slow fast
 foreach corner {slow fast} {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
 }
-read_db $build_dir/6_1_eco.odb
+set round 1
+if {[info exists ::env(ROUND)]} { set round $::env(ROUND) }
+if {$round ni {1 2}} { error "ROUND must be 1 or 2" }
+read_db [expr {$round == 1 ? "$build_dir/6_1_eco.odb" : "$build_dir/6_final.odb"}]
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -28,7 +33,7 @@ source flow/eco_procs.tcl
 source flow/pin_limits.tcl
 source flow/antenna_diodes.tcl
 
-set eco_report [open $report_dir/clip_eco.txt a]
+set eco_report [open $report_dir/clip_last.txt [expr {$round == 1 ? "w" : "a"}]]
 proc note {line} {
     puts $line
     puts $::eco_report $line
@@ -73,11 +78,11 @@ set_case_analysis 0 [get_ports scan_en]
 proc read_extracted {name} {
     foreach corner {slow fast} { read_spef -corner $corner $::build_dir/${name}_$corner.spef }
 }
-read_extracted clip_after
+read_extracted [expr {$round == 1 ? "clip_after" : "clip_last_1"}]
 timing_line "ECO, extracted"
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e9}]
-note [format "last repair reads: setup %.3f ns, hold %.3f ns" $setup_wns $hold_wns]
+note [format "last repair %d reads: setup %.3f ns, hold %.3f ns" $round $setup_wns $hold_wns]
 
 proc write_files {} {
     write_db      $::build_dir/6_final.odb
@@ -86,8 +91,8 @@ proc write_files {} {
     write_sdc     $::build_dir/6_final.sdc
     write_layout_gds $::build_dir 6_final
 }
-# One round, for the reason above: a second would run after this session's
-# own extraction. A
+# One round in this session, for the reason above: a second one runs in a
+# session of its own (ROUND=2) on this one's extraction. A
 # hold miss gets one cell at its pin, chosen by the miss, and only where the
 # pin's own setup slack can carry that cell's delay at the slow corner.
 proc hold_cell {hold setup} {
@@ -97,9 +102,12 @@ proc hold_cell {hold setup} {
     if {$setup < $cost + 0.05} { return "" }
     return $cell
 }
-set round 0
-while {($setup_wns < 0 || $hold_wns < 0) && $round < 1} {
-    incr round
+# Round 1 repaired setup to +0.043 ns on its estimates, which read -0.088 ns
+# once extracted (run r18): round 2 keeps a larger margin.
+set setup_margin [expr {$round == 1 ? 0.1 : 0.2}]
+set repaired 0
+if {$setup_wns < 0 || $hold_wns < 0} {
+    set repaired 1
     remove_fillers
     global_route -start_incremental
     set before_last [snapshot]
@@ -114,7 +122,7 @@ while {($setup_wns < 0 || $hold_wns < 0) && $round < 1} {
     }
     repair_design -cap_margin 30 -slew_margin 30
     if {$setup_wns < 0} {
-        repair_timing -setup -setup_margin 0.1 -max_utilization $repair_max_util -repair_tns $repair_tns
+        repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util -repair_tns $repair_tns
     }
     set index 0
     dict for {name slack} $misses {
@@ -151,8 +159,8 @@ while {($setup_wns < 0 || $hold_wns < 0) && $round < 1} {
     note [format "extracted after last repair %d: setup %.3f ns, hold %.3f ns" $round $setup_wns $hold_wns]
 }
 
-# Files: written by each round, and here where no round was needed
-if {$round == 0} { write_files }
+# Files: written after a repair, and here where none was needed
+if {!$repaired} { write_files }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/clip_electrical.txt
 
 # ============================================================================
