@@ -78,7 +78,7 @@ west       ``clk_core``, ``rst_core_n``, ``scan_en``,        20
 The 44 demodulator pins lie in the 80 um gap between B1 and B2, at a pitch of
 about 1.8 um on two layers. The order along each edge, each pin's layer and
 its place are listed in ``doc/pin_order.txt``, which ``scripts/pin_order.tcl``
-writes from the final database (run r15's; both revisions keep the base's
+writes from the final database (runs r15 and r17, which are equal; both revisions keep the base's
 pins, which the sign-off run of the clip revision checks).
 
 3 Clocks and resets
@@ -202,7 +202,10 @@ abstract, pins and supply straps in both. What differs:
 - STATUS bit 8 (CLIP) and its clear; zeroed full-scale elements and
   limited combiner sums;
 - 15 more flops (7 in the capture writer, 2 in the combiner, 6 in the
-  register file), each on an existing leaf of its unit's clock, and two
+  register file), each on an existing net of its unit's clock tree: 13 on
+  register leaves, and the register file's two synchronizer stages on
+  ``clknet_0_hclk_regs``, one buffer above its ``hclk`` register leaves,
+  which are full (no clock buffer is added); and two
   more synchronized toggles between ``clk_core`` and ``hclk`` (the clip
   event and its acknowledge);
 - the SDC of each mode adds the capture writer's acknowledge receiver to the

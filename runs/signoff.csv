@@ -15,3 +15,20 @@ otdoa_rx,setup_slack_ns,0.179013
 otdoa_rx,synth_cells,60784
 otdoa_rx,timed_endpoints,34466
 otdoa_rx,wire_length_um,4.31494e+06
+otdoa_rx_clip,bench_lanes,2
+otdoa_rx_clip,bench_profile_cycles,73728
+otdoa_rx_clip,cell_area_um2,1.22147e+06
+otdoa_rx_clip,core_area_um2,4.68553e+06
+otdoa_rx_clip,die_area_um2,4.80662e+06
+otdoa_rx_clip,eco_cells_changed,48
+otdoa_rx_clip,excepted_endpoints,2494
+otdoa_rx_clip,exceptions,20
+otdoa_rx_clip,hold_slack_ns,0.01414
+otdoa_rx_clip,max_delays_ns,81.062
+otdoa_rx_clip,period_ns,8.51
+otdoa_rx_clip,power_mw,27.0244
+otdoa_rx_clip,profile_lane_cycles,147456
+otdoa_rx_clip,setup_slack_ns,0.076356
+otdoa_rx_clip,synth_cells,61253
+otdoa_rx_clip,timed_endpoints,34552
+otdoa_rx_clip,wire_length_um,4.36107e+06

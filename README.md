@@ -9,53 +9,58 @@ fraction over AHB-Lite with an interrupt. It is one flat block in IHP SG13G2
 with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 30.72 MHz demodulator clock.
 
-The base revision is **signed off**: one `make signoff` from a clean checkout
-(run r15) built it to GDS and ended `SIGNOFF PASS otdoa_rx: 29 passed`, with
-every check in one run, DRC included, and the project's own checks passing.
-Two fixes landed during that run and the finish stage and sign-off ran
-again in the same folder (see Status). The clip revision (the change order
-by ECO) is **not signed off**: its sign-off run misses setup on 8 endpoints
-and `hclk` port skew by 19 ps (`signoff/pending`). Release 1.0 is **not**
-made.
+The base revision is **signed off**: one uninterrupted `make signoff-base`
+from an empty build folder (run r17, commit `9275e28`) built it to GDS and
+ended `SIGNOFF PASS otdoa_rx: 29 passed`, every check in one run, DRC
+included, with the project's own checks passing; `signoff run --release` on
+that build ended `SIGNOFF PASS otdoa_rx: 30 passed`. The clip revision (the
+change order by ECO on the base's routed database) is **not signed off** by one run: run r18 (its
+`make signoff-clip --record`) ended `SIGNOFF OPEN` on -0.088 ns of setup at
+the two overflow flags, and a second repair round (run r19) met it
+(+0.076 ns); on run r19's database, `signoff run --release` had not ended at this commit. Release 1.0 is
+made for the base revision (run r17); for the clip revision see Status.
 
-![routed otdoa_rx](runs/r15_clean_signoff/final.png)
+![routed otdoa_rx](runs/r17_clean_signoff/final.png)
 
-*Routed base revision of run r15 (north up): capture banks along the south
+*Routed base revision of run r17, equal to r15 (north up): capture banks along the south
 and north edges, the combiner row high in the east half of the central band,
 the lanes and the combiner logic in the channel below it.*
 
 ## Targets and results
 
-Base figures come from run r15: stages to the ECO stage from an empty folder
-at commit `99c1e13`, the finish stage at `acc565c`, the sign-off run at
-`46559e9` with `--record` (run record in `runs/`). Clip figures come from
-run r16 at commit `5974512`. The block is flat, so its timing is its own:
-no lower level shares its budgets.
+Base figures come from run r17: one `make signoff-base SIGNOFF_FLAGS=--record`
+from an empty build folder at commit `9275e28`, and its release run on the
+same build (both `SIGNOFF PASS`); every figure equals run r15's. Clip
+figures come from run r19: the clip revision's last repair in two rounds
+(commit `52a254e`) on the ECO of run r18, sign-off checks as listed in its
+record, and `signoff run --release` (run records in `runs/`). The block is
+flat, so its timing is its own: no lower level shares its budgets.
 
-| target | specification | base, r15 | clip revision, r16 |
+| target | specification | base, r17 | clip revision, r19 |
 |---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | **-1.640 ns**, 8 endpoints, -5.095 ns in all |
-| hold, every corner and mode | slack >= 0 | +0.009 ns at the fast corner | +0.012 ns |
-| port registers of each clock | within 500 ps of the mean | met, worst 0.196 ns | **`hclk` 0.519 ns** (2 of 230 registers) |
-| clock pin slew, typical | 150 ps | 90 ps | met |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns (r18, after one repair round: -0.088 ns) |
+| hold, every corner and mode | slack >= 0 | +0.009 ns at the fast corner | +0.014 ns |
+| port registers of each clock | within 500 ps of the mean | met, worst 0.196 ns | met, worst 0.202 ns |
+| clock pin slew, typical | 150 ps | 90 ps | 91 ps |
 | core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 ns fast; 3.53 ns mean insertion at slow | not run on the clip revision |
 | slew, capacitance, fanout | Liberty's and the SDC's | met | met |
 | buffer at each switching port | required by sign-off | met | met |
 | port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met in both modes | met |
-| standard cells | about 32,000 (limit 64,000) | 60,784 synthesized at `LANES` = 2 | 61,253 (patched synthesis); +497 cells by ECO |
+| standard cells | about 32,000 (limit 64,000) | 60,784 synthesized at `LANES` = 2 | 61,253 (patched synthesis); +286 cells by ECO |
 | die area (locked goal) | 4,770,000 to 4,870,000 um2 | 4384.80 x 1096.20 um, 4,806,618 um2 | same outline (frozen) |
-| ECO changes (own goal) | moved + resized base cells <= 400 | - | 16 moved, 21 resized |
+| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 (20 moved, 28 resized) |
 | outline | 4:1, 52% starting utilization | 52.17% at the floorplan, 57.2% final | frozen |
 | profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 = 147,456 | met |
-| function | bench, gate simulation, 90% coverage, mutants | 12 runs pass on RTL, synthesized and final netlists; coverage 98.7% lines, mutants 100% | 12 runs (7 clip cases) pass; coverage and mutants pass |
+| function | bench, gate simulation, 90% coverage, mutants | 12 runs pass on RTL, synthesized and final netlists; coverage 98.7% lines, mutants 100% | 12 runs (7 clip cases) pass; coverage and mutants pass (one survivor, see Status) |
 | equivalence | final netlist = synthesized netlist = RTL | equiv and rtl pass | equiv (against the patched synthesis) and rtl pass |
-| frozen | ports, pins, order, outline, clock tree | - | pass; macros and grid equal the base's (`make compare-base`) |
+| frozen | ports, pins, order, outline, clock tree | - | pass; macros and grid equal the base's (`compare_base.tcl`) |
 | clock-domain crossings | every crossing listed with its scheme | 10 of 10 pass | 11 of 11 pass, the clip toggles included |
 | routing | Metal1 to Metal5, no violation | routing and antenna pass | routing and antenna pass |
-| power, static IR drop | 3% per rail | 26.94 mW in the workload; 0.043% at the assumed chip straps | power and IR pass |
-| DRC, LVS | clean, no waiver | DRC (5,238 s) and LVS pass, the kit's SRAMs as black boxes | DRC (5,285 s) and LVS pass |
-| scan | full scan, chains by domain | 8 chains, 7,384 flops, shift simulation passes | 8 chains, 7,399 flops, shift simulation passes (`make clip-flush`) |
-| four-state reset | no control output unknown after reset | passes, and fails without reset | passes, and fails without reset (`make clip-xstate`) |
+| power, static IR drop | 3% per rail | 26.94 mW in the workload; 0.043% at the assumed chip straps | 27.02 mW (r18); IR passes |
+| DRC, LVS | clean, no waiver | DRC (4,182 s, kit's extra rules included) and LVS pass, the kit's SRAMs as black boxes | DRC and LVS pass (r18, extra rules included, 4,338 s); the release run on r19 had not ended |
+| scan | full scan, chains by domain | 8 chains, 7,384 flops, shift simulation passes | 8 chains, 7,399 flops, shift simulation passes on r19's database |
+| four-state reset | no control output unknown after reset | passes, and fails without reset | passes, and fails without reset |
+| release | `signoff run --release` | SIGNOFF PASS, 30 checks | not ended at this commit |
 
 ## Status
 
@@ -72,46 +77,44 @@ buffers, scan stitching with bounded hops and scan-out ANDs at their
 ports, clock trees with one gating level and a trunk along the central
 band, global and detailed routing, the ECO stage, the finish stage's last
 repair with antenna diodes, GDS, hand-off views (`doc/integration.rst`,
-section 7), and every sign-off check (run r15).
-
-How run r15 ran: every stage through the ECO stage ran once from an empty
-folder at `99c1e13`. Its first sign-off run found one antenna violation and
-one 315.8 fF pin left by the finish stage's reroute; both were fixed in the
-finish stage (`acc565c`), which ran again in the same folder. The second
-sign-off run was stopped because `signoff/pending` still held rows of run
-r14 under which nothing failed; the rows were removed and the third run
-passed. So the passing database is not from a single uninterrupted `make
-signoff`.
+section 7), and every sign-off check (run r17: one uninterrupted `make
+signoff-base` from an empty folder, and `signoff run --release`).
 
 Clip revision: the change order is in `eco/` (RTL and bench patches, cases
-from the model, the ECO logic `eco/clip_eco.sv`) and is applied by
-`flow/clip_eco.tcl` to the base's routed database. Open, one row each in
-`signoff/pending`:
+from the model, the ECO logic `eco/clip_eco.sv`). `flow/clip_eco.tcl`
+applies it to the base's routed database (splices, new cells beside their
+connections, new flops on existing clock nets and in existing chains,
+setup repair, routing, extraction), and `flow/clip_last.tcl` repairs the
+last misses on the extracted parasitics in two rounds, each in a session of
+its own. Run r18 found the cause of run r16's `scan_in` misses: the ECO
+stage read its SDC before `::clock_tree_built`, so the port budgets ignored
+the tree's latency and hold repair padded paths that had no miss. Run r18
+ended `SIGNOFF OPEN otdoa_rx_clip: 29 passed; open: slack` (-0.088 ns on the
+two overflow flags, DRC included) after one repair round; the second round
+(run r19) reads +0.076 ns at sign-off. How run r19 was judged, and what was
+not run again on its database, is in its record.
 
-- setup: the ECO stage's hold repair runs on placement parasitics and put
-  up to seven delay cells on the paths from `scan_in[0..5]` to each chain's
-  first flop, which miss functional setup by up to 1.640 ns once extracted;
-  and the two overflow flags, formed from the adder's sign at the result
-  register, miss by up to 0.19 ns. Two placements were tried (run r16);
-- `hclk` port skew: the clip receiver's two synchronizer stages hang on the
-  clock-gate level of the `hclk` tree, 0.52 ns before the register leaves,
-  because the ungated register leaves had room for four of the six new
-  flops.
+Open or not done for the clip revision:
 
-The clip revision's sign-off run ended `SIGNOFF FAIL otdoa_rx_clip: 28
-passed; failed: slack, clocks`, and its own checks passed (shift
-simulation, four-state simulation, `compare-base`, combiner unit bench).
-Also open for the clip revision: the new cells are placed beside their
-connections rather than in the reserved rooms (in the rooms the overflow
-path missed by 1.27 ns); no spare gate was used; the combiner unit bench (`eco/tb`) cannot be an
-extra bench of the sign-off configuration, which takes benches of the top
-only; hand-off views of the clip revision were built by `make
-clip-handoff` in run r16. `signoff run --release` was made for neither
-revision, so release 1.0 is not made.
+- The ECO stage's own part ran before `flow/clip_last.tcl` was split off,
+  and round 2 ran by hand on round 1's output in a folder of its own; the
+  committed `make clip` runs both in sequence (round 1, rerun from the
+  committed files, repeated run r18's -0.088 ns). No single `make signoff`
+  from an empty folder has run both revisions with this flow.
+- Run r19's database had the full sign-off run only as `--release`
+  (not ended at this commit); its DRC there skips the kit's extra rules (over 10,000
+  cells), which passed on run r18's database.
+- The hand-off views of the clip revision were not rebuilt on run r19's
+  database (`make clip-handoff`; run r18's were built).
+- Mutant 13 survives on the clip revision (`u_writer.u_clip_ack_receiver.delayed`
+  inverted); no test kills it yet.
+- New cells are placed beside their connections rather than in the reserved
+  rooms, and no spare gate was used; the combiner unit bench (`eco/tb`)
+  cannot be an extra bench of the sign-off configuration, which takes
+  benches of the top only.
 
-Known weaknesses: `scripts/eco_room.tcl` counts free pins on gated clock
-leaves as room for ungated flops (it reported 52 free pins at the register
-file, where 4 were usable); hold at sign-off is only +9 ps on the base; the
+Known weaknesses: the register file keeps 8 free clock pins for its 6 new
+flops (`scripts/eco_room.tcl`, which no longer counts gated leaves); hold at sign-off is only +9 ps on the base; the
 finish stage's `repair_design` inserts buf_1 cells; the weaknesses of the
 algorithm and the tests are listed in the review table, section 4.
 
@@ -121,7 +124,7 @@ The test command is `bash .ci/run`. It runs the model tests, the four-state
 simulation, the sign-off command's function checks (`signoff run signoff/otdoa_rx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement
 with its checks (`make ci`), `signoff run --early` on the placed database and
-the floorplan check. It takes about 20 minutes, and passed at commit `7a21f12`
+the floorplan check. It takes about 20 minutes, and passed at commit `52a254e`
 from a fresh clone with an empty HOME (7 steps).
 
 | command | does |
