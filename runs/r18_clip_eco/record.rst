@@ -93,3 +93,17 @@ new mux (0.40 ns) and the flag's setup time; ``result_word[47]``, which ends
 at the XNOR, meets it.
 
 The recording run's lines are in ``signoff_excerpt.txt``.
+
+The recording run (``make signoff-clip``, ``-j 8 --record``) ended:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 4338 s
+    SIGNOFF OPEN otdoa_rx_clip (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+
+``mutants`` passed with one survivor on the clip revision, mutant 13
+(``u_writer.u_clip_ack_receiver.delayed`` inverted), which no test kills
+yet. The own checks of ``make signoff-clip`` did not run: the stage's
+scripts had changed after the run began (run r19), so ``make clip-flush``
+started rebuilding the revision and was stopped; they ran on run r19's
+database instead.
