@@ -49,5 +49,5 @@ r17_clean_signoff    sign-off     +0.179       0.000       +0.009      0        
 r17_clean_signoff    release      +0.179       0.000       +0.009      0         0      0.982 mm2    --release: SIGNOFF PASS, 30 checks
 r18_clip_eco         ECO          -0.549       -           +0.014      0         -      0.982 mm2    clip: SDC after tree flag; r18a/b stopped
 r18_clip_eco         sign-off     -0.088       -0.108      +0.013      0         0      0.982 mm2    clip: SIGNOFF OPEN, 29 passed, flags
-r19_clip_round2      sign-off     +0.076       0.000       +0.014      0         -      0.982 mm2    clip: second repair round; --release
+r19_clip_round2      sign-off     +0.076       0.000       +0.014      0         -      0.982 mm2    clip round 2; --release: PASS, 31 checks
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

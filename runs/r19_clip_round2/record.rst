@@ -38,7 +38,17 @@ folder, repeated run r18's ``setup -0.088 ns, hold 0.013 ns`` exactly.
   runs' renewed ones (setup, hold, period, cell area, die and core areas,
   ``eco_cells_changed``); power and wire length are run r18's.
 - ``signoff run signoff/otdoa_rx_clip.toml --release --out
-  build/signoff/otdoa_rx_clip_release -j 12``: see ``release_excerpt.txt``.
+  build/signoff/otdoa_rx_clip_release -j 12``, from 02:26 UTC, with the
+  files of commit ``3c59928``:
+
+  .. code-block:: text
+
+      PASS  slack        42 of 42 items passed, 345 s
+      PASS  drc          3 of 3 items passed, 964 s
+      PASS  record       19 of 19 items passed, 0 s
+      SIGNOFF PASS otdoa_rx_clip: 31 passed; not applicable: rebuilt, levels, faults
+
+  Every line is in ``release_excerpt.txt``.
 
 Own checks on this database, run directly: shift through all 8 chains
 (SCAN FLUSH PASS), macros and grid against the base (COMPARE BASE PASS),
@@ -47,5 +57,7 @@ reset skipped), combiner unit bench (BENCH PASS). Lines in
 ``signoff_excerpt.txt``.
 
 Not run on this database: the recording sign-off run with the kit's
-extra DRC rules (run on run r18's database, where it passed in 4,338 s),
-the hand-off views (``make clip-handoff``) and the clock report.
+extra DRC rules (run on run r18's database, where it passed in 4,338 s)
+and the clock report. The hand-off views were written on it by
+``flow/handoff.tcl``, one session for each of slow, fast and typical in
+``func`` and typical in ``shift``, as ``make clip-handoff`` runs it.

@@ -14,11 +14,16 @@ from an empty build folder (run r17, commit `9275e28`) built it to GDS and
 ended `SIGNOFF PASS otdoa_rx: 29 passed`, every check in one run, DRC
 included, with the project's own checks passing; `signoff run --release` on
 that build ended `SIGNOFF PASS otdoa_rx: 30 passed`. The clip revision (the
-change order by ECO on the base's routed database) is **not signed off** by one run: run r18 (its
-`make signoff-clip --record`) ended `SIGNOFF OPEN` on -0.088 ns of setup at
-the two overflow flags, and a second repair round (run r19) met it
-(+0.076 ns); on run r19's database, `signoff run --release` had not ended at this commit. Release 1.0 is
-made for the base revision (run r17); for the clip revision see Status.
+change order by ECO on the base's routed database) passed `signoff run
+--release` on run r19's database (`SIGNOFF PASS otdoa_rx_clip: 31
+passed`), but not in one clean `make signoff`: run r18's recording run
+ended `SIGNOFF OPEN` on -0.088 ns of setup at the two overflow flags, and a
+second repair round, run by hand, met it (+0.076 ns, run r19).
+
+**Release 1.0** is made at commit `3c59928`'s files: both configurations
+passed `signoff run --release` (base on run r17's build of `9275e28`, whose
+inputs are unchanged since; clip on run r19's database). What was not run as
+one clean `make signoff` for the clip revision is listed under Status.
 
 ![routed otdoa_rx](runs/r17_clean_signoff/final.png)
 
@@ -57,10 +62,10 @@ flat, so its timing is its own: no lower level shares its budgets.
 | clock-domain crossings | every crossing listed with its scheme | 10 of 10 pass | 11 of 11 pass, the clip toggles included |
 | routing | Metal1 to Metal5, no violation | routing and antenna pass | routing and antenna pass |
 | power, static IR drop | 3% per rail | 26.94 mW in the workload; 0.043% at the assumed chip straps | 27.02 mW (r18); IR passes |
-| DRC, LVS | clean, no waiver | DRC (4,182 s, kit's extra rules included) and LVS pass, the kit's SRAMs as black boxes | DRC and LVS pass (r18, extra rules included, 4,338 s); the release run on r19 had not ended |
+| DRC, LVS | clean, no waiver | DRC (4,182 s, kit's extra rules included) and LVS pass, the kit's SRAMs as black boxes | DRC and LVS pass (r18, extra rules included, 4,338 s); the release run on r19 passes DRC and LVS (964 and 934 s) |
 | scan | full scan, chains by domain | 8 chains, 7,384 flops, shift simulation passes | 8 chains, 7,399 flops, shift simulation passes on r19's database |
 | four-state reset | no control output unknown after reset | passes, and fails without reset | passes, and fails without reset |
-| release | `signoff run --release` | SIGNOFF PASS, 30 checks | not ended at this commit |
+| release | `signoff run --release` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (run r19) |
 
 ## Status
 
@@ -102,10 +107,11 @@ Open or not done for the clip revision:
   committed files, repeated run r18's -0.088 ns). No single `make signoff`
   from an empty folder has run both revisions with this flow.
 - Run r19's database had the full sign-off run only as `--release`
-  (not ended at this commit); its DRC there skips the kit's extra rules (over 10,000
+  (`SIGNOFF PASS otdoa_rx_clip: 31 passed`, record 19 of 19); its DRC there skips the kit's extra rules (over 10,000
   cells), which passed on run r18's database.
-- The hand-off views of the clip revision were not rebuilt on run r19's
-  database (`make clip-handoff`; run r18's were built).
+- The hand-off views of the clip revision were built on run r19's database
+  by `flow/handoff.tcl`, one session for each view, as `make clip-handoff`
+  runs it, but not by `make` itself.
 - Mutant 13 survives on the clip revision (`u_writer.u_clip_ack_receiver.delayed`
   inverted); no test kills it yet.
 - New cells are placed beside their connections rather than in the reserved
