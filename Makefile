@@ -130,6 +130,10 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 $(BUILD)/6_final.gds: $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)
 
+# The finish stage writes the database beside the GDS, and scan stitching
+# the chain report, so the clip revision can start from an empty folder
+$(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.txt: $(BUILD)/6_final.gds ;
+
 $(BUILD)/reports/place.png: $(STAMPS)/picture
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/3_place.def -rd png=$@ \
 	    > $(LOGS)/3_picture.log 2>&1 || (tail -20 $(LOGS)/3_picture.log; exit 1)
@@ -200,6 +204,7 @@ signoff-clip:
 	$(MAKE) --no-print-directory clip-xstate || status=1; \
 	$(MAKE) --no-print-directory compare-base || status=1; \
 	$(MAKE) --no-print-directory clip-combiner || status=1; \
+	$(MAKE) --no-print-directory mutant-proof || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -291,6 +296,13 @@ compare-base: $(CLIP)/6_final.gds
 # patched combiner (sign-off's extra benches must be of the top)
 clip-combiner: clip-rtl
 	eco/tb/run_occasion_combiner.sh
+
+# Equivalence proof of the clip mutant that the mutant check leaves alive
+# (u_writer.u_clip_ack_receiver.delayed inverted), with a change that must
+# fail beside it
+.PHONY: mutant-proof
+mutant-proof:
+	python3 scripts/mutant_proof.py build/mutant_proof
 
 # Free sites, spare gates and clock leaf fanout kept for the clip change
 eco-room: $(BUILD)/6_final.gds

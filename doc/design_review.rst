@@ -128,4 +128,17 @@ W7     One mutant survives the mutant check, and no port sequence can    mutant 
 W8     The worst occasion takes 4,221 of the 4,608 equalizer cycles.     equalizer unit bench
 W9     The bin-255 split is built for three lanes but not exercised by   the lane unit bench checked it against the model
        the committed testbench at two lanes.                             at 2, 3 and 4 lanes; that bench is not kept
+W10    One mutant survives the mutant check of the clip revision, and    mutant check of ``signoff`` on the clip
+       no port sequence can reach it: ``rtl/toggle_receiver.sv`` line    revision (survivor 13 of its draw);
+       23, ``u_writer.u_clip_ack_receiver.delayed`` inverted. Inverted   ``make mutant-proof`` (``scripts/mutant_proof.py``,
+       at its output or at its input, the register differs from the      SymbiYosys with ABC's PDR): both readings are
+       original only until the first edge of the writer's gated clock    proved equal in every step after a reset, and
+       after a reset, and ``event_pulse`` passes it only while           ``delayed`` stuck at 0 fails, as it must. With
+       ``host_up`` is high. ``host_up`` comes from two-stage             ``~host_up`` taken out of the harness's wake
+       synchronizers under the same reset, so it stays low for at least  term, both readings fail: the proof rests on
+       two core clock edges, and the writer's clock gate is open while   that term of ``capture_writer``'s clock gate
+       it is low (``~host_up`` is a term of its wake). A test cannot
+       kill the mutant; the proof's harness (``tests/formal/``) keeps
+       the link, the gate and the receiver of the RTL and leaves every
+       other input free.
 =====  ================================================================  ===============================================

@@ -113,7 +113,10 @@ Open or not done for the clip revision:
   by `flow/handoff.tcl`, one session for each view, as `make clip-handoff`
   runs it, but not by `make` itself.
 - Mutant 13 survives on the clip revision (`u_writer.u_clip_ack_receiver.delayed`
-  inverted); no test kills it yet.
+  inverted). No test can kill it: `make mutant-proof` proves with
+  SymbiYosys that the changed receiver gives the same event pulses as the
+  RTL's in every step after a reset, and sees a stuck change fail (review
+  table, W10). The mutant check still lists it as a survivor.
 - New cells are placed beside their connections rather than in the reserved
   rooms, and no spare gate was used; the combiner unit bench (`eco/tb`)
   cannot be an extra bench of the sign-off configuration, which takes
