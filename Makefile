@@ -173,6 +173,14 @@ clock-report: $(BUILD)/6_final.gds
 	       echo SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) \
 	    $(OPENROAD) scripts/clock_report.tcl
 
+# The same for the clip revision, with its own constraints
+CLIP_SIGNOFF_OUT := build/signoff/otdoa_rx_clip
+clip-clock-report: $(CLIP)/6_final.gds
+	env DATABASE=$(CLIP)/6_final.odb REPORT=$(CLIP)/reports/clock_report.txt SDC=constraints/clip_func.sdc \
+	    $$(test -f $(CLIP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef && \
+	       echo SPEF_SLOW=$(CLIP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(CLIP_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) \
+	    $(OPENROAD) scripts/clock_report.tcl
+
 # Every result from a clean build folder, the sign-off command with every
 # check (drc included), then the project's own checks: shift through every
 # chain, four-state reset simulation, floorplan and utilization, clock
@@ -220,7 +228,7 @@ CLIP_RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open
 CLIP_SDC       := constraints/clip.sdc constraints/clip_func.sdc constraints/clip_shift.sdc
 BENCH_SOURCES  := $(shell find tb tests -type f | sort)
 
-.PHONY: clip-rtl clip-synth clip clip-handoff clip-flush clip-xstate compare-base clip-signoff
+.PHONY: clip-rtl clip-synth clip clip-handoff clip-flush clip-xstate compare-base clip-signoff clip-clock-report
 
 $(CLIP_STAMPS)/patch: eco/apply.sh eco/clip.patch eco/tb_clip.patch $(RTL) $(BENCH_SOURCES) FORCE
 	$(call stamp,patch)

@@ -2,7 +2,7 @@
 # clock_report.tcl : clock arrival spread and utilization of a database
 # ----------------------------------------------------------------------------
 # Run from the repository root as:
-#   DATABASE=file.odb [SPEF_SLOW=file SPEF_FAST=file] [REPORT=file]
+#   DATABASE=file.odb [SPEF_SLOW=file SPEF_FAST=file] [REPORT=file] [SDC=file]
 #   [MAX_SPREAD_NS=1.0] [MAX_UTIL_PCT=70] openroad -exit -no_init scripts/clock_report.tcl
 source flow/settings.tcl
 set_thread_count 2
@@ -36,7 +36,8 @@ if {![info exists ::env(DATABASE)]} { stop "DATABASE is not set" }
 if {[catch {read_db $::env(DATABASE)} message]} { stop "read_db $::env(DATABASE): $message" }
 
 set ::clock_tree_built 1
-if {[catch {read_sdc constraints/func.sdc} message]} { stop "read_sdc constraints/func.sdc: $message" }
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+if {[catch {read_sdc $sdc_file} message]} { stop "read_sdc $sdc_file: $message" }
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
