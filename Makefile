@@ -173,13 +173,6 @@ clock-report: $(BUILD)/6_final.gds
 	       echo SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) \
 	    $(OPENROAD) scripts/clock_report.tcl
 
-# The same for the clip revision, with its own constraints
-CLIP_SIGNOFF_OUT := build/signoff/otdoa_rx_clip
-clip-clock-report: $(CLIP)/6_final.gds
-	env DATABASE=$(CLIP)/6_final.odb REPORT=$(CLIP)/reports/clock_report.txt SDC=constraints/clip_func.sdc \
-	    $$(test -f $(CLIP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef && \
-	       echo SPEF_SLOW=$(CLIP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(CLIP_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) \
-	    $(OPENROAD) scripts/clock_report.tcl
 
 # Every result from a clean build folder, the sign-off command with every
 # check (drc included), then the project's own checks: shift through every
@@ -286,6 +279,15 @@ clip-handoff: $(CLIP)/6_final.gds
 	        > $(CLIP)/logs/7_handoff_$${view/:/_}.log 2>&1 || { tail -20 $(CLIP)/logs/7_handoff_$${view/:/_}.log; exit 1; }; \
 	done
 	@ls -l $(CLIP)/handoff
+
+# The clock report of the clip revision, with its own constraints (after
+# CLIP is defined, since a rule's prerequisites expand where it stands)
+CLIP_SIGNOFF_OUT := build/signoff/otdoa_rx_clip
+clip-clock-report: $(CLIP)/6_final.gds
+	env DATABASE=$(CLIP)/6_final.odb REPORT=$(CLIP)/reports/clock_report.txt SDC=constraints/clip_func.sdc \
+	    $$(test -f $(CLIP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef && \
+	       echo SPEF_SLOW=$(CLIP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(CLIP_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) \
+	    $(OPENROAD) scripts/clock_report.tcl
 
 # Shift through every chain of the ECO revision, in the order its stage traced
 clip-flush: $(CLIP)/6_final.gds
