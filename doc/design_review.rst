@@ -41,7 +41,7 @@ R6     A synchronized AHB reset loses the write in the       medium    ``ahb_hre
        first cycle after release.                                      removal against the AHB input budget.
 R7     Synthesis ties the test enable of inserted clock      medium    The synthesis script connects every inserted gate's test enable   ``scripts/scan_flush.sh``, shift
        gates low, so flops miss shift clocks.                          to ``scan_en``.                                                   through every chain
-R8     The ECO clip bit has no crossing and no spare room    medium    The ECO carries the clip event by its own toggle and              runs r16, r18 (sign-off of
+R8     The ECO clip bit has no crossing and no spare room    medium    The ECO carries the clip event by its own toggle and              runs r18, r21 (sign-off of
        at the register file.                                           synchronizer; spares and free sites are kept at the register      ``otdoa_rx_clip``: crossings,
                                                                        file, the capture writer and the combiner.                        bench ``test=clip_*``)
 R9     Cell area and flop count are under-estimated.         low       The plan assumes 0.60 mm2 and about 6,000 flops, and the outline  first synthesis run record
@@ -74,7 +74,7 @@ S5     Elements captured while a sweep runs belong to a      low       Capture o
        measurement that cannot have started yet.                       symbol 0 after the start has reached the core; every other
                                                                        element is accepted and discarded (interface, section 5).
 S6     The clip toggle can lose an even number of clip       medium    The clip revision (``eco/clip.patch``) keeps a pending clip       ``test=clip_burst`` on the clip
-       events that follow each other closely.                          flag in ``clk_core`` and sends a new toggle only after ``hclk``   revision (runs r16, r18: RTL, synth.
+       events that follow each other closely.                          flag in ``clk_core`` and sends a new toggle only after ``hclk``   revision (runs r18, r21: RTL, synth.
                                                                        has acknowledged the last (specification, section 8). It is       and final netlists of
                                                                        built in the patch, not in the base revision.                     ``otdoa_rx_clip``)
 =====  ====================================================  ========  ================================================================  =====================================

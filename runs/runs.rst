@@ -50,4 +50,9 @@ r17_clean_signoff    release      +0.179       0.000       +0.009      0        
 r18_clip_eco         ECO          -0.549       -           +0.014      0         -      0.982 mm2    clip: SDC after tree flag; r18a/b stopped
 r18_clip_eco         sign-off     -0.088       -0.108      +0.013      0         0      0.982 mm2    clip: SIGNOFF OPEN, 29 passed, flags
 r19_clip_round2      sign-off     +0.076       0.000       +0.014      0         -      0.982 mm2    clip round 2; --release: PASS, 31 checks
+r20_clean_record     sign-off     +0.179       0.000       +0.009      0         0      0.982 mm2    base again, PASS 28, lock N/A
+r20_clean_record     ECO          -0.088       -           +0.013      0         -      0.982 mm2    clip round 1; stopped in sign-off
+r21_clean_record     sign-off     +0.076       0.000       +0.014      0         0      0.982 mm2    one make signoff-clip: PASS, 30
+r21_clean_record     release      +0.179       0.000       +0.009      0         0      0.982 mm2    base --release: PASS, 30 checks
+r21_clean_record     release      +0.076       0.000       +0.014      0         0      0.982 mm2    clip --release: PASS, 31 checks
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

@@ -26,9 +26,9 @@ otdoa_rx_clip,exceptions,20
 otdoa_rx_clip,hold_slack_ns,0.01414
 otdoa_rx_clip,max_delays_ns,81.062
 otdoa_rx_clip,period_ns,8.51
-otdoa_rx_clip,power_mw,27.0244
+otdoa_rx_clip,power_mw,27.0237
 otdoa_rx_clip,profile_lane_cycles,147456
 otdoa_rx_clip,setup_slack_ns,0.076356
 otdoa_rx_clip,synth_cells,61253
 otdoa_rx_clip,timed_endpoints,34552
-otdoa_rx_clip,wire_length_um,4.36107e+06
+otdoa_rx_clip,wire_length_um,4.36138e+06

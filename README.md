@@ -9,45 +9,50 @@ fraction over AHB-Lite with an interrupt. It is one flat block in IHP SG13G2
 with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 30.72 MHz demodulator clock.
 
-The base revision is **signed off**: one uninterrupted `make signoff-base`
-from an empty build folder (run r17, commit `9275e28`) built it to GDS and
-ended `SIGNOFF PASS otdoa_rx: 29 passed`, every check in one run, DRC
-included, with the project's own checks passing; `signoff run --release` on
-that build ended `SIGNOFF PASS otdoa_rx: 30 passed`. The clip revision (the
-change order by ECO on the base's routed database) passed `signoff run
---release` on run r19's database (`SIGNOFF PASS otdoa_rx_clip: 31
-passed`), but not in one clean `make signoff`: run r18's recording run
-ended `SIGNOFF OPEN` on -0.088 ns of setup at the two overflow flags, and a
-second repair round, run by hand, met it (+0.076 ns, run r19).
+Both revisions are **signed off**. The base revision: one uninterrupted
+`make signoff-base` from an empty build folder (run r17, commit `9275e28`)
+built it to GDS and ended `SIGNOFF PASS otdoa_rx: 29 passed`, every check
+in one run, DRC included, with the project's own checks passing; run r20
+(commit `d38ffa9`, in a folder without the lock, so `lock` was not
+applicable) repeated every figure. The clip revision (the change
+order by ECO on the base's routed database): one uninterrupted `make
+signoff-clip SIGNOFF_FLAGS=--record` from an empty build folder (run r21,
+commit `86afd59`) built the base, the ECO and both repair rounds, the
+hand-off views, and ended `SIGNOFF PASS otdoa_rx_clip: 30 passed`, DRC with
+the kit's extra rules included, with the project's own checks passing.
 
-**Release 1.0** is made at commit `3c59928`'s files: both configurations
-passed `signoff run --release` (base on run r17's build of `9275e28`, whose
-inputs are unchanged since; clip on run r19's database). What was not run as
-one clean `make signoff` for the clip revision is listed under Status.
+**Release 1.0** is made at commit `86afd59`'s files (run r21, same clone):
+`signoff run --release` ended `SIGNOFF PASS otdoa_rx: 30 passed` on the
+base build and `SIGNOFF PASS otdoa_rx_clip: 31 passed` on the clip
+database. Later commits change only the run records, documents, the
+figures file (two clip figures renewed by run r21's recording run) and the
+place of the `clip-clock-report` rule in the Makefile.
 
 ![routed otdoa_rx](runs/r17_clean_signoff/final.png)
 
 *Routed base revision of run r17, equal to r15 (north up): capture banks along the south
 and north edges, the combiner row high in the east half of the central band,
-the lanes and the combiner logic in the channel below it.*
+the lanes and the combiner logic in the channel below it.* The clip revision's picture, drawn the same way from run r21, is
+`runs/r21_clean_record/final.png`.
 
 ## Targets and results
 
 Base figures come from run r17: one `make signoff-base SIGNOFF_FLAGS=--record`
-from an empty build folder at commit `9275e28`, and its release run on the
-same build (both `SIGNOFF PASS`); every figure equals run r15's. Clip
-figures come from run r19: the clip revision's last repair in two rounds
-(commit `52a254e`) on the ECO of run r18, sign-off checks as listed in its
-record, and `signoff run --release` (run records in `runs/`). The block is
-flat, so its timing is its own: no lower level shares its budgets.
+from an empty build folder at commit `9275e28` (every figure equals runs
+r15 and r20), and its release (`SIGNOFF PASS`, 30 checks, run again in
+run r21 at `86afd59`). Clip figures come from run r21: one `make
+signoff-clip SIGNOFF_FLAGS=--record` from an empty build folder at commit
+`86afd59`, and `signoff run --release` on its database (run records in
+`runs/`). The block is flat, so its timing is its own: no lower level
+shares its budgets.
 
-| target | specification | base, r17 | clip revision, r19 |
+| target | specification | base, r17 | clip revision, r21 |
 |---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns (r18, after one repair round: -0.088 ns) |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns (after one repair round: -0.088 ns) |
 | hold, every corner and mode | slack >= 0 | +0.009 ns at the fast corner | +0.014 ns |
-| port registers of each clock | within 500 ps of the mean | met, worst 0.196 ns | met, worst 0.202 ns |
+| port registers of each clock | within 500 ps of the mean | met, worst 0.196 ns | met, worst 0.162 ns in `func`, 0.202 ns in `shift` |
 | clock pin slew, typical | 150 ps | 90 ps | 91 ps |
-| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 ns fast; 3.53 ns mean insertion at slow | not run on the clip revision |
+| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 ns fast; 3.53 ns mean insertion at slow | 0.699 ns slow, 0.240 ns fast; 3.53 ns mean insertion at slow |
 | slew, capacitance, fanout | Liberty's and the SDC's | met | met |
 | buffer at each switching port | required by sign-off | met | met |
 | port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met in both modes | met |
@@ -61,11 +66,11 @@ flat, so its timing is its own: no lower level shares its budgets.
 | frozen | ports, pins, order, outline, clock tree | - | pass; macros and grid equal the base's (`compare_base.tcl`) |
 | clock-domain crossings | every crossing listed with its scheme | 10 of 10 pass | 11 of 11 pass, the clip toggles included |
 | routing | Metal1 to Metal5, no violation | routing and antenna pass | routing and antenna pass |
-| power, static IR drop | 3% per rail | 26.94 mW in the workload; 0.043% at the assumed chip straps | 27.02 mW (r18); IR passes |
-| DRC, LVS | clean, no waiver | DRC (4,182 s, kit's extra rules included) and LVS pass, the kit's SRAMs as black boxes | DRC and LVS pass (r18, extra rules included, 4,338 s); the release run on r19 passes DRC and LVS (964 and 934 s) |
-| scan | full scan, chains by domain | 8 chains, 7,384 flops, shift simulation passes | 8 chains, 7,399 flops, shift simulation passes on r19's database |
+| power, static IR drop | 3% per rail | 26.94 mW in the workload; 0.043% at the assumed chip straps | 27.02 mW in the workload; 0.043% |
+| DRC, LVS | clean, no waiver | DRC (4,182 s, kit's extra rules included) and LVS pass, the kit's SRAMs as black boxes | DRC (4,499 s, extra rules included) and LVS pass |
+| scan | full scan, chains by domain | 8 chains, 7,384 flops, shift simulation passes | 8 chains, 7,399 flops, shift simulation passes |
 | four-state reset | no control output unknown after reset | passes, and fails without reset | passes, and fails without reset |
-| release | `signoff run --release` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (run r19) |
+| release | `signoff run --release` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 
 ## Status
 
@@ -96,22 +101,22 @@ stage read its SDC before `::clock_tree_built`, so the port budgets ignored
 the tree's latency and hold repair padded paths that had no miss. Run r18
 ended `SIGNOFF OPEN otdoa_rx_clip: 29 passed; open: slack` (-0.088 ns on the
 two overflow flags, DRC included) after one repair round; the second round
-(run r19) reads +0.076 ns at sign-off. How run r19 was judged, and what was
-not run again on its database, is in its record.
+(run r19, by hand) read +0.076 ns. Run r21 ran the committed flow, both
+rounds included, as one `make signoff-clip` from an empty folder: the same
+figures, `SIGNOFF PASS otdoa_rx_clip: 30 passed`, own checks passing, the
+hand-off views written by `make clip-handoff` inside that run.
 
-Open or not done for the clip revision:
+Closed, clip revision: patches, cases and model option, ECO stage and
+repair rounds, hand-off views, the sign-off run with every check (run r21),
+the own checks (shift through every chain, four-state reset, macros and
+grid against the base, combiner unit bench, mutant proof, clock report),
+and `signoff run --release`.
 
-- The ECO stage's own part ran before `flow/clip_last.tcl` was split off,
-  and round 2 ran by hand on round 1's output in a folder of its own; the
-  committed `make clip` runs both in sequence (round 1, rerun from the
-  committed files, repeated run r18's -0.088 ns). No single `make signoff`
-  from an empty folder has run both revisions with this flow.
-- Run r19's database had the full sign-off run only as `--release`
-  (`SIGNOFF PASS otdoa_rx_clip: 31 passed`, record 19 of 19); its DRC there skips the kit's extra rules (over 10,000
-  cells), which passed on run r18's database.
-- The hand-off views of the clip revision were built on run r19's database
-  by `flow/handoff.tcl`, one session for each view, as `make clip-handoff`
-  runs it, but not by `make` itself.
+Open or not done:
+
+- `make signoff` as one command (both halves in sequence, about 5.5 hours
+  on this machine) has not been run; its halves have, each from an empty
+  folder: `signoff-base` in runs r17 and r20, `signoff-clip` in run r21.
 - Mutant 13 survives on the clip revision (`u_writer.u_clip_ack_receiver.delayed`
   inverted). No test can kill it: `make mutant-proof` proves with
   SymbiYosys that the changed receiver gives the same event pulses as the
@@ -130,11 +135,11 @@ algorithm and the tests are listed in the review table, section 4.
 ## Use
 
 The test command is `bash .ci/run`. It runs the model tests, the four-state
-simulation, the sign-off command's function checks (`signoff run signoff/otdoa_rx.toml --only
+simulation, the proof of the surviving clip mutant (`make mutant-proof`), the sign-off command's function checks (`signoff run signoff/otdoa_rx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement
 with its checks (`make ci`), `signoff run --early` on the placed database and
-the floorplan check. It takes about 20 minutes, and passed at commit `52a254e`
-from a fresh clone with an empty HOME (7 steps).
+the floorplan check. It takes about 20 minutes, and passed at commit `86afd59`
+from a fresh clone with an empty HOME (8 steps).
 
 | command | does |
 |---|---|
@@ -145,6 +150,8 @@ from a fresh clone with an empty HOME (7 steps).
 | `make clip-flush`, `clip-xstate`, `compare-base`, `clip-combiner` | the clip revision's shift simulation, four-state simulation, macros and grid against the base, combiner unit bench |
 | `make xstate` | four-state Icarus simulation: no control output unknown after reset |
 | `make clock-report` | clock arrival spread per domain and utilization of the final database |
+| `make clip-clock-report` | the same for the clip revision, with its constraints |
+| `make mutant-proof` | SymbiYosys proof that clip mutant 13 changes no output after a reset, and that a stuck change fails |
 | `make eco-room` | free sites, spare gates and clock leaf fanout kept for the clip change |
 | `make power-sources` | IR-drop feed points for the sign-off configuration |
 | `make ci` | the flow through scan stitching from an empty build folder, with the CI checks and the shift simulation |
@@ -154,7 +161,7 @@ from a fresh clone with an empty HOME (7 steps).
 | `python3 model/otdoa_model.py tests/cases/workload --trace` | the model's intermediate values for one case |
 
 The project needs the installed sign-off command `signoff`, Yosys (with
-`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest,
+`read_slang`), SymbiYosys with yices, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest,
 the IHP SG13G2 kit under `$PDK_ROOT` and the ORFS ihp-sg13g2 platform under
 `$FLOW_HOME`, whose files are read where they lie.
 
