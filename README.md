@@ -138,7 +138,7 @@ The test command is `bash .ci/run`. It runs the model tests, the four-state
 simulation, the proof of the surviving clip mutant (`make mutant-proof`), the sign-off command's function checks (`signoff run signoff/otdoa_rx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement
 with its checks (`make ci`), `signoff run --early` on the placed database and
-the floorplan check. It takes about 20 minutes, and passed at commit `86afd59`
+the floorplan check. It takes about 20 minutes, and passed at commits `86afd59` and `ac79b63`
 from a fresh clone with an empty HOME (8 steps).
 
 | command | does |
