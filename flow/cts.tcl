@@ -72,6 +72,17 @@ proc pin_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc pin_of {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
 proc slow_latency {pin} {
     sta::worst_slack_cmd max
     set vertex [lindex [$pin vertices] 0]
@@ -103,7 +114,7 @@ set sink_xs [lmap iterm $root_sinks { lindex [pin_centre $iterm] 0 }]
 set spine_low  [tcl::mathfunc::min {*}$sink_xs]
 set spine_high [tcl::mathfunc::max {*}$sink_xs]
 
-set trunk_buffer  sg13g2_buf_16
+set trunk_buffer  sg13g2_buf_8
 set trunk_spacing [expr {300 * $dbu}]
 set tap_width     [expr {300 * $dbu}]
 set spine_levels  [expr {int(ceil(log(double($spine_high - $spine_low) / $tap_width) / log(2)))}]
@@ -299,6 +310,191 @@ foreach net [$block getNets] {
 puts "far clock sink groups buffered: $far_groups"
 
 # ============================================================================
+# Clock buffer sizes
+# ============================================================================
+# The tree builder makes every buffer a buf_8, whatever it drives. Release
+# 1.0's workload spent 7.2 mW in 2,343 clock buffers, most of them buf_8
+# leaves with four to six registers. Each leaf buffer is set to the smallest
+# size whose worst load pin stays within clock_slew_target (ns) at the slow
+# corner. Every register has one leaf, so this adds about the same delay to
+# each. Inner buffers keep the builder's buf_8, since a deep gated tree
+# loses more than a shallow one on smaller buffers: sized to 0.12 ns, they
+# took 729 balancing pads and 865 hold buffers, and the spread rose from
+# 0.54 to 0.88 ns at placement.
+set clock_sizes       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_target 0.18
+
+proc clock_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set upper [$driver getInst]
+        set input [expr {[clock_gate $upper] ? [$upper findITerm CLK] : [$upper findITerm A]}]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+        incr depth
+    }
+    return $depth
+}
+
+proc worst_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [get_property [pin_of $iterm] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+proc size_clock_buffers {insts} {
+    global clock_sizes clock_slew_target
+    set order [lsort -integer -decreasing -index 1 [lmap inst $insts { list $inst [clock_depth $inst] }]]
+    set changed 0
+    foreach item $order {
+        set inst [lindex $item 0]
+        set original [[$inst getMaster] getName]
+        set chosen [lindex $clock_sizes end]
+        foreach size $clock_sizes {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            if {[worst_load_slew $inst] <= $clock_slew_target} {
+                set chosen $size
+                break
+            }
+        }
+        if {[[$inst getMaster] getName] ne $chosen} { $inst swapMaster [[ord::get_db] findMaster $chosen] }
+        if {$chosen ne $original} { incr changed }
+    }
+    return $changed
+}
+
+proc clock_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        if {[regexp {^(trunk_buffer|clkbuf|delaybuf|sram_clock)_} $name]} { lappend found $inst }
+    }
+    return $found
+}
+
+# Buffers that drive a register's clock pin, but for the leaves of the
+# units that the clip change adds flops to, which keep their drive
+proc leaf_buffers {} {
+    set found {}
+    foreach inst [clock_buffers] {
+        if {[string match trunk_* [$inst getName]]} continue
+        set leaf 0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![clock_gate [$iterm getInst]]} {
+                set leaf 1
+            }
+        }
+        if {$leaf && ![keeps_drive $inst]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc keeps_drive {inst} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        foreach pattern $::leaf_merge_keep {
+            if {[string match $pattern [[$iterm getInst] getName]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc size_report {label} {
+    set counts [dict create]
+    foreach inst [clock_buffers] { dict incr counts [[$inst getMaster] getName] }
+    puts "$label: [lsort -stride 2 [dict get $counts]]"
+}
+
+# Sibling leaves under one driver are merged while their registers fit the
+# fanout limit within leaf_merge_span (half-perimeter of the registers' box),
+# since the builder's last split leaves 557 leaves of four registers. The
+# capture writer, combiner and register file keep their leaves as built,
+# with the free pins that the clip change's new flops take.
+set leaf_merge_span [expr {120 * $dbu}]
+set leaf_merge_keep {u_writer.* u_combiner.* u_regfile.*}
+
+proc leaf_registers {inst} {
+    set registers {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] ne "CLK" || [clock_gate [$iterm getInst]] ||
+            [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { return {} }
+        foreach pattern $::leaf_merge_keep {
+            if {[string match $pattern [[$iterm getInst] getName]]} { return {} }
+        }
+        lappend registers $iterm
+    }
+    return $registers
+}
+
+proc pins_span {iterms} {
+    set xs [lmap iterm $iterms { lindex [pin_centre $iterm] 0 }]
+    set ys [lmap iterm $iterms { lindex [pin_centre $iterm] 1 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Nets are looked up by name, since a merge destroys the emptied leaf's net
+set clock_net_names [lmap net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net getName
+}]
+set merged 0
+foreach name $clock_net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match clkbuf_* [$inst getName]]} continue
+        set registers [leaf_registers $inst]
+        if {[llength $registers]} { lappend leaves [list $inst $registers] }
+    }
+    set leaves [lsort -integer -index 0 [lmap leaf $leaves { list [llength [lindex $leaf 1]] {*}$leaf }]]
+    while {[llength $leaves] > 1} {
+        set leaves [lassign $leaves smallest]
+        lassign $smallest count inst registers
+        set best ""
+        foreach other $leaves {
+            lassign $other other_count other_inst other_registers
+            if {$count + $other_count > $tree_fanout_limit} continue
+            set span [pins_span [concat $registers $other_registers]]
+            if {$span <= $leaf_merge_span && ($best eq "" || $span < $best_span)} {
+                set best $other
+                set best_span $span
+            }
+        }
+        if {$best eq ""} continue
+        lassign $best other_count other_inst other_registers
+        set target [[$other_inst findITerm X] getNet]
+        set emptied [[$inst findITerm X] getNet]
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $target
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $emptied
+        set index [lsearch -exact $leaves $best]
+        set leaves [lsort -integer -index 0 [lreplace $leaves $index $index \
+            [list [expr {$count + $other_count}] $other_inst [concat $other_registers $registers]]]]
+        incr merged
+    }
+}
+puts "sibling leaves merged: $merged"
+
+estimate_parasitics -placement
+size_report "clock buffers before sizing"
+puts "clock leaf buffers resized: [size_clock_buffers [leaf_buffers]]"
+size_report "clock buffers after sizing"
+
+# ============================================================================
 # Branch balancing
 # ============================================================================
 # A branch is a gate with the registers behind it, or a register on a tap
@@ -315,13 +511,6 @@ set leaf_window    0.25e-9
 set pad_buffer     sg13g2_buf_2
 set pad_driver     sg13g2_buf_8
 set balance_rounds 3
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
 
 proc branch_feed {iterm} {
     set feed $iterm
@@ -340,10 +529,6 @@ proc branch_feed {iterm} {
         }
     }
     return $feed
-}
-
-proc pin_of {iterm} {
-    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 proc mean {values} {
@@ -481,9 +666,9 @@ puts "late leaves fed from their gate: $redriven"
 # Early branches, then early leaves, behind chains of buffers. The first
 # round counts 150 ps a buffer, and each later one the median gain that a
 # buffer gave in the round before, so that no chain overshoots. The last
-# buffer of a chain is a buf_8 at the middle of its loads: a buf_2 there
-# left 229 ps of clock slew at the typical corner on loads spread over the
-# band (limit 150 ps).
+# buffer of a chain stands at the middle of its loads and is sized to them
+# at the end of each round: a buf_2 there left 229 ps of clock slew at the
+# typical corner on loads spread over the band (limit 150 ps).
 proc pad_chain {loads count} {
     global dbu pad_buffer pad_driver padded
     set x 0.0
@@ -499,10 +684,12 @@ proc pad_chain {loads count} {
             -location [list $x $y] -buffer_name clkbuf_pad_$padded
         incr padded
     }
+    lappend ::pad_drivers [[driver_of [[lindex $loads 0] getNet]] getInst]
 }
 
-set padded   0
-set pad_step 0.15e-9
+set padded      0
+set pad_drivers {}
+set pad_step    0.15e-9
 set chains   {}
 for {set round 0} {$round <= $balance_rounds} {incr round} {
     set arrivals [register_arrivals]
@@ -543,6 +730,9 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
         pad_chain $registers $count
         lappend chains $registers $count $leaf_mean
     }
+    estimate_parasitics -placement
+    size_clock_buffers [lmap inst $pad_drivers { if {[keeps_drive $inst]} continue; set inst }]
+    set pad_drivers {}
     if {![llength $chains]} break
 }
 puts [format "early branches and leaves padded: %d buffers, %.0f ps each, target %.3f ns" \
