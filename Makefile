@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room signoff signoff-base signoff-clip clip-combiner clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start signoff signoff-base signoff-clip clip-combiner clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -194,6 +194,7 @@ signoff-base:
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory eco-room || status=1; \
+	$(MAKE) --no-print-directory compare-start || status=1; \
 	exit $$status
 
 # The ECO revision after the base, on the base's routed database
@@ -313,6 +314,12 @@ clip-combiner: clip-rtl
 .PHONY: mutant-proof
 mutant-proof:
 	python3 scripts/mutant_proof.py build/mutant_proof
+
+# Macros, the grid and the supply pins against release 1.0's floorplan,
+# which sign-off's frozen table also starts from
+START := signoff/start/otdoa_rx_1.0.def
+compare-start: $(BUILD)/6_final.gds
+	BASE=$(START) ECO=$(BUILD)/6_final.odb $(OPENROAD) scripts/compare_base.tcl
 
 # Free sites, spare gates and clock leaf fanout kept for the clip change
 eco-room: $(BUILD)/6_final.gds

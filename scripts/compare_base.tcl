@@ -1,20 +1,34 @@
 # ----------------------------------------------------------------------------
-# compare_base.tcl : macros and power grid of the ECO revision against the base
+# compare_base.tcl : macros and power grid of a revision against its base
 # ----------------------------------------------------------------------------
-# Run as: BASE=base.odb ECO=eco.odb [MOVE_MACRO=1] openroad -exit -no_init scripts/compare_base.tcl
+# Run as: BASE=base.odb|start.def ECO=eco.odb [MOVE_MACRO=1] openroad -exit -no_init scripts/compare_base.tcl
 #
-# Sign-off's frozen check keeps ports, pins, outline and clock tree; macros
-# and the grid have no item there. Each macro's master, place, orientation
-# and status, and every shape and via of the supply nets' special wiring,
-# must be the same in both databases. MOVE_MACRO=1 shifts one macro of the
-# ECO database in memory by one site first, so that the check is seen to
-# fail.
+# Sign-off's frozen check has no item for macros or the grid, and its pin
+# items leave out the supply ports. Each macro's master, place, orientation
+# and status, every shape and via of the supply nets' special wiring, and
+# the supply ports' pin shapes must be the same in both. MOVE_MACRO=1 shifts
+# one macro of the ECO database in memory by one site first, so that the
+# check is seen to fail.
+source flow/settings.tcl
+
 foreach name {BASE ECO} {
     if {![info exists ::env($name)]} { error "$name is not set" }
     if {![file exists $::env($name)]} { error "$::env($name) does not exist" }
 }
+if {[file extension $::env(ECO)] ne ".odb"} { error "ECO must be a database (.odb)" }
+
+# A DEF base is read into the session's database with the flow's views.
+# DEF writes FIRM, FIXED and LOCKED alike as FIXED and reads it back as
+# FIRM, so against a DEF these three compare as one status.
+set status_map {}
 
 proc load {path} {
+    if {[file extension $path] eq ".def"} {
+        set ::status_map {FIRM FIXED LOCKED FIXED}
+        read_views
+        read_def $path
+        return [ord::get_db_block]
+    }
     set db [odb::dbDatabase_create]
     odb::read_db $db $path
     return [[$db getChip] getBlock]
@@ -24,15 +38,26 @@ proc macros {block} {
     set result [dict create]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
+        set status [string map $::status_map [$inst getPlacementStatus]]
         dict set result [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-                                             [$inst getOrient] [$inst getPlacementStatus]]
+                                             [$inst getOrient] $status]
     }
     return $result
 }
 
-# Every special wire shape, as net, layer or via, and box
+# Every special wire shape, as net, layer or via, and box, and the shapes
+# of the supply ports, which sign-off's pin items leave out
 proc grid {block} {
     set shapes {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [$bterm getName] pin [[$box getTechLayer] getName] \
+                                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
     foreach net [$block getNets] {
         if {![$net isSpecial]} continue
         foreach swire [$net getSWires] {
@@ -85,15 +110,19 @@ set base_grid [grid $base]
 set eco_grid  [grid $eco]
 set grid_same [expr {$base_grid eq $eco_grid}]
 if {!$grid_same} {
-    set only_base 0
-    set eco_set [dict create]
+    set base_set [dict create]
+    set eco_set  [dict create]
+    foreach shape $base_grid { dict set base_set $shape 1 }
     foreach shape $eco_grid { dict set eco_set $shape 1 }
-    foreach shape $base_grid { if {![dict exists $eco_set $shape]} { incr only_base } }
+    set only_base [lmap shape $base_grid { if {[dict exists $eco_set $shape]} continue; set shape }]
+    set only_eco  [lmap shape $eco_grid { if {[dict exists $base_set $shape]} continue; set shape }]
     puts "grid: [llength $base_grid] shapes in the base, [llength $eco_grid] in the ECO revision,\
-          $only_base of the base's missing"
+          [llength $only_base] of the base's missing, [llength $only_eco] added"
+    foreach shape [lrange $only_base 0 9] { puts "  missing {$shape}" }
+    foreach shape [lrange $only_eco 0 9] { puts "  added   {$shape}" }
 }
-puts [format "%-5s grid: %d special shapes and vias compared" [expr {$grid_same ? "pass" : "FAIL"}] \
-          [llength $base_grid]]
+puts [format "%-5s grid: %d special shapes, vias and supply pin shapes compared" \
+          [expr {$grid_same ? "pass" : "FAIL"}] [llength $base_grid]]
 if {!$grid_same || ![llength $base_grid]} { incr failures }
 
 if {$failures} {

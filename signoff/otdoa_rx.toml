@@ -11,6 +11,17 @@ odb   = "build/otdoa_rx/6_final.odb"
 gds   = "build/otdoa_rx/6_final.gds"
 
 # ============================================================================
+# Drop-in for release 1.0
+# ============================================================================
+# The start is release 1.0's floorplan, written by scripts/write_start.tcl
+# and committed, because every full build empties the build folder. Macros
+# and the grid are compared with the same start by scripts/compare_base.tcl.
+[frozen]
+start  = "signoff/start/otdoa_rx_1.0.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power revision replaces release 1.0 in the modem top unchanged at its boundary, so ports, pin shapes, pin order and outline stay as release 1.0 has them"
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]
