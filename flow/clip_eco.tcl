@@ -771,7 +771,7 @@ set ::clock_tree_built 1
 read_sdc constraints/clip_func.sdc
 set_propagated_clock [all_clocks]
 set_layer_parasitics
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_buf_1}
 global_route -end_incremental
 estimate_parasitics -placement
 timing_line "ECO netlist, placement"

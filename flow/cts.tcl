@@ -20,7 +20,7 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set_layer_parasitics
 set_routing_layers -signal $min_route_layer-$max_route_layer
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_buf_1}
 
 # scan_en is freed for repair, so that shift paths get hold buffers too.
 # test_mode stays held: freed, it opens the reset bypass mux, whose path

@@ -26,8 +26,10 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Clock gates come from synthesis only, and sdfbbp_1 carries a set pin that
-# no register needs
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+# no register needs. Repair buffers start at buf_2, because the kit lets a
+# buf_1 drive 300 fF at up to 2.5 ns: placement's repair put 6,025 of them on
+# fanout splits, and after routing one drove 190 fF at 1.2 ns.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_buf_1}
 
 # scan_en and test_mode are held by case analysis in the SDC, and the
 # resizer leaves such nets alone. They are freed for placement and repair,

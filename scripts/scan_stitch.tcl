@@ -369,6 +369,7 @@ foreach index [lsort -integer [dict keys $chains]] {
 global_connect
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_buf_1}
 estimate_parasitics -placement
 repair_design
 detailed_placement
