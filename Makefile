@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start signoff signoff-base signoff-clip clip-combiner clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report signoff signoff-base signoff-clip clip-combiner clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -173,6 +173,16 @@ clock-report: $(BUILD)/6_final.gds
 	       echo SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) \
 	    $(OPENROAD) scripts/clock_report.tcl
 
+
+# Power of the sign-off workload by kind, unit, clock tree level and clock gate
+POWER_TABLE    ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_DATABASE ?= $(BUILD)/6_final.odb
+POWER_CELLS    ?= $(BUILD)/reports/clock_cells.tsv
+POWER_REPORT   ?= $(BUILD)/reports/power_report.txt
+power-report: $(POWER_TABLE) $(POWER_DATABASE)
+	DATABASE=$(POWER_DATABASE) OUT=$(POWER_CELLS) $(OPENROAD) scripts/clock_cells.tcl
+	python3 scripts/power_report.py $(POWER_TABLE) --clock-cells $(POWER_CELLS) --output $(POWER_REPORT)
+	@sed -n '/^1 Power by kind/,/^total /p' $(POWER_REPORT)
 
 # Every result from a clean build folder, the sign-off command with every
 # check (drc included), then the project's own checks: shift through every
