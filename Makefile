@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report signoff signoff-base signoff-clip clip-combiner clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate signoff signoff-base signoff-clip clip-combiner clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -183,6 +183,12 @@ power-report: $(POWER_TABLE) $(POWER_DATABASE)
 	DATABASE=$(POWER_DATABASE) OUT=$(POWER_CELLS) $(OPENROAD) scripts/clock_cells.tcl
 	python3 scripts/power_report.py $(POWER_TABLE) --clock-cells $(POWER_CELLS) --output $(POWER_REPORT)
 	@sed -n '/^1 Power by kind/,/^total /p' $(POWER_REPORT)
+
+# Clock tree power of the placed tree, with gate activity from an earlier
+# sign-off power run (ACTIVITY=.../activity/activity.tcl)
+ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+clock-estimate: $(BUILD)/4_cts.odb
+	DATABASE=$(BUILD)/4_cts.odb ACTIVITY=$(ACTIVITY) $(OPENROAD) scripts/clock_power_estimate.tcl
 
 # Every result from a clean build folder, the sign-off command with every
 # check (drc included), then the project's own checks: shift through every
