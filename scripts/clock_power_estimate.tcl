@@ -112,14 +112,25 @@ if {![llength $cells]} { stop "no clock cells in $::env(DATABASE)" }
 set total 0.0
 set ungated 0.0
 set counts [dict create]
+set roles [dict create]
+set role_power [dict create]
+proc clock_gate {inst} { expr {[[$inst getMaster] getName] eq $::gate_cell} }
 foreach cell $cells {
     lassign $cell inst gated
     set power [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
     set total [expr {$total + $power}]
     if {!$gated} { set ungated [expr {$ungated + $power}] }
     dict incr counts [[$inst getMaster] getName]
+    set role [expr {[clock_gate $inst] ? "clock gates" : [regsub {_?[0-9]+$} [regsub {^(clkbuf_[a-z]+|trunk_buffer|sram_clock|clkbuf)_.*} [$inst getName] {\1}] {}]}]
+    set key [list $role [expr {$gated ? "below" : "above"}]]
+    dict incr roles $key
+    dict set role_power $key [expr {([dict exists $role_power $key] ? [dict get $role_power $key] : 0.0) + $power}]
 }
 puts [format "clock cells            %6d" [llength $cells]]
 dict for {master count} [lsort -stride 2 $counts] { puts [format "  %-20s %6d" $master $count] }
 puts [format "clock net capacitance  %8.1f pF" [expr {$capacitance * 1e12}]]
+puts "by role, above or below every gate:"
+foreach key [lsort [dict keys $roles]] {
+    puts [format "  %-20s %-6s %6d %8.3f mW" {*}$key [dict get $roles $key] [expr {[dict get $role_power $key] * 1e3}]]
+}
 puts [format "clock cell power       %8.3f mW, %.3f mW above every gate" [expr {$total * 1e3}] [expr {$ungated * 1e3}]]
