@@ -324,9 +324,10 @@ compare-base: $(CLIP)/6_final.gds
 clip-combiner: clip-rtl
 	eco/tb/run_occasion_combiner.sh
 
-# Equivalence proof of the clip mutant that the mutant check leaves alive
-# (u_writer.u_clip_ack_receiver.delayed inverted), with a change that must
-# fail beside it
+# Equivalence proofs of the mutants that the mutant checks leave alive (clip:
+# u_writer.u_clip_ack_receiver.delayed inverted; base: the IDLE match of
+# hop_equalizer's sequence case stuck at 1 for hop), each with a change that
+# must fail beside it
 .PHONY: mutant-proof
 mutant-proof:
 	python3 scripts/mutant_proof.py build/mutant_proof

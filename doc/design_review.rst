@@ -102,21 +102,24 @@ W5     The PRS pattern leaves an alias 18 dB down, 170.67 bins before    model
 W6     The 24-bit combiner wrap and the 50-bit reach of the lane         arithmetic: sums stay below 2^20 with 15
        accumulators can't be reached from the demodulator port.          occasions; ``full_scale`` reaches 2^40
 W7     One mutant survives the mutant check, and no port sequence can    mutant check of ``signoff`` (survivor 104 of
-       reach it. In ``rtl/hop_equalizer.sv`` line 849, ``if (start)``    this draw); a copy of the testbench with a
-       in the IDLE arm of the sequence case is stuck at 1 for ``hop``,   probe saw no equalizer start outside IDLE in
-       so a start clears ``hop`` in every state but DRAIN. The only      any of the 12 runs; the descrambler mutant,
-       start is ``eq_start`` of ``measurement_control``, raised on the   which is not in this draw, passes all 12 runs
-       step from CAPTURE to EQUALIZE. The control is in CAPTURE only     when written into a copy of the RTL
-       while the equalizer is idle. It enters CAPTURE from CLEAR, which
-       follows IDLE, or from EQUALIZE on ``eq_done``, which the
-       equalizer gives in the cycle that it returns to IDLE. Every
-       other way back to IDLE passes the ``abort`` pulse, which idles
-       every unit, or the core reset. ``abort`` and ``eq_start`` come
-       from different phases and never meet. A start therefore reaches
-       the equalizer only in IDLE, where both versions clear ``hop``. A
-       bench of ``hop_equalizer`` alone would kill the mutant, but the
-       extra benches of ``signoff`` instantiate the top, and no bench
-       may drive inner signals. An earlier draw also left
+       reach it. In ``rtl/hop_equalizer.sv`` line 849, the match of the  this draw); ``make mutant-proof``
+       IDLE arm of the sequence case (``if (start)``) is stuck at 1 in   (``scripts/mutant_proof.py``, SymbiYosys with
+       the mux tree of ``hop``. DRAIN's arm comes first in that tree,    ABC's PDR): the start is proved to come only in
+       so a start clears ``hop`` in every state but DRAIN. The only      IDLE, and fails when it is free; the changed
+       start is ``eq_start`` of ``measurement_control``, raised on the   copy is proved equal to the RTL, with ABC's
+       step from CAPTURE to EQUALIZE. The control is in CAPTURE only     scorr ahead of PDR, and a start that sets
+       while the equalizer is idle, and every other way back to IDLE     ``hop`` to 1 fails, as it must; the descrambler
+       passes the ``abort`` pulse, which idles every unit, or the core   mutant, which is not in this draw, passes all
+       reset. A start therefore reaches the equalizer only in IDLE,      12 runs when written into a copy of the RTL
+       where both versions clear ``hop``. A bench cannot kill the
+       mutant, because the extra benches of ``signoff`` instantiate the
+       top and no bench may drive inner signals. The proof has two
+       parts. With the RTL of ``measurement_control`` and
+       ``hop_equalizer`` and every other input free, a start comes only
+       in IDLE. With a start let through only in IDLE and every input
+       free, the changed equalizer gives the same outputs as the RTL in
+       every step after a reset (registers without a reset start at
+       zero in both copies). An earlier draw also left
        ``rtl/descrambler.sv`` line 181 (``if (load)`` stuck at 1 for
        ``position``). ``position`` then follows ``start_index`` every
        cycle, which equals the loaded value whenever it is read,

@@ -1,42 +1,60 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# mutant_proof.py : proof that the surviving clip mutant changes no event
+# mutant_proof.py : proofs that surviving mutants change no output
 # ----------------------------------------------------------------------------
-# The mutant check of the clip revision leaves one survivor, described as
-# "toggle_receiver.sv:23: u_writer.u_clip_ack_receiver.delayed inverted".
-# The description does not say at which side of the register the inversion
-# sits, so both readings are proved:
-#
-#   q_inverted  every reader of 'delayed' sees the register's output inverted
-#   d_inverted  the register takes the inverted synchronizer output
-#
-# Each is written as toggle_receiver_mut from the RTL's own text, beside an
-# unchanged copy (toggle_receiver_ref), into the harness
-# tests/formal/clip_ack_proof.sv, and SymbiYosys proves with ABC's PDR that
-# the two event pulses never differ after a reset (multiclock, so that the
-# asynchronous reset and the clock gate's latch act as drawn).
-#
-# One more change, 'delayed' stuck at 0, is not equivalent and must be found
-# to fail: it shows that the proof can fail. The script passes only when
-# both readings are proved and the stuck change fails with a trace; any
-# other verdict (error, time-out, unknown) fails it.
+# Each check writes the changed module from the RTL's own text, proves a
+# harness under tests/formal with SymbiYosys and ABC's PDR (multiclock, so
+# that asynchronous resets and the latches of the clock gates act as drawn),
+# and compares the verdict with the expected one. Every proof has beside it
+# a change that must fail with a trace, to show that the proof can fail. The
+# script passes only when every verdict is the expected one; an error, a
+# time-out or an unknown verdict fails it.
 #
 # Run from the repository's root: scripts/mutant_proof.py [build folder]
 import pathlib
 import re
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-RTL = ROOT / "rtl" / "toggle_receiver.sv"
-HARNESS = ROOT / "tests" / "formal" / "clip_ack_proof.sv"
-SOURCES = [ROOT / "rtl" / name for name in ("sync_2ff.sv", "domain_link.sv", "clock_gate.sv")]
+RTL = ROOT / "rtl"
+FORMAL = ROOT / "tests" / "formal"
 CELL = ROOT / "eco" / "tb" / "sg13g2_slgcp_1.sv"
 TIMEOUT_S = 600
 
-# name: (edits, expected verdict). Each edit is (old text, new text), and the
-# old text must occur exactly once in the RTL.
-CHANGES = {
+
+def module_copy(path, module, name, edits):
+    """The text of PATH with MODULE renamed to NAME and each edit applied once."""
+    text = path.read_text()
+    header = f"module {module} ("
+    if text.count(header) != 1:
+        sys.exit(f"mutant_proof: '{header}' is not found once in {path}")
+    text = text.replace(header, f"module {name} (")
+    for old, new in edits:
+        count = text.count(old)
+        if count != 1:
+            sys.exit(f"mutant_proof: {old.strip()!r} occurs {count} times in {path}, not once")
+        text = text.replace(old, new)
+    origin = path.relative_to(ROOT)
+    return f"// Written by scripts/mutant_proof.py from {origin}\n" + text
+
+
+# ============================================================================
+# Clip revision: acknowledge receiver in the capture writer
+# ============================================================================
+# Survivor "toggle_receiver.sv:23: u_writer.u_clip_ack_receiver.delayed
+# inverted". The description does not say at which side of the register the
+# inversion sits, so both readings are proved:
+#
+#   q_inverted  every reader of 'delayed' sees the register's output inverted
+#   d_inverted  the register takes the inverted synchronizer output
+#
+# tests/formal/clip_ack_proof.sv compares the two event pulses. 'delayed'
+# stuck at 0 is not equivalent and must fail.
+RECEIVER = RTL / "toggle_receiver.sv"
+
+RECEIVER_CHANGES = {
     "q_inverted": (
         [("    logic delayed;\n",
           "    logic delayed;\n    logic delayed_register;\n    assign delayed = ~delayed_register;\n"),
@@ -52,35 +70,114 @@ CHANGES = {
 }
 
 
-def module_copy(text, name, edits):
-    """The RTL's text as module NAME, with each edit applied once."""
-    header = "module toggle_receiver ("
-    if text.count(header) != 1:
-        sys.exit(f"mutant_proof: '{header}' is not found once in {RTL}")
-    text = text.replace(header, f"module {name} (")
-    for old, new in edits:
-        count = text.count(old)
-        if count != 1:
-            sys.exit(f"mutant_proof: {old.strip()!r} occurs {count} times in {RTL}, not once")
-        text = text.replace(old, new)
-    return text
+def receiver_checks():
+    harness = FORMAL / "clip_ack_proof.sv"
+    sources = [RTL / name for name in ("sync_2ff.sv", "domain_link.sv", "clock_gate.sv")]
+    for name, (edits, expected) in RECEIVER_CHANGES.items():
+        written = {
+            "toggle_receiver_ref.sv": module_copy(RECEIVER, "toggle_receiver", "toggle_receiver_ref", []),
+            "toggle_receiver_mut.sv": module_copy(RECEIVER, "toggle_receiver", "toggle_receiver_mut", edits),
+        }
+        files = [harness, *sources, CELL]
+        reads = [f"read -formal -sv {path.name}" for path in files + [pathlib.Path(n) for n in written]]
+        script = reads + ["prep -top clip_ack_proof"]
+        yield name, expected, files, written, script, "abc pdr"
 
 
-def sby_file(folder):
-    files = [HARNESS, *SOURCES, CELL, folder / "toggle_receiver_ref.sv", folder / "toggle_receiver_mut.sv"]
-    reads = "\n".join(f"read -formal -sv {path.name}" for path in files)
-    listed = "\n".join(str(path) for path in files)
+# ============================================================================
+# Base revision: start of the hop equalizer
+# ============================================================================
+# Survivor "hop_equalizer.sv:849: the case match for 'if (start) begin' stuck
+# at 1, in the logic of u_equalizer.hop". The match is that of the IDLE arm
+# of the sequence case, stuck in the mux tree of hop alone. DRAIN's arm comes
+# first in that tree, so in every state but DRAIN a start clears hop, which
+# the edit below writes as a statement ahead of the case.
+#
+# The proof has two parts. equalizer_start_proof shows with the RTL of
+# measurement_control and hop_equalizer that a start reaches the equalizer
+# only in IDLE (parent_start), and fails with a free start (free_start).
+# equalizer_hop_proof then compares the changed copy with the RTL while a
+# start is let through only in IDLE (idle_match_stuck_1). A start that sets
+# hop to 1 instead of 0 must fail (start_sets_one).
+#
+# The two copies of the equalizer come to about 9,100 latches in the model.
+# ABC's scorr merges the signals that are equal by induction before PDR runs,
+# because PDR alone gives no verdict on them within the time-out. Its -q
+# stops the sweep once the miter output is shown to differ, so that a
+# change that must fail reaches PDR in seconds.
+EQUALIZER = RTL / "hop_equalizer.sv"
+EQUALIZER_UNITS = [RTL / f"{name}.sv" for name in (
+    "clock_gate", "sync_2ff", "toggle_receiver", "toggle_sender", "descrambler",
+    "cordic_vector", "cordic_rotate", "measurement_control", "hop_equalizer")]
+
+CASE_HEAD = "            case (state)\n                IDLE: begin\n                    if (start) begin\n"
+START_CLEAR = ("                        hop            <= '0;\n"
+               "                        hop_base       <= '0;\n")
+
+EQUALIZER_CHANGES = {
+    "idle_match_stuck_1": (
+        [(CASE_HEAD, "            if (start && (state != DRAIN)) begin\n"
+                     "                hop <= '0;\n"
+                     "            end\n\n" + CASE_HEAD)],
+        "PASS"),
+    "start_sets_one": (
+        [(START_CLEAR, START_CLEAR.replace("<= '0;", "<= 3'd1;", 1))],
+        "FAIL"),
+}
+
+
+def slang_read(files, tops):
+    # The RTL's own assertions check the capture bank's timing, which is free here
+    names = " ".join(path.name for path in files)
+    top_options = " ".join(f"--top {top}" for top in tops)
+    return f"read_slang --ignore-assertions {top_options} {names}"
+
+
+def equalizer_checks():
+    harness = FORMAL / "equalizer_start_proof.sv"
+    files = [harness, CELL, *EQUALIZER_UNITS]
+    for name, parent, expected in (("parent_start", 1, "PASS"), ("free_start", 0, "FAIL")):
+        script = [slang_read([CELL, *EQUALIZER_UNITS], ["hop_equalizer", "measurement_control"]),
+                  "expose hop_equalizer/w:state",
+                  f"read -formal -sv {harness.name}",
+                  f"chparam -set PARENT {parent} equalizer_start_proof",
+                  "prep -top equalizer_start_proof",
+                  "memory_map",
+                  "opt_clean"]
+        yield name, expected, files, {}, script, "abc pdr"
+
+    harness = FORMAL / "equalizer_hop_proof.sv"
+    units = [path for path in EQUALIZER_UNITS if path.stem != "measurement_control"]
+    files = [harness, CELL, *units]
+    for name, (edits, expected) in EQUALIZER_CHANGES.items():
+        written = {"hop_equalizer_mut.sv": module_copy(EQUALIZER, "hop_equalizer", "hop_equalizer_mut", edits)}
+        script = [slang_read([CELL, *units, pathlib.Path("hop_equalizer_mut.sv")],
+                             ["hop_equalizer", "hop_equalizer_mut"]),
+                  "expose hop_equalizer/w:state",
+                  f"read -formal -sv {harness.name}",
+                  "prep -top equalizer_hop_proof",
+                  "memory_map",
+                  "opt_clean",
+                  "setundef -zero -init"]
+        yield name, expected, files, written, script, "abc scorr -q; pdr"
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+def sby_file(folder, files, written, script, engine):
+    listed = "\n".join([str(path) for path in files] + [str(folder / name) for name in written])
+    lines = "\n".join(script)
     return f"""# Written by scripts/mutant_proof.py
 [options]
 mode prove
 multiclock on
 
 [engines]
-abc pdr
+{engine}
 
 [script]
-{reads}
-prep -top clip_ack_proof
+{lines}
 
 [files]
 {listed}
@@ -96,33 +193,41 @@ def verdict(log):
     return match.group(1) if match else lines[-1]
 
 
+def run_check(build, name, expected, files, written, script, engine):
+    folder = build / name
+    folder.mkdir(parents=True, exist_ok=True)
+    for file_name, text in written.items():
+        (folder / file_name).write_text(text)
+    (folder / "proof.sby").write_text(sby_file(folder, files, written, script, engine))
+
+    start = time.monotonic()
+    try:
+        run = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True,
+                             text=True, timeout=TIMEOUT_S)
+        log = run.stdout + run.stderr
+    except subprocess.TimeoutExpired:
+        log = f"time-out after {TIMEOUT_S} s"
+    seconds = time.monotonic() - start
+    (folder / "sby.log").write_text(log)
+
+    found = verdict(log)
+    good = found == expected
+    print(f"{name:20} expected {expected:5} got {found:12} {'ok' if good else 'WRONG'}  "
+          f"{seconds:6.1f} s  ({folder / 'sby.log'})", flush=True)
+    return good
+
+
 def main():
     build = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else ROOT / "build" / "mutant_proof").resolve()
     build.mkdir(parents=True, exist_ok=True)
-    text = RTL.read_text()
+
+    start = time.monotonic()
     failures = 0
-    for name, (edits, expected) in CHANGES.items():
-        folder = build / name
-        folder.mkdir(parents=True, exist_ok=True)
-        (folder / "toggle_receiver_ref.sv").write_text(
-            "// Written by scripts/mutant_proof.py from rtl/toggle_receiver.sv, unchanged\n"
-            + module_copy(text, "toggle_receiver_ref", []))
-        (folder / "toggle_receiver_mut.sv").write_text(
-            f"// Written by scripts/mutant_proof.py from rtl/toggle_receiver.sv, change {name}\n"
-            + module_copy(text, "toggle_receiver_mut", edits))
-        (folder / "proof.sby").write_text(sby_file(folder))
-        try:
-            run = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True,
-                                 text=True, timeout=TIMEOUT_S)
-            log = run.stdout + run.stderr
-        except subprocess.TimeoutExpired:
-            log = f"time-out after {TIMEOUT_S} s"
-        (folder / "sby.log").write_text(log)
-        found = verdict(log)
-        good = found == expected
-        failures += not good
-        print(f"{name:12} expected {expected:5} got {found:12} {'ok' if good else 'WRONG'}  ({folder / 'sby.log'})")
-    print("MUTANT PROOF " + ("PASS" if failures == 0 else f"FAIL ({failures} wrong)"))
+    for check in [*receiver_checks(), *equalizer_checks()]:
+        failures += not run_check(build, *check)
+
+    seconds = time.monotonic() - start
+    print(f"MUTANT PROOF {'PASS' if failures == 0 else f'FAIL ({failures} wrong)'} in {seconds:.0f} s")
     return 1 if failures else 0
 
 
