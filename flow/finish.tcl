@@ -84,11 +84,40 @@ dict for {name slack} $misses {
     puts [format "hold %s %.3f ns: %s" $name $slack $cell]
     incr index
 }
-# Clock pins over 200 ps at the slow corner (150 ps at typical in sign-off)
-# get one buf_8 at the middle of the slow sinks of their net. In run r13 a
-# buf_16 leaf drove four descrambler registers 290 um away, 275 ps at
-# typical, and the ECO stage's buffer had gone beside the driver.
+# A clock buffer that the tree stage sized to its estimated load is sized
+# up again, one step at a time, where a load pin of its net is over the
+# limit after routing. In run r23 a buf_2 balancing pad drove 304 fF at
+# 0.97 ns of slew to a combiner gate, and the read-add-write path missed
+# setup by 6 ps.
 set clock_slew_limit 0.20
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    }
+    return $worst
+}
+set upsized 0
+foreach driver [$block getInsts] {
+    if {![string match clkbuf_* [$driver getName]]} continue
+    set net [[$driver findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    foreach size {sg13g2_buf_4 sg13g2_buf_8} {
+        if {[worst_load_slew $net] <= $clock_slew_limit} break
+        if {[[$driver getMaster] getName] ni {sg13g2_buf_2 sg13g2_buf_4} ||
+            [[$driver getMaster] getName] eq $size} continue
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        incr upsized
+    }
+}
+puts "clock buffers sized up: $upsized"
+
+# Clock pins still over 200 ps at the slow corner (150 ps at typical in
+# sign-off) get one buf_8 at the middle of the slow sinks of their net. In
+# run r13 a buf_16 leaf drove four descrambler registers 290 um away, 275 ps
+# at typical, and the ECO stage's buffer had gone beside the driver.
 set slow_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $clock_slew_limit} {
