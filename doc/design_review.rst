@@ -145,3 +145,37 @@ W10    One mutant survives the mutant check of the clip revision, and    mutant 
        the link, the gate and the receiver of the RTL and leaves every
        other input free.
 =====  ================================================================  ===============================================
+
+5 Review of the low-power revision
+==================================
+
+The plan for the low-power revision (release 1.1) was read against the
+released design and the sign-off rules. Its findings are listed below.
+
+=====  ====================================================  ========  ================================================================  =====================================
+id     failing case                                          severity  fix or reason for none                                            covered by
+=====  ====================================================  ========  ================================================================  =====================================
+P1     The record check allows 2%, so every sign-off run     high      ``otdoa_rx:record`` and ``otdoa_rx_clip:record`` stand in the     the pending rows; run r23's sign-off
+       after a real power change fails on ``record`` and               pending list while the figures move. One clean ``make signoff``   run (record fails on power only). The
+       not on the goal alone, and ``--release`` records                with ``--record`` from an empty folder, then ``--release``,       closing recording run is not made
+       nothing.                                                        closes them; a missed power goal ends SIGNOFF OPEN on the power
+                                                                       rows alone, with no 1.1 release.
+P2     Leaves filled to the fanout limit of 8 take the free  high      The tree stage merges and sizes leaves everywhere but at the      ``make eco-room`` at the tree stage of
+       pins that the clip change needs at the combiner and             capture writer, combiner and register file, which keep their      each candidate and on run r23's final
+       register file, and the clip revision's frozen tree              leaves, free pins and drive as built (``flow/cts.tcl``).          database; ``make clip`` on run r23
+       allows no new or resized clock buffer.
+P3     Removing the balancing pads breaks the spread, hold   high      The pads stay, sized to their loads. Every candidate was judged   the candidates' tree-stage reports and
+       and gating setup, and shift hops between branches               at the tree stage by spread, hold buffers, setup and the clock    estimates (run r23); ``slack`` and
+       need hold cells.                                                power estimate with the workload's gate activity. Sizing the      ``clocks`` of run r23's sign-off run
+                                                                       inner levels as well took 729 pads and 865 hold buffers and was
+                                                                       dropped.
+P4     RTL changes break ``eco/clip.patch`` or the ECO's     medium    This revision changes no RTL. The ECO script's fanout trace       ``make clip`` and the clip sign-off
+       ties to named base registers, and the combiner's                stops at scan data inputs, where the new base put a hold buffer   run on run r23's base
+       read-add-write path holds the clip's saturation at              on the result register's chain link.
+       +0.076 ns.
+P5     ``make signoff`` empties the base build folder, so    medium    Release 1.0's floorplan is committed as a DEF written by          ``frozen`` of run r23's sign-off run;
+       no release 1.0 database exists to compare the new               ``scripts/write_start.tcl``. The base configuration's             ``make compare-start``, seen to fail
+       base with.                                                      ``[frozen]`` keeps ports, pins, pin order and outline against     on a macro moved one site
+                                                                       it, and ``scripts/compare_base.tcl`` compares macros, grid and
+                                                                       supply pins with it.
+=====  ====================================================  ========  ================================================================  =====================================

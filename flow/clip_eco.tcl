@@ -363,7 +363,8 @@ foreach inst $new_cells { dict set is_new $inst 1 }
 # Output pins
 # ----------------------------------------------------------------------------
 # Endpoints of a cell's fanout, through combinational cells, as register
-# names without their bit and macro pins
+# names without their bit and macro pins. Scan data inputs are no endpoint,
+# since a hold buffer on a chain link can lie on the result register's Q.
 proc endpoints {inst} {
     set found [dict create]
     set seen [dict create]
@@ -373,7 +374,7 @@ proc endpoints {inst} {
         foreach iterm [$current getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             foreach load [[$iterm getNet] getITerms] {
-                if {$load eq $iterm} continue
+                if {$load eq $iterm || [[$load getMTerm] getName] eq "SCD"} continue
                 set next [$load getInst]
                 if {[is_register $next] || [[$next getMaster] isBlock]
                     || [string match *lgcp* [[$next getMaster] getName]]} {
@@ -394,13 +395,14 @@ proc endpoints {inst} {
 # taken from the low half of the result register keeps the register itself.
 proc classify_load {load bit} {
     if {[[$load getMTerm] getName] eq "SCD"} { return keep }
-    if {$bit >= 24} { return move }
     set inst [$load getInst]
     if {[is_register $inst]} {
         set ends [list [regsub {\\\[[0-9]+\\\]$} [$inst getName] {}]]
     } else {
         set ends [endpoints $inst]
     }
+    if {![llength $ends]} { return keep }
+    if {$bit >= 24} { return move }
     set keep 0
     set move 0
     foreach end $ends {
@@ -414,7 +416,7 @@ proc classify_load {load bit} {
         }
     }
     if {$keep && $move} { return mixed }
-    expr {$keep ? "keep" : "move"}
+    expr {$keep || !$move ? "keep" : "move"}
 }
 
 # A cell whose fanout needs both the register and the limited sum is copied:
