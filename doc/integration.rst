@@ -91,11 +91,14 @@ asserted for at least 130 ns (four cycles of ``clk_dm``) so that every
 neighbouring domain sees it. ``ahb_hresetn`` must be released in step with
 ``hclk``, as the AHB fabric does.
 
-``clk_core`` enters at the west edge and runs on a buf_16 trunk along the
+``clk_core`` enters at the west edge and runs on a buf_8 trunk along the
 central band, which feeds 15 taps through a balanced spine. Local trees
 of at most 8 sinks hang below the taps and below every clock gate, and
 late and early branches are moved or padded until the registers' arrivals
-agree (0.82 ns of spread at the slow corner, run r14).
+agree. Leaf buffers and the last buffer of each pad chain are sized to
+their loads, so most leaves are buf_2 (0.818 ns of spread and 4.09 ns of
+mean insertion at the slow corner in run r23; release 1.0 had a buf_16
+trunk, buf_8 leaves, 0.727 ns and 3.53 ns).
 Every register is behind at most one clock gate. Where synthesis put a
 gate behind a unit's gate, the floorplan stage moves it onto the unit
 gate's clock and feeds it both enables through one AND gate. Each SRAM is clocked about 0.5 ns before the
@@ -132,7 +135,20 @@ adds to it and must be budgeted by the chip.
 
 The block's share of the 3% limit is what the sign-off run reads inside the
 block with those feed points: 0.043% on the worse rail in run r14 for the
-base revision. The rest of the 3% is left to the chip's grid and package.
+base revision, and again in run r23. The rest of the 3% is left to the
+chip's grid and package.
+
+The block's power in the sign-off workload (1.58 ms of measurement at the
+typical corner, 117.5 MHz) is given below for each build.
+
+=================================  ========  ===========  =======================
+build                              power     clock trees  run
+=================================  ========  ===========  =======================
+release 1.0, base                  26.94 mW  10.40 mW     r17 (r22 repeats it)
+release 1.0, clip                  27.02 mW  -            r21
+low-power base (not released)      23.98 mW  7.46 mW      r23
+low-power clip                     not run   -            -
+=================================  ========  ===========  =======================
 
 5 Resets
 ========

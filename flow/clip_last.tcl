@@ -121,8 +121,11 @@ if {$setup_wns < 0 || $hold_wns < 0} {
         }
     }
     repair_design -cap_margin 30 -slew_margin 30
+    # Buffer removal is left out: the resizer stopped on signal 11 in its
+    # unbuffer move in round 2 of run r23
     if {$setup_wns < 0} {
-        repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util -repair_tns $repair_tns
+        repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util -repair_tns $repair_tns \
+            -skip_buffer_removal
     }
     set index 0
     dict for {name slack} $misses {

@@ -55,4 +55,10 @@ r20_clean_record     ECO          -0.088       -           +0.013      0        
 r21_clean_record     sign-off     +0.076       0.000       +0.014      0         0      0.982 mm2    one make signoff-clip: PASS, 30
 r21_clean_record     release      +0.179       0.000       +0.009      0         0      0.982 mm2    base --release: PASS, 30 checks
 r21_clean_record     release      +0.076       0.000       +0.014      0         0      0.982 mm2    clip --release: PASS, 31 checks
+r22_power_baseline   power        -            -           -           -         -      0.982 mm2    release 1.0 rebuilt: 26.944 mW
+r23_low_power        clock tree   +0.319       0.000       +0.046      -         -      0.982 mm2    sized leaves, buf_8 trunk, no buf_1
+r23_low_power        global rte   +0.054       0.000       -0.101      0         -      0.982 mm2    after repair
+r23_low_power        finish       -0.006       -           +0.035      0         -      0.982 mm2    series clock buffer on a combiner leaf
+r23_low_power        sign-off     +0.329       0.000       +0.018      0         0      0.982 mm2    OPEN: 23.98 mW goal, record
+r23_low_power        ECO          -0.116       -           +0.040      0         -      0.982 mm2    clip round 1; round 2 crashed
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================
