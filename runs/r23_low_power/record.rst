@@ -148,7 +148,12 @@ data inputs (``flow/clip_eco.tcl``). The second try read:
 Round 2 stopped on signal 11 in the resizer's unbuffer move
 (``rsz::UnbufferMove::doMove``), on the overflow flags at -0.116 ns.
 ``flow/clip_last.tcl`` now runs its setup repair with
-``-skip_buffer_removal``. Of the 283 added cells, 16 are antenna diodes.
+``-skip_buffer_removal``. Round 2 was then tried by hand on round 1's
+database; its setup repair stopped at once with ``[ERROR RSZ-0074] Failed
+to build tree from global routes for pin '_105702_/Y' and net '_052446_'
+... found route to 1 pins, expected 2``, after RSZ-0075 warnings on ECO
+drivers (``eco_clip_68/Y``). The cause was not found. Of round 1's 283
+added cells, 16 are antenna diodes.
 
 6 Not run or open
 =================

@@ -21,8 +21,8 @@ passed every check but `goals` (power) and `record`, which stand in
 `signoff/pending`, and ended `SIGNOFF OPEN otdoa_rx: 29 passed; open: goals, record`, DRC with the
 kit's extra rules included. The clip revision was built by
 ECO on that base up to its first repair round (setup -0.116 ns on the
-overflow flags); its second round stopped with a crash of the resizer, and
-it has no sign-off run yet.
+overflow flags); its second round stops in the resizer, and it has no
+sign-off run yet.
 
 ![routed otdoa_rx](runs/r23_low_power/final.png)
 
@@ -135,7 +135,9 @@ Open:
   ran (`make clip`, setup -0.116 ns on 5 endpoints, the overflow flags;
   release 1.0's round 1 read -0.088 ns). Round 2 stopped on signal 11 in the
   resizer's buffer removal; `flow/clip_last.tcl` now leaves buffer removal
-  out, and that change has not completed a build. The clip revision's
+  out, and a second round tried by hand on round 1's database then stopped
+  with RSZ-0074 (no global-route tree for a net beside the ECO's cells),
+  whose cause was not found. The clip revision's
   hand-off views, sign-off run, power figure and own checks were not run
   (`otdoa_rx_clip:goals:power_mw` keeps release 1.0's figure).
 - `make signoff` as one command has not run on the low-power revision, and
@@ -162,8 +164,9 @@ The test command is `bash .ci/run`. It runs the model tests, the four-state
 simulation, the proofs of the surviving mutants (`make mutant-proof`), the sign-off command's function checks (`signoff run signoff/otdoa_rx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement
 with its checks (`make ci`), `signoff run --early` on the placed database and
-the floorplan check. It takes about 20 minutes, and passed at commits `86afd59` and `ac79b63`
-from a fresh clone with an empty HOME (8 steps).
+the floorplan check. It takes about 17 minutes, and passed at commit `3cf0dd5`
+from a fresh clone with an empty HOME (8 of 8 steps; that clone lay outside
+the workspace, so `lock` was not applicable there), as it did at `86afd59`.
 
 | command | does |
 |---|---|
