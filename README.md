@@ -108,7 +108,8 @@ Done for release 1.1:
   register file keep their leaves as built for the clip change. The finish
   stage sizes up a sized clock buffer whose loads are over 200 ps after
   routing. Clock power 10.40 to 7.46 mW.
-- Repair buffers start at buf_2 (6,025 buf_1 in release 1.0).
+- Repair buffers start at buf_2 (6,025 buf_1 in release 1.0); this cures the
+  weak drivers but saves no power (data buffers 2.00 to 2.04 mW).
 - Drop-in check: release 1.0's floorplan is committed as
   `signoff/start/otdoa_rx_1.0.def` (written by `scripts/write_start.tcl`);
   `[frozen]` in the base configuration keeps ports, pins, pin order and
