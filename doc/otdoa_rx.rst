@@ -421,7 +421,9 @@ Both bounds are checked by assertions in ``bank_mux`` and ``delay_sweep``.
 ==========
 
 Every memory is a kit macro behind a wrapper. The BIST ports are tied
-inactive and ``A_DLY`` is tied to 1.
+inactive and ``A_DLY`` is tied to 1. ``A_REN`` is high only in a read
+cycle, because the macros' Liberty charges 0.31 to 0.35 pJ at every clock
+edge where ``A_REN`` is high without ``A_MEN``.
 
 ========  ===================================  =====  ===============  =======================================
 memory    macro                                count  size (um)        content

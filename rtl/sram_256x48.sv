@@ -11,12 +11,14 @@ module sram_256x48 (
     output logic [47:0] rdata
 );
 
-    // BIST port tied off; A_DLY tied high as the macro datasheet asks
+    // BIST port tied off; A_DLY tied high as the macro datasheet asks.
+    // A_REN is held low between accesses: with A_MEN low and A_REN high the
+    // macro's Liberty still charges about 0.35 pJ at every clock edge.
     RM_IHPSG13_1P_256x48_c2_bm_bist u_sram (
         .A_CLK       (clk),
         .A_MEN       (enable),
         .A_WEN       (write),
-        .A_REN       (~write),
+        .A_REN       (enable & ~write),
         .A_ADDR      (addr),
         .A_DIN       (wdata),
         .A_DLY       (1'b1),
