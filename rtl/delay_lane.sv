@@ -11,11 +11,11 @@ module delay_lane #(
     /* verilator lint_on SYMRSVDWORD */
     input  logic [5:0]  power_shift,
 
-    // Tags of the address stage (edge 1)
-    input  logic        address_valid,
-    input  logic        address_first,
-    input  logic        address_split,
-    input  logic [7:0]  address_base,
+    // Read controls (edge 0)
+    input  logic        read_valid,
+    input  logic        read_first,
+    input  logic        read_split,
+    input  logic [7:0]  read_base,
 
     // Tags and words of the select stage (edge 3)
     input  logic        select_valid,
@@ -52,10 +52,10 @@ module delay_lane #(
 
     twiddle_gen u_twiddle (
         .clk           (clk),
-        .advance       (address_valid),
-        .restart       (address_first),
-        .step          (address_split ? 8'd255 : address_base + 8'(INDEX)),
-        .start_phase   (address_split ? SPLIT_PHASE : 10'd0),
+        .advance       (read_valid),
+        .restart       (read_first),
+        .step          (read_split ? 8'd255 : read_base + 8'(INDEX)),
+        .start_phase   (read_split ? SPLIT_PHASE : 10'd0),
         .cosine        (twiddle_cosine),
         .sine          (twiddle_sine),
         .sum           (twiddle_sum)
@@ -64,14 +64,13 @@ module delay_lane #(
     // ========================================================================
     // Tags
     // ========================================================================
-    // Stages after the operand register: 0 pre-add, 1 partial products
-    localparam int STAGES = 2;
+    // Stages after the operand register: 0 partial products
+    localparam int STAGES = 1;
 
     logic              operand_first;
     logic              operand_last;
     logic              operand_split;
     logic [STAGES-1:0] stage_valid;
-    logic              stage_first;
     logic [STAGES-1:0] stage_last;
     logic [STAGES-1:0] stage_split;
 
@@ -82,7 +81,6 @@ module delay_lane #(
             operand_last  <= 1'b0;
             operand_split <= 1'b0;
             stage_valid   <= '0;
-            stage_first   <= 1'b0;
             stage_last    <= '0;
             stage_split   <= '0;
         end else begin
@@ -90,41 +88,36 @@ module delay_lane #(
             operand_first <= select_first;
             operand_last  <= select_last;
             operand_split <= select_split;
-            stage_valid   <= {stage_valid[STAGES-2:0], operand_valid} & {STAGES{!abort}};
-            stage_first   <= operand_first;
-            stage_last    <= {stage_last[STAGES-2:0], operand_last};
-            stage_split   <= {stage_split[STAGES-2:0], operand_split};
+            stage_valid   <= STAGES'({stage_valid, operand_valid}) & {STAGES{!abort}};
+            stage_last    <= STAGES'({stage_last, operand_last});
+            stage_split   <= STAGES'({stage_split, operand_split});
         end
     end
 
     // ========================================================================
-    // Operand register (edge 4)
-    // ========================================================================
-    logic [47:0] operand;
-
-    always_ff @(posedge clk) begin
-        if (select_valid) begin
-            operand <= select_split ? own_word : select_word;
-        end
-    end
-
-    // ========================================================================
-    // Pre-add (edge 5)
+    // Operand register and pre-add (edge 4)
     // ========================================================================
     // AI = ac - bd and AQ = (a + b)(c + d) - ac - bd, with a, b the word's I
-    // and Q and c, d the twiddle's cos and sin.
+    // and Q and c, d the twiddle's cos and sin. The pre-add sits ahead of
+    // the register because the partial-product registers have no setup
+    // slack left for it.
+    logic [47:0]        operand_word;
     logic signed [23:0] operand_i;
     logic signed [23:0] operand_q;
     logic signed [24:0] operand_sum;
 
+    assign operand_word = select_split ? own_word : select_word;
+
     always_ff @(posedge clk) begin
-        operand_i   <= operand[47:24];
-        operand_q   <= operand[23:0];
-        operand_sum <= 25'(signed'(operand[47:24])) + 25'(signed'(operand[23:0]));
+        if (select_valid) begin
+            operand_i   <= operand_word[47:24];
+            operand_q   <= operand_word[23:0];
+            operand_sum <= 25'(signed'(operand_word[47:24])) + 25'(signed'(operand_word[23:0]));
+        end
     end
 
     // ========================================================================
-    // Partial products (edge 6)
+    // Partial products (edge 5)
     // ========================================================================
     // Operands and twiddles are split into an unsigned low part and a
     // signed high part, so every multiplier is about 12 x 8 and its final
@@ -159,7 +152,7 @@ module delay_lane #(
     end
 
     // ========================================================================
-    // Carry-save accumulators (edge 7)
+    // Carry-save accumulators (edge 6)
     // ========================================================================
     // Each accumulator is a sum word and a carry word, modulo 2^50, so no
     // carry runs across the accumulator in a cycle. A signed term t of w bits
@@ -284,15 +277,15 @@ module delay_lane #(
 
     // The accumulators are cleared in the cycle before the first product
     // of a bin, so that the wide clear reaches the register inputs only and
-    // not the adders. stage_first is set in the idle cycles as well, which is
-    // harmless.
+    // not the adders. operand_first is set in the idle cycles as well, which
+    // is harmless.
     always_ff @(posedge clk) begin
-        if (stage_first) begin
+        if (operand_first) begin
             accumulator_i       <= '0;
             accumulator_carry_i <= '0;
             accumulator_q       <= '0;
             accumulator_carry_q <= '0;
-        end else if (stage_valid[1]) begin
+        end else if (stage_valid[STAGES-1]) begin
             accumulator_i       <= next_i;
             accumulator_carry_i <= next_carry_i;
             accumulator_q       <= next_q;
@@ -353,7 +346,7 @@ module delay_lane #(
     assign magnitude       = saturated_magnitude(saturate_source);
     assign merge_step      = power_state == POWER_MERGE;
     assign shift_step      = power_state == POWER_SHIFT && shift_count != 6'd0;
-    assign bin_end         = stage_valid[1] && stage_last[1];
+    assign bin_end         = stage_valid[STAGES-1] && stage_last[STAGES-1];
     assign take_partners   = merge_enable && merge_split;
 
     // Own serial totals, without the partners, so that no loop runs
@@ -434,7 +427,7 @@ module delay_lane #(
                 POWER_IDLE : begin
                     if (bin_end) begin
                         shift_count <= MERGE_BITS - 6'd1;
-                        merge_split <= stage_split[1];
+                        merge_split <= stage_split[STAGES-1];
                         power_state <= POWER_MERGE;
                     end
                 end

@@ -56,10 +56,14 @@ module delay_sweep #(
     logic       bank_end;
     logic       pass_end;
     logic [7:0] pass_base;
+    logic       read_valid;
+    logic       read_first;
 
-    assign launch   = start && !busy && !abort;
-    assign bank_end = rd_addr == LAST_ADDRESS;
-    assign pass_end = bank_end && (rd_all || rd_bank == LAST_BANK);
+    assign launch     = start && !busy && !abort;
+    assign bank_end   = rd_addr == LAST_ADDRESS;
+    assign pass_end   = bank_end && (rd_all || rd_bank == LAST_BANK);
+    assign read_valid = rd_en && !abort;
+    assign read_first = rd_addr == 8'd0 && (rd_all || rd_bank == 2'd0);
 
     always_ff @(posedge sweep_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -118,7 +122,6 @@ module delay_sweep #(
     logic       address_last;
     logic       address_split;
     logic [1:0] address_bank;
-    logic [7:0] address_base;
     logic       data_valid;
     logic       data_first;
     logic       data_last;
@@ -136,7 +139,6 @@ module delay_sweep #(
             address_last  <= 1'b0;
             address_split <= 1'b0;
             address_bank  <= 2'd0;
-            address_base  <= 8'd0;
             data_valid    <= 1'b0;
             data_first    <= 1'b0;
             data_last     <= 1'b0;
@@ -148,12 +150,11 @@ module delay_sweep #(
             select_split  <= 1'b0;
         end else begin
             // edge 1: the bank clocks the address
-            address_valid <= rd_en && !abort;
-            address_first <= rd_addr == 8'd0 && (rd_all || rd_bank == 2'd0);
+            address_valid <= read_valid;
+            address_first <= read_first;
             address_last  <= pass_end;
             address_split <= rd_all;
             address_bank  <= rd_bank;
-            address_base  <= pass_base;
 
             // edge 2: output register beside the bank
             data_valid    <= address_valid && !abort;
@@ -227,10 +228,10 @@ module delay_sweep #(
             .rst_n         (rst_n),
             .abort         (abort),
             .power_shift   (power_shift),
-            .address_valid (address_valid),
-            .address_first (address_first),
-            .address_split (address_split),
-            .address_base  (address_base),
+            .read_valid    (read_valid),
+            .read_first    (read_first),
+            .read_split    (rd_all),
+            .read_base     (pass_base),
             .select_valid  (select_valid),
             .select_first  (select_first),
             .select_last   (select_last),

@@ -373,8 +373,8 @@ module twiddle_gen (
     // ========================================================================
     // Multiplier operands
     // ========================================================================
-    // Registered beside the lane's multipliers, one edge after the operand
-    // register, with cos + sin for the third product
+    // Registered beside the lane's multipliers on the operand register's
+    // edge, with cos + sin for the third product
     always_ff @(posedge clk) begin
         cosine <= quadrant_cosine;
         sine   <= quadrant_sine;
