@@ -114,7 +114,10 @@ set sink_xs [lmap iterm $root_sinks { lindex [pin_centre $iterm] 0 }]
 set spine_low  [tcl::mathfunc::min {*}$sink_xs]
 set spine_high [tcl::mathfunc::max {*}$sink_xs]
 
-set trunk_buffer  sg13g2_buf_8
+# Every trunk stage drives 300 um of wire and one or two buffers, which a
+# buf_4 does within the slew limit. Its stages all switch in every cycle,
+# and a buf_8 takes twice the buf_4's 37 fJ a cycle inside the cell.
+set trunk_buffer  sg13g2_buf_4
 set trunk_spacing [expr {300 * $dbu}]
 set tap_width     [expr {300 * $dbu}]
 set spine_levels  [expr {int(ceil(log(double($spine_high - $spine_low) / $tap_width) / log(2)))}]
@@ -380,16 +383,18 @@ proc clock_buffers {} {
     return $found
 }
 
-# Buffers that drive a register's clock pin, but for the leaves of the
-# units that the clip change adds flops to, which keep their drive
+# Buffers that drive registers or gates and no other buffer, but for the
+# leaves of the units that the clip change adds flops to, which keep their
+# drive. Gate leaves and far-sink buffers above the gates switch in every
+# cycle: in run r23 36 of them were buf_8 beside one to five gates.
 proc leaf_buffers {} {
     set found {}
     foreach inst [clock_buffers] {
         if {[string match trunk_* [$inst getName]]} continue
-        set leaf 0
+        set leaf 1
         foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![clock_gate [$iterm getInst]]} {
-                set leaf 1
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
             }
         }
         if {$leaf && ![keeps_drive $inst]} { lappend found $inst }
@@ -510,7 +515,13 @@ set balance_window 0.1e-9
 set leaf_window    0.25e-9
 set pad_buffer     sg13g2_buf_2
 set pad_driver     sg13g2_buf_8
+set pad_delays     {sg13g2_dlygate4sd3_1 0.60e-9 sg13g2_dlygate4sd2_1 0.31e-9 sg13g2_dlygate4sd1_1 0.23e-9}
 set balance_rounds 3
+
+# A gate whose enable keeps gate_pad_margin (ns) of setup slack beyond its
+# chain's delay takes the chain below it, where it switches only while the
+# gate is open. Its clock then arrives that much earlier than its enable.
+set gate_pad_margin 1.0
 
 proc branch_feed {iterm} {
     set feed $iterm
@@ -586,7 +597,10 @@ set stage_delay [expr {$trunk_delay / $stage_count}]
 set arrivals [register_arrivals]
 set target   [lindex [lsort -real [dict values $arrivals]] [expr {[dict size $arrivals] / 2}]]
 
-# Late branches onto the trunk
+# Late branches onto the trunk. Each takes the point with the shortest run
+# that brings it within balance_window or earlier, since the pads that then
+# delay it cost less than trunk buffers: in run r23, ten runs of up to seven
+# buf_8 stages took 35 trunk buffers, each switching 18 uW in every cycle.
 set trunk_points {}
 foreach net [$block getNets] {
     if {![string match trunk_* [$net getName]]} continue
@@ -605,14 +619,20 @@ dict for {feed registers} [branches_of $arrivals] {
         lassign $place point_x point_y
         set stages [expr {max(1, int(ceil((abs($x - $point_x) + abs($y - $point_y)) / $trunk_spacing)))}]
         set error [expr {$wanted - $point_arrival - $stages * $stage_delay}]
-        if {$error < -$balance_window} { set error [expr {1.0 - $error}] }
-        if {$best eq "" || $error < $best_error} {
-            set best [list $net $point_x $point_y]
-            set best_error $error
+        if {$error < -$balance_window} {
+            set cost [expr {1e6 - $error}]
+        } else {
+            set cost [expr {$stages + $error * 1e3}]
+        }
+        if {$best eq "" || $cost < $best_cost} {
+            set best [list $net $point_x $point_y $stages]
+            set best_cost $cost
         }
     }
     if {$best eq ""} continue
-    lassign $best net point_x point_y
+    lassign $best net point_x point_y stages
+    puts [format "late branch %s/%s: %d registers, %.3f ns late, run of %d from %s" \
+              [[$feed getInst] getName] [[$feed getMTerm] getName] [llength $registers] [expr {$late * 1e9}] $stages [$net getName]]
     set old [$feed getNet]
     set line [trunk_run $net $point_x $point_y $x $y]
     if {$line eq $net} { set line [trunk_stage $net $x $y] }
@@ -669,8 +689,12 @@ puts "late leaves fed from their gate: $redriven"
 # buffer of a chain stands at the middle of its loads and is sized to them
 # at the end of each round: a buf_2 there left 229 ps of clock slew at the
 # typical corner on loads spread over the band (limit 150 ps).
+# Delay cells stand in for runs of buffers: at the typical corner a
+# dlygate4sd3_1 takes 42 fJ a cycle for about 0.38 ns, and the buf_2 pads
+# that it replaces take 20 fJ for 0.08 ns each. pad_delays gives each delay
+# cell's slow-corner delay in a chain.
 proc pad_chain {loads count} {
-    global dbu pad_buffer pad_driver padded
+    global dbu pad_buffer pad_driver pad_delays pad_step padded
     set x 0.0
     set y 0.0
     foreach iterm $loads {
@@ -679,15 +703,26 @@ proc pad_chain {loads count} {
         set y [expr {$y + double($load_y) / $dbu / [llength $loads]}]
     }
     set pins [lmap iterm $loads { pin_of $iterm }]
-    for {set stage 1} {$stage <= $count} {incr stage} {
-        insert_buffer -buffer_cell [expr {$stage == $count ? $pad_driver : $pad_buffer}] -load_pins $pins \
-            -location [list $x $y] -buffer_name clkbuf_pad_$padded
+    set stages [list]
+    set remaining [expr {$count - 1}]
+    foreach {cell delay} $pad_delays {
+        set steps [expr {max(2, int(round($delay / $pad_step)))}]
+        while {$remaining >= $steps} {
+            lappend stages $cell
+            incr remaining -$steps
+        }
+    }
+    for {} {$remaining > 0} {incr remaining -1} { lappend stages $pad_buffer }
+    lappend stages $pad_driver
+    foreach cell $stages {
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name clkbuf_pad_$padded
         incr padded
     }
     lappend ::pad_drivers [[driver_of [[lindex $loads 0] getNet]] getInst]
 }
 
 set padded      0
+set below_gates 0
 set pad_drivers {}
 set pad_step    0.15e-9
 set chains   {}
@@ -708,7 +743,18 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
         set branch_mean [mean [lmap iterm $registers { dict get $arrivals $iterm }]]
         set count [expr {int(($target - $branch_mean) / $pad_step)}]
         if {$branch_mean >= $target - $balance_window || $count < 1} continue
-        dict lappend by_net [list [[$feed getNet] getName] $count] $feed
+        set gate [$feed getInst]
+        if {[clock_gate $gate] &&
+            [get_property [get_pins [$gate getName]/GATE] slack_max] > $count * $pad_step * 1e9 + $gate_pad_margin} {
+            set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set iterm
+            }]
+            pad_chain $loads $count
+            incr below_gates
+        } else {
+            dict lappend by_net [list [[$feed getNet] getName] $count] $feed
+        }
         foreach iterm $registers { dict set shift $iterm [expr {$count * $pad_step}] }
         lappend chains $registers $count $branch_mean
     }
@@ -735,8 +781,8 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
     set pad_drivers {}
     if {![llength $chains]} break
 }
-puts [format "early branches and leaves padded: %d buffers, %.0f ps each, target %.3f ns" \
-          $padded [expr {$pad_step * 1e12}] [expr {$target * 1e9}]]
+puts [format "early branches and leaves padded: %d cells, %.0f ps each, target %.3f ns, %d chains below a gate" \
+          $padded [expr {$pad_step * 1e12}] [expr {$target * 1e9}] $below_gates]
 
 # ============================================================================
 # SRAMs on the tree
