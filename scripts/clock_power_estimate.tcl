@@ -3,10 +3,9 @@
 # ----------------------------------------------------------------------------
 # Run as: DATABASE=4_cts.odb ACTIVITY=activity.tcl openroad -exit -no_init scripts/clock_power_estimate.tcl
 #
-# ACTIVITY is activity/activity.tcl of an earlier sign-off power run. Clock
-# gates keep their synthesis names from build to build, so each gate's
-# output activity in that workload is applied to every cell below the gate,
-# and the clock port's to every cell above the gates. Power is then taken at
+# ACTIVITY is activity/activity.tcl of an earlier sign-off power run. Each
+# gate's output activity in that workload is applied to every cell below the
+# gate, and the clock port's to every cell above the gates. Power is then taken at
 # the typical corner with placement parasitics.
 source flow/settings.tcl
 
@@ -63,6 +62,29 @@ proc clock_output {iterm} {
     return ""
 }
 
+# A gate takes the clock activity of the first register below it that the
+# workload recorded, since synthesis names gates anew when the RTL changes
+# and register names stay. Only a gate without such a register is looked
+# up by its own name.
+set gates_by_name 0
+proc register_clock_activity {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getName] ne $::gate_cell} {
+                set key [string map {\\ {} / .} [$inst getName]].CLK
+                if {[info exists ::so::activity($key)]} { return [lindex $::so::activity($key) 0] }
+            }
+            set output [clock_output $iterm]
+            if {$output ne "" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
+    return ""
+}
+
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -93,8 +115,12 @@ foreach port $clock_ports {
             set out_density $density
             if {[[$inst getMaster] getName] eq $gate_cell} {
                 set key [string map {\\ {} / .} [$inst getName]].GCLK
-                if {![info exists ::so::activity($key)]} { stop "no workload activity for gate [$inst getName]" }
-                set out_density [lindex $::so::activity($key) 0]
+                set out_density [register_clock_activity [$output getNet]]
+                if {$out_density eq "" && [info exists ::so::activity($key)]} {
+                    set out_density [lindex $::so::activity($key) 0]
+                    incr ::gates_by_name
+                }
+                if {$out_density eq ""} { stop "no workload activity for gate [$inst getName] or its registers" }
                 set below 1
             }
             sta::set_power_pin_activity [get_pins [pin_name $output]] $out_density 0.5
@@ -133,4 +159,5 @@ puts "by role, above or below every gate:"
 foreach key [lsort [dict keys $roles]] {
     puts [format "  %-20s %-6s %6d %8.3f mW" {*}$key [dict get $roles $key] [expr {[dict get $role_power $key] * 1e3}]]
 }
+puts "gates whose activity was taken by the gate's own name: $gates_by_name"
 puts [format "clock cell power       %8.3f mW, %.3f mW above every gate" [expr {$total * 1e3}] [expr {$ungated * 1e3}]]
