@@ -497,6 +497,37 @@ puts "sibling leaves merged: $merged"
 estimate_parasitics -placement
 size_report "clock buffers before sizing"
 puts "clock leaf buffers resized: [size_clock_buffers [leaf_buffers]]"
+
+# Inner buffers above the gates switch in every cycle as well. They are set
+# to buf_4 where their loads stay within clock_slew_target, but not smaller:
+# sized down to buf_2 wherever the slew allowed, they shifted the gates below
+# them so unevenly that the pads and hold buffers cost more than they saved
+# (candidate e9 of run r23).
+proc below_gate {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set upper [$driver getInst]
+        if {[clock_gate $upper]} { return 1 }
+        set net [[$upper findITerm A] getNet]
+    }
+    return 0
+}
+
+set leaves [leaf_buffers]
+set halved 0
+foreach inst [clock_buffers] {
+    if {[regexp {^(trunk|sram_clock)_} [$inst getName]] || $inst in $leaves} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8" || [below_gate $inst] || [keeps_drive $inst]} continue
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    if {[worst_load_slew $inst] > $clock_slew_target} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    } else {
+        incr halved
+    }
+}
+puts "inner clock buffers above the gates set to buf_4: $halved"
 size_report "clock buffers after sizing"
 
 # ============================================================================

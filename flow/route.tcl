@@ -156,12 +156,24 @@ estimate_parasitics -global_routing
 # A worse start once slews are repaired points back at placement, so the run
 # stops here and keeps the routed database for inspection. The gate follows
 # the electrical repair, because one unbuffered net read -1.68 ns before it
-# and -1.37 ns after it in a trial of run r10. ROUTE_ANYWAY=1 overrides this
-# gate and the one before detailed routing.
-set route_repair_limit -1.5
-set repaired_wns [setup_wns]
-puts [format "global route after electrical repair: setup WNS slow %.3f ns" $repaired_wns]
-if {!$route_anyway && $repaired_wns < $route_repair_limit} {
+# and -1.37 ns after it in a trial of run r10. It counts the endpoints beyond
+# route_repair_limit rather than the worst one: in run r24 a single xnor2_1
+# net that detours round a macro row read -2.70 ns, and setup repair took it
+# to -0.09 ns in a minute. ROUTE_ANYWAY=1 overrides this gate and the one
+# before detailed routing.
+set route_repair_limit     -1.5
+set route_repair_endpoints 20
+set_case_analysis 0 [get_ports scan_en]
+set repaired_wns [lindex [worst_and_total max slow] 0]
+set repaired_far 0
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $route_repair_limit] {
+    incr repaired_far
+}
+unset_case_analysis [get_ports scan_en]
+puts [format "global route after electrical repair: setup WNS slow %.3f ns, %d endpoints beyond %.1f ns" \
+          $repaired_wns $repaired_far $route_repair_limit]
+if {!$route_anyway && $repaired_far > $route_repair_endpoints} {
     write_db $build_dir/5_1_grt_stopped.odb
     error "setup at global route beyond repair, see $report_dir/route_global_initial.txt"
 }
