@@ -122,10 +122,17 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     }
     repair_design -cap_margin 30 -slew_margin 30
     # Buffer removal is left out: the resizer stopped on signal 11 in its
-    # unbuffer move in round 2 of run r23
+    # unbuffer move in round 2 of run r23. Rebuffering builds each net's tree
+    # from its global route, and in the same round it stopped (RSZ-0074) on a
+    # net whose route reached one of its two loads, also with routes made
+    # afresh. The repair then runs again without rebuffering.
     if {$setup_wns < 0} {
-        repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util -repair_tns $repair_tns \
-            -skip_buffer_removal
+        set setup_options [list -setup -setup_margin $setup_margin -max_utilization $repair_max_util \
+                               -repair_tns $repair_tns -skip_buffer_removal]
+        if {[catch {repair_timing {*}$setup_options} message]} {
+            note "setup repair stopped ($message), again without rebuffering"
+            repair_timing {*}$setup_options -skip_buffering
+        }
     }
     set index 0
     dict for {name slack} $misses {
