@@ -44,46 +44,30 @@ set_case_analysis 0 [get_ports scan_en]
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_after_$corner.spef }
 timing_line "before the last repair"
 
+# SRAM input pins keep a margin, because the reroute after the repair moves
+# their hold by up to 0.1 ns: in run r24 bank 2's A_DIN[30] read -0.100 ns
+# after a reroute that had left it unflagged.
+set macro_hold_margin 0.1
 proc hold_misses {} {
     set misses {}
     foreach corner {slow fast} {
         foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max 0.0] {
+                          -endpoint_path_count 1 -slack_max $::macro_hold_margin] {
             set pin [get_full_name [get_property $path endpoint]]
             set slack [get_property $path slack]
+            set macro_pin 0
+            set pins [get_pins -quiet $pin]
+            if {[llength $pins]} { set macro_pin [[[[sta::sta_to_db_pin $pins] getInst] getMaster] isBlock] }
+            if {$slack >= 0.0 && !$macro_pin} continue
             if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} { dict set misses $pin $slack }
         }
     }
     return $misses
 }
 
-# Drivers within 30% of a capacitance or slew limit are buffered too,
-# because the reroute after this repair changes the wires: run r13 ended
-# with u_control.run_cell_id[7]/Q at 313 fF and scan_out_gate_4/X at 306 fF
-# against 300 in sign-off's extraction, and run r15, with a margin of 15%,
-# with u_control.run_cell_id[6]/Q at 315.8 fF.
-set misses [hold_misses]
-set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
-puts [format "hold misses in functional mode: %d, setup WNS %.3f ns" [dict size $misses] $setup_wns]
 global_route -start_incremental
 set before [snapshot]
-repair_design -cap_margin 30 -slew_margin 30
-if {$setup_wns < 0} {
-    repair_timing -setup -setup_margin 0.05 -max_utilization $repair_max_util -repair_tns $repair_tns
-}
-set index 0
-dict for {name slack} $misses {
-    set pin [get_pins $name]
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    lassign [pin_place $iterm] x y
-    if {[[$inst getMaster] isBlock]} { set y [expr {$y + [channel_offset $inst] / 2}] }
-    # A buf_1 adds about 40 ps at the fast corner, a delay cell several times that
-    set cell [expr {$slack > -0.03 ? "sg13g2_buf_1" : "sg13g2_dlygate4sd1_1"}]
-    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name final_hold_$index
-    puts [format "hold %s %.3f ns: %s" $name $slack $cell]
-    incr index
-}
+
 # A clock buffer that the tree stage sized to its estimated load is sized
 # up again, one step at a time, where a load pin of its net is over the
 # limit after routing. In run r23 a buf_2 balancing pad drove 304 fF at
@@ -142,6 +126,35 @@ dict for {net sinks} $slow_sinks {
     incr clock_index
 }
 
+# The clock changes above come before the repairs, which then see them. In
+# run r24 the 13 buffers sized up after the hold repair moved the sweep's
+# launch earlier, and bank 2's A_ADDR[2] missed hold by 0.110 ns.
+set misses [hold_misses]
+set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+puts [format "hold misses in functional mode: %d, setup WNS %.3f ns" [dict size $misses] $setup_wns]
+
+# Drivers within 30% of a capacitance or slew limit are buffered too,
+# because the reroute after this repair changes the wires: run r13 ended
+# with u_control.run_cell_id[7]/Q at 313 fF and scan_out_gate_4/X at 306 fF
+# against 300 in sign-off's extraction, and run r15, with a margin of 15%,
+# with u_control.run_cell_id[6]/Q at 315.8 fF.
+repair_design -cap_margin 30 -slew_margin 30
+if {$setup_wns < 0} {
+    repair_timing -setup -setup_margin 0.05 -max_utilization $repair_max_util -repair_tns $repair_tns
+}
+set index 0
+dict for {name slack} $misses {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    lassign [pin_place $iterm] x y
+    if {[[$inst getMaster] isBlock]} { set y [expr {$y + [channel_offset $inst] / 2}] }
+    # A buf_1 adds about 40 ps at the fast corner, a delay cell several times that
+    set cell [expr {$slack > -0.03 ? "sg13g2_buf_1" : "sg13g2_dlygate4sd1_1"}]
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name final_hold_$index
+    puts [format "hold %s %.3f ns: %s" $name $slack $cell]
+    incr index
+}
 set changed [llength [changed_insts $before]]
 puts "last repair: $changed cells new or changed"
 if {$changed} {
