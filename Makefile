@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate signoff signoff-base signoff-clip clip-combiner clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate sram-power signoff signoff-base signoff-clip clip-combiner clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -189,6 +189,11 @@ power-report: $(POWER_TABLE) $(POWER_DATABASE)
 ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 clock-estimate: $(BUILD)/4_cts.odb
 	DATABASE=$(BUILD)/4_cts.odb ACTIVITY=$(ACTIVITY) $(OPENROAD) scripts/clock_power_estimate.tcl
+
+# SRAM power of a sign-off run with the enables' joint states, where the
+# sign-off power check weighs them as independent
+sram-power:
+	python3 scripts/sram_power.py $(SIGNOFF_OUT)
 
 # Every result from a clean build folder, the sign-off command with every
 # check (drc included), then the project's own checks: shift through every
