@@ -168,7 +168,8 @@ P3     Removing the balancing pads breaks the spread, hold   high      The pads 
        and gating setup, and shift hops between branches               at the tree stage by spread, hold buffers, setup and the clock    estimates (run r23); ``slack`` and
        need hold cells.                                                power estimate with the workload's gate activity. Sizing the      ``clocks`` of run r23's sign-off run
                                                                        inner levels as well took 729 pads and 865 hold buffers and was
-                                                                       dropped.
+                                                                       dropped; in run r24 buffers inside the gated trees spread the
+                                                                       registers by 0.72 to 0.80 ns and stayed buf_8.
 P4     RTL changes break ``eco/clip.patch`` or the ECO's     medium    The RTL changes (SRAM wrappers, delay lanes) stay out of the      ``make clip`` and the clip sign-off
        ties to named base registers, and the combiner's                four files that the patch touches. The ECO script's fanout trace  run on the new base
        read-add-write path holds the clip's saturation at              stops at scan data inputs, where the new base put a hold buffer
@@ -181,8 +182,8 @@ P5     ``make signoff`` empties the base build folder, so    medium    Release 1
 P6     Without the lane's copy stage, the last profile       low       Accepted. ``SWEEP_CYCLES`` counts reads and stays 73,728, and     the released bench on the RTL
        write and ``done`` come one cycle earlier, and an               the profile is complete when ``done`` rises, as before. An abort  (``abort_window``, ``busy``,
        abort in that cycle finds the sweep finished.                   after ``done`` finds nothing to stop, as after any sweep.         ``workload``)
-P7     The changed lane source changes the mutant draw, and  low       Listed. The enable only blocks cycles in which the accumulators   mutant check of ``signoff`` on the
-       the accumulate enable of lane 1 stuck at 1 survives.            are cleared before their next use: reads run back to back in a    new RTL (29 of 30 killed); no proof
+P7     The changed lane source changes the mutant draw, and  low       Listed. The enable only blocks cycles in which the accumulators   mutant check of run r24's sign-off
+       the accumulate enable of lane 1 stuck at 1 survives.            are cleared before their next use: reads run back to back in a    (survivor 1 of the draw); no proof
                                                                        sweep, ``operand_first`` clears them ahead of every bin, and the  was run
                                                                        sweep clock stops between sweeps. No port sequence can tell.
 =====  ====================================================  ========  ================================================================  =====================================

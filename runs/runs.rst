@@ -61,4 +61,9 @@ r23_low_power        global rte   +0.054       0.000       -0.101      0        
 r23_low_power        finish       -0.006       -           +0.035      0         -      0.982 mm2    series clock buffer on a combiner leaf
 r23_low_power        sign-off     +0.329       0.000       +0.018      0         0      0.982 mm2    OPEN: 23.98 mW goal, record
 r23_low_power        ECO          -0.116       -           +0.040      0         -      0.982 mm2    clip round 1; round 2 crashed
+r24_low_power_2      clock tree   +0.349       0.000       +0.051      -         -      0.973 mm2    quiet tree above the gates, 460 hold
+r24_low_power_2      global rte   +0.065       0.000       +0.002      0         -      0.973 mm2    after repair (-1.051 before)
+r24_low_power_2      finish       +0.048       -           -0.000      0         -      0.973 mm2    third pass; SRAM hold margin
+r24_low_power_2      sign-off     +0.048       0.000       -0.0003     0         0      0.973 mm2    FAIL: hold 0.3 ps, 300.4 fF; 19.41 mW
+r24_low_power_2      ECO          -0.458       -           +0.000      0         -      0.973 mm2    clip round 1; chain trace stopped
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

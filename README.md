@@ -13,20 +13,23 @@ with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 signed off (`SIGNOFF PASS`, base run r17, clip run r21, `signoff run
 --release` on both).
 
-**Release 1.1**, the low-power revision, is **not made**. Its goal is at most
-21.5 mW in the sign-off workload (release 1.0: 26.94 mW) with the same ports,
-pins, pin order and outline. Run r23 (commit `7a76955`) rebuilt the base
-revision with a sized clock tree and reads **23.98 mW**. Its sign-off run
-passed every check but `goals` (power) and `record`, which stand in
-`signoff/pending`, and ended `SIGNOFF OPEN otdoa_rx: 29 passed; open: goals, record`, DRC with the
-kit's extra rules included. The clip revision was built by
-ECO on that base up to its first repair round (setup -0.116 ns on the
-overflow flags); its second round stops in the resizer, and it has no
-sign-off run yet.
+**Release 1.1**, the low-power revision, is **not made**. Its goal is at
+most 21.5 mW in the sign-off workload (release 1.0: 26.94 mW) with the same
+ports, pins, pin order and outline. Run r24 (flow at commit `b048c33`)
+rebuilt the base revision with a quieter clock tree and two RTL changes.
+The sign-off power check reads **19.41 mW**, but it weighs the SRAM
+enables as independent; with the SRAMs counted by enable state (`make
+sram-power`) the base draws **21.77 mW**, 0.27 mW over the goal, which the
+project therefore keeps open. Its sign-off run also missed two items
+narrowly (hold by 0.3 ps on one scan data pin, 300.4 fF against 300 fF on
+one register). The clip revision on this base stopped in its first repair
+round, and no recording `make signoff` or `--release` run has been made.
+Run r23 (commit `7a76955`) was the first attempt (23.98 mW by the check,
+24.42 mW by state).
 
-![routed otdoa_rx](runs/r23_low_power/final.png)
+![routed otdoa_rx](runs/r24_low_power_2/final.png)
 
-*Routed base revision of run r23 (north up): capture banks along the south
+*Routed base revision of run r24 (north up): capture banks along the south
 and north edges, the combiner row high in the east half of the central band,
 the lanes and the combiner logic in the channel below it.* Release 1.0's
 pictures are `runs/r17_clean_signoff/final.png` (base) and
@@ -37,52 +40,56 @@ pictures are `runs/r17_clean_signoff/final.png` (base) and
 Release 1.0's figures come from runs r17 (base) and r21 (clip), each one
 uninterrupted `make signoff-base` or `make signoff-clip` from an empty
 build folder, and their release runs. The low-power figures come from run
-r23 at commit `7a76955` (`runs/r23_low_power/record.rst`): the base's
-stages by `make finish`, `make handoff` and one sign-off run with every
-check; the clip revision's as stated in its column. The block is flat, so
+r24 with the flow at commit `b048c33` (`runs/r24_low_power_2/record.rst`):
+the base's stages by `make finish`, `make handoff` and one sign-off run with
+every check; the clip revision's from its flow log. Run r23's are in its
+record. The block is flat, so
 its timing is its own.
 
-| target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | low-power base, r23 | low-power clip, r23 |
+| target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | low-power base, r24 | low-power clip, r24 |
 |---|---|---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.329 ns | -0.116 ns after round 1 (flow); round 2 stopped |
-| hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | +0.018 ns (slow), +0.035 ns (fast) | +0.040 ns (flow) |
-| port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.425 ns | not run |
-| clock pin slew, typical | 150 ps | 90 ps | 91 ps | 126 ps | not run |
-| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.818 ns slow, 0.323 fast; 4.09 ns mean insertion | not run |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | not run |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.048 ns | -0.458 ns after round 1 (flow); stopped |
+| hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | **-0.3 ps** (fast, one scan data pin), +17.8 ps (slow) | +0.000 ns (flow) |
+| port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.223 ns | not run |
+| clock pin slew, typical | 150 ps | 90 ps | 91 ps | 120 ps | not run |
+| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.734 ns slow, 0.250 fast; 5.94 ns mean insertion | not run |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | **300.4 fF** on one register against 300; the rest met | not run |
 | port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met | met | met | not run |
-| power in the workload (locked goal) | at most 21.5 mW (release 1.1) | 26.94 mW | 27.02 mW | **23.98 mW, open** | not run |
-| static IR drop | 3% per rail | 0.043% | 0.043% | 0.043% | not run |
-| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2 | same | same; `frozen` passes | same by ECO |
+| power in the workload (locked goal) | at most 21.5 mW (release 1.1) | 26.94 mW | 27.02 mW | 19.41 mW by the check; **21.77 mW with the SRAMs by state, open** | not run |
+| static IR drop | 3% per rail | 0.043% | 0.043% | 0.032% | not run |
+| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2 | same | same; `frozen` passes | not run |
 | macros and grid against release 1.0 (own check) | unchanged | - | `compare-base` passes | `compare-start` passes | not run |
-| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | 40 in round 1 (flow's count) |
+| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | not counted (round 1 stopped) |
 | profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | met | 73,728 x 2 | not run |
-| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass (RTL unchanged) | not run |
+| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass; one new equivalent mutant survives (review P7) | not run |
 | equivalence | final = synthesized = RTL | pass | pass | `equiv` and `rtl` pass | not run |
-| crossings | every crossing listed | 10 of 10 | 11 of 11 | 10 of 10 | not run |
-| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,718 s with the kit's extra rules) | not run |
+| crossings | every crossing listed | 10 of 10 | 11 of 11 | pass | not run |
+| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,624 s with the kit's extra rules) | not run |
 | scan, four-state reset | full scan; no unknown control output | pass | pass | shift simulation and four-state simulation pass | not run |
-| release | `signoff run --release` | PASS, 30 checks | PASS, 31 checks | not possible: `SIGNOFF OPEN` on goals and record | - |
+| release | `signoff run --release` | PASS, 30 checks | PASS, 31 checks | not possible: SIGNOFF FAIL on slack, electrical and goals (the last since mended) | - |
 
 The power of the workload splits as follows (sign-off power check, typical
 corner; release 1.0 from run r22's rebuild of `86afd59`, which repeats r17's
 26.94 mW; `make power-report` gives the full table).
 
-| power (mW) | release 1.0 base | low-power base, r23 |
-|---|---|---|
-| clock buffers and gates | 10.40 | 7.46 |
-| flops | 7.34 | 7.26 |
-| data buffers and inverters | 2.00 | 2.04 |
-| other logic | 3.88 | 3.90 |
-| SRAMs | 3.33 | 3.33 |
-| total | 26.94 | 23.98 |
+| power (mW) | release 1.0 base | low-power base, r23 | low-power base, r24 |
+|---|---|---|---|
+| clock buffers and gates | 10.40 | 7.46 | 5.41 |
+| flops | 7.34 | 7.26 | 6.87 |
+| data buffers and inverters | 2.00 | 2.04 | 2.29 |
+| other logic | 3.88 | 3.90 | 3.84 |
+| SRAMs, by the sign-off check | 3.33 | 3.33 | 1.00 |
+| total, by the sign-off check | 26.94 | 23.98 | 19.41 |
+| SRAM clock edges by enable state (`make sram-power`) | - | 3.77 | 3.36 |
+| total with the SRAMs by state | - | 24.42 | 21.77 |
 
 ## Status
 
-The RTL is frozen at commit `bbef463` (two lanes, 60,784 standard cells and
-7,384 flops after synthesis, 12 SRAM macros) and the low-power revision
-changes none of it. An RTL change from here needs a reason from a report, a
-review or a failing test, stated in its commit and in a run record.
+The RTL was frozen at commit `bbef463` for release 1.0. Release 1.1 changes
+it twice, each for a figure of run r23's power report: the SRAM wrappers
+hold `A_REN` low between accesses (`0ade993`), and the delay lanes lose the
+register stage that copied the operand register (`d3e9eab`, 7,274 flops
+against 7,384). Any further RTL change needs such a reason too.
 
 Closed for release 1.0, base revision: specification and interface
 (`doc/`), review table, bit-exact reference model, full RTL, testbench (12
@@ -98,51 +105,59 @@ Done for release 1.1:
 - The sign-off lock now holds the power goal (21.5 mW), the testbench and
   its cases; they are copied unchanged into `signoff/` and `tb/`.
 - Power report of a sign-off run by kind, unit, clock tree level and gate
-  (`make power-report`), with release 1.0's baseline in run r22, and a
-  clock power estimate at the tree stage with the workload's gate activity
-  (`make clock-estimate`), which reads 10.32 mW on release 1.0's final
-  database against sign-off's 10.40 mW.
+  (`make power-report`, release 1.0's baseline in run r22), a clock power
+  estimate at the tree stage with the workload's gate activity (`make
+  clock-estimate`), and the SRAM power by enable state (`make sram-power`).
 - Clock tree (`flow/cts.tcl`): sibling leaves merged up to the fanout
-  limit, leaf buffers and pad drivers sized to 0.18 ns of slew at the slow
-  corner, a buf_8 trunk instead of buf_16; the capture writer, combiner and
-  register file keep their leaves as built for the clip change. The finish
-  stage sizes up a sized clock buffer whose loads are over 200 ps after
-  routing. Clock power 10.40 to 7.46 mW.
-- Repair buffers start at buf_2 (6,025 buf_1 in release 1.0); this cures the
-  weak drivers but saves no power (data buffers 2.00 to 2.04 mW).
+  limit; leaves, gate leaves, far-sink buffers and pad drivers sized to
+  0.18 ns of slew; inner buffers above the gates at buf_4 where the slew
+  allows; late branches fed by one trunk stage; pads below a gate whose
+  enable has slack, and delay cells in pad chains; a buf_4 trunk. The
+  capture writer, combiner and register file keep their leaves as built for
+  the clip change. Clock power 10.40 mW (release 1.0) to 5.41 mW (run r24).
 - Drop-in check: release 1.0's floorplan is committed as
   `signoff/start/otdoa_rx_1.0.def` (written by `scripts/write_start.tcl`);
   `[frozen]` in the base configuration keeps ports, pins, pin order and
-  outline against it and passes in run r23; `make compare-start` compares
-  macros, grid and supply pins with it and passes.
+  outline against it and passes in runs r23 and r24; `make compare-start`
+  compares macros, grid and supply pins with it.
 - Base mutant survivor 104 has a proof (`make mutant-proof`, review table
-  W7), as clip mutant 13 has.
+  W7), as clip mutant 13 has. The lane change brings one new equivalent
+  survivor, listed without proof (review table P7).
+- The clip ECO's second repair round runs again without rebuffering when
+  rebuffering stops on a global route (RSZ-0074); on run r23's round-1
+  clip database it then ended at setup +0.046 ns, hold +0.048 ns, extracted.
 
 Open:
 
-- **Power**: 23.98 mW against 21.5 mW on the base (`otdoa_rx:goals:power_mw`
-  pending). 4.2 to 4.5 mW of the clock power is still in the cells above
-  every gate (trunk 1.60 mW, tap trees, pads, gates), which switch in every
-  cycle, and the lanes' 1,474 flops under `u_sweep`'s gate draw 4.7 mW while
-  a sweep runs. The tree stage candidates are in run r23's record; moving
-  balancing pads below their gate (candidate e8) saves about 0.3 mW more in
-  the estimate and is not built. The goal needs a cheaper trunk and tap
-  trees or finer gating in the lanes; only one attempt has been built, so
-  the goal is not given up.
-- **Record**: `runs/signoff.csv` still holds release 1.0's figures; the
-  record rows stay pending until one clean `make signoff
-  SIGNOFF_FLAGS=--record` of the final revision.
-- **Clip revision on the low-power base**: the ECO stage and repair round 1
-  ran (`make clip`, setup -0.116 ns on 5 endpoints, the overflow flags;
-  release 1.0's round 1 read -0.088 ns). Round 2 stopped on signal 11 in the
-  resizer's buffer removal; `flow/clip_last.tcl` now leaves buffer removal
-  out, and a second round tried by hand on round 1's database then stopped
-  with RSZ-0074 (no global-route tree for a net beside the ECO's cells),
-  whose cause was not found. The clip revision's
-  hand-off views, sign-off run, power figure and own checks were not run
-  (`otdoa_rx_clip:goals:power_mw` keeps release 1.0's figure).
-- `make signoff` as one command has not run on the low-power revision, and
-  `signoff run --release` cannot pass while the power rows are open.
+- **Power**: the sign-off power check reads 19.41 mW for run r24's base,
+  within 21.5 mW, but it weighs the SRAMs' clock energy by the product of
+  their enables' duty cycles, as if they were independent, and so reads the
+  three combiner banks at 49 uW each where their reads come to 640 uW at
+  the Liberty's energy. Counted by enable state (`make sram-power`), the
+  base draws **21.77 mW** and misses the goal by 0.27 mW (run r23: 24.42 mW
+  by state, 23.98 mW by the check). The sign-off command refuses a pending
+  row under a goal that passes, so the miss stands in `signoff/pending` as
+  the project's own row `sram_power`. What is left: 5.4 mW of
+  clock trees (2.8 mW above every gate), 6.9 mW of flops, of which the
+  lanes' multiply-accumulate pipeline is the largest part, and 3.4 mW of
+  SRAM reads and writes by state.
+- **Run r24's sign-off misses** two items narrowly: hold at the fast corner
+  by 0.3 ps on `u_bank_mux.south_data[50]/SCD`, and 300.4 fF on
+  `u_equalizer.u_descrambler.product[7]/Q` against 300 fF. Both appeared in
+  the finish stage's reroute of every signal net; they stand in
+  `signoff/pending`.
+- **Clip revision on the low-power base**: on run r24's base the ECO stage
+  read -0.705 ns extracted and repair round 1 -0.458 ns; the round then
+  stopped in its scan chain trace (`chain 1 does not end at
+  scan_out_gate_1`), whose cause was not found. Round 2, the hand-off views,
+  the sign-off run, the power figure and the own checks of the clip
+  revision were not run (`otdoa_rx_clip:goals:power_mw` keeps release 1.0's
+  figure).
+- **Record and release**: `runs/signoff.csv` still holds release 1.0's
+  figures; the record rows stay pending until one clean `make signoff
+  SIGNOFF_FLAGS=--record`. `make signoff` as one command has not run on the
+  low-power revision, and `signoff run --release` cannot pass while rows
+  are open.
 - The ECO puts new cells beside their connections, not in the reserved
   rooms, and uses no spare gate (run r16 lost 1.27 ns of setup in the
   rooms); the rooms and spares were not moved in this revision.
@@ -150,14 +165,16 @@ Open:
   sign-off configuration, which takes benches of the top only.
 - The ECO count: the flow's report counts every new cell but fill
   (release 1.0: 286 added); the sign-off frozen check read 270 added, 20
-  moved and 28 resized on the same database. On run r23's round-1 clip database, 16 of the 283 new cells are
-  antenna diodes, the same as the difference between 286 and 270; the
-  frozen check was not run there, so this reading is not confirmed.
+  moved and 28 resized on the same database. On run r23's round-1 clip
+  database, 16 of the 283 new cells are antenna diodes, the same as the
+  difference between 286 and 270; the frozen check was not run there, so
+  this reading is not confirmed.
 
-Known weaknesses: release 1.0's base hold margin was +9 ps at the fast
-corner; run r23 reads +18 ps at the slow corner and +35 ps at the fast
-one, with one endpoint in each mode within 20 ps; the weaknesses of the algorithm and the tests
-are listed in the review table, section 4.
+Known weaknesses: hold margins are thin. Release 1.0's base read +9 ps at
+the fast corner, run r23 +18 ps, and run r24's finish stage ends at -0.000
+ns on its own extraction, because its reroute of every signal net moves
+SRAM input hold by up to 0.19 ns. The weaknesses of the algorithm and the
+tests are listed in the review table, section 4.
 
 ## Use
 
@@ -165,9 +182,10 @@ The test command is `bash .ci/run`. It runs the model tests, the four-state
 simulation, the proofs of the surviving mutants (`make mutant-proof`), the sign-off command's function checks (`signoff run signoff/otdoa_rx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement
 with its checks (`make ci`), `signoff run --early` on the placed database and
-the floorplan check. It takes about 17 minutes, and passed at commit `3cf0dd5`
-from a fresh clone with an empty HOME (8 of 8 steps; that clone lay outside
-the workspace, so `lock` was not applicable there), as it did at `86afd59`.
+the floorplan check. It takes about 17 minutes, and passed at commit `6c46590` (the last code
+change of run r24) from a fresh clone with an empty HOME (8 of 8 steps;
+that clone lay outside the workspace, so `lock` was not applicable there),
+as it did at `3cf0dd5` and `86afd59`.
 
 | command | does |
 |---|---|
@@ -181,6 +199,7 @@ the workspace, so `lock` was not applicable there), as it did at `86afd59`.
 | `make clip-clock-report` | the same for the clip revision, with its constraints |
 | `make mutant-proof` | SymbiYosys proofs that clip mutant 13 and base mutant 104 change no output after a reset, each with a change that must fail |
 | `make power-report` | power of a sign-off run's workload by kind, unit, clock tree level and gate (`POWER_TABLE`, `POWER_DATABASE` point elsewhere) |
+| `make sram-power` | SRAM clock energy of a sign-off run by enable state, beside the sign-off check's figure |
 | `make clock-estimate` | clock tree power of `4_cts.odb` with the gate activity of an earlier sign-off workload (`ACTIVITY=.../activity/activity.tcl`) |
 | `make compare-start` | macros, grid and supply pins of the final database against release 1.0's floorplan (`signoff/start/otdoa_rx_1.0.def`) |
 | `make eco-room` | free sites, spare gates and clock leaf fanout kept for the clip change |
