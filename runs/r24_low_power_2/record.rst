@@ -211,10 +211,17 @@ wire length (m)              4.315        4.403       4.351
     Error: clip_last.tcl, 223 chain 1 does not end at scan_out_gate_1
 
 Round 1's repair left setup at -0.458 ns, and its scan chain trace then
-stopped on chain 1. That chain ends at
-``u_sweep.gen_lane[1].u_lane.u_twiddle.sum[4]``, which repair made an
-sdfrbpq_2, through the buf_16 ``wire33697`` to ``scan_out_gate_1``, as in
-the base; where the trace lost the chain was not found. The ``make
+stopped on chain 1. Traced again on round 1's database, the chain ends
+after 922 flops at ``u_combiner.result_word[25]``, whose Q now drives only
+the ECO's inverter ``eco_clip_23``. In the base that Q drove the hold cell
+``hold34322`` (dlygate4sd3_1), which fed both the next flop's scan data
+input (``u_sweep.gen_lane[1].u_lane.sum_high_high[17]/SCD``) and a data
+load (``_092913_/B_N``). The ECO moved the whole cell behind the
+saturation logic as a data load, so the scan link now passes through the
+clip logic: the trace was right to stop. The ECO script must keep the scan
+data pins of such a shared hold cell on the register's own output before it
+moves the cell, and the repair rounds must then mend shift-mode hold on
+that link; neither was done. The ``make
 clip-handoff`` that followed started round 1 again and was stopped, and its
 log overwrote round 1's, so only the lines above remain. Round 2 did not
 run. On run r23's round-1 clip database the changed round 2 ran by hand to

@@ -149,10 +149,13 @@ Open:
 - **Clip revision on the low-power base**: on run r24's base the ECO stage
   read -0.705 ns extracted and repair round 1 -0.458 ns; the round then
   stopped in its scan chain trace (`chain 1 does not end at
-  scan_out_gate_1`), whose cause was not found. Round 2, the hand-off views,
-  the sign-off run, the power figure and the own checks of the clip
-  revision were not run (`otdoa_rx_clip:goals:power_mw` keeps release 1.0's
-  figure).
+  scan_out_gate_1`). The cause: a hold cell of the new base fed both the
+  scan data input after `u_combiner.result_word[25]` and a data load, and
+  the ECO moved it behind the saturation logic with the data loads, which
+  breaks the scan link. `flow/clip_eco.tcl` must keep such scan pins on the
+  register's output; this is not done. Round 2, the hand-off views, the
+  sign-off run, the power figure and the own checks of the clip revision
+  were not run (`otdoa_rx_clip:goals:power_mw` keeps release 1.0's figure).
 - **Record and release**: `runs/signoff.csv` still holds release 1.0's
   figures; the record rows stay pending until one clean `make signoff
   SIGNOFF_FLAGS=--record`. `make signoff` as one command has not run on the
