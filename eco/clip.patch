@@ -237,7 +237,7 @@ diff -ruN a/rtl/capture_writer.sv b/rtl/capture_writer.sv
 diff -ruN a/rtl/occasion_combiner.sv b/rtl/occasion_combiner.sv
 --- a/rtl/occasion_combiner.sv
 +++ b/rtl/occasion_combiner.sv
-@@ -127,6 +127,8 @@
+@@ -142,6 +142,8 @@
      logic [2:0]  result_bank;
      logic [7:0]  result_address;
      logic [47:0] result_word;
@@ -246,7 +246,7 @@ diff -ruN a/rtl/occasion_combiner.sv b/rtl/occasion_combiner.sv
  
      logic        write_back;
  
-@@ -268,7 +270,7 @@
+@@ -283,7 +285,7 @@
              end
          end
          if (forward_result) begin
@@ -255,7 +255,7 @@ diff -ruN a/rtl/occasion_combiner.sv b/rtl/occasion_combiner.sv
          end
          if (forward_last_write) begin
              stored_word = stored_word | last_write_word;
-@@ -304,7 +306,7 @@
+@@ -319,7 +321,7 @@
          if (write_back) begin
              last_write_bank    <= result_bank;
              last_write_address <= result_address;
@@ -264,7 +264,7 @@ diff -ruN a/rtl/occasion_combiner.sv b/rtl/occasion_combiner.sv
          end
      end
  
-@@ -314,23 +316,46 @@
+@@ -329,23 +331,46 @@
      logic [23:0] sum_i;
      logic [23:0] sum_q;
  
@@ -292,7 +292,7 @@ diff -ruN a/rtl/occasion_combiner.sv b/rtl/occasion_combiner.sv
 +        saturated = overflow ? {~sum[23], {23{sum[23]}}} : sum;
 +    endfunction
 +
-     always_ff @(posedge gated_clk) begin
+     always_ff @(posedge combine_clk) begin
          if (operand_valid) begin
              result_address <= operand_address;
              if (operand_correlate) begin
@@ -314,7 +314,7 @@ diff -ruN a/rtl/occasion_combiner.sv b/rtl/occasion_combiner.sv
      // ========================================================================
      // Bank ports
      // ========================================================================
-@@ -352,7 +377,7 @@
+@@ -367,7 +392,7 @@
          end
      end
  
