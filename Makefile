@@ -127,8 +127,19 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
 	@grep -E '^(before|after|ECO)' $(LOGS)/5_3_eco.log
 
+# Each later pass reads the pass before and its extraction, and stops the
+# loop when it finds nothing to repair
+FINISH_PASSES := 3
 $(BUILD)/6_final.gds: $(STAMPS)/finish
+	rm -f $(BUILD)/reports/finish_pass_*.txt
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)
+	@for pass in $$(seq 2 $(FINISH_PASSES)); do \
+	    [ "$$(cat $(BUILD)/reports/finish_pass_$$((pass - 1)).txt)" != 0 ] || break; \
+	    echo "finish pass $$pass"; \
+	    FINISH_PASS=$$pass $(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish_$$pass.log 2>&1 \
+	        || { tail -20 $(LOGS)/6_finish_$$pass.log; exit 1; }; \
+	done
+	@grep -h "last repair" $(LOGS)/6_finish*.log
 
 # The finish stage writes the database beside the GDS, and scan stitching
 # the chain report, so the clip revision can start from an empty folder

@@ -12,7 +12,11 @@ define_corners slow fast
 foreach corner {slow fast} {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
 }
-read_db $build_dir/5_3_eco.odb
+# Pass 1 starts from the ECO stage, a later pass (FINISH_PASS) from the
+# pass before it and that pass's extraction
+set pass 1
+if {[info exists ::env(FINISH_PASS)]} { set pass $::env(FINISH_PASS) }
+read_db [expr {$pass == 1 ? "$build_dir/5_3_eco.odb" : "$build_dir/6_final.odb"}]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -41,13 +45,20 @@ source flow/pin_limits.tcl
 # extract_parasitics drops the router's patches (16,687 Metal2 minimum-area
 # markers in run r13), so nothing is extracted before the database is written.
 set_case_analysis 0 [get_ports scan_en]
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_after_$corner.spef }
-timing_line "before the last repair"
+set spef_name [expr {$pass == 1 ? "eco_after" : "finish_after"}]
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/${spef_name}_$corner.spef }
+timing_line "before the last repair, pass $pass"
 
 # SRAM input pins keep a margin, because the reroute after the repair moves
 # their hold by up to 0.1 ns: in run r24 bank 2's A_DIN[30] read -0.100 ns
 # after a reroute that had left it unflagged.
-set macro_hold_margin 0.1
+# A later pass repairs only what its reroute moved close to a limit: in
+# run r24 the reroute left a scan data pin at -0.3 ps and a register
+# output at 300.4 fF.
+set macro_hold_margin [expr {$pass == 1 ? 0.1 : 0.05}]
+set hold_margin       [expr {$pass == 1 ? 0.0 : 0.005}]
+set limit_margin      [expr {$pass == 1 ? 30 : 10}]
+set prefix            [expr {$pass == 1 ? "final" : "final${pass}"}]
 proc hold_misses {} {
     set misses {}
     foreach corner {slow fast} {
@@ -58,13 +69,14 @@ proc hold_misses {} {
             set macro_pin 0
             set pins [get_pins -quiet $pin]
             if {[llength $pins]} { set macro_pin [[[[sta::sta_to_db_pin $pins] getInst] getMaster] isBlock] }
-            if {$slack >= 0.0 && !$macro_pin} continue
+            if {$slack >= $::hold_margin && !$macro_pin} continue
             if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} { dict set misses $pin $slack }
         }
     }
     return $misses
 }
 
+if {$pass > 1} { remove_fillers }
 global_route -start_incremental
 set before [snapshot]
 
@@ -121,7 +133,7 @@ dict for {net sinks} $slow_sinks {
     set location [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
     set pins [lmap sink $sinks { get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName] }]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-        -buffer_name final_clock_buffer_$clock_index
+        -buffer_name ${prefix}_clock_buffer_$clock_index
     puts "clock net [$net getName]: [llength $sinks] slow sinks buffered at $location"
     incr clock_index
 }
@@ -138,7 +150,7 @@ puts [format "hold misses in functional mode: %d, setup WNS %.3f ns" [dict size 
 # with u_control.run_cell_id[7]/Q at 313 fF and scan_out_gate_4/X at 306 fF
 # against 300 in sign-off's extraction, and run r15, with a margin of 15%,
 # with u_control.run_cell_id[6]/Q at 315.8 fF.
-repair_design -cap_margin 30 -slew_margin 30
+repair_design -cap_margin $limit_margin -slew_margin $limit_margin
 if {$setup_wns < 0} {
     repair_timing -setup -setup_margin 0.05 -max_utilization $repair_max_util -repair_tns $repair_tns
 }
@@ -151,18 +163,24 @@ dict for {name slack} $misses {
     if {[[$inst getMaster] isBlock]} { set y [expr {$y + [channel_offset $inst] / 2}] }
     # A buf_1 adds about 40 ps at the fast corner, a delay cell several times that
     set cell [expr {$slack > -0.03 ? "sg13g2_buf_1" : "sg13g2_dlygate4sd1_1"}]
-    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name final_hold_$index
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name ${prefix}_hold_$index
     puts [format "hold %s %.3f ns: %s" $name $slack $cell]
     incr index
 }
 set changed [llength [changed_insts $before]]
-puts "last repair: $changed cells new or changed"
+puts "last repair, pass $pass: $changed cells new or changed"
+set marker [open $report_dir/finish_pass_$pass.txt w]
+puts $marker $changed
+close $marker
 if {$changed} {
     legalize_changed $before
     global_route -end_incremental
     reroute_signal_nets finish
     source flow/antenna_diodes.tcl
-    incr changed [add_antenna_diodes finish]
+    incr changed [add_antenna_diodes [expr {$pass == 1 ? "finish" : "finish$pass"}]]
+} elseif {$pass > 1} {
+    # Nothing to repair: the pass before stands as written
+    exit
 } else {
     global_route -end_incremental
 }
@@ -233,5 +251,5 @@ exec klayout -zz \
 if {$changed} {
     set_case_analysis 0 [get_ports scan_en]
     extract_corners finish_after
-    timing_line "after the last repair"
+    timing_line "after the last repair, pass $pass"
 }
