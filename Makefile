@@ -342,8 +342,8 @@ clip-combiner: clip-rtl
 
 # Equivalence proofs of the mutants that the mutant checks leave alive (clip:
 # u_writer.u_clip_ack_receiver.delayed inverted; base: the IDLE match of
-# hop_equalizer's sequence case stuck at 1 for hop), each with a change that
-# must fail beside it
+# hop_equalizer's sequence case stuck at 1 for hop, and the combiner's inner
+# clock gate open), each with a change that must fail beside it
 .PHONY: mutant-proof
 mutant-proof:
 	python3 scripts/mutant_proof.py build/mutant_proof

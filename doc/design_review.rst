@@ -170,10 +170,13 @@ P3     Removing the balancing pads breaks the spread, hold   high      The pads 
                                                                        inner levels as well took 729 pads and 865 hold buffers and was
                                                                        dropped; in run r24 buffers inside the gated trees spread the
                                                                        registers by 0.72 to 0.80 ns and stayed buf_8.
-P4     RTL changes break ``eco/clip.patch`` or the ECO's     medium    The RTL changes (SRAM wrappers, delay lanes) stay out of the      ``make clip`` and the clip sign-off
-       ties to named base registers, and the combiner's                four files that the patch touches. The ECO script's fanout trace  run on the new base
-       read-add-write path holds the clip's saturation at              stops at scan data inputs, where the new base put a hold buffer
-       +0.076 ns.                                                      on the result register's chain link.
+P4     RTL changes break ``eco/clip.patch`` or the ECO's     medium    The SRAM wrapper and delay lane changes stay out of the four      ``make clip`` and the clip sign-off
+       ties to named base registers, and the combiner's                files that the patch touches. The combiner's inner clock gate     run on the new base; the clip bench,
+       read-add-write path holds the clip's saturation at              (P8) is in one of them, so the patch was rebased in the same      coverage and mutants on the rebased
+       +0.076 ns.                                                      commit, and it applies with no fuzz. The ECO's ties name the      patch
+                                                                       same registers. The ECO script's fanout trace stops at scan data
+                                                                       inputs, where the new base put a hold buffer on the result
+                                                                       register's chain link.
 P5     ``make signoff`` empties the base build folder, so    medium    Release 1.0's floorplan is committed as a DEF written by          ``frozen`` of run r23's sign-off run;
        no release 1.0 database exists to compare the new               ``scripts/write_start.tcl``. The base configuration's             ``make compare-start``, seen to fail
        base with.                                                      ``[frozen]`` keeps ports, pins, pin order and outline against     on a macro moved one site
@@ -186,4 +189,12 @@ P7     The changed lane source changes the mutant draw, and  low       Listed. T
        the accumulate enable of lane 1 stuck at 1 survives.            are cleared before their next use: reads run back to back in a    (survivor 1 of the draw); no proof
                                                                        sweep, ``operand_first`` clears them ahead of every bin, and the  was run
                                                                        sweep clock stops between sweeps. No port sequence can tell.
+P8     The combiner's inner clock gate stops a register      medium    The banks, ``read_pending`` and ``bank_rd_data`` stay on the      the released bench on the RTL;
+       that the sweep's reads need, or one whose next                  outer gate. The inner gate's enable lacks only ``sweep_rd_en``    ``make mutant-proof``
+       value differs from its own while the sweep reads,               and ``read_pending``. In those cycles the combiner is idle (its   (``combine_gate_open`` passes,
+       and its enable stuck at 1 survives the mutant draw.             assertion), and every inner register would load its own value,    ``combine_wake_no_idle`` fails);
+                                                                       but for the four product registers after a reset in the middle    coverage and mutants on the RTL
+                                                                       of a correlation. Those are added only once a correlate has
+                                                                       loaded them again. The proof compares every output and every
+                                                                       bank input with the one-gate combiner, the banks cut out.
 =====  ====================================================  ========  ================================================================  =====================================

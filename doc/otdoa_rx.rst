@@ -357,7 +357,10 @@ the demodulator's FFT window.
 ---------
 
 Every unit is a module of its own, one per file, and has a clock gate on its
-idle state. The units are listed below in data-flow order.
+idle state. The combiner has two: the outer one clocks the banks and their
+read registers and is also open while the sweep reads, and the inner one
+clocks the read-add-write and correlation registers only while the combiner
+itself works. The units are listed below in data-flow order.
 
 ======================  ========================  ===============================================================
 unit                    module                    function

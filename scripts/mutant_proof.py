@@ -127,7 +127,8 @@ EQUALIZER_CHANGES = {
 
 
 def slang_read(files, tops):
-    # The RTL's own assertions check the capture bank's timing, which is free here
+    # The RTL's own assertions check the capture bank's timing and the
+    # combiner's callers, which are free here
     names = " ".join(path.name for path in files)
     top_options = " ".join(f"--top {top}" for top in tops)
     return f"read_slang --ignore-assertions {top_options} {names}"
@@ -160,6 +161,60 @@ def equalizer_checks():
                   "opt_clean",
                   "setundef -zero -init"]
         yield name, expected, files, written, script, "abc scorr -q; pdr"
+
+
+# ============================================================================
+# Base revision: inner clock gate of the occasion combiner
+# ============================================================================
+# Survivor "u_combiner.u_combine_gate's enable stuck at 1", which is the
+# combiner with one clock gate. The inner gate is closed while the outer one
+# is open only while the combiner is idle and the sweep reads, and then the
+# registers behind it would load their own values. The four products are
+# the exception: a reset in flight can leave them nonzero, and only the
+# single gate clears them in a sweep. The sums never add them before the
+# next correlate reloads them.
+#
+# tests/formal/combiner_gate_proof.sv compares the RTL with the changed copy,
+# outputs and bank inputs, with the banks cut out (sram_256x48_cut). The
+# mutant must pass (combine_gate_open). An inner enable without !idle stops
+# the request pipeline in flight and must fail (combine_wake_no_idle).
+#
+# scorr runs to its end here. With -q it stops after three rounds, because
+# the miter output is not constant by induction alone, and PDR then gives no
+# verdict within the time-out.
+COMBINER = RTL / "occasion_combiner.sv"
+BANK_PORTS = ("gated_clk", "bank_enable", "bank_write", "bank_address", "write_word")
+
+COMBINER_CHANGES = {
+    "combine_gate_open": (
+        [(".enable      (combine_wake),", ".enable      (1'b1),")],
+        "PASS"),
+    "combine_wake_no_idle": (
+        [("abort | combine_busy;", "abort | clear_done;")],
+        "FAIL"),
+}
+
+
+def combiner_checks():
+    harness = FORMAL / "combiner_gate_proof.sv"
+    stub = FORMAL / "sram_256x48_cut.sv"
+    units = [CELL, RTL / "clock_gate.sv", stub]
+    files = [harness, *units]
+    copies = ("occasion_combiner_ref", "occasion_combiner_mut")
+    for name, (edits, expected) in COMBINER_CHANGES.items():
+        written = {
+            "occasion_combiner_ref.sv": module_copy(COMBINER, "occasion_combiner", copies[0], []),
+            "occasion_combiner_mut.sv": module_copy(COMBINER, "occasion_combiner", copies[1], edits),
+        }
+        exposed = " ".join(f"{copy}/w:{port}" for copy in copies for port in BANK_PORTS)
+        script = [slang_read([*units, *(pathlib.Path(n) for n in written)], copies),
+                  " ".join(["expose -input", *(f"{copy}/w:macro_data" for copy in copies)]),
+                  f"expose {exposed}",
+                  f"read -formal -sv {harness.name}",
+                  "prep -top combiner_gate_proof",
+                  "opt_clean",
+                  "setundef -zero -init"]
+        yield name, expected, files, written, script, "abc scorr; pdr"
 
 
 # ============================================================================
@@ -223,7 +278,7 @@ def main():
 
     start = time.monotonic()
     failures = 0
-    for check in [*receiver_checks(), *equalizer_checks()]:
+    for check in [*receiver_checks(), *equalizer_checks(), *combiner_checks()]:
         failures += not run_check(build, *check)
 
     seconds = time.monotonic() - start

@@ -200,7 +200,7 @@ as it did at `3cf0dd5` and `86afd59`.
 | `make xstate` | four-state Icarus simulation: no control output unknown after reset |
 | `make clock-report` | clock arrival spread per domain and utilization of the final database |
 | `make clip-clock-report` | the same for the clip revision, with its constraints |
-| `make mutant-proof` | SymbiYosys proofs that clip mutant 13 and base mutant 104 change no output after a reset, each with a change that must fail |
+| `make mutant-proof` | SymbiYosys proofs that clip mutant 13, base mutant 104 (the hop equalizer's start match) and the combiner's inner clock gate held open change no output after a reset, each with a change that must fail |
 | `make power-report` | power of a sign-off run's workload by kind, unit, clock tree level and gate (`POWER_TABLE`, `POWER_DATABASE` point elsewhere) |
 | `make sram-power` | SRAM clock energy of a sign-off run by enable state, beside the sign-off check's figure |
 | `make clock-estimate` | clock tree power of `4_cts.odb` with the gate activity of an earlier sign-off workload (`ACTIVITY=.../activity/activity.tcl`) |
