@@ -362,9 +362,29 @@ foreach inst $new_cells { dict set is_new $inst 1 }
 # ----------------------------------------------------------------------------
 # Output pins
 # ----------------------------------------------------------------------------
+# Scan data inputs and the chain ends' scan_out gates
+proc is_scan_pin {iterm} {
+    set pin [[$iterm getMTerm] getName]
+    expr {$pin eq "SCD" || ($pin eq "A" && [string match scan_out_gate_* [[$iterm getInst] getName]])}
+}
+# Scan pins reached from a net through buffers and delay cells
+proc scan_pins_of {net} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        if {[is_scan_pin $load]} {
+            lappend found "[$inst getName]/[[$load getMTerm] getName]"
+        } elseif {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+            lappend found {*}[scan_pins_of [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
 # Endpoints of a cell's fanout, through combinational cells, as register
-# names without their bit and macro pins. Scan data inputs are no endpoint,
-# since a hold buffer on a chain link can lie on the result register's Q.
+# names without their bit and macro pins. Scan pins are no endpoint, since a
+# hold buffer on a chain link can lie on the result register's Q.
 proc endpoints {inst} {
     set found [dict create]
     set seen [dict create]
@@ -374,7 +394,7 @@ proc endpoints {inst} {
         foreach iterm [$current getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             foreach load [[$iterm getNet] getITerms] {
-                if {$load eq $iterm || [[$load getMTerm] getName] eq "SCD"} continue
+                if {$load eq $iterm || [is_scan_pin $load]} continue
                 set next [$load getInst]
                 if {[is_register $next] || [[$next getMaster] isBlock]
                     || [string match *lgcp* [[$next getMaster] getName]]} {
@@ -393,8 +413,12 @@ proc endpoints {inst} {
 # The change order gives the limited sum to the forward into the stored
 # word, the last-write copy and the bank write data. The correlation factor
 # taken from the low half of the result register keeps the register itself.
+# A buffer or hold cell that also feeds a scan pin counts as mixed: the
+# chain link must stay on the register's own output, or the shift path
+# runs through the limiting logic (run r24, hold34322 after
+# u_combiner.result_word[25]).
 proc classify_load {load bit} {
-    if {[[$load getMTerm] getName] eq "SCD"} { return keep }
+    if {[is_scan_pin $load]} { return keep }
     set inst [$load getInst]
     if {[is_register $inst]} {
         set ends [list [regsub {\\\[[0-9]+\\\]$} [$inst getName] {}]]
@@ -402,7 +426,8 @@ proc classify_load {load bit} {
         set ends [endpoints $inst]
     }
     if {![llength $ends]} { return keep }
-    if {$bit >= 24} { return move }
+    set scan_shared [expr {[is_buffer $inst] && [llength [scan_pins_of [[$inst findITerm X] getNet]]]}]
+    if {$bit >= 24} { return [expr {$scan_shared ? "mixed" : "move"}] }
     set keep 0
     set move 0
     foreach end $ends {
@@ -416,12 +441,14 @@ proc classify_load {load bit} {
         }
     }
     if {$keep && $move} { return mixed }
-    expr {$keep || !$move ? "keep" : "move"}
+    if {$keep || !$move} { return keep }
+    expr {$scan_shared ? "mixed" : "move"}
 }
 
 # A cell whose fanout needs both the register and the limited sum is copied:
 # the copy reads the sum where the cell reads the register, and takes the
-# loads that want the sum
+# loads that want the sum. The cell itself keeps its scan pins, so the
+# chain's order and its hold cells in shift mode stay as in the base.
 set split_copies 0
 proc split_loads {old new bit} {
     set moved 0
@@ -456,6 +483,7 @@ proc split_loads {old new bit} {
 }
 
 set rewired 0
+set scan_kept 0
 dict for {port info} $ports {
     if {[dict get $info direction] ne "output"} continue
     foreach bit [dict get $info bits] spec [dict get $outputs $port] {
@@ -468,15 +496,21 @@ dict for {port info} $ports {
             loads {
                 set register [lindex $spec 1]
                 regexp {\[([0-9]+)\]$} $register -> index
+                set scan_before [lsort [scan_pins_of [pin_net $register Q]]]
                 set moved [split_loads [pin_net $register Q] $net $index]
                 if {$moved == 0} { error "no load of $register takes the limited sum" }
+                if {[lsort [scan_pins_of [pin_net $register Q]]] ne $scan_before} {
+                    error "scan pins after $register moved off its output: $scan_before"
+                }
                 incr rewired $moved
+                incr scan_kept [llength $scan_before]
             }
             drive { }
         }
     }
 }
-note "base pins moved onto ECO outputs: $rewired, buffers copied for split fanouts: $split_copies"
+note "base pins moved onto ECO outputs: $rewired, buffers copied for split fanouts: $split_copies,\
+      scan pins kept on their registers: $scan_kept"
 
 # ============================================================================
 # 3. Spare gates
@@ -812,7 +846,7 @@ foreach pin $link_pins {
     set worst 1.0
     foreach corner {slow fast} {
         foreach path [find_timing_paths -path_delay min -scenes $corner -to $pin] {
-            set worst [expr {min($worst, [get_property $path slack] * 1e9)}]
+            set worst [expr {min($worst, [get_property $path slack])}]
         }
     }
     if {$worst >= 0.05} continue

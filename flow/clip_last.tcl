@@ -116,7 +116,7 @@ if {$setup_wns < 0 || $hold_wns < 0} {
         foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
                           -endpoint_path_count 1 -slack_max 0.0] {
             set pin [get_full_name [get_property $path endpoint]]
-            set slack [expr {[get_property $path slack] * 1e9}]
+            set slack [expr {[get_property $path slack]}]
             if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} { dict set misses $pin $slack }
         }
     }
@@ -139,7 +139,7 @@ if {$setup_wns < 0 || $hold_wns < 0} {
         set pin [get_pins $name]
         set setup 10.0
         foreach path [find_timing_paths -path_delay max -scenes slow -to $pin] {
-            set setup [expr {min($setup, [get_property $path slack] * 1e9)}]
+            set setup [expr {min($setup, [get_property $path slack])}]
         }
         set cell [hold_cell $slack $setup]
         if {$cell eq ""} {
