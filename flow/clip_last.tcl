@@ -105,21 +105,31 @@ proc hold_cell {hold setup} {
 # Round 1 repaired setup to +0.043 ns on its estimates, which read -0.088 ns
 # once extracted (run r18): round 2 keeps a larger margin.
 set setup_margin [expr {$round == 1 ? 0.1 : 0.2}]
+# Paths from input ports keep 0.1 ns of hold, because this session, with
+# both corners loaded, puts clk_core's mean arrival 0.1 ns later at the
+# fast corner than sign-off does, one corner a session: run r25's base read
+# +0.057 ns here and -0.025 ns in sign-off on scan_in[2] to a scan data
+# input. Such a miss counts as its slack less the margin.
+set port_hold_margin 0.1
+set misses [dict create]
+foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $port_hold_margin] {
+        set pin [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
+            set slack [expr {$slack - $port_hold_margin}]
+        }
+        if {$slack >= 0.0} continue
+        if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} { dict set misses $pin $slack }
+    }
+}
 set repaired 0
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$setup_wns < 0 || [dict size $misses]} {
     set repaired 1
     remove_fillers
     global_route -start_incremental
     set before_last [snapshot]
-    set misses [dict create]
-    foreach corner {slow fast} {
-        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max 0.0] {
-            set pin [get_full_name [get_property $path endpoint]]
-            set slack [expr {[get_property $path slack]}]
-            if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} { dict set misses $pin $slack }
-        }
-    }
     repair_design -cap_margin 30 -slew_margin 30
     # Buffer removal is left out: the resizer stopped on signal 11 in its
     # unbuffer move in round 2 of run r23. Rebuffering builds each net's tree

@@ -59,17 +59,26 @@ set macro_hold_margin [expr {$pass == 1 ? 0.1 : 0.05}]
 set hold_margin       [expr {$pass == 1 ? 0.0 : 0.005}]
 set limit_margin      [expr {$pass == 1 ? 30 : 10}]
 set prefix            [expr {$pass == 1 ? "final" : "final${pass}"}]
+# Paths from input ports keep 0.1 ns, because this session, with both
+# corners loaded, puts clk_core's mean arrival 0.1 ns later at the fast
+# corner than sign-off does, one corner a session: in run r25 scan_in[2] to
+# a scan data input read +0.057 ns here and -0.025 ns in sign-off. Such a
+# miss counts as its slack less the margin.
+set port_hold_margin 0.1
 proc hold_misses {} {
     set misses {}
     foreach corner {slow fast} {
         foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max $::macro_hold_margin] {
+                          -endpoint_path_count 1 -slack_max [expr {max($::macro_hold_margin, $::port_hold_margin)}]] {
             set pin [get_full_name [get_property $path endpoint]]
             set slack [get_property $path slack]
+            if {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
+                set slack [expr {$slack - $::port_hold_margin}]
+            }
             set macro_pin 0
             set pins [get_pins -quiet $pin]
             if {[llength $pins]} { set macro_pin [[[[sta::sta_to_db_pin $pins] getInst] getMaster] isBlock] }
-            if {$slack >= $::hold_margin && !$macro_pin} continue
+            if {$slack >= ($macro_pin ? $::macro_hold_margin : $::hold_margin)} continue
             if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} { dict set misses $pin $slack }
         }
     }
