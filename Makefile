@@ -295,10 +295,10 @@ $(CLIP_STAMPS)/last: flow/clip_last.tcl flow/stream.tcl flow/antenna_diodes.tcl 
                      $(CLIP)/6_1_eco.odb $(BUILD)/reports/scan_chains.txt $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-# Its last repair on extracted parasitics, two rounds in sessions of their
+# Its last repair on extracted parasitics, three rounds in sessions of their
 # own, files and GDS
 $(CLIP)/6_final.gds: $(CLIP_STAMPS)/last
-	for round in 1 2; do \
+	for round in 1 2 3; do \
 	    ROUND=$$round BUILD_DIR=$(CLIP) BASE_DIR=$(BUILD) $(OPENROAD) flow/clip_last.tcl \
 	        > $(CLIP)/logs/6_2_clip_last_$$round.log 2>&1 || { tail -20 $(CLIP)/logs/6_2_clip_last_$$round.log; exit 1; }; \
 	done

@@ -2,10 +2,10 @@
 # clip_last.tcl : last repair of the clip ECO on extracted parasitics
 # ----------------------------------------------------------------------------
 # Run with BUILD_DIR set to the ECO revision's folder, BASE_DIR to the
-# base's and ROUND to 1 or 2, each round in a session of its own. Round 1
+# base's and ROUND to 1, 2 or 3, each round in a session of its own. Round 1
 # reads the routed ECO database 6_1_eco.odb and its extracted parasitics
-# (clip_after_CORNER.spef), round 2 round 1's 6_final.odb and
-# clip_last_1_CORNER.spef; both read the base's cells as they were read
+# (clip_after_CORNER.spef), a later round the round before's 6_final.odb and
+# clip_last_N_CORNER.spef; each reads the base's cells as they were read
 # (6_1_base_cells.txt, from flow/clip_eco.tcl). Where the extracted timing
 # misses, the round repairs, routes again and extracts; then it writes the
 # revision's 6_final.odb, .def, .v, .sdc and .gds, traces the scan chains
@@ -24,7 +24,7 @@ foreach corner {slow fast} {
 }
 set round 1
 if {[info exists ::env(ROUND)]} { set round $::env(ROUND) }
-if {$round ni {1 2}} { error "ROUND must be 1 or 2" }
+if {$round ni {1 2 3}} { error "ROUND must be 1, 2 or 3" }
 read_db [expr {$round == 1 ? "$build_dir/6_1_eco.odb" : "$build_dir/6_final.odb"}]
 
 set block [ord::get_db_block]
@@ -78,7 +78,7 @@ set_case_analysis 0 [get_ports scan_en]
 proc read_extracted {name} {
     foreach corner {slow fast} { read_spef -corner $corner $::build_dir/${name}_$corner.spef }
 }
-read_extracted [expr {$round == 1 ? "clip_after" : "clip_last_1"}]
+read_extracted [expr {$round == 1 ? "clip_after" : "clip_last_[expr {$round - 1}]"}]
 timing_line "ECO, extracted"
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e9}]
@@ -139,6 +139,32 @@ if {$setup_wns < 0 || [dict size $misses]} {
     if {$setup_wns < 0} {
         set setup_options [list -setup -setup_margin $setup_margin -max_utilization $repair_max_util \
                                -repair_tns $repair_tns -skip_buffer_removal]
+        # A driver on a failing path whose output slews over 0.6 ns gets a
+        # buf_4 beside it for all its loads. In run r25 an o21ai_1 and an
+        # a221oi_1 of the stored-word select drove 98 and 44 fF of wire at
+        # 1.47 and 0.87 ns, and rebuffering stopped on global routes
+        # (RSZ-0074, RSZ-0075) with the path at -0.068 ns after round 2.
+        set slow_index 0
+        foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0.0 \
+                          -group_path_count 50 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.6} continue
+                set iterm [sta::sta_to_db_pin $pin]
+                if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+                set loads {}
+                foreach load [[$iterm getNet] getITerms] {
+                    if {$load ne $iterm} { lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] }
+                }
+                if {![llength $loads]} continue
+                lassign [pin_place $iterm] x y
+                insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
+                    -buffer_name clip_slow_${round}_$slow_index
+                note [format "slow driver %s %.3f ns: sg13g2_buf_4 for %d loads" [get_full_name $pin] \
+                          [get_property $pin slew_max] [llength $loads]]
+                incr slow_index
+            }
+        }
         if {[catch {repair_timing {*}$setup_options} message]} {
             note "setup repair stopped ($message), again without rebuffering"
             repair_timing {*}$setup_options -skip_buffering
