@@ -105,11 +105,10 @@ proc hold_cell {hold setup} {
 # Round 1 repaired setup to +0.043 ns on its estimates, which read -0.088 ns
 # once extracted (run r18): round 2 keeps a larger margin.
 set setup_margin [expr {$round == 1 ? 0.1 : 0.2}]
-# Paths from input ports keep 0.1 ns of hold, because this session, with
-# both corners loaded, puts clk_core's mean arrival 0.1 ns later at the
-# fast corner than sign-off does, one corner a session: run r25's base read
-# +0.057 ns here and -0.025 ns in sign-off on scan_in[2] to a scan data
-# input. Such a miss counts as its slack less the margin.
+# Paths from input ports keep 0.1 ns of hold, because their input delay
+# counts from a reference register that differs from sign-off's: run r25's
+# base read +0.057 ns in the flow and -0.025 ns in sign-off on scan_in[2]
+# to a scan data input. Such a miss counts as its slack less the margin.
 set port_hold_margin 0.1
 set misses [dict create]
 foreach corner {slow fast} {

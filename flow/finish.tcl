@@ -59,11 +59,12 @@ set macro_hold_margin [expr {$pass == 1 ? 0.1 : 0.05}]
 set hold_margin       [expr {$pass == 1 ? 0.0 : 0.005}]
 set limit_margin      [expr {$pass == 1 ? 30 : 10}]
 set prefix            [expr {$pass == 1 ? "final" : "final${pass}"}]
-# Paths from input ports keep 0.1 ns, because this session, with both
-# corners loaded, puts clk_core's mean arrival 0.1 ns later at the fast
-# corner than sign-off does, one corner a session: in run r25 scan_in[2] to
-# a scan data input read +0.057 ns here and -0.025 ns in sign-off. Such a
-# miss counts as its slack less the margin.
+# Paths from input ports keep 0.1 ns, because their input delay counts from
+# a reference register that differs from sign-off's: in run r25 this stage
+# took gen_capture_bank[7].u_bank.rd_data[0] (2.087 ns at the fast corner)
+# and sign-off's report u_combiner.partial_a[2][14] (2.005 ns), and
+# scan_in[2] to a scan data input read +0.057 ns here and -0.025 ns there.
+# Such a miss counts as its slack less the margin.
 set port_hold_margin 0.1
 proc hold_misses {} {
     set misses {}
