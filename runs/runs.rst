@@ -66,4 +66,9 @@ r24_low_power_2      global rte   +0.065       0.000       +0.002      0        
 r24_low_power_2      finish       +0.048       -           -0.000      0         -      0.973 mm2    third pass; SRAM hold margin
 r24_low_power_2      sign-off     +0.048       0.000       -0.0003     0         0      0.973 mm2    FAIL: hold 0.3 ps, 300.4 fF; 19.41 mW
 r24_low_power_2      ECO          -0.458       -           +0.000      0         -      0.973 mm2    clip round 1; chain trace stopped
+r25_low_power_3      clock tree   +0.309       0.000       +0.016      -         -      0.973 mm2    combiner gate split; 220 hold
+r25_low_power_3      finish       +0.186       -           +0.019      0         -      0.973 mm2    three passes on own extraction
+r25_low_power_3      sign-off     +0.186       0.000       -0.025      0         0      0.973 mm2    FAIL: port hold 25 ps; 19.03 mW
+r25_low_power_3      ECO          -0.115       -           +0.003      0         -      0.973 mm2    clip round 3; 21.46 mW by state
+r25_low_power_3      sign-off     -0.115       -0.115      +0.003      0         -      0.973 mm2    clip, no drc: FAIL setup; 19.10 mW
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

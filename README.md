@@ -15,21 +15,21 @@ signed off (`SIGNOFF PASS`, base run r17, clip run r21, `signoff run
 
 **Release 1.1**, the low-power revision, is **not made**. Its goal is at
 most 21.5 mW in the sign-off workload (release 1.0: 26.94 mW) with the same
-ports, pins, pin order and outline. Run r24 (flow at commit `b048c33`)
-rebuilt the base revision with a quieter clock tree and two RTL changes.
-The sign-off power check reads **19.41 mW**, but it weighs the SRAM
-enables as independent; with the SRAMs counted by enable state (`make
-sram-power`) the base draws **21.77 mW**, 0.27 mW over the goal, which the
-project therefore keeps open. Its sign-off run also missed two items
-narrowly (hold by 0.3 ps on one scan data pin, 300.4 fF against 300 fF on
-one register). The clip revision on this base stopped in its first repair
-round, and no recording `make signoff` or `--release` run has been made.
-Run r23 (commit `7a76955`) was the first attempt (23.98 mW by the check,
-24.42 mW by state).
+ports, pins, pin order and outline. Run r25, the third attempt (RTL at
+commit `8e20137`, flow at `f182325`), meets the goal on both revisions by
+both counts: the base reads **19.03 mW** in the sign-off power check and
+**21.39 mW** with the SRAMs counted by enable state (`make sram-power`),
+the clip revision **19.10 mW** and **21.46 mW**. Neither revision is signed
+off: the base misses hold by 25 ps on one port path (`scan_in[2]` to a scan
+data input), and the clip revision misses setup by 0.115 ns on the
+combiner's read-add-write path, where the clip's saturation lands. The
+clip's DRC was not run. No recording `make signoff` or `--release` run has
+been made. Runs r23 and r24 were the first two attempts (24.42 and
+21.77 mW by state).
 
-![routed otdoa_rx](runs/r24_low_power_2/final.png)
+![routed otdoa_rx](runs/r25_low_power_3/final.png)
 
-*Routed base revision of run r24 (north up): capture banks along the south
+*Routed base revision of run r25 (north up): capture banks along the south
 and north edges, the combiner row high in the east half of the central band,
 the lanes and the combiner logic in the channel below it.* Release 1.0's
 pictures are `runs/r17_clean_signoff/final.png` (base) and
@@ -40,56 +40,61 @@ pictures are `runs/r17_clean_signoff/final.png` (base) and
 Release 1.0's figures come from runs r17 (base) and r21 (clip), each one
 uninterrupted `make signoff-base` or `make signoff-clip` from an empty
 build folder, and their release runs. The low-power figures come from run
-r24 with the flow at commit `b048c33` (`runs/r24_low_power_2/record.rst`):
-the base's stages by `make finish`, `make handoff` and one sign-off run with
-every check; the clip revision's from its flow log. Run r23's are in its
-record. The block is flat, so
-its timing is its own.
+r25 (`runs/r25_low_power_3/record.rst`): the base's stages by `make
+finish` (its passes 2 and 3 by hand with the same commands), one `make
+signoff-base` whose own checks partly ran by hand, and the clip revision by
+`make clip`, its third round by hand, and one sign-off run with every check
+but `drc`. Runs r23 and r24 are in their records. The block is flat, so its
+timing is its own.
 
-| target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | low-power base, r24 | low-power clip, r24 |
+| target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | low-power base, r25 | low-power clip, r25 |
 |---|---|---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.048 ns | -0.458 ns after round 1 (flow); stopped |
-| hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | **-0.3 ps** (fast, one scan data pin), +17.8 ps (slow) | +0.000 ns (flow) |
-| port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.223 ns | not run |
-| clock pin slew, typical | 150 ps | 90 ps | 91 ps | 120 ps | not run |
-| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.734 ns slow, 0.250 fast; 5.94 ns mean insertion | not run |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | **300.4 fF** on one register against 300; the rest met | not run |
-| port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met | met | met | not run |
-| power in the workload (locked goal) | at most 21.5 mW (release 1.1) | 26.94 mW | 27.02 mW | 19.41 mW by the check; **21.77 mW with the SRAMs by state, open** | not run |
-| static IR drop | 3% per rail | 0.043% | 0.043% | 0.032% | not run |
-| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2 | same | same; `frozen` passes | not run |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.186 ns | **-0.115 ns** (one path, open) |
+| hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | **-0.025 ns** fast, -0.017 typical, -0.006 slow (one port path, open) | +0.003 ns |
+| port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.287 ns | worst 0.309 ns |
+| clock pin slew, typical | 150 ps | 90 ps | 91 ps | 122 ps | 148.5 ps |
+| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.822 ns slow, 0.249 fast; 5.77 ns mean insertion | 0.778 ns slow, 0.249 fast |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | met |
+| port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met | met | met | met |
+| power in the workload (locked goal) | at most 21.5 mW (release 1.1) | 26.94 mW | 27.02 mW | 19.03 mW by the check, 21.39 mW with the SRAMs by state | 19.10 mW, 21.46 mW by state |
+| static IR drop | 3% per rail | 0.043% | 0.043% | 0.033% | 0.033% |
+| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2 | same | same; `frozen` passes | same; `frozen` passes against the base |
 | macros and grid against release 1.0 (own check) | unchanged | - | `compare-base` passes | `compare-start` passes | not run |
-| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | not counted (round 1 stopped) |
-| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | met | 73,728 x 2 | not run |
-| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass; one new equivalent mutant survives (review P7) | not run |
-| equivalence | final = synthesized = RTL | pass | pass | `equiv` and `rtl` pass | not run |
-| crossings | every crossing listed | 10 of 10 | 11 of 11 | pass | not run |
-| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,624 s with the kit's extra rules) | not run |
-| scan, four-state reset | full scan; no unknown control output | pass | pass | shift simulation and four-state simulation pass | not run |
-| release | `signoff run --release` | PASS, 30 checks | PASS, 31 checks | not possible: SIGNOFF FAIL on slack, electrical and goals (the last since mended) | - |
+| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | 64 (43 resized, 21 moved) |
+| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | met | 73,728 x 2 | 73,728 x 2 |
+| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass | pass |
+| equivalence | final = synthesized = RTL | pass | pass | `equiv` and `rtl` pass | `equiv` and `rtl` pass |
+| crossings | every crossing listed | 10 of 10 | 11 of 11 | 10 of 10 | 11 of 11 |
+| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 3,927 s with the kit's extra rules) | routing, antenna and LVS pass; **DRC not run** |
+| scan, four-state reset | full scan; no unknown control output | pass | pass | shift simulation and four-state simulation pass | shift simulation passes; four-state not run |
+| release | `signoff run --release` | PASS, 30 checks | PASS, 31 checks | not possible: SIGNOFF FAIL on slack (and on a stale pending row, since removed) | not possible: SIGNOFF FAIL on slack |
 
 The power of the workload splits as follows (sign-off power check, typical
 corner; release 1.0 from run r22's rebuild of `86afd59`, which repeats r17's
 26.94 mW; `make power-report` gives the full table).
 
-| power (mW) | release 1.0 base | low-power base, r23 | low-power base, r24 |
-|---|---|---|---|
-| clock buffers and gates | 10.40 | 7.46 | 5.41 |
-| flops | 7.34 | 7.26 | 6.87 |
-| data buffers and inverters | 2.00 | 2.04 | 2.29 |
-| other logic | 3.88 | 3.90 | 3.84 |
-| SRAMs, by the sign-off check | 3.33 | 3.33 | 1.00 |
-| total, by the sign-off check | 26.94 | 23.98 | 19.41 |
-| SRAM clock edges by enable state (`make sram-power`) | - | 3.77 | 3.36 |
-| total with the SRAMs by state | - | 24.42 | 21.77 |
+| power (mW) | release 1.0 base | low-power base, r24 | low-power base, r25 | low-power clip, r25 |
+|---|---|---|---|---|
+| clock buffers and gates | 10.40 | 5.41 | 5.37 | 5.40 |
+| flops | 7.34 | 6.87 | 6.51 | 6.54 |
+| data buffers and inverters | 2.00 | 2.29 | 2.22 | 2.23 |
+| other logic | 3.88 | 3.84 | 3.93 | 3.93 |
+| SRAMs, by the sign-off check | 3.33 | 1.00 | 1.00 | 1.00 |
+| total, by the sign-off check | 26.94 | 19.41 | 19.03 | 19.10 |
+| SRAM clock edges by enable state (`make sram-power`) | - | 3.36 | 3.36 | 3.36 |
+| total with the SRAMs by state | - | 21.77 | 21.39 | 21.46 |
 
 ## Status
 
 The RTL was frozen at commit `bbef463` for release 1.0. Release 1.1 changes
-it twice, each for a figure of run r23's power report: the SRAM wrappers
-hold `A_REN` low between accesses (`0ade993`), and the delay lanes lose the
-register stage that copied the operand register (`d3e9eab`, 7,274 flops
-against 7,384). Any further RTL change needs such a reason too.
+it three times, each for a figure of a power report: the SRAM wrappers hold
+`A_REN` low between accesses (`0ade993`, run r23), the delay lanes lose the
+register stage that copied the operand register (`d3e9eab`, run r23, 7,274
+flops against 7,384), and the combiner's registers other than the banks'
+read path move behind an inner clock gate that stays shut while the sweep
+reads (`8e20137`, run r24: 203 registers and 0.451 mW of tree clocked 42.6%
+of the workload, 39.8% of it for the sweep). Any further RTL change needs
+such a reason too.
 
 Closed for release 1.0, base revision: specification and interface
 (`doc/`), review table, bit-exact reference model, full RTL, testbench (12
@@ -114,70 +119,68 @@ Done for release 1.1:
   allows; late branches fed by one trunk stage; pads below a gate whose
   enable has slack, and delay cells in pad chains; a buf_4 trunk. The
   capture writer, combiner and register file keep their leaves as built for
-  the clip change. Clock power 10.40 mW (release 1.0) to 5.41 mW (run r24).
+  the clip change. Clock power 10.40 mW (release 1.0) to 5.37 mW (run r25).
 - Drop-in check: release 1.0's floorplan is committed as
   `signoff/start/otdoa_rx_1.0.def` (written by `scripts/write_start.tcl`);
   `[frozen]` in the base configuration keeps ports, pins, pin order and
-  outline against it and passes in runs r23 and r24; `make compare-start`
+  outline against it and passes in runs r23 to r25; `make compare-start`
   compares macros, grid and supply pins with it.
-- Base mutant survivor 104 has a proof (`make mutant-proof`, review table
-  W7), as clip mutant 13 has. The lane change brings one new equivalent
-  survivor, listed without proof (review table P7).
-- The clip ECO's second repair round runs again without rebuffering when
-  rebuffering stops on a global route (RSZ-0074); on run r23's round-1
-  clip database it then ended at setup +0.046 ns, hold +0.048 ns, extracted.
+- Proofs of the surviving and expected mutants (`make mutant-proof`): base
+  mutant 104 (review table W7, drawn as 103 in run r25) and clip mutant 13,
+  as before, and the combiner's inner clock gate held open (review table
+  P8). The lane change brings one equivalent survivor, listed without
+  proof (review table P7).
+- The finish stage runs up to three passes, each on the pass before and its
+  own extraction, which mended run r24's two misses. Port paths keep 0.1 ns
+  of hold there and in the clip's last rounds, committed after run r25's
+  base was built.
+- The clip ECO keeps scan pins on their registers, which mends run r24's
+  broken chain, and its last repair has a third round that buffers slow
+  drivers on failing paths.
+- The ECO count: the flow counts every new cell but fill, the frozen check
+  leaves antenna diodes out. On run r25's clip revision the flow's 323
+  added cells are the frozen check's 300 plus 23 antenna diodes, which
+  reconciles release 1.0's 286 against 270.
 
 Open:
 
-- **Power**: the sign-off power check reads 19.41 mW for run r24's base,
-  within 21.5 mW, but it weighs the SRAMs' clock energy by the product of
-  their enables' duty cycles, as if they were independent, and so reads the
-  three combiner banks at 49 uW each where their reads come to 640 uW at
-  the Liberty's energy. Counted by enable state (`make sram-power`), the
-  base draws **21.77 mW** and misses the goal by 0.27 mW (run r23: 24.42 mW
-  by state, 23.98 mW by the check). The sign-off command refuses a pending
-  row under a goal that passes, so the miss stands in `signoff/pending` as
-  the project's own row `sram_power`. What is left: 5.4 mW of
-  clock trees (2.8 mW above every gate), 6.9 mW of flops, of which the
-  lanes' multiply-accumulate pipeline is the largest part, and 3.4 mW of
-  SRAM reads and writes by state.
-- **Run r24's sign-off misses** two items narrowly: hold at the fast corner
-  by 0.3 ps on `u_bank_mux.south_data[50]/SCD`, and 300.4 fF on
-  `u_equalizer.u_descrambler.product[7]/Q` against 300 fF. Both appeared in
-  the finish stage's reroute of every signal net; they stand in
-  `signoff/pending`.
-- **Clip revision on the low-power base**: on run r24's base the ECO stage
-  read -0.705 ns extracted and repair round 1 -0.458 ns; the round then
-  stopped in its scan chain trace (`chain 1 does not end at
-  scan_out_gate_1`). The cause: a hold cell of the new base fed both the
-  scan data input after `u_combiner.result_word[25]` and a data load, and
-  the ECO moved it behind the saturation logic with the data loads, which
-  breaks the scan link. `flow/clip_eco.tcl` must keep such scan pins on the
-  register's output; this is not done. Round 2, the hand-off views, the
-  sign-off run, the power figure and the own checks of the clip revision
-  were not run (`otdoa_rx_clip:goals:power_mw` keeps release 1.0's figure).
+- **Base hold**: one port path misses hold at every corner, by 25 ps at the
+  fast corner (`scan_in[2]` to `u_equalizer.u_rotate.point[4][6]/SCD`,
+  pending). The finish stage read +0.057 ns there, because its input delay
+  counted from another reference register than the sign-off report's. The
+  0.1 ns port margin now in the finish stage takes that pin and three
+  others on a copy of run r25's database, but that copy was not signed off.
+- **Clip setup**: the clip revision misses setup by 0.115 ns from
+  `u_combiner.select_bank[0]` to `result_overflow[1]` (pending). The
+  saturation lands on the read-add-write path, whose stored-word select
+  drives long wires with single-drive cells. Round 3 buffered the three
+  slow drivers of round 2's paths, and its reroute put a fourth on the
+  path. The clip's DRC, hand-off views, four-state simulation,
+  `compare-base` and combiner unit bench were not run.
+- **Power margin**: the clip revision is within the goal by 0.04 mW with
+  the SRAMs counted by state. The sign-off check weighs each SRAM clock
+  condition by the product of the enables' duty cycles, as if they were
+  independent, and reads the combiner banks at 49 uW each where their
+  reads come to 640 uW at the Liberty's energy; the project counts them by
+  state. The clock tree of each build varies: run r25's came out 0.17 mW
+  above the gates heavier than run r24's.
 - **Record and release**: `runs/signoff.csv` still holds release 1.0's
   figures; the record rows stay pending until one clean `make signoff
   SIGNOFF_FLAGS=--record`. `make signoff` as one command has not run on the
   low-power revision, and `signoff run --release` cannot pass while rows
   are open.
 - The ECO puts new cells beside their connections, not in the reserved
-  rooms, and uses no spare gate (run r16 lost 1.27 ns of setup in the
-  rooms); the rooms and spares were not moved in this revision.
+  rooms (29 of 229 in a room in run r25), and uses no spare gate; the rooms
+  and spares were not moved in this revision.
 - The combiner unit bench (`eco/tb`) cannot be an extra bench of the
   sign-off configuration, which takes benches of the top only.
-- The ECO count: the flow's report counts every new cell but fill
-  (release 1.0: 286 added); the sign-off frozen check read 270 added, 20
-  moved and 28 resized on the same database. On run r23's round-1 clip
-  database, 16 of the 283 new cells are antenna diodes, the same as the
-  difference between 286 and 270; the frozen check was not run there, so
-  this reading is not confirmed.
 
 Known weaknesses: hold margins are thin. Release 1.0's base read +9 ps at
-the fast corner, run r23 +18 ps, and run r24's finish stage ends at -0.000
-ns on its own extraction, because its reroute of every signal net moves
-SRAM input hold by up to 0.19 ns. The weaknesses of the algorithm and the
-tests are listed in the review table, section 4.
+the fast corner, run r24 -0.3 ps and run r25 -25 ps on a port path. The
+finish stage's reroute of every signal net moves SRAM input hold by up to
+0.19 ns, and its view of port paths differs from sign-off's by 0.08 ns. The
+weaknesses of the algorithm and the tests are listed in the review table,
+section 4.
 
 ## Use
 
@@ -185,10 +188,10 @@ The test command is `bash .ci/run`. It runs the model tests, the four-state
 simulation, the proofs of the surviving mutants (`make mutant-proof`), the sign-off command's function checks (`signoff run signoff/otdoa_rx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement
 with its checks (`make ci`), `signoff run --early` on the placed database and
-the floorplan check. It takes about 17 minutes, and passed at commit `6c46590` (the last code
-change of run r24) from a fresh clone with an empty HOME (8 of 8 steps;
+the floorplan check. It takes about 17 minutes, and passed at commit `19e1d0f` (the last code
+change of run r25) from a fresh clone with an empty HOME (8 of 8 steps;
 that clone lay outside the workspace, so `lock` was not applicable there),
-as it did at `3cf0dd5` and `86afd59`.
+as it did at `6c46590`, `3cf0dd5` and `86afd59`.
 
 | command | does |
 |---|---|
