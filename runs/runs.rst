@@ -71,4 +71,5 @@ r25_low_power_3      finish       +0.186       -           +0.019      0        
 r25_low_power_3      sign-off     +0.186       0.000       -0.025      0         0      0.973 mm2    FAIL: port hold 25 ps; 19.03 mW
 r25_low_power_3      ECO          -0.115       -           +0.003      0         -      0.973 mm2    clip round 3; 21.46 mW by state
 r25_low_power_3      sign-off     -0.115       -0.115      +0.003      0         -      0.973 mm2    clip, no drc: FAIL setup; 19.10 mW
+r25_low_power_3      ECO          -0.217       -           +0.004      0         -      0.973 mm2    clip round 4 trial; not kept
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

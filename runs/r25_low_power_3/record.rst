@@ -184,7 +184,16 @@ saturation's overflow registers; rebuffering stopped on global routes
 (RSZ-0074, RSZ-0075). Round 3 put a buf_4 beside each of those drivers, and
 its estimate read +0.138 ns, but after its reroute another driver of the
 same select (``_080332_``, a21oi_2 into 129 fF at 0.85 ns) lay on the path
-to ``result_overflow[1]``, at -0.115 ns extracted. No fourth round was run.
+to ``result_overflow[1]``, at -0.115 ns extracted.
+
+A fourth round, run by hand with the round limit raised for the trial,
+buffered that driver too (estimate +0.146 ns), and read -0.217 ns
+extracted: after its reroute a fifth cell of the select (``_080311_``,
+a21oi_1 into 110 fF at 1.41 ns) lay on the path. Every round reroutes every
+signal net, and the long wires of the stored-word select move from bit to
+bit. The trial change was not kept, and the database was put back to round
+3's, which is the one signed off below. Buffering every long-wire driver
+of the select in the ECO stage, before the rounds, was not tried.
 
 The clip sign-off ran every check but ``drc`` (8 threads, 1,069 s), which
 was left out for time:

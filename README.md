@@ -155,7 +155,8 @@ Open:
   saturation lands on the read-add-write path, whose stored-word select
   drives long wires with single-drive cells. Round 3 buffered the three
   slow drivers of round 2's paths, and its reroute put a fourth on the
-  path. The clip's DRC, hand-off views, four-state simulation,
+  path; a fourth round, tried by hand and not kept, read -0.217 ns with a
+  fifth. The clip's DRC, hand-off views, four-state simulation,
   `compare-base` and combiner unit bench were not run.
 - **Power margin**: the clip revision is within the goal by 0.04 mW with
   the SRAMs counted by state. The sign-off check weighs each SRAM clock
