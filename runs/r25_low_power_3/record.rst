@@ -211,6 +211,8 @@ was left out for time:
     not run: drc, rebuilt, levels, faults, record
 
 Hold is +0.003 ns, clock pin slew 148.5 ps against 150, port skew 0.309 ns.
+``drc`` then ran alone on the same database (``--only drc``, 8 threads):
+``PASS  drc          3 of 3 items passed, 4245 s``, with the kit's extra rules.
 ``make clip-flush`` passed (SCAN FLUSH PASS), and ``make clip-clock-report``
 (clk_core spread 0.778 ns slow, 0.249 ns fast). The clip's hand-off views,
 four-state simulation, ``compare-base`` and combiner unit bench were not
@@ -236,7 +238,7 @@ counts agree; this reconciles release 1.0's 286 against 270.
 - The base misses hold on one port path by 25 ps (pending row). The flow
   fix is committed but was not built.
 - The clip revision misses setup by 0.115 ns on the read-add-write path
-  (pending row), and its DRC, hand-off views, four-state simulation,
+  (pending row), and its hand-off views, four-state simulation,
   ``compare-base`` and combiner unit bench were not run.
 - The power goal is met on both revisions by both counts, the clip by
   0.04 mW when the SRAMs are counted by state. The sign-off check's SRAM

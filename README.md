@@ -23,7 +23,7 @@ the clip revision **19.10 mW** and **21.46 mW**. Neither revision is signed
 off: the base misses hold by 25 ps on one port path (`scan_in[2]` to a scan
 data input), and the clip revision misses setup by 0.115 ns on the
 combiner's read-add-write path, where the clip's saturation lands. The
-clip's DRC was not run. No recording `make signoff` or `--release` run has
+clip's DRC ran on its own afterwards and passed. No recording `make signoff` or `--release` run has
 been made. Runs r23 and r24 were the first two attempts (24.42 and
 21.77 mW by state).
 
@@ -43,8 +43,8 @@ build folder, and their release runs. The low-power figures come from run
 r25 (`runs/r25_low_power_3/record.rst`): the base's stages by `make
 finish` (its passes 2 and 3 by hand with the same commands), one `make
 signoff-base` whose own checks partly ran by hand, and the clip revision by
-`make clip`, its third round by hand, and one sign-off run with every check
-but `drc`. Runs r23 and r24 are in their records. The block is flat, so its
+`make clip`, its third round by hand, one sign-off run with every check
+but `drc`, and `drc` alone. Runs r23 and r24 are in their records. The block is flat, so its
 timing is its own.
 
 | target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | low-power base, r25 | low-power clip, r25 |
@@ -65,7 +65,7 @@ timing is its own.
 | function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass | pass |
 | equivalence | final = synthesized = RTL | pass | pass | `equiv` and `rtl` pass | `equiv` and `rtl` pass |
 | crossings | every crossing listed | 10 of 10 | 11 of 11 | 10 of 10 | 11 of 11 |
-| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 3,927 s with the kit's extra rules) | routing, antenna and LVS pass; **DRC not run** |
+| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 3,927 s with the kit's extra rules) | pass (DRC run alone, 4,245 s) |
 | scan, four-state reset | full scan; no unknown control output | pass | pass | shift simulation and four-state simulation pass | shift simulation passes; four-state not run |
 | release | `signoff run --release` | PASS, 30 checks | PASS, 31 checks | not possible: SIGNOFF FAIL on slack (and on a stale pending row, since removed) | not possible: SIGNOFF FAIL on slack |
 
@@ -156,7 +156,7 @@ Open:
   drives long wires with single-drive cells. Round 3 buffered the three
   slow drivers of round 2's paths, and its reroute put a fourth on the
   path; a fourth round, tried by hand and not kept, read -0.217 ns with a
-  fifth. The clip's DRC, hand-off views, four-state simulation,
+  fifth. The clip's hand-off views, four-state simulation,
   `compare-base` and combiner unit bench were not run.
 - **Power margin**: the clip revision is within the goal by 0.04 mW with
   the SRAMs counted by state. The sign-off check weighs each SRAM clock
