@@ -827,7 +827,34 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 # Margins as in the base's finish stage, for the full reroute that follows
 repair_design -cap_margin 30 -slew_margin 30
-repair_timing -setup -setup_margin 0.15 -max_utilization $repair_max_util -repair_tns $repair_tns
+# The combiner's result registers, where the saturation lands, are repaired
+# with 0.8 ns more setup margin than the rest (as clock uncertainty on their
+# clock pins, for this repair only). On placement parasitics, run r25's
+# path from u_combiner.select_bank[0] to u_combiner.result_overflow[1] read
+# +0.19 ns after this repair and -0.874 ns once routed and extracted: the
+# stored-word select's long wires read 77 fF here and 130 fF extracted,
+# and each cell of the add was slower. Three last rounds on extracted
+# parasitics then left -0.115 ns.
+set result_margin 0.8
+if {![info exists ::uncertainty(clk_core)]} { error "constraints/clip_func.sdc set no uncertainty(clk_core)" }
+set result_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[is_register $inst] && [regexp {^u_combiner\.result_(word|overflow)\\\[} [$inst getName]]} {
+        lappend result_clock_pins [get_pins [$inst getName]/CLK]
+    }
+}
+if {[llength $result_clock_pins] != 50} { error "[llength $result_clock_pins] result registers in u_combiner, not 50" }
+set_clock_uncertainty -setup [expr {$::uncertainty(clk_core) + $result_margin}] $result_clock_pins
+# Rebuffering stopped on a global route here in the first trial
+# (GRT-0703), as in the last rounds (flow/clip_last.tcl): the repair then
+# runs again without it
+set setup_options [list -setup -setup_margin 0.15 -max_utilization $repair_max_util -repair_tns $repair_tns]
+if {[catch {repair_timing {*}$setup_options} message]} {
+    note "setup repair stopped ($message), again without rebuffering"
+    repair_timing {*}$setup_options -skip_buffering
+}
+unset_clock_uncertainty -setup $result_clock_pins
+timing_line "after setup repair, placement"
 puts "pin limits repaired: [repair_pin_limits $report_dir/clip_eco_limits.txt clip_limit_buffer]"
 
 # Shift hold at the scan inputs of the new flops and of the flops after
