@@ -38,8 +38,8 @@ define stamp
 	@{ sha256sum $(filter-out FORCE design.json,$^); echo "tools $(1)"; \
 	   python3 -c "import json; d = json.load(open('design.json')); \
 	       print(json.dumps({k: d.get(k) for k in '$(DESIGN_KEYS)'.split()}))"; \
-	   env | grep '^ABC_VARIANT=' || true; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+	   env | grep '^ABC_VARIANT=' || true; } > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "inputs of $(@F) changed"; fi
 endef
 
 YOSYS_VERSION    = $(shell $(YOSYS) -V)
@@ -211,11 +211,16 @@ sram-power:
 # chain, four-state reset simulation, floorplan and utilization, clock
 # report. Each step runs even when one before it fails.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+# Once the base is routed and its views written, the base's checks and the
+# clip revision (its ECO on the base's routed database, then its checks)
+# run side by side; each stamp is written through a file of its own
+# (stamp, above), so that the two can read the base's stamps at once.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 signoff:
 	rm -rf $(BUILD) $(CLIP) build/eco
-	$(MAKE) --no-print-directory signoff-base signoff-clip
+	$(MAKE) --no-print-directory finish handoff
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-base signoff-clip
 
 signoff-base:
 	$(MAKE) --no-print-directory finish handoff
@@ -291,17 +296,14 @@ $(CLIP)/6_1_eco.odb: $(CLIP_STAMPS)/eco
 	BUILD_DIR=$(CLIP) BASE_DIR=$(BUILD) $(OPENROAD) flow/clip_eco.tcl > $(CLIP)/logs/6_1_clip_eco.log 2>&1 || \
 	    (tail -20 $(CLIP)/logs/6_1_clip_eco.log; exit 1)
 
-$(CLIP_STAMPS)/last: flow/clip_last.tcl flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(CLIP_SDC) \
+$(CLIP_STAMPS)/last: flow/clip_last.tcl flow/clip_rounds.sh flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(CLIP_SDC) \
                      $(CLIP)/6_1_eco.odb $(BUILD)/reports/scan_chains.txt $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-# Its last repair on extracted parasitics, three rounds in sessions of their
-# own, files and GDS
+# Its last repair on extracted parasitics, up to three rounds in sessions of
+# their own, keeping the best (flow/clip_rounds.sh), files and GDS
 $(CLIP)/6_final.gds: $(CLIP_STAMPS)/last
-	for round in 1 2 3; do \
-	    ROUND=$$round BUILD_DIR=$(CLIP) BASE_DIR=$(BUILD) $(OPENROAD) flow/clip_last.tcl \
-	        > $(CLIP)/logs/6_2_clip_last_$$round.log 2>&1 || { tail -20 $(CLIP)/logs/6_2_clip_last_$$round.log; exit 1; }; \
-	done
+	flow/clip_rounds.sh $(CLIP) $(BUILD) 3
 	@cat $(CLIP)/reports/clip_eco.txt $(CLIP)/reports/clip_last.txt
 
 clip: $(CLIP)/6_final.gds $(CLIP)/1_synth.v

@@ -2,7 +2,7 @@
 # clip_last.tcl : last repair of the clip ECO on extracted parasitics
 # ----------------------------------------------------------------------------
 # Run with BUILD_DIR set to the ECO revision's folder, BASE_DIR to the
-# base's and ROUND to 1, 2 or 3, each round in a session of its own. Round 1
+# base's and ROUND to the round's number (1, 2, ...; flow/clip_rounds.sh runs them), each round in a session of its own. Round 1
 # reads the routed ECO database 6_1_eco.odb and its extracted parasitics
 # (clip_after_CORNER.spef), a later round the round before's 6_final.odb and
 # clip_last_N_CORNER.spef; each reads the base's cells as they were read
@@ -24,7 +24,7 @@ foreach corner {slow fast} {
 }
 set round 1
 if {[info exists ::env(ROUND)]} { set round $::env(ROUND) }
-if {$round ni {1 2 3}} { error "ROUND must be 1, 2 or 3" }
+if {![string is integer -strict $round] || $round < 1} { error "ROUND must be 1 or more" }
 read_db [expr {$round == 1 ? "$build_dir/6_1_eco.odb" : "$build_dir/6_final.odb"}]
 
 set block [ord::get_db_block]
