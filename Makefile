@@ -35,11 +35,12 @@ DESIGN_KEYS := top files inc macros
 
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE design.json,$^); echo "tools $(1)"; \
+	@new=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE design.json,$^); echo "tools $(1)"; \
 	   python3 -c "import json; d = json.load(open('design.json')); \
 	       print(json.dumps({k: d.get(k) for k in '$(DESIGN_KEYS)'.split()}))"; \
-	   env | grep '^ABC_VARIANT=' || true; } > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "inputs of $(@F) changed"; fi
+	   env | grep '^ABC_VARIANT=' || true; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F) changed"; fi
 endef
 
 YOSYS_VERSION    = $(shell $(YOSYS) -V)
