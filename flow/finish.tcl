@@ -49,14 +49,37 @@ set spef_name [expr {$pass == 1 ? "eco_after" : "finish_after"}]
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/${spef_name}_$corner.spef }
 timing_line "before the last repair, pass $pass"
 
+# The combiner's result registers, where the clip revision's saturation
+# lands, keep 0.3 ns more setup margin than the rest (as clock uncertainty
+# on their clock pins, for this stage's repair only). Run r25's base ended
+# at +0.205 ns from u_combiner.select_bank[1] to result_word[47] and its
+# clip revision met setup after one last round; run r26's passes left the
+# same path at +0.005 ns.
+set result_margin 0.3
+if {![info exists ::uncertainty(clk_core)]} { error "constraints/func.sdc set no uncertainty(clk_core)" }
+set result_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[string match *dfrbpq* [[$inst getMaster] getName]] &&
+        [regexp {^u_combiner\.result_word\\\[} [$inst getName]]} {
+        lappend result_clock_pins [get_pins [$inst getName]/CLK]
+    }
+}
+if {[llength $result_clock_pins] != 48} { error "[llength $result_clock_pins] result word registers in u_combiner, not 48" }
+set_clock_uncertainty -setup [expr {$::uncertainty(clk_core) + $result_margin}] $result_clock_pins
+timing_line "with the result registers' margin, pass $pass"
+
 # SRAM input pins keep a margin, because the reroute after the repair moves
 # their hold by up to 0.1 ns: in run r24 bank 2's A_DIN[30] read -0.100 ns
 # after a reroute that had left it unflagged.
 # A later pass repairs only what its reroute moved close to a limit: in
 # run r24 the reroute left a scan data pin at -0.3 ps and a register
 # output at 300.4 fF.
+# Every pass keeps 20 ps of hold, since the reroute after a pass's repair
+# moves hold by about as much: in run r26 pass 2 sized two clock buffers
+# up, and its reroute left u_profile.rd_data[3]/SCD at -26 ps; pass 3's
+# reroute left a lane's operand_q[12]/D at -9 ps at the slow corner.
 set macro_hold_margin [expr {$pass == 1 ? 0.1 : 0.05}]
-set hold_margin       [expr {$pass == 1 ? 0.0 : 0.005}]
+set hold_margin       0.02
 set limit_margin      [expr {$pass == 1 ? 30 : 10}]
 set prefix            [expr {$pass == 1 ? "final" : "final${pass}"}]
 # Paths from input ports keep 0.1 ns, because their input delay counts from
@@ -195,6 +218,7 @@ if {$changed} {
     global_route -end_incremental
 }
 unset_case_analysis [get_ports scan_en]
+unset_clock_uncertainty -setup $result_clock_pins
 
 # ============================================================================
 # Fill
