@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate sram-power signoff signoff-base signoff-clip clip-combiner clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate sram-power signoff signoff-base signoff-clip base-own-checks clip-own-checks clip-combiner clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -226,20 +226,37 @@ signoff:
 signoff-base:
 	$(MAKE) --no-print-directory finish handoff
 	status=0; \
+	$(MAKE) --no-print-directory base-own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/otdoa_rx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(LOGS)/own_checks.log; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
+
+# The own checks that read only the routed database, beside the sign-off
+# run; the clock report reads the sign-off run's parasitics and comes after
+base-own-checks:
+	status=0; \
 	$(MAKE) --no-print-directory flush || status=1; \
 	$(MAKE) --no-print-directory xstate || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory eco-room || status=1; \
 	$(MAKE) --no-print-directory compare-start || status=1; \
 	exit $$status
 
-# The ECO revision after the base, on the base's routed database
+# The ECO revision after the base, on the base's routed database, and its
+# own checks beside its sign-off run
 signoff-clip:
 	$(MAKE) --no-print-directory clip clip-handoff
 	status=0; \
+	$(MAKE) --no-print-directory clip-own-checks > $(CLIP)/logs/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/otdoa_rx_clip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(CLIP)/logs/own_checks.log; \
+	exit $$status
+
+clip-own-checks:
+	status=0; \
 	$(MAKE) --no-print-directory clip-flush || status=1; \
 	$(MAKE) --no-print-directory clip-xstate || status=1; \
 	$(MAKE) --no-print-directory compare-base || status=1; \
