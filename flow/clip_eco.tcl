@@ -853,6 +853,11 @@ if {[catch {repair_timing {*}$setup_options} message]} {
     note "setup repair stopped ($message), again without rebuffering"
     repair_timing {*}$setup_options -skip_buffering
 }
+# A cell that the stopped repair left with no pin on a net is removed
+foreach inst [orphan_insts] {
+    note "cell left unconnected by the repair, removed: [$inst getName] ([[$inst getMaster] getName])"
+    odb::dbInst_destroy $inst
+}
 unset_clock_uncertainty -setup $result_clock_pins
 timing_line "after setup repair, placement"
 puts "pin limits repaired: [repair_pin_limits $report_dir/clip_eco_limits.txt clip_limit_buffer]"

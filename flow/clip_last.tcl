@@ -168,6 +168,12 @@ if {$setup_wns < 0 || [dict size $misses]} {
             note "setup repair stopped ($message), again without rebuffering"
             repair_timing {*}$setup_options -skip_buffering
         }
+        # As in flow/clip_eco.tcl: a cell that the stopped repair left with
+        # no pin on a net is removed
+        foreach inst [orphan_insts] {
+            note "cell left unconnected by the repair, removed: [$inst getName] ([[$inst getMaster] getName])"
+            odb::dbInst_destroy $inst
+        }
     }
     set index 0
     dict for {name slack} $misses {

@@ -56,6 +56,27 @@ proc changed_insts {before} {
     return $changed
 }
 
+# Standard cells with no signal pin on a net. A repair that stops inside a
+# move can leave one: in run r26 the clip ECO's first setup repair stopped
+# on a global route (GRT-0703) and left the base's hold35175 with neither
+# input nor output, which sign-off's structure check found undriven.
+proc orphan_insts {} {
+    set orphans {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set signal_pins 0
+        set connected 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+            incr signal_pins
+            if {[$iterm getNet] ne "NULL"} { incr connected }
+        }
+        if {$signal_pins > 0 && $connected == 0} { lappend orphans $inst }
+    }
+    return $orphans
+}
+
 # Only new and changed cells may move, so that every other wire stays valid
 proc legalize_changed {before} {
     set movable [dict create]
