@@ -173,10 +173,19 @@ P3     Removing the balancing pads breaks the spread, hold   high      The pads 
 P4     RTL changes break ``eco/clip.patch`` or the ECO's     medium    The SRAM wrapper and delay lane changes stay out of the four      ``make clip`` and the clip sign-off
        ties to named base registers, and the combiner's                files that the patch touches. The combiner's inner clock gate     run on the new base; the clip bench,
        read-add-write path holds the clip's saturation at              (P8) is in one of them, so the patch was rebased in the same      coverage and mutants on the rebased
-       +0.076 ns.                                                      commit, and it applies with no fuzz. The ECO's ties name the      patch
-                                                                       same registers. The ECO script's fanout trace stops at scan data
-                                                                       inputs, where the new base put a hold buffer on the result
-                                                                       register's chain link.
+       +0.076 ns.                                                      commit, and it applies with no fuzz. The ECO's ties name the      patch; the base's and the clip's
+                                                                       same registers. The ECO script's fanout trace stops at scan data  slack in run r26's sign-off runs
+                                                                       inputs, where the new base put a hold buffer on the result        (base +0.169 ns, the read-add-write
+                                                                       register's chain link. The finish stage keeps 0.3 ns more setup   path above it; clip +0.060 ns)
+                                                                       margin at the combiner's result registers, and the clip's ECO
+                                                                       stage 0.8 ns (run r26).
+P9     Each finish pass and each clip round routes every     medium    Margins where the noise lands: 20 ps of hold in every finish      runs r25 and r26 (finish passes and
+       signal net again, so the last pass or round leaves              pass, 0.1 ns on port paths, 0.3 ns of setup at the combiner's     rounds in their records);
+       a database that its own repair never saw: in run                result registers. The clip's rounds keep the best round           ``tests/flow/clip_rounds_test.sh``
+       r25 a clip round read -0.068 ns and left -0.115 ns,             (``flow/clip_rounds.sh``): one that comes out worse than it       (7 cases, seen to fail with the
+       and in run r26 a finish pass with two clock buffers             read is undone. The finish passes have no such rule, since a      restore taken out)
+       resized went from +0.006 to -0.026 ns of hold.                  later pass also mends electrical limits. Not removed: the
+                                                                       router cannot take a routed database's wires back (DRT-1010).
 P5     ``make signoff`` empties the base build folder, so    medium    Release 1.0's floorplan is committed as a DEF written by          ``frozen`` of run r23's sign-off run;
        no release 1.0 database exists to compare the new               ``scripts/write_start.tcl``. The base configuration's             ``make compare-start``, seen to fail
        base with.                                                      ``[frozen]`` keeps ports, pins, pin order and outline against     on a macro moved one site

@@ -143,7 +143,7 @@ typical corner, 117.5 MHz) is given below for each build. The SRAM figures
 rest on the macros' typical Liberty, which charges each clock edge by the
 state of ``A_MEN``, ``A_WEN`` and ``A_REN``. The sign-off check weighs those
 states as if the enables were independent; ``make sram-power`` counts them
-by state, which gives 2.4 mW more for runs r24 and r25.
+by state, which gives 2.4 mW more for runs r24 to r26.
 
 =================================  ========  ===========  =======================
 build                              power     clock trees  run
@@ -153,8 +153,10 @@ release 1.0, clip                  27.02 mW  -            r21
 low-power base, first attempt      23.98 mW  7.46 mW      r23
 low-power base, second attempt     19.41 mW  5.41 mW      r24 (21.77 mW with the
                                                           SRAMs by enable state)
-low-power base (not released)      19.03 mW  5.37 mW      r25 (21.39 mW by state)
-low-power clip (not released)      19.10 mW  5.40 mW      r25 (21.46 mW by state)
+low-power base, third attempt      19.03 mW  5.37 mW      r25 (21.39 mW by state)
+low-power clip, third attempt      19.10 mW  5.40 mW      r25 (21.46 mW by state)
+low-power base (not released)      19.03 mW  5.37 mW      r26 (21.39 mW by state)
+low-power clip (not released)      19.10 mW  5.39 mW      r26 (21.46 mW by state)
 =================================  ========  ===========  =======================
 
 5 Resets

@@ -72,4 +72,9 @@ r25_low_power_3      sign-off     +0.186       0.000       -0.025      0        
 r25_low_power_3      ECO          -0.115       -           +0.003      0         -      0.973 mm2    clip round 3; 21.46 mW by state
 r25_low_power_3      sign-off     -0.115       -0.115      +0.003      0         -      0.973 mm2    clip, no drc: FAIL setup; 19.10 mW
 r25_low_power_3      ECO          -0.217       -           +0.004      0         -      0.973 mm2    clip round 4 trial; not kept
+r26_low_power_4      finish       +0.005       -           -0.009      0         -      -            port margin only; replaced
+r26_low_power_4      finish       +0.169       -           +0.016      0         -      -            result margin 0.3 ns, 20 ps hold
+r26_low_power_4      sign-off     +0.169       0.000       +0.016      0         0      -            all pass; stale hold row; 19.03 mW
+r26_low_power_4      ECO          +0.060       -           +0.016      0         -      -            clip margin 0.8 ns; round 2 best
+r26_low_power_4      sign-off     +0.060       0.000       +0.016      0         0      -            clip: FAIL on hold35175.A undriven
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

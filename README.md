@@ -13,23 +13,28 @@ with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 signed off (`SIGNOFF PASS`, base run r17, clip run r21, `signoff run
 --release` on both).
 
-**Release 1.1**, the low-power revision, is **not made**. Its goal is at
-most 21.5 mW in the sign-off workload (release 1.0: 26.94 mW) with the same
-ports, pins, pin order and outline. Run r25, the third attempt (RTL at
-commit `8e20137`, flow at `f182325`), meets the goal on both revisions by
-both counts: the base reads **19.03 mW** in the sign-off power check and
-**21.39 mW** with the SRAMs counted by enable state (`make sram-power`),
-the clip revision **19.10 mW** and **21.46 mW**. Neither revision is signed
-off: the base misses hold by 25 ps on one port path (`scan_in[2]` to a scan
-data input), and the clip revision misses setup by 0.115 ns on the
-combiner's read-add-write path, where the clip's saturation lands. The
-clip's DRC ran on its own afterwards and passed. No recording `make signoff` or `--release` run has
-been made. Runs r23 and r24 were the first two attempts (24.42 and
-21.77 mW by state).
+**Release 1.1**, the low-power revision, is **not made yet**. Its goal is
+at most 21.5 mW in the sign-off workload (release 1.0: 26.94 mW) with the
+same ports, pins, pin order and outline. Run r26, the fourth attempt (RTL
+at commit `8e20137`, flow at `367694d`), meets the goal on both revisions.
+The base reads **19.03 mW** in the sign-off power check and **21.39 mW**
+with the SRAMs counted by enable state (`make sram-power`), setup +0.169 ns
+and hold +0.016 ns, and passes every sign-off check and own check. The clip
+revision reads **19.10 mW** and **21.46 mW**, setup +0.060 ns and hold
++0.016 ns, and passes every check but one item: `structure` finds a base
+delay cell (`hold35175`) that its ECO stage left with no pin on a net. The
+ECO now removes such cells (commit `8ac8915`), which was not built; that
+item stays pending. Still missing for the release: that fix built, and the
+recording run, one `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder, which renews `runs/signoff.csv` (release 1.0's figures, so
+`record` stays pending on both), then `signoff run --release` on both
+builds. Run r26 built the base's finish stage on run r25's earlier stages
+and ran the second half of `make signoff` on it. Runs r23 to r25 were the
+first three attempts.
 
-![routed otdoa_rx](runs/r25_low_power_3/final.png)
+![routed otdoa_rx](runs/r26_low_power_4/final.png)
 
-*Routed base revision of run r25 (north up): capture banks along the south
+*Routed base revision of run r26 (north up): capture banks along the south
 and north edges, the combiner row high in the east half of the central band,
 the lanes and the combiner logic in the channel below it.* Release 1.0's
 pictures are `runs/r17_clean_signoff/final.png` (base) and
@@ -40,49 +45,52 @@ pictures are `runs/r17_clean_signoff/final.png` (base) and
 Release 1.0's figures come from runs r17 (base) and r21 (clip), each one
 uninterrupted `make signoff-base` or `make signoff-clip` from an empty
 build folder, and their release runs. The low-power figures come from run
-r25 (`runs/r25_low_power_3/record.rst`): the base's stages by `make
-finish` (its passes 2 and 3 by hand with the same commands), one `make
-signoff-base` whose own checks partly ran by hand, and the clip revision by
-`make clip`, its third round by hand, one sign-off run with every check
-but `drc`, and `drc` alone. Runs r23 and r24 are in their records. The block is flat, so its
-timing is its own.
+r26 (`runs/r26_low_power_4/record.rst`): `make finish` on run r25's earlier
+stages (same inputs), then `make -j2 --output-sync=recurse signoff-base
+signoff-clip`, the second half of `make signoff`, at commit `367694d`. The
+block is flat, so its timing is its own.
 
-| target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | low-power base, r25 | low-power clip, r25 |
+| target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | low-power base, r26 | low-power clip, r26 |
 |---|---|---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.186 ns | **-0.115 ns** (one path, open) |
-| hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | **-0.025 ns** fast, -0.017 typical, -0.006 slow (one port path, open) | +0.003 ns |
-| port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.287 ns | worst 0.309 ns |
-| clock pin slew, typical | 150 ps | 90 ps | 91 ps | 122 ps | 148.5 ps |
-| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.822 ns slow, 0.249 fast; 5.77 ns mean insertion | 0.778 ns slow, 0.249 fast |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.169 ns | +0.060 ns |
+| hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | +0.016 ns (one endpoint within 20 ps) | +0.016 ns |
+| port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.293 ns | worst 0.305 ns |
+| clock pin slew, typical | 150 ps | 90 ps | 91 ps | 121 ps | 148.7 ps |
+| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.798 ns slow, 0.245 fast; 5.77 ns mean insertion | 0.761 ns slow, 0.249 fast |
 | slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | met |
 | port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met | met | met | met |
 | power in the workload (locked goal) | at most 21.5 mW (release 1.1) | 26.94 mW | 27.02 mW | 19.03 mW by the check, 21.39 mW with the SRAMs by state | 19.10 mW, 21.46 mW by state |
 | static IR drop | 3% per rail | 0.043% | 0.043% | 0.033% | 0.033% |
 | die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2 | same | same; `frozen` passes | same; `frozen` passes against the base |
-| macros and grid against release 1.0 (own check) | unchanged | - | `compare-base` passes | `compare-start` passes | not run |
-| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | 64 (43 resized, 21 moved) |
+| macros and grid against release 1.0 (own check) | unchanged | - | `compare-base` passes | `compare-start` passes | `compare-base` passes |
+| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | 54 (36 resized, 18 moved) |
 | profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | met | 73,728 x 2 | 73,728 x 2 |
 | function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass | pass |
 | equivalence | final = synthesized = RTL | pass | pass | `equiv` and `rtl` pass | `equiv` and `rtl` pass |
-| crossings | every crossing listed | 10 of 10 | 11 of 11 | 10 of 10 | 11 of 11 |
-| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 3,927 s with the kit's extra rules) | pass (DRC run alone, 4,245 s) |
-| scan, four-state reset | full scan; no unknown control output | pass | pass | shift simulation and four-state simulation pass | shift simulation passes; four-state not run |
-| release | `signoff run --release` | PASS, 30 checks | PASS, 31 checks | not possible: SIGNOFF FAIL on slack (and on a stale pending row, since removed) | not possible: SIGNOFF FAIL on slack |
+| structure | no undriven pin, crossings listed | pass, 10 of 10 crossings | pass, 11 of 11 | pass, 10 of 10 | **one undriven pin** (`hold35175.A`, pending); 11 of 11 crossings |
+| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,176 s with the kit's extra rules) | pass (DRC 4,499 s) |
+| scan, four-state reset | full scan; no unknown control output | pass | pass | shift simulation and four-state simulation pass | shift simulation and four-state simulation pass |
+| release | `signoff run --release` | PASS, 30 checks | PASS, 31 checks | not run: `record` pending | not run: `record` and one `structure` item pending |
 
 The power of the workload splits as follows (sign-off power check, typical
 corner; release 1.0 from run r22's rebuild of `86afd59`, which repeats r17's
 26.94 mW; `make power-report` gives the full table).
 
-| power (mW) | release 1.0 base | low-power base, r24 | low-power base, r25 | low-power clip, r25 |
+| power (mW) | release 1.0 base | low-power base, r24 | low-power base, r26 | low-power clip, r26 |
 |---|---|---|---|---|
-| clock buffers and gates | 10.40 | 5.41 | 5.37 | 5.40 |
+| clock buffers and gates | 10.40 | 5.41 | 5.37 | 5.39 |
 | flops | 7.34 | 6.87 | 6.51 | 6.54 |
-| data buffers and inverters | 2.00 | 2.29 | 2.22 | 2.23 |
-| other logic | 3.88 | 3.84 | 3.93 | 3.93 |
+| data buffers and inverters | 2.00 | 2.29 | 2.22 | - |
+| other logic | 3.88 | 3.84 | 3.93 | - |
+| data buffers, inverters and other logic | 5.88 | 6.13 | 6.15 | 6.16 |
 | SRAMs, by the sign-off check | 3.33 | 1.00 | 1.00 | 1.00 |
 | total, by the sign-off check | 26.94 | 19.41 | 19.03 | 19.10 |
 | SRAM clock edges by enable state (`make sram-power`) | - | 3.36 | 3.36 | 3.36 |
 | total with the SRAMs by state | - | 21.77 | 21.39 | 21.46 |
+
+Run r26's base repeats run r25's power, since its stages up to routing are
+r25's; the clip revision's split by kind comes from the sign-off check's
+figures (`make power-report` was run on the base only).
 
 ## Status
 
@@ -123,7 +131,7 @@ Done for release 1.1:
 - Drop-in check: release 1.0's floorplan is committed as
   `signoff/start/otdoa_rx_1.0.def` (written by `scripts/write_start.tcl`);
   `[frozen]` in the base configuration keeps ports, pins, pin order and
-  outline against it and passes in runs r23 to r25; `make compare-start`
+  outline against it and passes in runs r23 to r26; `make compare-start`
   compares macros, grid and supply pins with it.
 - Proofs of the surviving and expected mutants (`make mutant-proof`): base
   mutant 104 (review table W7, drawn as 103 in run r25) and clip mutant 13,
@@ -132,11 +140,18 @@ Done for release 1.1:
   proof (review table P7).
 - The finish stage runs up to three passes, each on the pass before and its
   own extraction, which mended run r24's two misses. Port paths keep 0.1 ns
-  of hold there and in the clip's last rounds, committed after run r25's
-  base was built.
+  of hold there and in the clip's last rounds (run r25's base miss), every
+  pass keeps 20 ps of hold, and the combiner's result registers keep 0.3 ns
+  more setup margin than the rest (run r26).
 - The clip ECO keeps scan pins on their registers, which mends run r24's
-  broken chain, and its last repair has a third round that buffers slow
-  drivers on failing paths.
+  broken chain. Its placement repair gives the combiner's result registers
+  0.8 ns more setup margin, since placement parasitics read 1.06 ns too
+  optimistic on the saturation's path in run r25. Its last rounds
+  (`flow/clip_rounds.sh`) buffer slow drivers on failing paths and keep the
+  best round; `tests/flow/clip_rounds_test.sh` tests that rule.
+- `make signoff` runs the base's checks and the clip revision side by side
+  once the base is routed, and each revision's own checks beside its
+  sign-off run, to shorten the recording run.
 - The ECO count: the flow counts every new cell but fill, the frozen check
   leaves antenna diodes out. On run r25's clip revision the flow's 323
   added cells are the frozen check's 300 plus 23 antenna diodes, which
@@ -144,61 +159,52 @@ Done for release 1.1:
 
 Open:
 
-- **Base hold**: one port path misses hold at every corner, by 25 ps at the
-  fast corner (`scan_in[2]` to `u_equalizer.u_rotate.point[4][6]/SCD`,
-  pending). The finish stage read +0.057 ns there, because its input delay
-  counted from another reference register than the sign-off report's. The
-  0.1 ns port margin now in the finish stage takes that pin and three
-  others on a copy of run r25's database, but that copy was not signed off.
-- **Clip setup**: the clip revision misses setup by 0.115 ns from
-  `u_combiner.select_bank[0]` to `result_overflow[1]` (pending). The
-  saturation lands on the read-add-write path, whose stored-word select
-  drives long wires with single-drive cells. Round 3 buffered the three
-  slow drivers of round 2's paths, and its reroute put a fourth on the
-  path; a fourth round, tried by hand and not kept, read -0.217 ns with a
-  fifth. The clip's hand-off views, four-state simulation,
-  `compare-base` and combiner unit bench were not run.
+- **Record and release**: `runs/signoff.csv` still holds release 1.0's
+  figures, so `record` stays pending on both revisions until one clean
+  `make signoff SIGNOFF_FLAGS=--record`; then `signoff run --release` on
+  both builds. Neither has run on the low-power revision. From an empty
+  folder the recording run takes about 5.5 hours on 8 threads (base stages
+  about 2.8 hours, then the clip revision's ECO, rounds and sign-off about
+  2.7 hours beside the base's sign-off).
 - **Power margin**: the clip revision is within the goal by 0.04 mW with
   the SRAMs counted by state. The sign-off check weighs each SRAM clock
   condition by the product of the enables' duty cycles, as if they were
   independent, and reads the combiner banks at 49 uW each where their
   reads come to 640 uW at the Liberty's energy; the project counts them by
-  state. The clock tree of each build varies: run r25's came out 0.17 mW
-  above the gates heavier than run r24's.
-- **Record and release**: `runs/signoff.csv` still holds release 1.0's
-  figures; the record rows stay pending until one clean `make signoff
-  SIGNOFF_FLAGS=--record`. `make signoff` as one command has not run on the
-  low-power revision, and `signoff run --release` cannot pass while rows
-  are open.
+  state. The goal is met by both counts.
 - The ECO puts new cells beside their connections, not in the reserved
-  rooms (29 of 229 in a room in run r25), and uses no spare gate; the rooms
-  and spares were not moved in this revision.
+  rooms (29 of 229 in a room in runs r25 and r26), and uses 2 spare gates;
+  the rooms and spares were not moved in this revision.
 - The combiner unit bench (`eco/tb`) cannot be an extra bench of the
   sign-off configuration, which takes benches of the top only.
 
-Known weaknesses: hold margins are thin. Release 1.0's base read +9 ps at
-the fast corner, run r24 -0.3 ps and run r25 -25 ps on a port path. The
-finish stage's reroute of every signal net moves SRAM input hold by up to
-0.19 ns, and its view of port paths differs from sign-off's by 0.08 ns. The
-weaknesses of the algorithm and the tests are listed in the review table,
-section 4.
+Known weaknesses: each finish pass and each clip round routes every signal
+net again (the router cannot read a routed database's wires back), which
+moved setup by up to 0.36 ns against a round's own estimate and hold by
+about 30 ps in runs r25 and r26. The margins and the best-round rule above
+absorb that; they do not remove it, so a rebuild can land differently.
+Hold margins are thin: release 1.0's base read +9 ps at the fast corner,
+run r26's +16 ps (one endpoint within 20 ps). The weaknesses of the
+algorithm and the tests are listed in the review table, section 4.
 
 ## Use
 
 The test command is `bash .ci/run`. It runs the model tests, the four-state
-simulation, the proofs of the surviving mutants (`make mutant-proof`), the sign-off command's function checks (`signoff run signoff/otdoa_rx.toml --only
-lock,design,bench,coverage,mutants`), the flow through detailed placement
-with its checks (`make ci`), `signoff run --early` on the placed database and
-the floorplan check. It takes about 17 minutes, and passed at commit `19e1d0f` (the last code
-change of run r25) from a fresh clone with an empty HOME (8 of 8 steps;
+simulation, the proofs of the surviving mutants (`make mutant-proof`), the
+test of the clip's best-round rule (`tests/flow/clip_rounds_test.sh`), the
+sign-off command's function checks (`signoff run signoff/otdoa_rx.toml
+--only lock,design,bench,coverage,mutants`), the flow through detailed
+placement with its checks (`make ci`), `signoff run --early` on the placed
+database and the floorplan check. It takes about 20 minutes, and passed at commit `a2b819f` (the last code
+change of run r26) from a fresh clone with an empty HOME (9 of 9 steps, 1,146 s;
 that clone lay outside the workspace, so `lock` was not applicable there),
-as it did at `6c46590`, `3cf0dd5` and `86afd59`.
+as it did at `19e1d0f`, `6c46590`, `3cf0dd5` and `86afd59`.
 
 | command | does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `finish` | one stage each, saved under `build/otdoa_rx/`; a stage reruns when its inputs' content changes |
 | `make handoff` | GDS, LEF abstract, netlist, SDC, and SPEF and Liberty for each corner, in `build/otdoa_rx/handoff/` |
-| `make signoff` | both revisions from an empty build folder: `signoff-base` (every stage, hand-off views, the sign-off command, own checks) and `signoff-clip` (patched RTL and synthesis, the ECO, views, sign-off, own checks); `SIGNOFF_FLAGS=--record` or `--release` and `SIGNOFF_JOBS` pass on |
+| `make signoff` | both revisions from an empty build folder: the base's stages and views, then side by side `signoff-base` (the sign-off command beside `base-own-checks`, then the clock report) and `signoff-clip` (patched RTL and synthesis, the ECO and its rounds, views, the sign-off command beside `clip-own-checks`); `SIGNOFF_FLAGS=--record` or `--release` and `SIGNOFF_JOBS` pass on |
 | `make clip`, `clip-handoff` | the clip revision by ECO on the base's `6_final.odb`, in `build/otdoa_rx_clip/`, and its views |
 | `make clip-flush`, `clip-xstate`, `compare-base`, `clip-combiner` | the clip revision's shift simulation, four-state simulation, macros and grid against the base, combiner unit bench |
 | `make xstate` | four-state Icarus simulation: no control output unknown after reset |
@@ -245,4 +251,5 @@ the IHP SG13G2 kit under `$PDK_ROOT` and the ORFS ihp-sg13g2 platform under
 | `signoff/` | sign-off configurations of both revisions, the locked limits and release 1.0's floorplan as the frozen start |
 | `eco/` | the clip change order: patches, ECO logic, cell count, combiner unit bench |
 | `doc/` | specification, interface, integration notes, review table |
+| `tests/flow/` | test of the clip's best-round rule against a stand-in for openroad |
 | `runs/` | run table, run records and the layout picture |
