@@ -77,4 +77,5 @@ r26_low_power_4      finish       +0.169       -           +0.016      0        
 r26_low_power_4      sign-off     +0.169       0.000       +0.016      0         0      -            all pass; stale hold row; 19.03 mW
 r26_low_power_4      ECO          +0.060       -           +0.016      0         -      -            clip margin 0.8 ns; round 2 best
 r26_low_power_4      sign-off     +0.060       0.000       +0.016      0         0      -            clip: FAIL on hold35175.A undriven
+r26_low_power_4      ECO          -0.041       -           +0.006      0         -      -            r26b: orphan fix; round 2 undone
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

@@ -188,11 +188,35 @@ The two halves ran side by side as ``make signoff`` now runs them: the
 base's sign-off run (its ``mutants`` and ``drc`` included) passed while the
 clip's ECO wrote into its own folder, and no check failed from that.
 
+4b Clip rebuilt with the orphan fix (r26b)
+==========================================
+
+After the record above landed, ``make clip`` ran again on the same base
+with commit ``8ac8915`` (the base's files held with ``make -o``):
+
+.. code-block:: text
+
+    setup repair stopped (GRT-0703), again without rebuffering
+    cell left unconnected by the repair, removed: hold35175
+    extracted: setup -0.157 ns, hold 0.013 ns
+    round 1: 1 slow driver buffered, 20 cells; extracted -0.041 / 0.006 ns
+    round 2: 1 slow driver buffered, 8 cells; extracted -0.264 / 0.000 ns
+    round 2 not kept: round 1's files stand
+
+``signoff run signoff/otdoa_rx_clip.toml --only structure,slack`` (own
+``--out``) on it: ``structure`` passes but for the pending row, now
+removed (no undriven pin); ``slack`` fails setup by 0.041 ns, one endpoint,
+``u_combiner.select_bank[0]`` to ``result_overflow[1]``; hold +0.006 ns.
+With one cell fewer at the start, the rounds landed 0.1 ns worse than run
+r26's, and the best-round rule kept round 1. The clip setup row is pending
+again with this figure. No other check ran on this database; the clip
+figures above (+0.060 ns, 19.10 mW, drc) are run r26's, before the fix.
+
 5 Not run or open
 =================
 
-- The clip's ``structure`` item (``hold35175.A``) is pending; its fix is
-  committed and not built.
+- The clip's setup misses by 0.041 ns on the rebuilt clip (r26b); run
+  r26's clip met it before the orphan fix.
 - ``make signoff SIGNOFF_FLAGS=--record`` as one command from an empty
   build folder, and ``signoff run --release`` on both builds, were not run.
   The record rows stay pending. This run's base stages before the finish

@@ -23,8 +23,10 @@ and hold +0.016 ns, and passes every sign-off check and own check. The clip
 revision reads **19.10 mW** and **21.46 mW**, setup +0.060 ns and hold
 +0.016 ns, and passes every check but one item: `structure` finds a base
 delay cell (`hold35175`) that its ECO stage left with no pin on a net. The
-ECO now removes such cells (commit `8ac8915`), which was not built; that
-item stays pending. Still missing for the release: that fix built, and the
+ECO now removes such cells (commit `8ac8915`); rebuilt with it (run r26b),
+the clip revision passes `structure` but misses setup by **0.041 ns**
+(pending), its rounds having landed 0.1 ns worse from the changed start.
+Still missing for the release: clip setup on the fixed flow, and the
 recording run, one `make signoff SIGNOFF_FLAGS=--record` from an empty
 build folder, which renews `runs/signoff.csv` (release 1.0's figures, so
 `record` stays pending on both), then `signoff run --release` on both
@@ -67,10 +69,10 @@ block is flat, so its timing is its own.
 | profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | met | 73,728 x 2 | 73,728 x 2 |
 | function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass | pass |
 | equivalence | final = synthesized = RTL | pass | pass | `equiv` and `rtl` pass | `equiv` and `rtl` pass |
-| structure | no undriven pin, crossings listed | pass, 10 of 10 crossings | pass, 11 of 11 | pass, 10 of 10 | **one undriven pin** (`hold35175.A`, pending); 11 of 11 crossings |
+| structure | no undriven pin, crossings listed | pass, 10 of 10 crossings | pass, 11 of 11 | pass, 10 of 10 | **one undriven pin** (`hold35175.A`); 11 of 11 crossings. Rebuilt with `8ac8915` (r26b): passes, but setup **-0.041 ns** (pending) |
 | routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,176 s with the kit's extra rules) | pass (DRC 4,499 s) |
 | scan, four-state reset | full scan; no unknown control output | pass | pass | shift simulation and four-state simulation pass | shift simulation and four-state simulation pass |
-| release | `signoff run --release` | PASS, 30 checks | PASS, 31 checks | not run: `record` pending | not run: `record` and one `structure` item pending |
+| release | `signoff run --release` | PASS, 30 checks | PASS, 31 checks | not run: `record` pending | not run: `record` and clip setup (r26b) pending |
 
 The power of the workload splits as follows (sign-off power check, typical
 corner; release 1.0 from run r22's rebuild of `86afd59`, which repeats r17's
@@ -159,6 +161,11 @@ Done for release 1.1:
 
 Open:
 
+- **Clip setup**: rebuilt with the orphan fix (run r26b), the clip revision
+  misses setup by 0.041 ns from `u_combiner.select_bank[0]` to
+  `result_overflow[1]` (pending); its round 2 read -0.264 ns and was
+  undone. Run r26's clip, before the fix, read +0.060 ns. The rounds'
+  outcome moves by 0.1 ns or more with small changes at their start.
 - **Record and release**: `runs/signoff.csv` still holds release 1.0's
   figures, so `record` stays pending on both revisions until one clean
   `make signoff SIGNOFF_FLAGS=--record`; then `signoff run --release` on
