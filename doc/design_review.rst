@@ -176,9 +176,9 @@ P4     RTL changes break ``eco/clip.patch`` or the ECO's     medium    The SRAM 
        +0.076 ns.                                                      commit, and it applies with no fuzz. The ECO's ties name the      patch; the base's and the clip's
                                                                        same registers. The ECO script's fanout trace stops at scan data  slack in run r26's sign-off runs
                                                                        inputs, where the new base put a hold buffer on the result        (base +0.169 ns, the read-add-write
-                                                                       register's chain link. The finish stage keeps 0.3 ns more setup   path above it; clip +0.060 ns)
+                                                                       register's chain link. The finish stage keeps 0.3 ns more setup   path above it; clip +0.060 ns, and
                                                                        margin at the combiner's result registers, and the clip's ECO
-                                                                       stage 0.8 ns (run r26).
+                                                                       stage 0.8 ns (run r26).                                           -0.041 ns rebuilt in run r26b)
 P9     Each finish pass and each clip round routes every     medium    Margins where the noise lands: 20 ps of hold in every finish      runs r25 and r26 (finish passes and
        signal net again, so the last pass or round leaves              pass, 0.1 ns on port paths, 0.3 ns of setup at the combiner's     rounds in their records);
        a database that its own repair never saw: in run                result registers. The clip's rounds keep the best round           ``tests/flow/clip_rounds_test.sh``
