@@ -305,7 +305,7 @@ $(CLIP)/clip_eco.json: $(CLIP_STAMPS)/logic
 	BUILD_DIR=$(CLIP) $(YOSYS) -c eco/clip_eco_synth.tcl > $(CLIP)/logs/clip_eco_synth.log 2>&1 || \
 	    (tail -20 $(CLIP)/logs/clip_eco_synth.log; exit 1)
 
-$(CLIP_STAMPS)/eco: flow/clip_eco.tcl flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(SDC) $(CLIP_SDC) \
+$(CLIP_STAMPS)/eco: flow/clip_eco.tcl flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/pin_limits.tcl $(SDC) $(CLIP_SDC) \
                     $(CLIP)/clip_eco.json $(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.txt $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
@@ -314,7 +314,7 @@ $(CLIP)/6_1_eco.odb: $(CLIP_STAMPS)/eco
 	BUILD_DIR=$(CLIP) BASE_DIR=$(BUILD) $(OPENROAD) flow/clip_eco.tcl > $(CLIP)/logs/6_1_clip_eco.log 2>&1 || \
 	    (tail -20 $(CLIP)/logs/6_1_clip_eco.log; exit 1)
 
-$(CLIP_STAMPS)/last: flow/clip_last.tcl flow/clip_rounds.sh flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(CLIP_SDC) \
+$(CLIP_STAMPS)/last: flow/clip_last.tcl flow/clip_rounds.sh flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/pin_limits.tcl $(CLIP_SDC) \
                      $(CLIP)/6_1_eco.odb $(BUILD)/reports/scan_chains.txt $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 

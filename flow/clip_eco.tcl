@@ -32,6 +32,7 @@ read_db $base_dir/6_final.odb
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 source flow/eco_procs.tcl
+source flow/eco_route.tcl
 source flow/pin_limits.tcl
 source flow/antenna_diodes.tcl
 
@@ -77,6 +78,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 set before [snapshot]
+set nets_before [net_pins]
 
 # ============================================================================
 # 1. Fill and rooms
@@ -825,7 +827,7 @@ timing_line "ECO netlist, placement"
 # scan links alone get their shift hold repaired at placement, below.
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
-# Margins as in the base's finish stage, for the full reroute that follows
+# Margins as in the base's finish stage
 repair_design -cap_margin 30 -slew_margin 30
 # The combiner's result registers, where the saturation lands, are repaired
 # with 0.8 ns more setup margin than the rest (as clock uncertainty on their
@@ -895,7 +897,7 @@ legalize_changed $before
 global_route -end_incremental
 timing_line "after repair, placement"
 
-reroute_signal_nets clip_eco
+reroute_touched_nets clip_eco $before $nets_before
 add_antenna_diodes clip_eco
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -30,6 +30,7 @@ read_db [expr {$round == 1 ? "$build_dir/6_1_eco.odb" : "$build_dir/6_final.odb"
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 source flow/eco_procs.tcl
+source flow/eco_route.tcl
 source flow/pin_limits.tcl
 source flow/antenna_diodes.tcl
 
@@ -129,6 +130,7 @@ if {$setup_wns < 0 || [dict size $misses]} {
     remove_fillers
     global_route -start_incremental
     set before_last [snapshot]
+    set nets_before_last [net_pins]
     repair_design -cap_margin 30 -slew_margin 30
     # Buffer removal is left out: the resizer stopped on signal 11 in its
     # unbuffer move in round 2 of run r23. Rebuffering builds each net's tree
@@ -196,7 +198,7 @@ if {$setup_wns < 0 || [dict size $misses]} {
     note "last repair, round $round: [llength [changed_insts $before_last]] cells new or changed"
     legalize_changed $before_last
     global_route -end_incremental
-    reroute_signal_nets clip_last_$round
+    reroute_touched_nets clip_last_$round $before_last $nets_before_last
     add_antenna_diodes clip_last_$round
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
