@@ -7,9 +7,9 @@
 #
 # Round 1 always stands. Before each later round the files that a round
 # writes are copied aside; when that round's worst slack, the lesser of
-# extracted setup and hold, comes out worse than the one it read (run r25:
-# round 3 read -0.068 ns of setup and left -0.115 ns, since each round
-# routes every signal net again), the copies go back and no further round
+# extracted setup and hold, comes out worse than the one it read (run r25,
+# when each round routed every signal net again: round 3 read -0.068 ns of
+# setup and left -0.115 ns), the copies go back and no further round
 # runs, since the next round would read the same files and repeat the
 # rejected one. A round that finds nothing to repair ends the
 # loop too. Every decision is appended to CLIP_DIR/reports/clip_last.txt.

@@ -96,9 +96,12 @@ proc legalize_changed {before} {
 # ============================================================================
 # Routing
 # ============================================================================
-# The router, reading the wires of a routed database again, decodes pin
-# stubs as diagonal (DRT-1010) and counts half a million violations, so
-# every signal net is routed again on the new global routes
+# The router, reading the wires of a routed database again, decoded pin
+# stubs as diagonal (DRT-1010) and counted half a million violations in the
+# base's ECO stage of run 05, so the base's ECO and finish stages route
+# every signal net again on the new global routes. The clip's steps route
+# only the nets that they touch (flow/eco_route.tcl), which the router took
+# with no violation left in run r27.
 proc reroute_signal_nets {name} {
     foreach net [$::block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
