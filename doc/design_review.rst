@@ -177,15 +177,21 @@ P4     RTL changes break ``eco/clip.patch`` or the ECO's     medium    The SRAM 
                                                                        same registers. The ECO script's fanout trace stops at scan data  slack in run r26's sign-off runs
                                                                        inputs, where the new base put a hold buffer on the result        (base +0.169 ns, the read-add-write
                                                                        register's chain link. The finish stage keeps 0.3 ns more setup   path above it; clip +0.060 ns, and
-                                                                       margin at the combiner's result registers, and the clip's ECO
-                                                                       stage 0.8 ns (run r26).                                           -0.041 ns rebuilt in run r26b)
-P9     Each finish pass and each clip round routes every     medium    Margins where the noise lands: 20 ps of hold in every finish      runs r25 and r26 (finish passes and
-       signal net again, so the last pass or round leaves              pass, 0.1 ns on port paths, 0.3 ns of setup at the combiner's     rounds in their records);
-       a database that its own repair never saw: in run                result registers. The clip's rounds keep the best round           ``tests/flow/clip_rounds_test.sh``
-       r25 a clip round read -0.068 ns and left -0.115 ns,             (``flow/clip_rounds.sh``): one that comes out worse than it       (7 cases, seen to fail with the
-       and in run r26 a finish pass with two clock buffers             read is undone. The finish passes have no such rule, since a      restore taken out)
-       resized went from +0.006 to -0.026 ns of hold.                  later pass also mends electrical limits. Not removed: the
-                                                                       router cannot take a routed database's wires back (DRT-1010).
+                                                                       margin at the combiner's result registers, and the clip's ECO     -0.041 ns rebuilt in run r26b) and in
+                                                                       stage 0.8 ns (run r26).                                           run r27b's (clip +0.051 ns)
+P9     Each finish pass and each clip round routes every     medium    Clip steps: since commit ``36f8dcb`` the clip's ECO stage and     runs r25 and r26 (finish passes and
+       signal net again, so the last pass or round leaves a            rounds route only the nets they touched                           rounds in their records); runs r27a
+       database that its own repair never saw: in run r25 a            (``flow/eco_route.tcl``), and every other wire stays as the base  and r27b (the clip's stage and rounds
+       clip round read -0.068 ns and left -0.115 ns, and in            routed it; on run r26's base the stage and both rounds printed    on r26's base);
+       run r26 a finish pass with two clock buffers resized            the same figures at 6 and 8 threads. A round's repair still       ``tests/flow/clip_rounds_test.sh`` (7
+       went from +0.006 to -0.026 ns of hold.                          counts no wire on the nets it changes (EST-0027), so a round can  cases, seen to fail with the restore
+                                                                       still land worse than it read (run r27a, round 1: -0.093 to       taken out)
+                                                                       -0.154 ns); the best-round rule (``flow/clip_rounds.sh``) stays.
+                                                                       Base: the finish passes still route every signal net, with
+                                                                       margins where the noise lands: 20 ps of hold in every pass, 0.1
+                                                                       ns on port paths, 0.3 ns of setup at the combiner's result
+                                                                       registers. Routing only the touched nets was not tried on the
+                                                                       base.
 P5     ``make signoff`` empties the base build folder, so    medium    Release 1.0's floorplan is committed as a DEF written by          ``frozen`` of run r23's sign-off run;
        no release 1.0 database exists to compare the new               ``scripts/write_start.tcl``. The base configuration's             ``make compare-start``, seen to fail
        base with.                                                      ``[frozen]`` keeps ports, pins, pin order and outline against     on a macro moved one site
