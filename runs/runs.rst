@@ -78,4 +78,7 @@ r26_low_power_4      sign-off     +0.169       0.000       +0.016      0        
 r26_low_power_4      ECO          +0.060       -           +0.016      0         -      -            clip margin 0.8 ns; round 2 best
 r26_low_power_4      sign-off     +0.060       0.000       +0.016      0         0      -            clip: FAIL on hold35175.A undriven
 r26_low_power_4      ECO          -0.041       -           +0.006      0         -      -            r26b: orphan fix; round 2 undone
+r27_record           ECO          -0.093       -           +0.015      0         -      -            r27a/b: only touched nets routed
+r27_record           ECO          +0.051       -           +0.016      0         -      -            round 2; same at 6 and 8 threads
+r27_record           sign-off     +0.051       0.000       +0.016      0         0      -            r27b clip: only stale row fails
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================
