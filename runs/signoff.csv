@@ -1,34 +1,34 @@
 name,figure,value
 otdoa_rx,bench_lanes,2
 otdoa_rx,bench_profile_cycles,73728
-otdoa_rx,cell_area_um2,1.21808e+06
+otdoa_rx,cell_area_um2,1.19243e+06
 otdoa_rx,core_area_um2,4.68553e+06
 otdoa_rx,die_area_um2,4.80662e+06
-otdoa_rx,excepted_endpoints,2472
+otdoa_rx,excepted_endpoints,2436
 otdoa_rx,exceptions,18
-otdoa_rx,hold_slack_ns,0.00937
+otdoa_rx,hold_slack_ns,0.015738
 otdoa_rx,max_delays_ns,81.062
 otdoa_rx,period_ns,8.51
-otdoa_rx,power_mw,26.9443
+otdoa_rx,power_mw,19.0327
 otdoa_rx,profile_lane_cycles,147456
-otdoa_rx,setup_slack_ns,0.179013
-otdoa_rx,synth_cells,60784
-otdoa_rx,timed_endpoints,34466
-otdoa_rx,wire_length_um,4.31494e+06
+otdoa_rx,setup_slack_ns,0.169326
+otdoa_rx,synth_cells,61091
+otdoa_rx,timed_endpoints,33998
+otdoa_rx,wire_length_um,4.30934e+06
 otdoa_rx_clip,bench_lanes,2
 otdoa_rx_clip,bench_profile_cycles,73728
-otdoa_rx_clip,cell_area_um2,1.22147e+06
+otdoa_rx_clip,cell_area_um2,1.19662e+06
 otdoa_rx_clip,core_area_um2,4.68553e+06
 otdoa_rx_clip,die_area_um2,4.80662e+06
-otdoa_rx_clip,eco_cells_changed,48
-otdoa_rx_clip,excepted_endpoints,2494
+otdoa_rx_clip,eco_cells_changed,52
+otdoa_rx_clip,excepted_endpoints,2458
 otdoa_rx_clip,exceptions,20
-otdoa_rx_clip,hold_slack_ns,0.01414
+otdoa_rx_clip,hold_slack_ns,0.015826
 otdoa_rx_clip,max_delays_ns,81.062
 otdoa_rx_clip,period_ns,8.51
-otdoa_rx_clip,power_mw,27.0237
+otdoa_rx_clip,power_mw,19.1049
 otdoa_rx_clip,profile_lane_cycles,147456
-otdoa_rx_clip,setup_slack_ns,0.076356
-otdoa_rx_clip,synth_cells,61253
-otdoa_rx_clip,timed_endpoints,34552
-otdoa_rx_clip,wire_length_um,4.36138e+06
+otdoa_rx_clip,setup_slack_ns,0.050811
+otdoa_rx_clip,synth_cells,61141
+otdoa_rx_clip,timed_endpoints,34084
+otdoa_rx_clip,wire_length_um,4.35928e+06

@@ -99,3 +99,98 @@ port skew 0.308 ns, 329 cells added, 3 removed, 36 resized and 16 moved
 The own checks passed: ``clip-flush``, ``clip-xstate``, ``compare-base``,
 ``clip-combiner`` and ``mutant-proof``, each run as its own ``make`` with
 the base held.
+
+4 Recording run
+===============
+
+One ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder
+in a clean checkout of commit ``d089104`` beside the lock (8 threads, the
+build folder a link to an empty folder), started at 19:04 UTC. A first
+start at commit ``a61f4a8`` (17:19) was stopped in its base ECO stage when
+the clip's routing change and then the emptied pending list were
+committed; nothing of it was kept.
+
+Base half
+---------
+
+The base's stages came out bit for bit as run r26's: ``5_route.odb``,
+``5_3_eco.odb`` and ``6_final.odb`` have the same MD5 sums as the main
+checkout's r26 files, and ``6_final.def`` compares equal. The stages took
+from 19:04 to 20:59 (the finish stage's three passes 20:05 to 20:54),
+views included. The base's sign-off run (``signoff_excerpt.txt``):
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 385 s
+    PASS  drc          3 of 3 items passed, 3558 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS otdoa_rx: 30 passed; not applicable: rebuilt, levels,
+    faults, record
+
+Setup +0.169 ns, hold +0.016 ns (fast corner), power 19.03 mW by the
+check and 21.39 mW with the SRAMs by state (``sram_power.txt``), as in run
+r26. Own checks beside it: SCAN FLUSH PASS on all eight chains, four-state
+reset (8,935 checks; the skipped reset fails as it must), the floorplan
+check (0 failures), ECO room (0 failures), COMPARE BASE PASS against
+release 1.0's floorplan (12 macros, 73,551 grid shapes), and the clock
+report (``clock_report.txt``: clk_core spread 0.798 ns slow, 0.245 ns
+fast, mean insertion 5.773 ns).
+
+Clip half
+---------
+
+The clip revision ran beside the base's sign-off run (20:59 on). Its ECO
+stage and rounds printed the figures of trials r27a and r27b line for line
+(section 3: extracted -0.093 ns, round 1 -0.154 ns, round 2 +0.051 ns
+setup and +0.016 ns hold, 343 cells added, 36 resized, 16 moved). Its
+sign-off run (``clip_signoff_excerpt.txt``):
+
+.. code-block:: text
+
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  frozen       6 of 6 items passed, 189 s
+    PASS  slack        42 of 42 items passed, 457 s
+    PASS  drc          3 of 3 items passed, 3979 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS otdoa_rx_clip: 30 passed; not applicable: rebuilt,
+    levels, faults, record
+
+Setup +0.051 ns, hold +0.016 ns (fast corner, both modes), power 19.10 mW
+by the check and 21.46 mW with the SRAMs by state
+(``clip_sram_power.txt``), port skew 0.308 ns, clock pin slew 133 ps, IR
+drop 0.033%. ``frozen``: 329 cells added, 3 removed, 36 resized, 16 moved
+(52 against the goal's 400). Own checks beside it: SCAN FLUSH PASS,
+four-state reset (8,935 checks), COMPARE BASE PASS (12 macros, 73,551 grid
+shapes as in the base), the combiner unit bench (BENCH PASS) and MUTANT
+PROOF PASS (six proofs, three of them changes that must fail). The clock
+report of the clip revision (``clip_clock_report.txt``, run by hand from
+the run's parasitics after it, as ``make clip-clock-report`` does):
+clk_core spread 0.768 ns slow, 0.249 ns fast.
+
+``make signoff`` exited 0 after 3 h 30 min (``time``: 210 min 28 s real),
+at 22:34.
+
+The power reports by kind (``power_report.txt``, ``clip_power_report.txt``)
+were made after the run from its sign-off folders with
+``scripts/clock_cells.tcl`` and ``scripts/power_report.py``, as ``make
+power-report`` does; the base's equals run r26's line for line. The
+pictures (``final.png``, ``clip_final.png``) are drawn from the run's
+``6_final.def`` files by ``flow/picture.py``; the base's equals run r26's
+byte for byte.
+
+5 Release runs
+==============
+
+``runs/signoff.csv`` as the recording run left it was committed with this
+record; the pending list was already empty. ``signoff run --release``
+then ran on each build in the same checkout, each with ``--out`` of its
+own (``build/release/NAME``), 8 threads:
+
+.. code-block:: text
+
+    base  (release_excerpt.txt)   PASS  drc 3 of 3, 823 s
+                                  PASS  record 18 of 18 items passed
+                                  SIGNOFF PASS otdoa_rx: 31 passed;
+                                  not applicable: rebuilt, levels, faults
