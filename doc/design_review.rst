@@ -155,11 +155,13 @@ released design and the sign-off rules. Its findings are listed below.
 =====  ====================================================  ========  ================================================================  =====================================
 id     failing case                                          severity  fix or reason for none                                            covered by
 =====  ====================================================  ========  ================================================================  =====================================
-P1     The record check allows 2%, so every sign-off run     high      ``otdoa_rx:record`` and ``otdoa_rx_clip:record`` stand in the     the pending rows; run r23's sign-off
-       after a real power change fails on ``record`` and               pending list while the figures move. One clean ``make signoff``   run (record fails on power only). The
-       not on the goal alone, and ``--release`` records                with ``--record`` from an empty folder, then ``--release``,       closing recording run is not made
-       nothing.                                                        closes them; a missed power goal ends SIGNOFF OPEN on the power
-                                                                       rows alone, with no 1.1 release.
+P1     The record check allows 2%, so every sign-off run     high      ``otdoa_rx:record`` and ``otdoa_rx_clip:record`` stood in the     the pending rows; run r23's sign-off
+       after a real power change fails on ``record`` and               pending list while the figures moved. The pending list was        run (record fails on power only); run
+       not on the goal alone, and ``--release`` records                emptied before the recording run, since with ``--record`` the     r27's recording run (SIGNOFF PASS on
+       nothing.                                                        record check passes and a row with nothing under it fails. One    both, 30 checks each) and its release
+                                                                       ``make signoff`` with ``--record`` from an empty folder renewed   runs
+                                                                       ``runs/signoff.csv``, and ``--release`` then passed on both
+                                                                       builds.
 P2     Leaves filled to the fanout limit of 8 take the free  high      The tree stage merges and sizes leaves everywhere but at the      ``make eco-room`` at the tree stage of
        pins that the clip change needs at the combiner and             capture writer, combiner and register file, which keep their      each candidate and on run r23's final
        register file, and the clip revision's frozen tree              leaves, free pins and drive as built (``flow/cts.tcl``).          database; ``make clip`` on run r23

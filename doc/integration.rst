@@ -143,7 +143,8 @@ typical corner, 117.5 MHz) is given below for each build. The SRAM figures
 rest on the macros' typical Liberty, which charges each clock edge by the
 state of ``A_MEN``, ``A_WEN`` and ``A_REN``. The sign-off check weighs those
 states as if the enables were independent; ``make sram-power`` counts them
-by state, which gives 2.4 mW more for runs r24 to r26.
+by state, which gives 2.4 mW more for runs r24 to r27. Release 1.1 is
+within the goal of 21.5 mW by both counts.
 
 =================================  ========  ===========  =======================
 build                              power     clock trees  run
@@ -157,6 +158,8 @@ low-power base, third attempt      19.03 mW  5.37 mW      r25 (21.39 mW by state
 low-power clip, third attempt      19.10 mW  5.40 mW      r25 (21.46 mW by state)
 low-power base (not released)      19.03 mW  5.37 mW      r26 (21.39 mW by state)
 low-power clip (not released)      19.10 mW  5.39 mW      r26 (21.46 mW by state)
+release 1.1, base                  19.03 mW  5.37 mW      r27 (21.39 mW by state)
+release 1.1, clip                  19.10 mW  5.39 mW      r27 (21.46 mW by state)
 =================================  ========  ===========  =======================
 
 5 Resets

@@ -81,4 +81,8 @@ r26_low_power_4      ECO          -0.041       -           +0.006      0        
 r27_record           ECO          -0.093       -           +0.015      0         -      -            r27a/b: only touched nets routed
 r27_record           ECO          +0.051       -           +0.016      0         -      -            round 2; same at 6 and 8 threads
 r27_record           sign-off     +0.051       0.000       +0.016      0         0      -            r27b clip: only stale row fails
+r27_record           sign-off     +0.169       0.000       +0.016      0         0      -            --record run: base PASS, 30
+r27_record           sign-off     +0.051       0.000       +0.016      0         0      -            same run: clip PASS, 30; 19.10 mW
+r27_record           release      +0.169       0.000       +0.016      0         0      -            base --release: PASS, 31 checks
+r27_record           release      +0.051       0.000       +0.016      0         0      -            clip --release: PASS, 31 checks
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

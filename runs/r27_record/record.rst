@@ -183,10 +183,12 @@ byte for byte.
 5 Release runs
 ==============
 
-``runs/signoff.csv`` as the recording run left it was committed with this
-record; the pending list was already empty. ``signoff run --release``
-then ran on each build in the same checkout, each with ``--out`` of its
-own (``build/release/NAME``), 8 threads:
+``signoff run --release`` ran on each build in the recording run's
+checkout, each with ``--out`` of its own (``build/release/NAME``), 8
+threads, the base's from 22:19 (once the base's half had ended) and the
+clip's from 22:42. They read ``runs/signoff.csv`` as the recording run had
+left it there, the file committed with this record (commit ``0385e8e``);
+the pending list was already empty.
 
 .. code-block:: text
 
@@ -194,3 +196,10 @@ own (``build/release/NAME``), 8 threads:
                                   PASS  record 18 of 18 items passed
                                   SIGNOFF PASS otdoa_rx: 31 passed;
                                   not applicable: rebuilt, levels, faults
+    clip  (clip_release_excerpt.txt)
+                                  PASS  drc 3 of 3, 1082 s
+                                  PASS  record 19 of 19 items passed
+                                  SIGNOFF PASS otdoa_rx_clip: 31 passed;
+                                  not applicable: rebuilt, levels, faults
+
+Both revisions are signed off for release 1.1.

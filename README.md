@@ -9,90 +9,79 @@ fraction over AHB-Lite with an interrupt. It is one flat block in IHP SG13G2
 with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 30.72 MHz demodulator clock.
 
-**Release 1.0** (commit `86afd59`) is the released design: both revisions
-signed off (`SIGNOFF PASS`, base run r17, clip run r21, `signoff run
---release` on both).
+**Release 1.1** (commit `0385e8e`: the build files of `d089104` and the
+recording run's figures) is the released design: the
+low-power revision, the same block pin for pin and outline for outline as
+release 1.0, at **19.03 mW** in the sign-off workload (release 1.0: 26.94
+mW) against the goal of 21.5 mW, and **21.39 mW** with the SRAMs counted
+by enable state (`make sram-power`); the clip revision reads 19.10 and
+21.46 mW. One `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder, in a clean checkout of
+commit `d089104` beside the lock with 8 threads (run r27), rebuilt both
+revisions in 3 h 30 min and exited 0. It ended `SIGNOFF PASS otdoa_rx: 30
+passed` and `SIGNOFF PASS otdoa_rx_clip: 30 passed`, and every own check of
+both halves passed. `runs/signoff.csv` holds that run's figures, and
+`signoff run --release` then passed on both builds (`SIGNOFF PASS
+otdoa_rx: 31 passed`, `SIGNOFF PASS otdoa_rx_clip: 31 passed`).
 
-**Release 1.1**, the low-power revision, is **not made yet**. Its goal is
-at most 21.5 mW in the sign-off workload (release 1.0: 26.94 mW) with the
-same ports, pins, pin order and outline. Run r26, the fourth attempt (RTL
-at commit `8e20137`, flow at `367694d`), meets the goal on both revisions.
-The base reads **19.03 mW** in the sign-off power check and **21.39 mW**
-with the SRAMs counted by enable state (`make sram-power`), setup +0.169 ns
-and hold +0.016 ns, and passes every sign-off check and own check. The clip
-revision reads **19.10 mW** and **21.46 mW**, setup +0.060 ns and hold
-+0.016 ns, and passes every check but one item: `structure` finds a base
-delay cell (`hold35175`) that its ECO stage left with no pin on a net. The
-ECO now removes such cells (commit `8ac8915`); rebuilt with it (run r26b),
-the clip revision passes `structure` but misses setup by **0.041 ns**
-(pending), its rounds having landed 0.1 ns worse from the changed start.
-Still missing for the release: clip setup on the fixed flow, and the
-recording run, one `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder, which renews `runs/signoff.csv` (release 1.0's figures, so
-`record` stays pending on both), then `signoff run --release` on both
-builds. Run r26 built the base's finish stage on run r25's earlier stages
-and ran the second half of `make signoff` on it. Runs r23 to r25 were the
-first three attempts.
+**Release 1.0** (commit `86afd59`) stays buildable from its commit (see
+Use): both revisions signed off (base run r17, clip run r21, `signoff run
+--release` on both), at 26.94 and 27.02 mW.
 
-![routed otdoa_rx](runs/r26_low_power_4/final.png)
+![routed otdoa_rx](runs/r27_record/final.png)
 
-*Routed base revision of run r26 (north up): capture banks along the south
-and north edges, the combiner row high in the east half of the central band,
-the lanes and the combiner logic in the channel below it.* Release 1.0's
-pictures are `runs/r17_clean_signoff/final.png` (base) and
+*Routed base revision of release 1.1 (run r27, north up; the same layout as
+run r26's): capture banks along the south and north edges, the combiner
+row high in the east half of the central band, the lanes and the combiner
+logic in the channel below it.* The clip revision is
+`runs/r27_record/clip_final.png`. Release 1.0's pictures are
+`runs/r17_clean_signoff/final.png` (base) and
 `runs/r21_clean_record/final.png` (clip).
 
 ## Targets and results
 
 Release 1.0's figures come from runs r17 (base) and r21 (clip), each one
 uninterrupted `make signoff-base` or `make signoff-clip` from an empty
-build folder, and their release runs. The low-power figures come from run
-r26 (`runs/r26_low_power_4/record.rst`): `make finish` on run r25's earlier
-stages (same inputs), then `make -j2 --output-sync=recurse signoff-base
-signoff-clip`, the second half of `make signoff`, at commit `367694d`. The
-block is flat, so its timing is its own.
+build folder, and their release runs. Release 1.1's come from run r27
+(`runs/r27_record/record.rst`), the one `make signoff` above, and its
+release runs. The block is flat, so its timing is its own.
 
-| target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | low-power base, r26 | low-power clip, r26 |
+| target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | release 1.1 base, r27 | release 1.1 clip, r27 |
 |---|---|---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.169 ns | +0.060 ns |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.169 ns | +0.051 ns |
 | hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | +0.016 ns (one endpoint within 20 ps) | +0.016 ns |
-| port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.293 ns | worst 0.305 ns |
-| clock pin slew, typical | 150 ps | 90 ps | 91 ps | 121 ps | 148.7 ps |
-| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.798 ns slow, 0.245 fast; 5.77 ns mean insertion | 0.761 ns slow, 0.249 fast |
+| port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.293 ns | worst 0.308 ns |
+| clock pin slew, typical | 150 ps | 90 ps | 91 ps | 121 ps | 133 ps |
+| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.798 ns slow, 0.245 fast; 5.77 ns mean insertion | 0.768 ns slow, 0.249 fast |
 | slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | met |
 | port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met | met | met | met |
-| power in the workload (locked goal) | at most 21.5 mW (release 1.1) | 26.94 mW | 27.02 mW | 19.03 mW by the check, 21.39 mW with the SRAMs by state | 19.10 mW, 21.46 mW by state |
+| power in the workload (locked goal since 1.1) | at most 21.5 mW | 26.94 mW | 27.02 mW | 19.03 mW by the check, 21.39 mW with the SRAMs by state | 19.10 mW by the check, 21.46 mW with the SRAMs by state |
 | static IR drop | 3% per rail | 0.043% | 0.043% | 0.033% | 0.033% |
 | die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2 | same | same; `frozen` passes | same; `frozen` passes against the base |
 | macros and grid against release 1.0 (own check) | unchanged | - | `compare-base` passes | `compare-start` passes | `compare-base` passes |
-| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | 54 (36 resized, 18 moved) |
+| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | 52 (36 resized, 16 moved; 329 added, 3 removed) |
 | profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | met | 73,728 x 2 | 73,728 x 2 |
 | function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass | pass |
-| equivalence | final = synthesized = RTL | pass | pass | `equiv` and `rtl` pass | `equiv` and `rtl` pass |
-| structure | no undriven pin, crossings listed | pass, 10 of 10 crossings | pass, 11 of 11 | pass, 10 of 10 | **one undriven pin** (`hold35175.A`); 11 of 11 crossings. Rebuilt with `8ac8915` (r26b): passes, but setup **-0.041 ns** (pending) |
-| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,176 s with the kit's extra rules) | pass (DRC 4,499 s) |
-| scan, four-state reset | full scan; no unknown control output | pass | pass | shift simulation and four-state simulation pass | shift simulation and four-state simulation pass |
-| release | `signoff run --release` | PASS, 30 checks | PASS, 31 checks | not run: `record` pending | not run: `record` and clip setup (r26b) pending |
+| equivalence | final = synthesized = RTL | pass | pass | pass | pass |
+| structure | no undriven pin, crossings listed | pass, 10 of 10 crossings | pass, 11 of 11 | pass, 10 of 10 | pass, 11 of 11 |
+| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 3,558 s with the kit's extra rules) | pass (DRC 3,979 s) |
+| scan, four-state reset | full scan; no unknown control output | pass | pass | pass | pass |
+| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 30 | PASS, 30; release PASS, 31 | PASS, 30 checks; release PASS, 31 | PASS, 30 checks; release PASS, 31 |
 
 The power of the workload splits as follows (sign-off power check, typical
 corner; release 1.0 from run r22's rebuild of `86afd59`, which repeats r17's
 26.94 mW; `make power-report` gives the full table).
 
-| power (mW) | release 1.0 base | low-power base, r24 | low-power base, r26 | low-power clip, r26 |
-|---|---|---|---|---|
-| clock buffers and gates | 10.40 | 5.41 | 5.37 | 5.39 |
-| flops | 7.34 | 6.87 | 6.51 | 6.54 |
-| data buffers and inverters | 2.00 | 2.29 | 2.22 | - |
-| other logic | 3.88 | 3.84 | 3.93 | - |
-| data buffers, inverters and other logic | 5.88 | 6.13 | 6.15 | 6.16 |
-| SRAMs, by the sign-off check | 3.33 | 1.00 | 1.00 | 1.00 |
-| total, by the sign-off check | 26.94 | 19.41 | 19.03 | 19.10 |
-| SRAM clock edges by enable state (`make sram-power`) | - | 3.36 | 3.36 | 3.36 |
-| total with the SRAMs by state | - | 21.77 | 21.39 | 21.46 |
-
-Run r26's base repeats run r25's power, since its stages up to routing are
-r25's; the clip revision's split by kind comes from the sign-off check's
-figures (`make power-report` was run on the base only).
+| power (mW) | release 1.0 base | release 1.1 base, r27 | release 1.1 clip, r27 |
+|---|---|---|---|
+| clock buffers and gates | 10.40 | 5.37 | 5.39 |
+| flops | 7.34 | 6.51 | 6.54 |
+| data buffers and inverters | 2.00 | 2.22 | 2.23 |
+| other logic | 3.88 | 3.93 | 3.94 |
+| SRAMs, by the sign-off check | 3.33 | 1.00 | 1.00 |
+| total, by the sign-off check | 26.94 | 19.03 | 19.10 |
+| SRAM clock edges by enable state (`make sram-power`) | - | 3.36 | 3.36 |
+| total with the SRAMs by state | - | 21.39 | 21.46 |
 
 ## Status
 
@@ -133,7 +122,7 @@ Done for release 1.1:
 - Drop-in check: release 1.0's floorplan is committed as
   `signoff/start/otdoa_rx_1.0.def` (written by `scripts/write_start.tcl`);
   `[frozen]` in the base configuration keeps ports, pins, pin order and
-  outline against it and passes in runs r23 to r26; `make compare-start`
+  outline against it and passes in runs r23 to r27; `make compare-start`
   compares macros, grid and supply pins with it.
 - Proofs of the surviving and expected mutants (`make mutant-proof`): base
   mutant 104 (review table W7, drawn as 103 in run r25) and clip mutant 13,
@@ -151,9 +140,14 @@ Done for release 1.1:
   optimistic on the saturation's path in run r25. Its last rounds
   (`flow/clip_rounds.sh`) buffer slow drivers on failing paths and keep the
   best round; `tests/flow/clip_rounds_test.sh` tests that rule.
+- The clip's ECO stage and rounds route only the nets they touched
+  (`flow/eco_route.tcl`, commit `36f8dcb`); every other wire stays as the
+  base routed it. Before, each step routed the whole block again and moved
+  paths it had not touched (run r26b: -0.041 ns). The stage and rounds now
+  take 25 minutes and print the same figures at 6 and 8 threads.
 - `make signoff` runs the base's checks and the clip revision side by side
   once the base is routed, and each revision's own checks beside its
-  sign-off run, to shorten the recording run.
+  sign-off run: the recording run took 3 h 30 min.
 - The ECO count: the flow counts every new cell but fill, the frozen check
   leaves antenna diodes out. On run r25's clip revision the flow's 323
   added cells are the frozen check's 300 plus 23 antenna diodes, which
@@ -161,38 +155,29 @@ Done for release 1.1:
 
 Open:
 
-- **Clip setup**: rebuilt with the orphan fix (run r26b), the clip revision
-  misses setup by 0.041 ns from `u_combiner.select_bank[0]` to
-  `result_overflow[1]` (pending); its round 2 read -0.264 ns and was
-  undone. Run r26's clip, before the fix, read +0.060 ns. The rounds'
-  outcome moves by 0.1 ns or more with small changes at their start.
-- **Record and release**: `runs/signoff.csv` still holds release 1.0's
-  figures, so `record` stays pending on both revisions until one clean
-  `make signoff SIGNOFF_FLAGS=--record`; then `signoff run --release` on
-  both builds. Neither has run on the low-power revision. From an empty
-  folder the recording run takes about 5.5 hours on 8 threads (base stages
-  about 2.8 hours, then the clip revision's ECO, rounds and sign-off about
-  2.7 hours beside the base's sign-off).
 - **Power margin**: the clip revision is within the goal by 0.04 mW with
-  the SRAMs counted by state. The sign-off check weighs each SRAM clock
-  condition by the product of the enables' duty cycles, as if they were
-  independent, and reads the combiner banks at 49 uW each where their
-  reads come to 640 uW at the Liberty's energy; the project counts them by
-  state. The goal is met by both counts.
+  the SRAMs counted by state (21.46 mW). The sign-off check weighs each
+  SRAM clock condition by the product of the enables' duty cycles, as if
+  they were independent, and reads the combiner banks at 49 uW each where
+  their reads come to 640 uW at the Liberty's energy; the project counts
+  them by state. The goal is met by both counts.
 - The ECO puts new cells beside their connections, not in the reserved
-  rooms (29 of 229 in a room in runs r25 and r26), and uses 2 spare gates;
+  rooms (29 of 229 in a room in runs r25 to r27), and uses 2 spare gates;
   the rooms and spares were not moved in this revision.
 - The combiner unit bench (`eco/tb`) cannot be an extra bench of the
   sign-off configuration, which takes benches of the top only.
 
-Known weaknesses: each finish pass and each clip round routes every signal
-net again (the router cannot read a routed database's wires back), which
-moved setup by up to 0.36 ns against a round's own estimate and hold by
-about 30 ps in runs r25 and r26. The margins and the best-round rule above
-absorb that; they do not remove it, so a rebuild can land differently.
-Hold margins are thin: release 1.0's base read +9 ps at the fast corner,
-run r26's +16 ps (one endpoint within 20 ps). The weaknesses of the
-algorithm and the tests are listed in the review table, section 4.
+Known weaknesses: each finish pass of the base routes every signal net
+again, which moved hold by about 30 ps in runs r25 and r26; the margins of
+the finish stage (20 ps of hold, 0.1 ns on port paths, 0.3 ns of setup at
+the combiner's result registers) absorb that, they do not remove it.
+Routing only the touched nets, as the clip now does, was not tried on the
+base. A clip round's repair counts no wire on the nets it changes
+(EST-0027), so a round can land worse than it read (run r27, round 1:
+-0.093 to -0.154 ns); the best-round rule keeps the best. Hold margins are
+thin: release 1.0's base read +9 ps at the fast corner, release 1.1's +16
+ps on both revisions (one base endpoint within 20 ps). The weaknesses of
+the algorithm and the tests are listed in the review table, section 4.
 
 ## Use
 
@@ -202,10 +187,10 @@ test of the clip's best-round rule (`tests/flow/clip_rounds_test.sh`), the
 sign-off command's function checks (`signoff run signoff/otdoa_rx.toml
 --only lock,design,bench,coverage,mutants`), the flow through detailed
 placement with its checks (`make ci`), `signoff run --early` on the placed
-database and the floorplan check. It takes about 20 minutes, and passed at commit `a2b819f` (the last code
-change of run r26) from a fresh clone with an empty HOME (9 of 9 steps, 1,146 s;
+database and the floorplan check. It takes about 20 minutes, and passed at commit `d089104` (the last code
+change, the build of release 1.1) from a fresh clone with an empty HOME (9 of 9 steps, 917 s;
 that clone lay outside the workspace, so `lock` was not applicable there),
-as it did at `19e1d0f`, `6c46590`, `3cf0dd5` and `86afd59`.
+as it did at `a2b819f`, `19e1d0f`, `6c46590`, `3cf0dd5` and `86afd59`.
 
 | command | does |
 |---|---|
@@ -229,6 +214,10 @@ as it did at `19e1d0f`, `6c46590`, `3cf0dd5` and `86afd59`.
 | `make flush` | shift simulation through every scan chain |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `python3 model/otdoa_model.py tests/cases/workload --trace` | the model's intermediate values for one case |
+
+Release 1.1 is rebuilt by `make signoff` (8 threads, about 3.5 hours) in a
+checkout of its commit beside the lock; the build files equal those of
+`d089104`, at which run r27 built it.
 
 Release 1.0 is rebuilt from its commit: `git checkout 86afd59`, then `make
 signoff` as that commit's README says. The sign-off lock now holds the power
