@@ -203,3 +203,21 @@ the pending list was already empty.
                                   not applicable: rebuilt, levels, faults
 
 Both revisions are signed off for release 1.1.
+
+6 Not run or open
+=================
+
+- The ECO rooms and spares were not moved. The ECO put 29 of its 229 cells
+  in a room and used 2 spare gates, as in runs r25 and r26; it places new
+  cells beside their connections, and the clip met setup, hold and its
+  change goal (52 of 400) without the rooms. Moving them changes the base's
+  placement, which would have needed another base build and recording run.
+- A clip round's repair counts no wire on the nets it changes (EST-0027),
+  so round 1 landed worse than it read (-0.093 to -0.154 ns); round 2 and
+  the best-round rule recovered it. Estimating placement parasitics under
+  the extraction stopped on the first inserted buffer (EST-0104).
+- The base's finish passes still route every signal net; routing only the
+  touched nets was not tried there.
+- ``make clip-clock-report``, the clip's power report and both revisions'
+  pictures were made after the run from its files, not by ``make
+  signoff``.
