@@ -128,7 +128,8 @@ views included. The base's sign-off run (``signoff_excerpt.txt``):
     SIGNOFF PASS otdoa_rx: 30 passed; not applicable: rebuilt, levels,
     faults, record
 
-Setup +0.169 ns, hold +0.016 ns (fast corner), power 19.03 mW by the
+Setup +0.169 ns, hold +0.016 ns (fast corner; one endpoint within 20 ps,
+as in run r26, whose database this is), power 19.03 mW by the
 check and 21.39 mW with the SRAMs by state (``sram_power.txt``), as in run
 r26. Own checks beside it: SCAN FLUSH PASS on all eight chains, four-state
 reset (8,935 checks; the skipped reset fails as it must), the floorplan
@@ -157,7 +158,9 @@ sign-off run (``clip_signoff_excerpt.txt``):
     SIGNOFF PASS otdoa_rx_clip: 30 passed; not applicable: rebuilt,
     levels, faults, record
 
-Setup +0.051 ns, hold +0.016 ns (fast corner, both modes), power 19.10 mW
+Setup +0.051 ns, hold +0.016 ns (fast corner, both modes; one endpoint
+within 20 ps in each mode, 15.8 ps, none within 10 ps, counted after the
+run on its database, parasitics and effective SDC), power 19.10 mW
 by the check and 21.46 mW with the SRAMs by state
 (``clip_sram_power.txt``), port skew 0.308 ns, clock pin slew 133 ps, IR
 drop 0.033%. ``frozen``: 329 cells added, 3 removed, 36 resized, 16 moved

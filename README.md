@@ -49,7 +49,7 @@ release runs. The block is flat, so its timing is its own.
 | target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | release 1.1 base, r27 | release 1.1 clip, r27 |
 |---|---|---|---|---|---|
 | `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.169 ns | +0.051 ns |
-| hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | +0.016 ns (one endpoint within 20 ps) | +0.016 ns |
+| hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | +0.016 ns (one endpoint within 20 ps) | +0.016 ns (one endpoint within 20 ps) |
 | port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.293 ns | worst 0.308 ns |
 | clock pin slew, typical | 150 ps | 90 ps | 91 ps | 121 ps | 133 ps |
 | core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.798 ns slow, 0.245 fast; 5.77 ns mean insertion | 0.768 ns slow, 0.249 fast |
