@@ -105,10 +105,10 @@ the base held.
 
 One ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder
 in a clean checkout of commit ``d089104`` beside the lock (8 threads, the
-build folder a link to an empty folder), started at 19:04 UTC. A first
-start at commit ``a61f4a8`` (17:19) was stopped in its base ECO stage when
-the clip's routing change and then the emptied pending list were
-committed; nothing of it was kept.
+build folder a link to an empty folder), started at 19:04 UTC. Two
+earlier starts, at commit ``a61f4a8`` (17:19) and at ``36f8dcb`` (18:04),
+were stopped in their base stages when the clip's routing change and then
+the emptied pending list were committed; nothing of them was kept.
 
 Base half
 ---------
