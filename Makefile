@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate sram-power signoff signoff-base signoff-clip base-own-checks clip-own-checks clip-combiner clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate sram-power signoff signoff-1.1 signoff-base signoff-clip signoff-clip-m1 base-own-checks clip-own-checks clip-spares clip-combiner clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -207,21 +207,30 @@ clock-estimate: $(BUILD)/4_cts.odb
 sram-power:
 	python3 scripts/sram_power.py $(SIGNOFF_OUT)
 
-# Every result from a clean build folder, the sign-off command with every
-# check (drc included), then the project's own checks: shift through every
-# chain, four-state reset simulation, floorplan and utilization, clock
-# report. Each step runs even when one before it fails.
-# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
-# Once the base is routed and its views written, the base's checks and the
-# clip revision (its ECO on the base's routed database, then its checks)
-# run side by side; each stamp is written through a file of its own
-# (stamp, above), so that the two can read the base's stamps at once.
+# Release 1.2 from a clean build folder: release 1.1's base, its metal fix
+# otdoa_rx_m1 and the clip revision otdoa_rx_clip_m1 on that, then the
+# sign-off command with every check (drc included) on both release 1.2
+# revisions, each beside its own checks. Each step runs even when one
+# before it fails. SIGNOFF_FLAGS passes --record or --release to the
+# sign-off command. Once otdoa_rx_m1 is routed and its views written, its
+# checks and the clip revision (its ECO, then its checks) run side by side;
+# each stamp is written through a file of its own (stamp, above), so that
+# the two can read the stamps before them at once.
+# signoff-1.1 does the same for release 1.1's two revisions.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 signoff:
-	rm -rf $(BUILD) $(CLIP) build/eco
+	rm -rf $(BUILD) $(M1) build/otdoa_rx_clip_m1 build/eco_m1 build/eco_clip_m1
+	$(MAKE) --no-print-directory m1 m1-handoff
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-m1 signoff-clip-m1
+
+signoff-1.1:
+	rm -rf $(BUILD) build/otdoa_rx_clip build/eco
 	$(MAKE) --no-print-directory finish handoff
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-base signoff-clip
+
+signoff-clip-m1:
+	$(MAKE) --no-print-directory CLIP_REVISION=clip_m1 signoff-clip
 
 signoff-base:
 	$(MAKE) --no-print-directory finish handoff
@@ -250,9 +259,10 @@ signoff-clip:
 	$(MAKE) --no-print-directory clip clip-handoff
 	status=0; \
 	$(MAKE) --no-print-directory clip-own-checks > $(CLIP)/logs/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/otdoa_rx_clip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/otdoa_rx_$(CLIP_REVISION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(CLIP)/logs/own_checks.log; \
+	$(MAKE) --no-print-directory clip-clock-report || status=1; \
 	exit $$status
 
 clip-own-checks:
@@ -261,38 +271,172 @@ clip-own-checks:
 	$(MAKE) --no-print-directory clip-xstate || status=1; \
 	$(MAKE) --no-print-directory compare-base || status=1; \
 	$(MAKE) --no-print-directory clip-combiner || status=1; \
+	$(MAKE) --no-print-directory clip-spares || status=1; \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
 	exit $$status
 
 # ============================================================================
-# Clip revision: the change order by ECO on the base's routed database
+# Release 1.2's base: change order M1 by an all-metal ECO
 # ============================================================================
-# eco/apply.sh writes the patched RTL, bench and cases to build/eco/rtl; the
-# patched RTL is synthesized for the equivalence check; eco/clip_eco.sv,
+# rtl/ stays release 1.1's, since it builds the taped-out base layers. The M1
+# RTL is a patched copy (eco/apply.sh), synthesized for the equivalence
+# check. flow/metal_eco.tcl maps eco/m1_metal.tcl onto spare gates and
+# existing cells of the base's routed database, after the base has been
+# compared with the digest of release 1.1's (run r27's 6_final.def, written
+# by sha256sum).
+M1             := build/otdoa_rx_m1
+M1_STAMPS      := $(M1)/stamps
+M1_COPY        := build/eco_m1/rtl
+M1_RTL         := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_m1.json'))['files']))")
+BASE_DIGEST    := eco/otdoa_rx_1.1.sha256
+
+.PHONY: m1-rtl m1-synth m1 m1-handoff m1-paths m1-flush m1-xstate m1-compare-start m1-clock-report \
+        m1-spares m1-mutants m1-own-checks signoff-m1
+
+$(M1_STAMPS)/patch: eco/apply.sh eco/m1.patch eco/tb_m1.patch $(RTL) $(BENCH_SOURCES) FORCE
+	$(call stamp,patch)
+
+$(M1_RTL) &: $(M1_STAMPS)/patch
+	eco/apply.sh $(M1_COPY) m1
+
+m1-rtl: $(M1_RTL)
+
+$(M1_STAMPS)/synth: flow/synth.tcl eco/design_m1.json $(M1_RTL) $(SETTINGS) FORCE
+	$(call stamp,$(YOSYS_VERSION))
+
+$(M1)/1_synth.v: $(M1_STAMPS)/synth
+	@mkdir -p $(M1)/logs
+	DESIGN_FILE=eco/design_m1.json BUILD_DIR=$(M1) $(YOSYS) -c flow/synth.tcl > $(M1)/logs/1_synth.log 2>&1 || \
+	    (tail -20 $(M1)/logs/1_synth.log; exit 1)
+
+m1-synth: $(M1)/1_synth.v
+
+$(M1_STAMPS)/eco: flow/metal_eco.tcl flow/spares.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/stream.tcl \
+                  eco/m1_metal.tcl scripts/check_base_digest.sh $(BASE_DIGEST) $(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.txt $(SDC) $(SETTINGS) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+# The base must be release 1.1's as taped out; the ECO stops otherwise
+$(M1)/6_final.gds: $(STAMPS)/finish $(M1_STAMPS)/eco
+	@mkdir -p $(M1)/logs $(M1)/reports
+	scripts/check_base_digest.sh $(BUILD) $(BASE_DIGEST)
+	BUILD_DIR=$(M1) BASE_DIR=$(BUILD) $(OPENROAD) flow/metal_eco.tcl > $(M1)/logs/6_1_metal_eco.log 2>&1 || \
+	    (tail -20 $(M1)/logs/6_1_metal_eco.log; exit 1)
+	cp $(BUILD)/reports/scan_chains.txt $(M1)/reports/scan_chains.txt
+	@cat $(M1)/reports/metal_eco.txt
+
+$(M1)/6_final.odb $(M1)/reports/scan_chains.txt: $(M1)/6_final.gds ;
+
+m1: $(M1)/6_final.gds $(M1)/1_synth.v
+
+m1-handoff: $(M1)/6_final.gds
+	for view in slow:func fast:func typical:func typical:shift; do \
+	    BUILD_DIR=$(M1) CORNER=$${view%:*} MODE=$${view#*:} $(OPENROAD) flow/handoff.tcl \
+	        > $(M1)/logs/7_handoff_$${view/:/_}.log 2>&1 || { tail -20 $(M1)/logs/7_handoff_$${view/:/_}.log; exit 1; }; \
+	done
+	@ls -l $(M1)/handoff
+
+# Setup and hold through every net that the ECO touched, at both corners,
+# in each mode in a session of its own, on the stage's extraction
+m1-paths: $(M1)/6_final.gds
+	for mode in func shift; do \
+	    BUILD_DIR=$(M1) MODE=$$mode $(OPENROAD) scripts/touched_paths.tcl > $(M1)/logs/touched_paths_$$mode.log 2>&1 || \
+	        { tail -20 $(M1)/logs/touched_paths_$$mode.log; exit 1; }; \
+	done
+	@cat $(M1)/reports/touched_paths_func.txt $(M1)/reports/touched_paths_shift.txt
+
+m1-flush: $(M1)/6_final.gds
+	BUILD_DIR=$(M1) DATABASE=$(M1)/6_final.odb scripts/scan_flush.sh > $(M1)/logs/scan_flush.log 2>&1 || \
+	    (tail -20 $(M1)/logs/scan_flush.log; exit 1)
+	@tail -12 $(M1)/logs/scan_flush.log
+
+m1-xstate: m1-rtl
+	BUILD_DIR=$(M1) DESIGN_FILE=eco/design_m1.json scripts/xstate_sim.sh
+
+m1-compare-start: $(M1)/6_final.gds
+	BASE=$(START) ECO=$(M1)/6_final.odb $(OPENROAD) scripts/compare_base.tcl
+
+M1_SIGNOFF_OUT := build/signoff/otdoa_rx_m1
+m1-clock-report: $(M1)/6_final.gds
+	env DATABASE=$(M1)/6_final.odb REPORT=$(M1)/reports/clock_report.txt \
+	    $$(test -f $(M1_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef && \
+	       echo SPEF_SLOW=$(M1_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(M1_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) \
+	    $(OPENROAD) scripts/clock_report.tcl
+
+# Spares by unit and kind, free or used, of release 1.1's base and of M1's
+m1-spares: $(M1)/6_final.gds
+	DATABASE=$(BUILD)/6_final.odb REPORT=$(BUILD)/reports/spare_report.txt $(OPENROAD) scripts/spare_report.tcl \
+	    > $(BUILD)/logs/spare_report.log 2>&1 || (tail -20 $(BUILD)/logs/spare_report.log; exit 1)
+	DATABASE=$(M1)/6_final.odb REPORT=$(M1)/reports/spare_report.txt $(OPENROAD) scripts/spare_report.tcl \
+	    > $(M1)/logs/spare_report.log 2>&1 || (tail -20 $(M1)/logs/spare_report.log; exit 1)
+
+# Mutants of the M1 lines, each caught by the M1 cases
+m1-mutants: m1-rtl
+	python3 scripts/m1_mutants.py
+
+m1-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory m1-paths || status=1; \
+	$(MAKE) --no-print-directory m1-flush || status=1; \
+	$(MAKE) --no-print-directory m1-xstate || status=1; \
+	$(MAKE) --no-print-directory m1-compare-start || status=1; \
+	$(MAKE) --no-print-directory m1-spares || status=1; \
+	$(MAKE) --no-print-directory m1-mutants || status=1; \
+	exit $$status
+
+signoff-m1:
+	$(MAKE) --no-print-directory m1 m1-handoff
+	status=0; \
+	$(MAKE) --no-print-directory m1-own-checks > $(M1)/logs/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/otdoa_rx_m1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(M1)/logs/own_checks.log; \
+	$(MAKE) --no-print-directory m1-clock-report || status=1; \
+	exit $$status
+
+# ============================================================================
+# Clip revision: the change order by ECO on a base's routed database
+# ============================================================================
+# eco/apply.sh writes the patched RTL, bench and cases to the revision's copy;
+# the patched RTL is synthesized for the equivalence check; eco/clip_eco.sv,
 # mapped by eco/clip_eco_synth.tcl, is the logic that flow/clip_eco.tcl adds
 # to the base's 6_final.odb. The base revision's files are not touched.
-CLIP           := build/otdoa_rx_clip
+# CLIP_REVISION = clip builds release 1.1's clip revision on release 1.1's
+# base; clip_m1 builds release 1.2's on the base that carries M1.
+CLIP_REVISION  ?= clip
+CLIP           := build/otdoa_rx_$(CLIP_REVISION)
 CLIP_STAMPS    := $(CLIP)/stamps
-CLIP_RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_clip.json'))['files']))")
+CLIP_DESIGN    := eco/design_$(CLIP_REVISION).json
+ifeq ($(CLIP_REVISION),clip)
+CLIP_BASE      := $(BUILD)
+CLIP_COPY      := build/eco/rtl
+CLIP_PATCHES   := eco/clip.patch eco/tb_clip.patch
+else ifeq ($(CLIP_REVISION),clip_m1)
+CLIP_BASE      := build/otdoa_rx_m1
+CLIP_COPY      := build/eco_clip_m1/rtl
+CLIP_PATCHES   := eco/m1.patch eco/clip_m1.patch eco/tb_m1.patch eco/tb_clip_m1.patch
+else
+$(error CLIP_REVISION is clip or clip_m1)
+endif
+CLIP_RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CLIP_DESIGN)'))['files']))")
 CLIP_SDC       := constraints/clip.sdc constraints/clip_func.sdc constraints/clip_shift.sdc
 BENCH_SOURCES  := $(shell find tb tests -type f | sort)
 
 .PHONY: clip-rtl clip-synth clip clip-handoff clip-flush clip-xstate compare-base clip-signoff clip-clock-report
 
-$(CLIP_STAMPS)/patch: eco/apply.sh eco/clip.patch eco/tb_clip.patch $(RTL) $(BENCH_SOURCES) FORCE
+$(CLIP_STAMPS)/patch: eco/apply.sh $(CLIP_PATCHES) $(RTL) $(BENCH_SOURCES) FORCE
 	$(call stamp,patch)
 
 $(CLIP_RTL) &: $(CLIP_STAMPS)/patch
-	eco/apply.sh
+	eco/apply.sh $(CLIP_COPY) $(CLIP_REVISION)
 
 clip-rtl: $(CLIP_RTL)
 
-$(CLIP_STAMPS)/synth: flow/synth.tcl eco/design_clip.json $(CLIP_RTL) $(SETTINGS) FORCE
+$(CLIP_STAMPS)/synth: flow/synth.tcl $(CLIP_DESIGN) $(CLIP_RTL) $(SETTINGS) FORCE
 	$(call stamp,$(YOSYS_VERSION))
 
 $(CLIP)/1_synth.v: $(CLIP_STAMPS)/synth
 	@mkdir -p $(CLIP)/logs
-	DESIGN_FILE=eco/design_clip.json BUILD_DIR=$(CLIP) $(YOSYS) -c flow/synth.tcl > $(CLIP)/logs/1_synth.log 2>&1 || \
+	DESIGN_FILE=$(CLIP_DESIGN) BUILD_DIR=$(CLIP) $(YOSYS) -c flow/synth.tcl > $(CLIP)/logs/1_synth.log 2>&1 || \
 	    (tail -20 $(CLIP)/logs/1_synth.log; exit 1)
 
 clip-synth: $(CLIP)/1_synth.v
@@ -305,23 +449,23 @@ $(CLIP)/clip_eco.json: $(CLIP_STAMPS)/logic
 	BUILD_DIR=$(CLIP) $(YOSYS) -c eco/clip_eco_synth.tcl > $(CLIP)/logs/clip_eco_synth.log 2>&1 || \
 	    (tail -20 $(CLIP)/logs/clip_eco_synth.log; exit 1)
 
-$(CLIP_STAMPS)/eco: flow/clip_eco.tcl flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/pin_limits.tcl $(SDC) $(CLIP_SDC) \
-                    $(CLIP)/clip_eco.json $(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.txt $(SETTINGS) FORCE
+$(CLIP_STAMPS)/eco: flow/clip_eco.tcl flow/spares.tcl flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/pin_limits.tcl $(SDC) $(CLIP_SDC) \
+                    $(CLIP)/clip_eco.json $(CLIP_BASE)/6_final.odb $(CLIP_BASE)/reports/scan_chains.txt $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 # The ECO, routed and extracted
 $(CLIP)/6_1_eco.odb: $(CLIP_STAMPS)/eco
-	BUILD_DIR=$(CLIP) BASE_DIR=$(BUILD) $(OPENROAD) flow/clip_eco.tcl > $(CLIP)/logs/6_1_clip_eco.log 2>&1 || \
+	BUILD_DIR=$(CLIP) BASE_DIR=$(CLIP_BASE) $(OPENROAD) flow/clip_eco.tcl > $(CLIP)/logs/6_1_clip_eco.log 2>&1 || \
 	    (tail -20 $(CLIP)/logs/6_1_clip_eco.log; exit 1)
 
 $(CLIP_STAMPS)/last: flow/clip_last.tcl flow/clip_rounds.sh flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/pin_limits.tcl $(CLIP_SDC) \
-                     $(CLIP)/6_1_eco.odb $(BUILD)/reports/scan_chains.txt $(SETTINGS) FORCE
+                     $(CLIP)/6_1_eco.odb $(CLIP_BASE)/reports/scan_chains.txt $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 # Its last repair on extracted parasitics, up to three rounds in sessions of
 # their own, keeping the best (flow/clip_rounds.sh), files and GDS
 $(CLIP)/6_final.gds: $(CLIP_STAMPS)/last
-	flow/clip_rounds.sh $(CLIP) $(BUILD) 3
+	flow/clip_rounds.sh $(CLIP) $(CLIP_BASE) 3
 	@cat $(CLIP)/reports/clip_eco.txt $(CLIP)/reports/clip_last.txt
 
 clip: $(CLIP)/6_final.gds $(CLIP)/1_synth.v
@@ -335,7 +479,7 @@ clip-handoff: $(CLIP)/6_final.gds
 
 # The clock report of the clip revision, with its own constraints (after
 # CLIP is defined, since a rule's prerequisites expand where it stands)
-CLIP_SIGNOFF_OUT := build/signoff/otdoa_rx_clip
+CLIP_SIGNOFF_OUT := build/signoff/otdoa_rx_$(CLIP_REVISION)
 clip-clock-report: $(CLIP)/6_final.gds
 	env DATABASE=$(CLIP)/6_final.odb REPORT=$(CLIP)/reports/clock_report.txt SDC=constraints/clip_func.sdc \
 	    $$(test -f $(CLIP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef && \
@@ -349,16 +493,23 @@ clip-flush: $(CLIP)/6_final.gds
 	@tail -12 $(CLIP)/logs/scan_flush.log
 
 clip-xstate: clip-rtl
-	BUILD_DIR=$(CLIP) DESIGN_FILE=eco/design_clip.json scripts/xstate_sim.sh
+	BUILD_DIR=$(CLIP) DESIGN_FILE=$(CLIP_DESIGN) scripts/xstate_sim.sh
+
+# Spares of the ECO revision, each spare that its base used with the same
+# pins
+clip-spares: $(CLIP)/6_final.gds
+	DATABASE=$(CLIP)/6_final.odb REFERENCE=$(CLIP_BASE)/6_final.odb REPORT=$(CLIP)/reports/spare_report.txt \
+	    $(OPENROAD) scripts/spare_report.tcl > $(CLIP)/logs/spare_report.log 2>&1 || \
+	    (tail -20 $(CLIP)/logs/spare_report.log; exit 1)
 
 # Macros and the power grid of the ECO revision against the base's
 compare-base: $(CLIP)/6_final.gds
-	BASE=$(BUILD)/6_final.odb ECO=$(CLIP)/6_final.odb $(OPENROAD) scripts/compare_base.tcl
+	BASE=$(CLIP_BASE)/6_final.odb ECO=$(CLIP)/6_final.odb $(OPENROAD) scripts/compare_base.tcl
 
 # The combiner's saturation against the model, in a unit bench of the
 # patched combiner (sign-off's extra benches must be of the top)
 clip-combiner: clip-rtl
-	eco/tb/run_occasion_combiner.sh
+	RTL_DIR=$(CLIP_COPY)/rtl WORK_DIR=$(CLIP)/combiner_tb eco/tb/run_occasion_combiner.sh
 
 # Equivalence proofs of the mutants that the mutant checks leave alive (clip:
 # u_writer.u_clip_ack_receiver.delayed inverted; base: the IDLE match of

@@ -35,6 +35,7 @@ source flow/eco_procs.tcl
 source flow/eco_route.tcl
 source flow/pin_limits.tcl
 source flow/antenna_diodes.tcl
+source flow/spares.tcl
 
 set fanout_limit 8
 set eco_report [open $report_dir/clip_eco.txt w]
@@ -85,16 +86,12 @@ set nets_before [net_pins]
 # ============================================================================
 remove_fillers
 
-# A unit's room is the hard blockage nearest its spare gates, within 100 um
+# A unit's room is the hard blockage nearest its spare gates, within 100 um.
+# Only free spares are offered to the change, since an earlier metal ECO may
+# have wired some of them.
 set rooms [dict create]
 foreach unit $spare_units {
-    set name [string map {u_ ""} $unit]
-    set spares {}
-    foreach inst [$block getInsts] {
-        if {[string match "spare_${name}_*" [$inst getName]] && ![string match *_tie [$inst getName]]} {
-            lappend spares $inst
-        }
-    }
+    set spares [unit_spares $unit]
     if {![llength $spares]} { error "no spare gates of $unit" }
     set sx 0.0
     set sy 0.0
@@ -120,12 +117,14 @@ foreach unit $spare_units {
     if {$best eq "" || $best_distance > 100 * $dbu} { error "no reserved room beside the spares of $unit" }
     set box [$best getBBox]
     dict set rooms $unit [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    dict set rooms $unit,spares $spares
+    set free {}
+    foreach spare $spares { if {[spare_is_free $spare]} { lappend free $spare } }
+    dict set rooms $unit,spares $free
     lassign [dict get $rooms $unit] x0 y0 x1 y1
     odb::dbBlockage_destroy $best
-    note [format "room of %-10s %5.1f x %5.1f um at (%.1f, %.1f), %d spare gates" $unit \
+    note [format "room of %-10s %5.1f x %5.1f um at (%.1f, %.1f), %d spare gates, %d free" $unit \
               [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] \
-              [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [llength $spares]]
+              [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [llength $spares] [llength $free]]
 }
 proc room_centre {unit} {
     lassign [dict get $::rooms $unit] x0 y0 x1 y1
@@ -616,9 +615,9 @@ foreach inst $new_cells {
     dict set rooms $unit,spares [lsearch -all -inline -not -exact [dict get $rooms $unit,spares] $spare]
     # The spare's tie goes with its inputs
     $spare setDoNotTouch 0
-    set tie_net ""
+    set tie_net [spare_tie_net $spare]
     foreach iterm [$spare getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set tie_net [$iterm getNet]; $iterm disconnect }
+        if {[$iterm isInputSignal]} { $iterm disconnect }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
