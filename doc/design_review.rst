@@ -215,3 +215,34 @@ P8     The combiner's inner clock gate stops a register      medium    The banks
                                                                        loaded them again. The proof compares every output and every
                                                                        bank input with the one-gate combiner, the banks cut out.
 =====  ====================================================  ========  ================================================================  =====================================
+
+6 Review of the all-metal fix
+=============================
+
+The plan for release 1.2, change order M1 on the base's metal layers and
+the clip revision on that base, was read against the released design, its
+ECO scripts and the sign-off rules. Its findings are listed below.
+
+=====  ====================================================  ========  ================================================================  =====================================
+id     failing case                                          severity  fix or reason for none                                            covered by
+=====  ====================================================  ========  ================================================================  =====================================
+E1     The clip ECO counts every ``spare_<unit>_*`` cell     high      A spare is free only while every input sits on its own tie net    ``tests/flow/spare_report_test.sh``
+       but the ties as free and takes the first one of the             and its output has no net (``flow/spares.tcl``). The clip ECO     (7 cases, a rewired and a moved
+       right master within 50 um. On the metal-fixed base,             offers only free spares, and the metal ECO keeps its spares and   spare fail); ``make clip-spares`` on
+       a register-file spare that the fix wired would lose             their nets dont_touch. The spare report uses the same rule and,   the clip revision of run r28 against
+       its inputs and drive the clip's net, leaving the                given a reference database, fails where a spare that the          ``otdoa_rx_m1``; ``structure`` and
+       fix's net undriven: the clip revision would fail                reference used has other pins, master or place.                   ``equiv`` of ``otdoa_rx_clip_m1``
+       ``structure`` and ``equiv``.
+E2     The touched-net routing runs the diode repair         medium    ``flow/metal_eco.tcl`` routes the touched nets with a step of     ``tests/flow/metal_eco_test.sh``
+       whenever the antenna check reports a violation (14              its own that never inserts a cell. A violation gets a jumper to   (long net on a spare input ends
+       diodes in run r27's clip, 23 in run r25's). A diode             a higher metal beside the gate (``repair_antennas                 clean with no new cell; a new and a
+       is a new instance, so the metal stage would stop or             -jumper_only``); one that stays stops the stage with the net's    moved cell stop the stage);
+       change the base layers.                                         name. The stage compares every instance, master, place and        ``antenna`` and ``frozen`` of
+                                                                       orientation with its start after the patch, after routing and     ``otdoa_rx_m1`` (run r28a)
+                                                                       in the written database.
+E3     With ``--record`` the record check compares           medium    The new revisions' record rows stand in ``signoff/pending``       the recording run with an empty
+       nothing, so a pending record row has nothing under              while figures move, and the pending list is emptied in the        pending list, then ``--release`` on
+       it and fails, and both revisions would end SIGNOFF              commit that the recording run builds. Every stage and check was   both revisions
+       FAIL. The build takes about 4.5 hours, so a second              tried on the working build first (run r28).
+       attempt does not fit one session.
+=====  ====================================================  ========  ================================================================  =====================================

@@ -240,3 +240,97 @@ abstract, pins and supply straps in both. What differs:
   core clock's synchronizer first stages (``constraints/clip.sdc``);
 - the netlist, parasitics and timing models, which the chip must take from
   the revision it integrates.
+
+Release 1.2 keeps both revisions and adds change order M1 (interface
+specification, section 9) to each. Its base revision, ``otdoa_rx_m1``, is
+release 1.1's base with new metal and vias only (section 9). Its clip
+revision, ``otdoa_rx_clip_m1``, is the clip change order applied by ECO to
+``otdoa_rx_m1`` as above. The chip sees the same LEF abstract, pins and
+supply straps in every revision, and the ID register tells them apart
+(``0x4F54_0001`` for release 1.1, ``0x4F54_0002`` for release 1.2).
+
+9 Metal-only changes
+====================
+
+9.1 Spare gates
+---------------
+
+Release 1.1's base layers are taped out, so a later fix of the base
+revision may change only metal and via layers. Every cell, its master, its
+place and orientation, the fill and the tie cells stay as release 1.1 has
+them. Such a fix maps its logic onto spare gates and onto existing cells
+whose pins it rewires (``flow/metal_eco.tcl``). It adds no buffer, hold cell
+or antenna diode, so timing and antennas are met by the choice of spares
+and routes alone.
+
+The spares were placed at release 1.0 beside the cell nearest the centre of
+three units: the capture writer, the combiner and the register file. Each
+unit has the 36 gates listed below, each with its own tie-low cell on every
+input and no net on its output. There is no spare flop.
+
+=================  =====  =====================================
+kind               count  use
+=================  =====  =====================================
+``nand2_2``        6      AND, OR with inverted inputs
+``nor2_2``         6      OR, AND with inverted inputs
+``inv_2``          6      inversion
+``a21oi_1``        4      AND-OR with an inverted output
+``o21ai_1``        4      OR-AND with an inverted output
+``mux2_1``         4      selection between two signals
+``xor2_1``         4      toggles, comparisons
+``buf_4``          2      drive for a long or loaded net
+=================  =====  =====================================
+
+A spare counts as free while every input is on its own tie net and its
+output has no net. ``scripts/spare_report.tcl`` lists every spare with its
+state, place and loads, and the ECO scripts take only free ones, within
+100 um of the pins they join (``flow/metal_eco.tcl``).
+
+9.2 Spares in use
+-----------------
+
+Change order M1 takes five register-file spares and rewires six pins of
+existing cells (run r28). The clip revision takes one more ``o21ai_1`` in
+the register file and one in the combiner, as in release 1.1. The free
+spares after each revision are given below.
+
+=================  ====================  ====================  ====================
+unit               ``otdoa_rx``          ``otdoa_rx_m1``       ``otdoa_rx_clip_m1``
+=================  ====================  ====================  ====================
+capture writer     36                    36                    36
+combiner           36                    36                    35
+register file      36                    31                    30
+=================  ====================  ====================  ====================
+
+The register file's M1 spares are listed below. Its ``START_IGNORED`` mux
+keeps input ``A0`` on its tie, which also holds the ID term of
+``ahb_hrdata[0]`` low.
+
+=====================  ===========  =====================================================
+spare                  kind         function
+=====================  ===========  =====================================================
+``spare_regfile_15``   ``inv_2``    done event with abort, for ABORTED's set term
+``spare_regfile_28``   ``mux2_1``   DONE's next state: set term alone on an accepted START
+``spare_regfile_26``   ``mux2_1``   ABORTED's next state, the same way
+``spare_regfile_29``   ``mux2_1``   START_IGNORED's next state: 0 on an accepted START
+``spare_regfile_21``   ``a21oi_1``  ID term into ``ahb_hrdata[1]``
+=====================  ===========  =====================================================
+
+9.3 What the spares can serve
+-----------------------------
+
+The free spares can serve a small combinational change within about 100 um
+of a unit's spares, on signals that exist there: a changed next-state
+function of existing registers, a forced or gated enable, a constant on the
+read mux, an inversion, or a selection between two existing signals. The
+register file has one ``mux2_1`` left, so a further change there that
+needs two selections must build one from NAND gates.
+
+They cannot serve a change that needs state. Without a spare flop, a new
+register, counter, synchronizer or pipeline stage needs new base layers, as
+does a new clock gate. The measurement control, the detector, the lanes
+and the FIFO have no spares within reach. The next base revision should
+carry a few scan flops with reset in each unit's spare group, free of
+dont_touch so that the clock tree can reach them, more ``mux2_1`` at the
+register file, spares beside the measurement control, and the ID value
+drawn from tie cells bit by bit, so that an ID change is a pin swap.

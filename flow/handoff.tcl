@@ -17,7 +17,7 @@ set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 if {$mode ni {func shift}} { error "MODE is func or shift" }
 set sdc_file constraints/$mode.sdc
-if {[string match *_clip [file tail $build_dir]]} { set sdc_file constraints/clip_$mode.sdc }
+if {[string match *_clip* [file tail $build_dir]]} { set sdc_file constraints/clip_$mode.sdc }
 
 read_views
 read_corner_libs $corner
