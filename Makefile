@@ -350,7 +350,7 @@ m1-flush: $(M1)/6_final.gds
 	@tail -12 $(M1)/logs/scan_flush.log
 
 m1-xstate: m1-rtl
-	BUILD_DIR=$(M1) DESIGN_FILE=eco/design_m1.json scripts/xstate_sim.sh
+	BUILD_DIR=$(M1) DESIGN_FILE=eco/design_m1.json BENCH=$(M1_COPY)/tb/xstate_tb.sv scripts/xstate_sim.sh
 
 m1-compare-start: $(M1)/6_final.gds
 	BASE=$(START) ECO=$(M1)/6_final.odb $(OPENROAD) scripts/compare_base.tcl
@@ -493,7 +493,7 @@ clip-flush: $(CLIP)/6_final.gds
 	@tail -12 $(CLIP)/logs/scan_flush.log
 
 clip-xstate: clip-rtl
-	BUILD_DIR=$(CLIP) DESIGN_FILE=$(CLIP_DESIGN) scripts/xstate_sim.sh
+	BUILD_DIR=$(CLIP) DESIGN_FILE=$(CLIP_DESIGN) BENCH=$(CLIP_COPY)/tb/xstate_tb.sv scripts/xstate_sim.sh
 
 # Spares of the ECO revision, each spare that its base used with the same
 # pins

@@ -242,7 +242,7 @@ abstract, pins and supply straps in both. What differs:
   the revision it integrates.
 
 Release 1.2 keeps both revisions and adds change order M1 (interface
-specification, section 9) to each. Its base revision, ``otdoa_rx_m1``, is
+specification, section 7) to each. Its base revision, ``otdoa_rx_m1``, is
 release 1.1's base with new metal and vias only (section 9). Its clip
 revision, ``otdoa_rx_clip_m1``, is the clip change order applied by ECO to
 ``otdoa_rx_m1`` as above. The chip sees the same LEF abstract, pins and

@@ -91,7 +91,7 @@ The register map is given below. Offsets are byte addresses.
 ========  ===============  ======  ============  ==============================================
 offset    name             access  reset         content
 ========  ===============  ======  ============  ==============================================
-0x000     ID               RO      0x4F54_0001   block identifier and revision
+0x000     ID               RO      see 7.3       block identifier and release
 0x004     CTRL             WO      0             command bits, read as 0
 0x008     STATUS           RO/W1C  see fields    state, events, lane count
 0x00C     IRQ_ENABLE       RW      0             interrupt enables, bit positions as STATUS
@@ -110,7 +110,7 @@ The fields are listed below. Bits not listed read 0.
 ==============  =======  ======  =================================================================
 register        bits     access  field
 ==============  =======  ======  =================================================================
-CTRL            0        W       START: starts a measurement when idle
+CTRL            0        W       START: starts a measurement when idle (release 1.2, section 7)
 CTRL            1        W       ABORT: stops the measurement in progress
 STATUS          0        RO      BUSY: a measurement is in progress
 STATUS          1        W1C     DONE: a measurement ended with a result
@@ -215,8 +215,8 @@ more apart, so this holds in service.
 ===============
 
 The clip revision adds clip handling to the base revision. Sections 1 to 5
-hold for it except where this section differs. The ID register reads
-0x4F54_0001 in both revisions.
+hold for it except where this section differs. The ID register reads the
+same value in both revisions of a release (section 7.3).
 
 6.1 Zeroing and saturation
 --------------------------
@@ -289,3 +289,68 @@ write of 1 to CLIP before the event arrives        CLIP is set again when the ev
 write of 1 to CLIP while an event waits for the    CLIP is set again when the waiting event is delivered
 acknowledge of the previous one
 =================================================  ============================================================
+
+7 Release 1.2
+=============
+
+Release 1.2 applies change order M1 to both revisions. It changes the
+register file alone, and the measurement and its results are as in release
+1.1. Sections 1 to 6 hold for release 1.2 except where this section differs.
+
+7.1 Clear by START
+------------------
+
+A write of CTRL with START = 1 that starts a measurement also clears DONE,
+ABORTED and START_IGNORED, in the cycle in which BUSY is set. ``irq`` follows
+the flags and IRQ_ENABLE as in section 3, so it falls in the same cycle. A
+START that is ignored clears nothing and sets START_IGNORED as before. In the
+clip revision CLIP is not cleared by START. It is cleared only by a write of
+1 to bit 8 or by the AHB reset.
+
+The effect of a CTRL write on the event flags is given below.
+
+======================================  ===============================================  =================
+CTRL write                              event flags                                      ``irq``
+======================================  ===============================================  =================
+START while idle and the core link up   DONE, ABORTED and START_IGNORED cleared          low
+START while BUSY                        START_IGNORED set, DONE and ABORTED kept         unchanged
+START while CORE_DOWN                   START_IGNORED set, DONE and ABORTED kept         unchanged
+START and ABORT while idle              as START while idle                              low
+START and ABORT while BUSY              START_IGNORED set, DONE and ABORTED kept         unchanged
+ABORT alone                             kept                                             unchanged
+======================================  ===============================================  =================
+
+CLIP keeps its value in every row. Because every measurement starts with an
+accepted START and ends with either DONE or ABORTED, the two are never set
+together in release 1.2.
+
+7.2 Concurrent requests
+-----------------------
+
+An event that sets a flag in the same cycle wins over the clear by START, as
+it does over a W1C write. Where the two meet, the outcome is as follows.
+
+=================================================  ============================================================
+case                                               outcome
+=================================================  ============================================================
+accepted START in the cycle a result arrives       DONE is set
+accepted START in the cycle an abort arrives       ABORTED is set
+accepted START in the cycle a clip event arrives   CLIP is set (clip revision), as START never clears it
+=================================================  ============================================================
+
+The core reports a result or an abort only while BUSY is high, and a START
+is accepted only while BUSY is low. The first two rows are therefore the
+rule of the register file, and they can't be reached from the ports.
+
+7.3 Identification
+------------------
+
+The ID register reads the value of its release, which is the same in both
+revisions.
+
+==========  ===========
+release     ID
+==========  ===========
+1.0, 1.1    0x4F54_0001
+1.2         0x4F54_0002
+==========  ===========

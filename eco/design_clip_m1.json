@@ -84,7 +84,7 @@
       "+test=clip_reset_core",
       "+test=clip_reset_ahb",
       "+test=clip_reset_dm",
-      "+test=busy",
+      "+test=busy +sequence=clip_start_clear",
       "+test=clip_aborts",
       "+test=clip_burst"
     ]

@@ -84,7 +84,7 @@
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_dm",
-      "+test=busy",
+      "+test=busy +sequence=start_clear",
       "+test=weak",
       "+test=abort_window"
     ]

@@ -224,7 +224,7 @@ check_cells "after routing"
 set violations [check_antennas -report_file $report_dir/metal_eco_antennas.txt]
 note "antenna violations after routing: $violations"
 if {$violations > 0} {
-    repair_antennas -jumper_only -iterations 3 -ratio_margin 10
+    repair_antennas -jumper_only -iterations 1 -ratio_margin 10
     detailed_route -output_drc $report_dir/metal_eco_drc.rpt -droute_end_iter 20 -verbose 1
     check_cells "after jumpers"
     set violations [check_antennas -report_violating_nets -report_file $report_dir/metal_eco_antennas.txt]

@@ -15,6 +15,7 @@ import otdoa_model as model
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
+M1_FOLDER = os.path.join(REPOSITORY, "eco", "m1_cases")
 
 SYMBOL_PERIOD = 1e-3 / 14
 SUBFRAME_PERIOD = 1e-3
@@ -354,7 +355,7 @@ def write_case(folder, registers, elements, result):
     model.write_hex(os.path.join(folder, "regs.hex"), registers, 8)
     model.write_hex(os.path.join(folder, "elements.hex"), [model.element_word(e) for e in elements], 12)
     model.write_hex(os.path.join(folder, "expected.hex"), result.expected_words(), 8)
-    if result.revision == "clip":
+    if result.revision in model.CLIP_REVISIONS:
         model.write_hex(os.path.join(folder, "clip.hex"), result.clip_words(), 8)
 
 
@@ -442,13 +443,245 @@ def write_combiner_vectors(folder):
     return len(requests), limited
 
 
+# ============================================================================
+# Register sequences of change order M1
+# ============================================================================
+# One step a line, 48 bits: the operation in bits 47:44, a register address
+# in 43:32 and data in 31:0. A READ or IRQ step holds the value that the
+# model expects at that point. The measurement case of the sequence is
+# written beside it, so that the folder is a case of its own.
+STEP_END        = 0x0
+STEP_WRITE      = 0x1
+STEP_READ       = 0x2
+STEP_IRQ        = 0x3
+STEP_MEASURE    = 0x4
+STEP_WAIT_IDLE  = 0x5
+STEP_CORE_RESET = 0x6
+STEP_AHB_RESET  = 0x7
+
+
+@dataclass
+class M1Case:
+    name: str
+    revision: str
+    measurement: Case
+
+
+M1_CASES = [
+    M1Case("start_clear", "m1", next(case for case in CASES if case.name == "small")),
+    M1Case("clip_start_clear", "clip_m1", next(case for case in CLIP_CASES if case.name == "clip_i")),
+]
+
+
+class Sequence:
+    """Register steps with the values that the register file model gives."""
+
+    def __init__(self, revision, result):
+        self.registers = model.RegisterFile(revision)
+        self.result = result
+        self.steps = []
+        self.abort_sent = False
+
+    def add(self, operation, address, data, note):
+        self.steps.append((operation, address, data, note))
+
+    def write(self, address, data, note):
+        if address == model.ADDRESS_CTRL and data & model.CTRL_ABORT and self.registers.busy:
+            self.abort_sent = True
+        self.registers.step(write=(address, data))
+        self.add(STEP_WRITE, address, data, note)
+
+    def read(self, address, note):
+        self.add(STEP_READ, address, self.registers.read(address), note)
+
+    def irq(self, note):
+        self.add(STEP_IRQ, 0, int(self.registers.irq), note)
+
+    def start(self, note):
+        self.write(model.ADDRESS_CTRL, model.CTRL_START, note)
+        self.irq("irq in the cycle after START")
+        self.read(model.ADDRESS_STATUS, "STATUS after START")
+
+    def measure(self, note):
+        if not self.registers.busy:
+            raise RuntimeError("a measurement step needs an accepted START before it")
+        if self.result.clip:
+            self.registers.step(clip=True)
+        self.registers.step(report=model.REPORT_RESULT, path=self.result.detection.path_word)
+        self.add(STEP_MEASURE, 0, 0, note)
+
+    def wait_idle(self, note):
+        if not self.abort_sent:
+            raise RuntimeError("waiting for idle needs an ABORT accepted before it")
+        self.registers.step(report=model.REPORT_ABORT)
+        self.abort_sent = False
+        self.add(STEP_WAIT_IDLE, 0, 0, note)
+
+    def core_reset(self, asserted, note):
+        self.registers.step(core_up=not asserted)
+        self.abort_sent = False
+        self.add(STEP_CORE_RESET, 0, int(asserted), note)
+
+    def ahb_reset(self, note):
+        self.registers.reset()
+        self.abort_sent = False
+        self.add(STEP_AHB_RESET, 0, 0, note)
+
+    def words(self):
+        return [(operation << 44) | (address << 32) | data for operation, address, data, note in self.steps] + [0]
+
+
+def start_clear_steps(sequence, registers):
+    """Every flag that an accepted START clears, alone and with START_IGNORED."""
+    s = sequence
+    status = model.ADDRESS_STATUS
+    ctrl = model.ADDRESS_CTRL
+    cell, measure, detect = registers
+
+    s.ahb_reset("AHB reset")
+    s.read(model.ADDRESS_ID, "ID")
+    s.read(status, "STATUS after the reset")
+    s.write(model.ADDRESS_CELL, cell, "CELL")
+    s.write(model.ADDRESS_MEASURE, measure, "MEASURE")
+    s.write(model.ADDRESS_DETECT, detect, "DETECT")
+    s.write(model.ADDRESS_IRQ_ENABLE, model.IRQ_ENABLE_MASK | model.STATUS_CLIP, "IRQ_ENABLE, DONE and ABORTED")
+    s.read(model.ADDRESS_IRQ_ENABLE, "IRQ_ENABLE")
+
+    # START_IGNORED alone
+    s.core_reset(True, "core reset while idle")
+    s.read(status, "STATUS with the core down")
+    s.write(ctrl, model.CTRL_START, "START with the core down, ignored")
+    s.irq("irq after the ignored START")
+    s.read(status, "STATUS after the ignored START")
+    s.core_reset(False, "core reset released")
+    s.read(status, "STATUS with START_IGNORED alone")
+    s.start("START clears START_IGNORED")
+
+    # DONE alone
+    s.write(ctrl, model.CTRL_START, "START while busy, ignored")
+    s.irq("irq after the ignored START")
+    s.read(status, "STATUS after the ignored START")
+    s.write(status, model.STATUS_START_IGNORED, "clear START_IGNORED")
+    s.read(status, "STATUS after the clear")
+    s.measure("measurement to its result")
+    s.read(status, "STATUS with DONE alone")
+    s.irq("irq with DONE")
+    s.read(model.ADDRESS_PATH, "PATH")
+    s.write(ctrl, model.CTRL_ABORT, "ABORT while idle, ignored")
+    s.irq("irq after ABORT while idle")
+    s.read(status, "STATUS after ABORT while idle")
+    s.start("START clears DONE")
+
+    # DONE with START_IGNORED, and CLIP set again by the measurement
+    s.write(status, model.STATUS_CLIP, "clear CLIP")
+    s.write(ctrl, model.CTRL_START, "START while busy, ignored")
+    s.irq("irq after the ignored START")
+    s.read(status, "STATUS after the ignored START")
+    s.measure("measurement to its result")
+    s.read(status, "STATUS with DONE and START_IGNORED")
+    s.irq("irq with DONE")
+    s.start("START clears DONE and START_IGNORED")
+
+    # ABORTED alone
+    s.write(ctrl, model.CTRL_ABORT, "ABORT while busy")
+    s.wait_idle("measurement aborted")
+    s.read(status, "STATUS with ABORTED alone")
+    s.irq("irq with ABORTED")
+    s.start("START clears ABORTED")
+
+    # ABORTED with START_IGNORED
+    s.write(ctrl, model.CTRL_START, "START while busy, ignored")
+    s.read(status, "STATUS after the ignored START")
+    s.write(ctrl, model.CTRL_ABORT, "ABORT while busy")
+    s.wait_idle("measurement aborted")
+    s.read(status, "STATUS with ABORTED and START_IGNORED")
+    s.irq("irq with ABORTED")
+    s.start("START clears ABORTED and START_IGNORED")
+
+    # Core reset while busy, and a START while the core is down
+    s.core_reset(True, "core reset while busy")
+    s.read(status, "STATUS after the core reset")
+    s.irq("irq with ABORTED")
+    s.write(ctrl, model.CTRL_START, "START with the core down, ignored")
+    s.irq("irq after the ignored START")
+    s.read(status, "STATUS after the ignored START")
+    s.core_reset(False, "core reset released")
+    s.read(status, "STATUS with the core up")
+    s.irq("irq with ABORTED")
+    s.start("START clears ABORTED and START_IGNORED")
+
+    # Interrupt disabled
+    s.write(model.ADDRESS_IRQ_ENABLE, 0, "IRQ_ENABLE off")
+    s.write(ctrl, model.CTRL_ABORT, "ABORT while busy")
+    s.wait_idle("measurement aborted")
+    s.irq("irq with ABORTED disabled")
+    s.write(model.ADDRESS_IRQ_ENABLE, model.STATUS_DONE, "IRQ_ENABLE, DONE only")
+    s.irq("irq with ABORTED disabled")
+    s.write(model.ADDRESS_IRQ_ENABLE, model.STATUS_ABORTED, "IRQ_ENABLE, ABORTED only")
+    s.irq("irq with ABORTED enabled")
+    s.start("START clears ABORTED")
+
+    # End
+    s.write(model.ADDRESS_IRQ_ENABLE, model.IRQ_ENABLE_MASK, "IRQ_ENABLE, DONE and ABORTED")
+    s.write(ctrl, model.CTRL_ABORT, "ABORT while busy")
+    s.wait_idle("measurement aborted")
+    s.read(status, "STATUS with ABORTED")
+    s.write(status, model.STATUS_DONE | model.STATUS_ABORTED | model.STATUS_START_IGNORED | model.STATUS_CLIP,
+            "clear every event")
+    s.irq("irq after the clear")
+    s.read(status, "STATUS at the end")
+    s.read(model.ADDRESS_ID, "ID at the end")
+
+
+def write_sequence(folder, m1_case, sequence):
+    header = (f"// revision {m1_case.revision}, measurement case {m1_case.measurement.name} "
+              f"(regs.hex, elements.hex, expected.hex)\n")
+    with open(os.path.join(folder, "sequence.hex"), "w") as handle:
+        handle.write(model.HEADER)
+        handle.write(header)
+        for word, (operation, address, data, note) in zip(sequence.words(), sequence.steps):
+            handle.write(f"{word:012x} // {note}\n")
+        handle.write(f"{STEP_END << 44:012x} // end\n")
+
+
+def build_m1_case(m1_case, lanes=model.DESIGN_LANES):
+    registers, elements, measured, threshold_range = build_case(m1_case.measurement, lanes)
+    config = model.Config.from_registers(*registers)
+    result = model.measure(config, elements, lanes, revision=m1_case.revision)
+    sequence = Sequence(m1_case.revision, result)
+    start_clear_steps(sequence, registers)
+    return registers, elements, result, sequence
+
+
+def write_m1_cases(out, only=None):
+    print(f"{'case':18s} {'revision':8s} {'measurement':12s} {'steps':>5s} {'reads':>5s} {'irq':>4s}")
+    for m1_case in M1_CASES:
+        if only and m1_case.name not in only:
+            continue
+        registers, elements, result, sequence = build_m1_case(m1_case)
+        folder = os.path.join(out, m1_case.name)
+        write_case(folder, registers, elements, result)
+        write_sequence(folder, m1_case, sequence)
+        reads = sum(1 for step in sequence.steps if step[0] == STEP_READ)
+        irqs = sum(1 for step in sequence.steps if step[0] == STEP_IRQ)
+        print(f"{m1_case.name:18s} {m1_case.revision:8s} {m1_case.measurement.name:12s} "
+              f"{len(sequence.steps):5d} {reads:5d} {irqs:4d}")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="generate the otdoa_rx test cases")
-    parser.add_argument("--out", default=CASES_FOLDER, help="folder to hold the case folders")
+    parser.add_argument("--out", help="folder to hold the case folders (tests/cases, or eco/m1_cases with --m1)")
     parser.add_argument("--only", nargs="*", help="case names to generate")
-    parser.add_argument("--revision", choices=model.REVISIONS, default="base",
+    parser.add_argument("--revision", choices=("base", "clip"), default="base",
                         help="base: the base cases; clip: the clip_ cases of the clip revision")
+    parser.add_argument("--m1", action="store_true",
+                        help="only the register sequences of change order M1, for m1 and clip_m1")
     args = parser.parse_args(argv)
+
+    if args.m1:
+        write_m1_cases(args.out or M1_FOLDER, args.only)
+        return 0
+    args.out = args.out or CASES_FOLDER
 
     if args.revision == "base":
         builds = [(case.name, case, lambda case=case: build_case(case)) for case in CASES]

@@ -51,7 +51,11 @@ FULL_SCALE = (-32768, 32767)
 
 # The clip revision zeroes clipped elements, saturates the combiner sums and
 # reports STATUS.CLIP. The base wraps and stores every element as it comes.
-REVISIONS = ("base", "clip")
+# Release 1.2 adds change order M1 to both, as m1 and clip_m1, which measure
+# as base and clip and differ only in the register file.
+REVISIONS      = ("base", "clip", "m1", "clip_m1")
+CLIP_REVISIONS = ("clip", "clip_m1")
+M1_REVISIONS   = ("m1", "clip_m1")
 
 # ============================================================================
 # Integer arithmetic
@@ -624,7 +628,7 @@ class Result:
     @property
     def clip(self):
         """STATUS.CLIP at the end of the measurement, which the base never sets."""
-        return self.revision == "clip" and bool(self.clipped)
+        return self.revision in CLIP_REVISIONS and bool(self.clipped)
 
     def clip_words(self):
         return [int(self.clip)] + self.clipped
@@ -634,7 +638,7 @@ def measure(config, elements, lanes=DESIGN_LANES, occasion_phase=True, banks=Non
             revision="base"):
     if revision not in REVISIONS:
         raise ValueError(f"revision must be one of {', '.join(REVISIONS)}")
-    clip_revision = revision == "clip"
+    clip_revision = revision in CLIP_REVISIONS
     banks = banks if banks is not None else CaptureBanks()
     combiner = Combiner(saturating=clip_revision)
     records = []
@@ -653,6 +657,135 @@ def measure(config, elements, lanes=DESIGN_LANES, occasion_phase=True, banks=Non
     detection = detect(powers, config.threshold)
     return Result(config, records, combiner, bins_i, bins_q, powers, detection, cycles, lanes, captured,
                   revision, clipped)
+
+
+# ============================================================================
+# Register file events
+# ============================================================================
+ADDRESS_ID         = 0x000
+ADDRESS_CTRL       = 0x004
+ADDRESS_STATUS     = 0x008
+ADDRESS_IRQ_ENABLE = 0x00C
+ADDRESS_CELL       = 0x010
+ADDRESS_MEASURE    = 0x014
+ADDRESS_DETECT     = 0x018
+ADDRESS_PATH       = 0x020
+
+CTRL_START = 0x1
+CTRL_ABORT = 0x2
+
+STATUS_BUSY          = 0x001
+STATUS_DONE          = 0x002
+STATUS_ABORTED       = 0x004
+STATUS_START_IGNORED = 0x008
+STATUS_DETECTED      = 0x010
+STATUS_CORE_DOWN     = 0x020
+STATUS_CLIP          = 0x100
+IRQ_ENABLE_MASK      = STATUS_DONE | STATUS_ABORTED
+
+ID_VALUES = {"base": 0x4F54_0001, "clip": 0x4F54_0001, "m1": 0x4F54_0002, "clip_m1": 0x4F54_0002}
+
+REPORT_RESULT = "result"
+REPORT_ABORT  = "abort"
+
+
+class RegisterFile:
+    """Host side of the register file, one hclk cycle a step.
+
+    It holds BUSY, the event flags, IRQ_ENABLE, irq and the last PATH. The
+    core is not modelled: its report (a result or an abort) and a clip event
+    are inputs of the step in which they reach the register file.
+    """
+
+    def __init__(self, revision="base", lanes=DESIGN_LANES):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {', '.join(REVISIONS)}")
+        self.revision = revision
+        self.lanes = lanes
+        self.reset()
+
+    def reset(self):
+        self.busy = False
+        self.core_up = True
+        self.done = False
+        self.aborted = False
+        self.start_ignored = False
+        self.clip = False
+        self.irq_enable = 0
+        self.irq = False
+        self.path = 0
+
+    @property
+    def start_clears(self):
+        return self.revision in M1_REVISIONS
+
+    @property
+    def has_clip(self):
+        return self.revision in CLIP_REVISIONS
+
+    def step(self, write=None, core_up=None, report=None, path=0, clip=False):
+        """One cycle with an optional write (address, data) in its data phase.
+
+        Returns True when the write is a START that is accepted.
+        """
+        address, data = write if write is not None else (None, 0)
+        if core_up is not None:
+            self.core_up = core_up
+
+        # Requests
+        start_request = address == ADDRESS_CTRL and bool(data & CTRL_START)
+        start_accepted = start_request and not self.busy and self.core_up
+        reported = report is not None and self.core_up
+        link_fell = self.busy and not self.core_up
+
+        # Clears
+        done, aborted, start_ignored, clip_flag = self.done, self.aborted, self.start_ignored, self.clip
+        if address == ADDRESS_STATUS:
+            done &= not data & STATUS_DONE
+            aborted &= not data & STATUS_ABORTED
+            start_ignored &= not data & STATUS_START_IGNORED
+            clip_flag &= not data & STATUS_CLIP
+        if start_accepted and self.start_clears:
+            done = aborted = start_ignored = False
+        if address == ADDRESS_IRQ_ENABLE:
+            self.irq_enable = data & IRQ_ENABLE_MASK
+
+        # Events win over the clears of the same cycle
+        if reported and report == REPORT_RESULT:
+            done = True
+            self.path = path
+        if (reported and report == REPORT_ABORT) or link_fell:
+            aborted = True
+        if start_request and not start_accepted:
+            start_ignored = True
+        if clip and self.core_up and self.has_clip:
+            clip_flag = True
+
+        if start_accepted:
+            self.busy = True
+        elif reported or not self.core_up:
+            self.busy = False
+        self.done, self.aborted, self.start_ignored, self.clip = done, aborted, start_ignored, clip_flag
+        self.irq = (done and bool(self.irq_enable & STATUS_DONE)) or \
+                   (aborted and bool(self.irq_enable & STATUS_ABORTED))
+        return start_accepted
+
+    def status(self):
+        detected = (self.path >> 16) & 1
+        return (int(self.busy) | int(self.done) << 1 | int(self.aborted) << 2 | int(self.start_ignored) << 3
+                | detected << 4 | int(not self.core_up) << 5 | int(self.clip) << 8 | self.lanes << 16)
+
+    def read(self, address):
+        values = {
+            ADDRESS_ID:         ID_VALUES[self.revision],
+            ADDRESS_CTRL:       0,
+            ADDRESS_STATUS:     self.status(),
+            ADDRESS_IRQ_ENABLE: self.irq_enable,
+            ADDRESS_PATH:       self.path,
+        }
+        if address not in values:
+            raise ValueError(f"register {address:03x} is not modelled")
+        return values[address]
 
 
 # ============================================================================
@@ -750,7 +883,7 @@ def compare_expected(result, folder, out=sys.stdout):
 
     # A case of the clip revision also states STATUS.CLIP and the clipped elements
     clip_path = os.path.join(folder, "clip.hex")
-    if result.revision == "clip" and os.path.exists(clip_path):
+    if result.revision in CLIP_REVISIONS and os.path.exists(clip_path):
         if read_hex(clip_path) != result.clip_words():
             mismatches += 1
             out.write(f"mismatch clip.hex: CLIP {int(result.clip)}, {len(result.clipped)} clipped elements in the model\n")
@@ -780,7 +913,7 @@ def main(argv=None):
         d = result.detection
         print(f"detected {int(d.detected)} bin {d.bin} fraction {d.fraction} ({d.delay_bins:.3f} bins) "
               f"peak {d.peak} noise {d.noise} cycles {result.cycles}")
-    if args.revision == "clip":
+    if args.revision in CLIP_REVISIONS:
         print(f"clip {int(result.clip)}, {len(result.clipped)} clipped elements stored")
     if args.check:
         mismatches = compare_expected(result, args.case)

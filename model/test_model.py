@@ -383,3 +383,211 @@ def test_case_sums_stay_far_from_the_combiner_limits(name):
     # by the combiner unit bench
     result = model.run_case(case_folder(name), revision="clip")
     assert max(max(abs(v) for v in result.combiner.sum_i), max(abs(v) for v in result.combiner.sum_q)) < 2 ** 20
+
+
+# ============================================================================
+# Change order M1
+# ============================================================================
+M1_CASE_NAMES = [m1_case.name for m1_case in gen_cases.M1_CASES]
+EVENT_FLAGS = ("done", "aborted", "start_ignored")
+START = (model.ADDRESS_CTRL, model.CTRL_START)
+
+
+def m1_folder(name):
+    return os.path.join(gen_cases.M1_FOLDER, name)
+
+
+def idle_registers(revision, **flags):
+    registers = model.RegisterFile(revision)
+    registers.step(write=(model.ADDRESS_IRQ_ENABLE, model.IRQ_ENABLE_MASK))
+    for name, value in flags.items():
+        setattr(registers, name, value)
+    return registers
+
+
+def busy_registers(revision):
+    registers = idle_registers(revision)
+    assert registers.step(write=START)
+    return registers
+
+
+def test_m1_revisions_measure_as_release_1_1():
+    for name, before, after in (("small", "base", "m1"), ("clip_i", "clip", "clip_m1")):
+        first = model.run_case(case_folder(name), revision=before)
+        second = model.run_case(case_folder(name), revision=after)
+        assert first.expected_words() == second.expected_words()
+        assert first.clip == second.clip and first.clipped == second.clipped
+
+
+def test_id_per_release():
+    values = {revision: model.RegisterFile(revision).read(model.ADDRESS_ID) for revision in model.REVISIONS}
+    assert values == {"base": 0x4F540001, "clip": 0x4F540001, "m1": 0x4F540002, "clip_m1": 0x4F540002}
+
+
+@pytest.mark.parametrize("revision", ["base", "clip"])
+def test_release_1_1_start_clears_nothing(revision):
+    registers = idle_registers(revision, done=True, aborted=True, start_ignored=True)
+    assert registers.step(write=START)
+    assert (registers.busy, registers.done, registers.aborted, registers.start_ignored, registers.irq) == \
+        (True, True, True, True, True)
+
+
+@pytest.mark.parametrize("revision", model.M1_REVISIONS)
+@pytest.mark.parametrize("flags", [("done",), ("aborted",), ("start_ignored",), ("done", "start_ignored"),
+                                   ("aborted", "start_ignored"), EVENT_FLAGS])
+def test_accepted_start_clears_the_event_flags(revision, flags):
+    registers = idle_registers(revision, **{flag: True for flag in flags})
+    registers.step()
+    assert registers.irq == any(flag in ("done", "aborted") for flag in flags)
+    assert registers.step(write=START)
+    assert registers.status() & 0xFF == model.STATUS_BUSY
+    assert not registers.irq
+
+
+@pytest.mark.parametrize("revision", model.M1_REVISIONS)
+def test_start_while_busy_clears_nothing(revision):
+    registers = busy_registers(revision)
+    registers.step(write=START)
+    assert registers.start_ignored and registers.busy
+    registers.step(write=START)
+    assert registers.start_ignored
+    registers.step(report=model.REPORT_RESULT, path=1 << 16)
+    assert (registers.done, registers.start_ignored, registers.irq) == (True, True, True)
+
+
+@pytest.mark.parametrize("revision", model.M1_REVISIONS)
+def test_start_with_the_core_down_clears_nothing(revision):
+    registers = busy_registers(revision)
+    registers.step(core_up=False)
+    assert (registers.busy, registers.aborted, registers.irq) == (False, True, True)
+    assert not registers.step(write=START)
+    assert (registers.aborted, registers.start_ignored, registers.irq) == (True, True, True)
+    assert registers.status() & model.STATUS_CORE_DOWN
+    registers.step(core_up=True)
+    assert registers.step(write=START)
+    assert registers.status() & 0xFF == model.STATUS_BUSY and not registers.irq
+
+
+@pytest.mark.parametrize("revision", model.M1_REVISIONS)
+def test_abort_while_idle_clears_nothing(revision):
+    registers = idle_registers(revision, done=True)
+    registers.step(write=(model.ADDRESS_CTRL, model.CTRL_ABORT))
+    assert registers.done and not registers.busy
+
+
+@pytest.mark.parametrize("revision", model.M1_REVISIONS)
+@pytest.mark.parametrize("report, flag", [(model.REPORT_RESULT, "done"), (model.REPORT_ABORT, "aborted")])
+def test_event_in_the_cycle_of_the_clear_wins(revision, report, flag):
+    # Neither meeting arises at the ports, because the core reports only
+    # while BUSY is high and START is accepted only while it is low, but the
+    # model keeps the rule of the change order.
+    registers = idle_registers(revision)
+    assert registers.step(write=START, report=report)
+    assert getattr(registers, flag) and registers.irq
+    registers = idle_registers(revision)
+    registers.step(write=(model.ADDRESS_STATUS, model.STATUS_DONE | model.STATUS_ABORTED), report=report)
+    assert getattr(registers, flag)
+
+
+def test_clip_survives_an_accepted_start():
+    registers = busy_registers("clip_m1")
+    registers.step(clip=True)
+    registers.step(report=model.REPORT_RESULT)
+    assert registers.step(write=START)
+    assert registers.clip and not registers.done
+    registers.step(write=(model.ADDRESS_STATUS, model.STATUS_CLIP), clip=True)
+    assert registers.clip
+    registers.step(write=(model.ADDRESS_STATUS, model.STATUS_CLIP))
+    assert not registers.clip
+
+    # CLIP reads 0 in m1, and is no interrupt source
+    registers = busy_registers("m1")
+    registers.step(clip=True)
+    assert not registers.clip and not registers.status() & model.STATUS_CLIP
+    registers = idle_registers("clip_m1", clip=True)
+    registers.step()
+    assert not registers.irq
+
+
+@pytest.mark.parametrize("revision", model.REVISIONS)
+def test_irq_follows_the_flags_and_enables(revision):
+    rng = random.Random(17)
+    registers = model.RegisterFile(revision)
+    for _ in range(3000):
+        choice = rng.randrange(6)
+        if choice == 0:
+            registers.step(write=(model.ADDRESS_CTRL, rng.randrange(4)))
+        elif choice == 1:
+            registers.step(write=(model.ADDRESS_STATUS, rng.randrange(512)))
+        elif choice == 2:
+            registers.step(write=(model.ADDRESS_IRQ_ENABLE, rng.randrange(512)))
+        elif choice == 3:
+            registers.step(report=rng.choice([model.REPORT_RESULT, model.REPORT_ABORT]) if registers.busy else None)
+        elif choice == 4:
+            registers.step(core_up=rng.random() < 0.7)
+        else:
+            registers.step(clip=True)
+        assert registers.irq == ((registers.done and bool(registers.irq_enable & model.STATUS_DONE)) or
+                                 (registers.aborted and bool(registers.irq_enable & model.STATUS_ABORTED)))
+        if registers.revision in model.M1_REVISIONS:
+            # Every result or abort needs an accepted START, which clears the other
+            assert not (registers.done and registers.aborted)
+
+
+class RecordingRegisterFile(model.RegisterFile):
+    """Keeps the flags set before each START that is accepted or ignored."""
+
+    def __init__(self, revision):
+        self.accepted = []
+        self.ignored = []
+        super().__init__(revision)
+
+    def step(self, write=None, **events):
+        before = frozenset(flag for flag in EVENT_FLAGS + ("clip",) if getattr(self, flag))
+        busy = self.busy
+        accepted = super().step(write, **events)
+        if write == START:
+            (self.accepted if accepted else self.ignored).append((before, busy, not self.core_up))
+        return accepted
+
+
+@pytest.mark.parametrize("name", M1_CASE_NAMES)
+def test_m1_sequence_file_matches_model(name):
+    m1_case = next(m1_case for m1_case in gen_cases.M1_CASES if m1_case.name == name)
+    folder = m1_folder(name)
+    result = model.run_case(folder, revision=m1_case.revision)
+    sequence = gen_cases.Sequence(m1_case.revision, result)
+    sequence.registers = RecordingRegisterFile(m1_case.revision)
+    gen_cases.start_clear_steps(sequence, model.read_hex(os.path.join(folder, "regs.hex"))[:3])
+    assert model.read_hex(os.path.join(folder, "sequence.hex")) == sequence.words()
+
+    # Flags that an accepted START meets, alone and with START_IGNORED
+    met = {flags - {"clip"} for flags, busy, core_down in sequence.registers.accepted}
+    for flags in ({"done"}, {"aborted"}, {"start_ignored"}, {"done", "start_ignored"},
+                  {"aborted", "start_ignored"}):
+        assert frozenset(flags) in met, flags
+
+    # Ignored STARTs while busy and while the core is down, one with ABORTED pending
+    ignored = sequence.registers.ignored
+    assert any(busy and not core_down for flags, busy, core_down in ignored)
+    assert any(core_down and "aborted" in flags for flags, busy, core_down in ignored)
+    if m1_case.revision in model.CLIP_REVISIONS:
+        assert sum(1 for flags, busy, core_down in sequence.registers.accepted if "clip" in flags) >= 3
+
+
+@pytest.mark.parametrize("name", M1_CASE_NAMES)
+def test_m1_measurement_is_the_case_it_names(name):
+    m1_case = next(m1_case for m1_case in gen_cases.M1_CASES if m1_case.name == name)
+    for file_name in sorted(os.listdir(case_folder(m1_case.measurement.name))):
+        assert filecmp.cmp(os.path.join(m1_folder(name), file_name),
+                           os.path.join(case_folder(m1_case.measurement.name), file_name), shallow=False)
+
+
+def test_m1_cases_regenerate_identically(tmp_path):
+    gen_cases.main(["--m1", "--out", str(tmp_path)])
+    for name in M1_CASE_NAMES:
+        committed = sorted(os.listdir(m1_folder(name)))
+        assert sorted(os.listdir(tmp_path / name)) == committed, name
+        for file_name in committed:
+            assert filecmp.cmp(tmp_path / name / file_name, os.path.join(m1_folder(name), file_name),
+                               shallow=False), f"{name}/{file_name}"

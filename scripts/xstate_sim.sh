@@ -7,7 +7,8 @@ set -euo pipefail
 
 build=${BUILD_DIR:-build/otdoa_rx}
 work=${WORK_DIR:-$build/xstate}
-bench=$(dirname "$0")/../tb/xstate_tb.sv
+# BENCH names a revision's patched copy of the bench (its ID value)
+bench=${BENCH:-$(dirname "$0")/../tb/xstate_tb.sv}
 mkdir -p "$work"
 
 platform_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib

@@ -104,5 +104,21 @@ else
     grep -m1 'antenna violations left' "$log"
 fi
 
+# Two spare inputs 2.4 mm apart on one net with no driver: no diffusion
+# discharges it on any layer, so no jumper can help and the stage must stop
+stage no_driver 'set patch_unit u_regfile
+set net [odb::dbNet_create $block test_gates_only]
+foreach name {spare_regfile_33 spare_writer_33} {
+    set spare [inst_of $name]
+    $spare setDoNotTouch 0
+    [$spare findITerm A] disconnect
+    [$spare findITerm A] connect $net
+}' 1
+status=$?
+log=$work/no_driver/log.txt
+report no_driver "$([ $status -ne 0 ] && grep -q 'antenna violations left after jumpers on.*test_gates_only' "$log" && echo 1)" \
+    "status $status, $(grep -m1 -E 'metal_eco:|Error|antenna violations' "$log")"
+grep -E '^antenna violations' "$log"
+
 echo "$failures failures"
 [ $failures -eq 0 ]
