@@ -272,6 +272,7 @@ clip-own-checks:
 	$(MAKE) --no-print-directory compare-base || status=1; \
 	$(MAKE) --no-print-directory clip-combiner || status=1; \
 	$(MAKE) --no-print-directory clip-spares || status=1; \
+	$(if $(filter clip_m1,$(CLIP_REVISION)),$(MAKE) --no-print-directory clip-regfile || status=1;) \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
 	exit $$status
 
@@ -291,7 +292,7 @@ M1_RTL         := $(shell python3 -c "import json; print(' '.join(json.load(open
 BASE_DIGEST    := eco/otdoa_rx_1.1.sha256
 
 .PHONY: m1-rtl m1-synth m1 m1-handoff m1-paths m1-flush m1-xstate m1-compare-start m1-clock-report \
-        m1-spares m1-mutants m1-own-checks signoff-m1
+        m1-spares m1-regfile m1-mutants m1-own-checks signoff-m1
 
 $(M1_STAMPS)/patch: eco/apply.sh eco/m1.patch eco/tb_m1.patch $(RTL) $(BENCH_SOURCES) FORCE
 	$(call stamp,patch)
@@ -369,9 +370,14 @@ m1-spares: $(M1)/6_final.gds
 	DATABASE=$(M1)/6_final.odb REPORT=$(M1)/reports/spare_report.txt $(OPENROAD) scripts/spare_report.tcl \
 	    > $(M1)/logs/spare_report.log 2>&1 || (tail -20 $(M1)/logs/spare_report.log; exit 1)
 
-# Mutants of the M1 lines, each caught by the M1 cases
-m1-mutants: m1-rtl
-	python3 scripts/m1_mutants.py
+# Mutants of the M1 lines in both revisions, each caught by the M1 runs or
+# by the register file's unit bench, which alone reaches an event in the
+# cycle of an accepted START
+m1-mutants:
+	python3 scripts/m1_mutants.py --jobs 2 --scratch $(M1)/mutants
+
+m1-regfile: m1-rtl
+	REVISION=m1 RTL_DIR=$(M1_COPY)/rtl WORK_DIR=$(M1)/regfile_tb eco/tb/run_regfile_m1.sh
 
 m1-own-checks:
 	status=0; \
@@ -380,6 +386,7 @@ m1-own-checks:
 	$(MAKE) --no-print-directory m1-xstate || status=1; \
 	$(MAKE) --no-print-directory m1-compare-start || status=1; \
 	$(MAKE) --no-print-directory m1-spares || status=1; \
+	$(MAKE) --no-print-directory m1-regfile || status=1; \
 	$(MAKE) --no-print-directory m1-mutants || status=1; \
 	exit $$status
 
@@ -494,6 +501,11 @@ clip-flush: $(CLIP)/6_final.gds
 
 clip-xstate: clip-rtl
 	BUILD_DIR=$(CLIP) DESIGN_FILE=$(CLIP_DESIGN) BENCH=$(CLIP_COPY)/tb/xstate_tb.sv scripts/xstate_sim.sh
+
+# The register file's unit bench on release 1.2's clip revision
+.PHONY: clip-regfile
+clip-regfile: clip-rtl
+	REVISION=clip_m1 RTL_DIR=$(CLIP_COPY)/rtl WORK_DIR=$(CLIP)/regfile_tb eco/tb/run_regfile_m1.sh
 
 # Spares of the ECO revision, each spare that its base used with the same
 # pins

@@ -85,4 +85,8 @@ r27_record           sign-off     +0.169       0.000       +0.016      0        
 r27_record           sign-off     +0.051       0.000       +0.016      0         0      -            same run: clip PASS, 30; 19.10 mW
 r27_record           release      +0.169       0.000       +0.016      0         0      -            base --release: PASS, 31 checks
 r27_record           release      +0.051       0.000       +0.016      0         0      -            clip --release: PASS, 31 checks
+r28_metal_fix        metal ECO    +0.169       -           +0.016      0         -      -            M1 on spares: 0 cells, 19 nets
+r28_metal_fix        ECO          +0.078       -           +0.015      0         -      -            clip on otdoa_rx_m1: one round
+r28_metal_fix        sign-off     +0.169       0.000       +0.016      0         0      -            m1: OPEN on pending record, 30
+r28_metal_fix        sign-off     +0.078       0.000       +0.015      0         0      -            clip_m1: OPEN, 30; 19.10 mW
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

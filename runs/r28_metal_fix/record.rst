@@ -1,0 +1,126 @@
+==========================================================================
+Run 28: change order M1 on the base's metal, and the clip revision on it
+==========================================================================
+
+1 Cause
+=======
+
+Release 1.1's base layers are taped out. Change order M1 (interface
+specification, section 7) must reach the base revision as a change of
+metal and via layers alone, on the spare gates that the base has carried
+since release 1.0, and the clip revision must then be built on that base
+(integration notes, section 9). Release 1.2 has two revisions,
+``otdoa_rx_m1`` and ``otdoa_rx_clip_m1``, built from release 1.1's base
+(``otdoa_rx``).
+
+This run tried every stage and check of release 1.2 on the main checkout's
+build folder, which holds run r26's base (the same files as run r27's).
+It is not the recording run.
+
+2 Change
+========
+
+Commit ``f0b0637`` and the commits after it:
+
+- ``flow/metal_eco.tcl`` maps a patch file onto free spare gates and
+  existing cells of the base's routed database, routes only the nets whose
+  pins changed, and mends an antenna violation only by a jumper
+  (``repair_antennas -jumper_only``). It stops when a kind has no free spare
+  within 100 um of the pins it joins, when an antenna violation stays, when
+  a net is left unrouted or a routing violation stays, and when any
+  instance, master, place, orientation or placement status differs from the
+  start (checked after the patch, after routing and in the written
+  database).
+- ``eco/m1_metal.tcl`` is M1 as such a patch: an ``inv_2``, three
+  ``mux2_1`` and an ``a21oi_1`` of the register file, five pins of existing
+  cells moved to them and one tied low, one ``nand2_1`` output released.
+- ``scripts/check_base_digest.sh`` compares the rebuilt base's
+  ``6_final.def`` with run r27's digest (``eco/otdoa_rx_1.1.sha256``)
+  before the stage; the build stops on a mismatch.
+- ``flow/spares.tcl``: a spare is free only while every input sits on its
+  own tie net and its output has no net. ``flow/clip_eco.tcl`` takes only
+  free spares; ``scripts/spare_report.tcl`` uses the same rule.
+- The M1 RTL (``eco/m1.patch``) and the clip patch rebased on it
+  (``eco/clip_m1.patch``) are applied to build copies, with the bench
+  patches, by ``eco/apply.sh``.
+
+3 Stages
+========
+
+``flow/metal_eco.tcl`` ran twice by hand (r28a) and once through ``make``,
+at 8 threads, on run r26's base. Every run printed the same report:
+
+.. code-block:: text
+
+    abort_event    spare_regfile_15 sg13g2_inv_2      60.2 um from its pins
+    done_next      spare_regfile_28 sg13g2_mux2_1     85.6 um from its pins
+    aborted_next   spare_regfile_26 sg13g2_mux2_1     74.2 um from its pins
+    ignored_next   spare_regfile_29 sg13g2_mux2_1     91.8 um from its pins
+    rewired        u_regfile.done_flag/D u_regfile.done_next -> u_regfile.m1_done_next
+    rewired        _106404_/B1      _029777_ -> spare_regfile_29_tied
+    released       _081072_/Y       off _029757_
+    id_bit_1       spare_regfile_21 sg13g2_a21oi_1    58.6 um from its pins
+    base layers unchanged after the patch: 254097 cells
+    nets touched: 19
+    antenna violations after routing: 0
+    routing violations: 0
+    base layers unchanged in the written database: 254097 cells
+    extracted, functional mode: setup 0.169 ns, hold 0.016 ns
+
+Detailed routing of the 19 nets took about 6 minutes, the whole stage with
+the GDS and the extraction about 12. The database written by ``make`` had
+the same SHA-256 as the hand run's. The worst slack through the touched
+nets (``scripts/touched_paths.tcl``, extracted) is 3.017 ns of setup on the
+ID term into ``ahb_hrdata[1]`` and 0.262 ns of hold on the START decode,
+both at their corners in the functional mode. Shift mode is looser.
+
+The clip revision was built on it with ``make CLIP_REVISION=clip_m1``
+(r28b). The ECO read the same figures as in run r27 until extraction, and
+one round sufficed:
+
+.. code-block:: text
+
+    room of u_regfile   47.5 x  22.7 um at (3779.6, 1009.8), 36 spare gates, 31 free
+    spare gates used: 2
+    extracted: setup -0.099 ns, hold 0.015 ns           (run r27: -0.093)
+    extracted after last repair 1: setup 0.078 ns, hold 0.015 ns
+    cells added 326, base cells resized 28, moved 14
+    round 1: setup and hold met, last round
+
+Run r27's clip needed a second round (-0.154 ns after round 1). Here
+``u_regfile.start_ignored_flag/D``, which missed hold by 33 ps in run
+r27's round 1, is behind M1's mux and needed no hold cell. The spare report
+against ``otdoa_rx_m1`` finds M1's five spares with the same pins, master
+and place (``pass u_regfile: reference spares 5 used, all kept``).
+
+4 Sign-off trials
+=================
+
+``make signoff-m1`` and ``make CLIP_REVISION=clip_m1 signoff-clip`` ran
+side by side with 6 jobs each, after the stages above, with the two
+record rows pending. Excerpts are in ``signoff_m1_excerpt.txt`` and
+``signoff_clip_m1_excerpt.txt``.
+
+5 Tests
+=======
+
+``tests/flow/metal_eco_test.sh`` ran against run r26's base. A first run
+held seven cases, and all passed. The case of an undriven net was added
+after it and ran alone, from a copy of the script with only that case,
+and passed. The long net on a spare input (2.4 mm to a capture writer
+register) routed with no antenna violation, so no jumper was needed. The
+undriven net between two spares had one violation after routing and one
+after the jumper step, and the stage stopped naming it, as it must.
+``tests/flow/spare_report_test.sh`` passed its seven cases.
+
+6 Open
+======
+
+- The recording run has not been made: one ``make signoff
+  SIGNOFF_FLAGS=--record`` from an empty build folder, about 4.5 hours,
+  then ``--release`` on both revisions.
+- The jumper step has been seen to run only on the undriven net, where no
+  jumper can help; no case had a violation that a jumper cleared.
+- The priority of a same-cycle event over the START clear can't be reached
+  from the ports, so it rests on the model's tests and the register file's
+  unit bench.

@@ -9,6 +9,18 @@ fraction over AHB-Lite with an interrupt. It is one flat block in IHP SG13G2
 with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 30.72 MHz demodulator clock.
 
+**Release 1.2** (change order M1: an accepted START clears DONE, ABORTED
+and START_IGNORED, and ID reads `0x4F54_0002`) is built and tried but **not
+yet released**. Its base revision `otdoa_rx_m1` is release 1.1's taped-out
+base with new metal and vias only: five register-file spare gates and six
+rewired pins, every cell, master, place and fill unchanged (`frozen`
+with `base_layers` passes). Its clip revision `otdoa_rx_clip_m1` is the
+clip change order by ECO on that base. Run r28 tried every stage and
+check on the working build (`runs/r28_metal_fix/record.rst`); the
+recording run, one `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder (about 4.5 hours), and `signoff run --release` on both
+revisions have not been made, so no release 1.2 exists yet.
+
 **Release 1.1** (commit `0385e8e`: the build files of `d089104` and the
 recording run's figures) is the released design: the
 low-power revision, the same block pin for pin and outline for outline as
@@ -43,45 +55,48 @@ logic in the channel below it.* The clip revision is
 Release 1.0's figures come from runs r17 (base) and r21 (clip), each one
 uninterrupted `make signoff-base` or `make signoff-clip` from an empty
 build folder, and their release runs. Release 1.1's come from run r27
-(`runs/r27_record/record.rst`), the one `make signoff` above, and its
-release runs. The block is flat, so its timing is its own.
+(`runs/r27_record/record.rst`), one `make signoff` at `d089104`, and its
+release runs. Release 1.2's come from run r28 (`runs/r28_metal_fix/record.rst`),
+trial sign-off runs at commit `b4f637f` on the working build, which holds
+run r26's base (the same files as run r27's); they are not a recording run.
+The block is flat, so its timing is its own.
 
-| target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | release 1.1 base, r27 | release 1.1 clip, r27 |
-|---|---|---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.169 ns | +0.051 ns |
-| hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | +0.016 ns (one endpoint within 20 ps) | +0.016 ns (one endpoint within 20 ps) |
-| port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.293 ns | worst 0.308 ns |
-| clock pin slew, typical | 150 ps | 90 ps | 91 ps | 121 ps | 133 ps |
-| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.798 ns slow, 0.245 fast; 5.77 ns mean insertion | 0.768 ns slow, 0.249 fast |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | met |
-| port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met | met | met | met |
-| power in the workload (locked goal since 1.1) | at most 21.5 mW | 26.94 mW | 27.02 mW | 19.03 mW by the check, 21.39 mW with the SRAMs by state | 19.10 mW by the check, 21.46 mW with the SRAMs by state |
-| static IR drop | 3% per rail | 0.043% | 0.043% | 0.033% | 0.033% |
-| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2 | same | same; `frozen` passes | same; `frozen` passes against the base |
-| macros and grid against release 1.0 (own check) | unchanged | - | `compare-base` passes | `compare-start` passes | `compare-base` passes |
-| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | 52 (36 resized, 16 moved; 329 added, 3 removed) |
-| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | met | 73,728 x 2 | 73,728 x 2 |
-| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass | pass |
-| equivalence | final = synthesized = RTL | pass | pass | pass | pass |
-| structure | no undriven pin, crossings listed | pass, 10 of 10 crossings | pass, 11 of 11 | pass, 10 of 10 | pass, 11 of 11 |
-| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 3,558 s with the kit's extra rules) | pass (DRC 3,979 s) |
-| scan, four-state reset | full scan; no unknown control output | pass | pass | pass | pass |
-| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 30 | PASS, 30; release PASS, 31 | PASS, 30 checks; release PASS, 31 | PASS, 30 checks; release PASS, 31 |
+| target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | release 1.1 base, r27 | release 1.1 clip, r27 | release 1.2 base `otdoa_rx_m1`, r28 trial | release 1.2 clip `otdoa_rx_clip_m1`, r28 trial |
+|---|---|---|---|---|---|---|---|
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.169 ns | +0.051 ns | +0.169 ns | +0.078 ns |
+| hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | +0.016 ns (one endpoint within 20 ps) | +0.016 ns (one endpoint within 20 ps) | +0.016 ns | +0.015 ns |
+| port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.293 ns | worst 0.308 ns | worst 0.293 ns | worst 0.309 ns |
+| clock pin slew, typical | 150 ps | 90 ps | 91 ps | 121 ps | 133 ps | 121 ps | 132 ps |
+| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.798 ns slow, 0.245 fast; 5.77 ns mean insertion | 0.768 ns slow, 0.249 fast | 0.798 ns slow, 0.246 fast | 0.769 ns slow, 0.249 fast |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | met | met | met |
+| port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met | met | met | met | met (ID and STATUS reads included) | met |
+| power in the workload (locked goal since 1.1) | at most 21.5 mW | 26.94 mW | 27.02 mW | 19.03 mW by the check, 21.39 mW with the SRAMs by state | 19.10 mW by the check, 21.46 mW with the SRAMs by state | 19.03 mW by the check, 21.39 mW with the SRAMs by state | 19.10 mW by the check, 21.47 mW with the SRAMs by state |
+| static IR drop | 3% per rail | 0.043% | 0.043% | 0.033% | 0.033% | 0.033% | 0.033% |
+| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2 | same | same; `frozen` passes | same; `frozen` passes against the base | same; `frozen` keeps base layers, ports, pins, outline and clock tree against release 1.1 | same; `frozen` passes against `otdoa_rx_m1` |
+| macros and grid against release 1.0 (own check) | unchanged | - | `compare-base` passes | `compare-start` passes | `compare-base` passes | `m1-compare-start` passes | `compare-base` passes against `otdoa_rx_m1` |
+| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | 52 (36 resized, 16 moved; 329 added, 3 removed) | 0 cells added, removed, moved or resized; 5 spares and 6 pins rewired | 42 (28 resized, 14 moved; 319 added, 3 removed) |
+| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | met | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 |
+| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass | pass | pass; M1 mutants see Status | pass |
+| equivalence | final = synthesized = RTL | pass | pass | pass | pass | pass, against the M1 RTL | pass, against the M1 and clip RTL |
+| structure | no undriven pin, crossings listed | pass, 10 of 10 crossings | pass, 11 of 11 | pass, 10 of 10 | pass, 11 of 11 | pass, 10 of 10 | pass, 11 of 11 |
+| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 3,558 s with the kit's extra rules) | pass (DRC 3,979 s) | pass (DRC 3,614 s) | pass (DRC 3,777 s) |
+| scan, four-state reset | full scan; no unknown control output | pass | pass | pass | pass | pass | pass |
+| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 30 | PASS, 30; release PASS, 31 | PASS, 30 checks; release PASS, 31 | PASS, 30 checks; release PASS, 31 | OPEN, 30 passed, only the pending record row open; no recording or release run yet | OPEN, 30 passed, only the pending record row open; no recording or release run yet |
 
 The power of the workload splits as follows (sign-off power check, typical
 corner; release 1.0 from run r22's rebuild of `86afd59`, which repeats r17's
 26.94 mW; `make power-report` gives the full table).
 
-| power (mW) | release 1.0 base | release 1.1 base, r27 | release 1.1 clip, r27 |
-|---|---|---|---|
-| clock buffers and gates | 10.40 | 5.37 | 5.39 |
-| flops | 7.34 | 6.51 | 6.54 |
-| data buffers and inverters | 2.00 | 2.22 | 2.23 |
-| other logic | 3.88 | 3.93 | 3.94 |
-| SRAMs, by the sign-off check | 3.33 | 1.00 | 1.00 |
-| total, by the sign-off check | 26.94 | 19.03 | 19.10 |
-| SRAM clock edges by enable state (`make sram-power`) | - | 3.36 | 3.36 |
-| total with the SRAMs by state | - | 21.39 | 21.46 |
+| power (mW) | release 1.0 base | release 1.1 base, r27 | release 1.1 clip, r27 | release 1.2 base, r28 trial | release 1.2 clip, r28 trial |
+|---|---|---|---|---|---|
+| clock buffers and gates | 10.40 | 5.37 | 5.39 | 5.37 | 5.39 |
+| flops | 7.34 | 6.51 | 6.54 | 6.51 | 6.54 |
+| data buffers and inverters | 2.00 | 2.22 | 2.23 | 2.22 | 2.23 |
+| other logic | 3.88 | 3.93 | 3.94 | 3.93 | 3.94 |
+| SRAMs, by the sign-off check | 3.33 | 1.00 | 1.00 | 1.00 | 1.00 |
+| total, by the sign-off check | 26.94 | 19.03 | 19.10 | 19.03 | 19.10 |
+| SRAM clock edges by enable state (`make sram-power`) | - | 3.36 | 3.36 | 3.36 | 3.36 |
+| total with the SRAMs by state | - | 21.39 | 21.46 | 21.39 | 21.47 |
 
 ## Status
 
@@ -153,8 +168,32 @@ Done for release 1.1:
   added cells are the frozen check's 300 plus 23 antenna diodes, which
   reconciles release 1.0's 286 against 270.
 
+Done for release 1.2 (run r28, tried on the working build; not recorded):
+
+- Change order M1 as an all-metal ECO (`flow/metal_eco.tcl`, patch
+  `eco/m1_metal.tcl`) on release 1.1's routed base, after the rebuilt base
+  is compared with run r27's DEF digest (`eco/otdoa_rx_1.1.sha256`). It
+  takes an `inv_2`, three `mux2_1` and an `a21oi_1` of the register file,
+  routes 19 nets, and changes no cell; it stops on a missing spare, a spare
+  out of reach, a changed cell or an antenna violation that a jumper can't
+  clear (`tests/flow/metal_eco_test.sh`, 8 cases).
+- The M1 RTL (`eco/m1.patch`) and bench, the clip patches rebased on it,
+  the model's `m1` and `clip_m1` revisions with a register-file model, two
+  M1 sequences (`eco/m1_cases`, from the model), the interface
+  specification's section 7, and the mutants of the M1 lines
+  (`scripts/m1_mutants.py`).
+- A spare is free only while its inputs sit on its own tie net and its
+  output has no net (`flow/spares.tcl`), in the clip ECO and in the spare
+  report (`scripts/spare_report.tcl`, `tests/flow/spare_report_test.sh`).
+  The clip revision on `otdoa_rx_m1` keeps M1's five spares with their
+  pins and meets timing after one round (+0.078 ns).
+- Integration notes, section 9 (metal-only changes); review rows E1 to E3.
+
 Open:
 
+- **Release 1.2 is not released**: its recording run and `--release` on
+  both revisions are still to be made. The record rows of both revisions
+  stand in `signoff/pending` until then.
 - **Power margin**: the clip revision is within the goal by 0.04 mW with
   the SRAMs counted by state (21.46 mW). The sign-off check weighs each
   SRAM clock condition by the product of the enables' duty cycles, as if
@@ -196,8 +235,12 @@ as it did at `a2b819f`, `19e1d0f`, `6c46590`, `3cf0dd5` and `86afd59`.
 |---|---|
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `finish` | one stage each, saved under `build/otdoa_rx/`; a stage reruns when its inputs' content changes |
 | `make handoff` | GDS, LEF abstract, netlist, SDC, and SPEF and Liberty for each corner, in `build/otdoa_rx/handoff/` |
-| `make signoff` | both revisions from an empty build folder: the base's stages and views, then side by side `signoff-base` (the sign-off command beside `base-own-checks`, then the clock report) and `signoff-clip` (patched RTL and synthesis, the ECO and its rounds, views, the sign-off command beside `clip-own-checks`); `SIGNOFF_FLAGS=--record` or `--release` and `SIGNOFF_JOBS` pass on |
-| `make clip`, `clip-handoff` | the clip revision by ECO on the base's `6_final.odb`, in `build/otdoa_rx_clip/`, and its views |
+| `make signoff` | release 1.2 from an empty build folder: release 1.1's base, `otdoa_rx_m1` and its views, then side by side `signoff-m1` (the sign-off command beside `m1-own-checks`, then the clock report) and `signoff-clip-m1` (patched RTL and synthesis, the clip ECO on `otdoa_rx_m1` and its rounds, views, the sign-off command beside `clip-own-checks`, then the clock report); `SIGNOFF_FLAGS=--record` or `--release` and `SIGNOFF_JOBS` pass on |
+| `make signoff-1.1` | release 1.1's two revisions the same way (`signoff-base`, `signoff-clip`) |
+| `make m1`, `m1-handoff` | change order M1 by the metal ECO on the base's `6_final.odb`, in `build/otdoa_rx_m1/`, with the patched RTL's synthesis, and its views |
+| `make m1-paths`, `m1-flush`, `m1-xstate`, `m1-compare-start`, `m1-spares`, `m1-mutants`, `m1-clock-report` | `otdoa_rx_m1`'s own checks: slack through every touched net in both modes, shift simulation, four-state simulation, macros and grid against release 1.0, spare reports of the base and of M1, mutants of the M1 lines, clock report |
+| `make clip`, `clip-handoff` | the clip revision by ECO on the base's `6_final.odb`, in `build/otdoa_rx_clip/`, and its views; with `CLIP_REVISION=clip_m1`, on `otdoa_rx_m1`'s, in `build/otdoa_rx_clip_m1/` |
+| `make clip-spares` | the clip revision's spare report, each spare that its base used kept with its pins |
 | `make clip-flush`, `clip-xstate`, `compare-base`, `clip-combiner` | the clip revision's shift simulation, four-state simulation, macros and grid against the base, combiner unit bench |
 | `make xstate` | four-state Icarus simulation: no control output unknown after reset |
 | `make clock-report` | clock arrival spread per domain and utilization of the final database |
@@ -212,7 +255,8 @@ as it did at `a2b819f`, `19e1d0f`, `6c46590`, `3cf0dd5` and `86afd59`.
 | `make ci` | the flow through scan stitching from an empty build folder, with the CI checks and the shift simulation |
 | `make check` | the stitched design against the floorplan and scan targets |
 | `make flush` | shift simulation through every scan chain |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model (`--m1`: only `eco/m1_cases/`) |
+| `tests/flow/metal_eco_test.sh`, `tests/flow/spare_report_test.sh` | the metal ECO and the base digest on bad inputs, and the spare report, on the base in `build/otdoa_rx` |
 | `python3 model/otdoa_model.py tests/cases/workload --trace` | the model's intermediate values for one case |
 
 Release 1.1 is rebuilt by `make signoff` (8 threads, about 3.5 hours) in a
@@ -244,8 +288,8 @@ the IHP SG13G2 kit under `$PDK_ROOT` and the ORFS ihp-sg13g2 platform under
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts by stage |
 | `scripts/` | scan stitching and flush, CI checks, four-state simulation, clock report, power report and clock power estimate, feed points, start DEF, mutant proofs, twiddle table |
-| `signoff/` | sign-off configurations of both revisions, the locked limits and release 1.0's floorplan as the frozen start |
-| `eco/` | the clip change order: patches, ECO logic, cell count, combiner unit bench |
+| `signoff/` | sign-off configurations of the four revisions, the locked limits and release 1.0's floorplan as the frozen start |
+| `eco/` | the change orders: clip patches, ECO logic, cell count, combiner unit bench; M1 patches, metal patch, cases and release 1.1's base digest |
 | `doc/` | specification, interface, integration notes, review table |
-| `tests/flow/` | test of the clip's best-round rule against a stand-in for openroad |
+| `tests/flow/` | tests of the clip's best-round rule, the metal ECO and the spare report |
 | `runs/` | run table, run records and the layout picture |
