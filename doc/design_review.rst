@@ -234,12 +234,12 @@ E1     The clip ECO counts every ``spare_<unit>_*`` cell     high      A spare i
        fix's net undriven: the clip revision would fail                reference used has other pins, master or place.                   ``equiv`` of ``otdoa_rx_clip_m1``
        ``structure`` and ``equiv``.
 E2     The touched-net routing runs the diode repair         medium    ``flow/metal_eco.tcl`` routes the touched nets with a step of     ``tests/flow/metal_eco_test.sh``
-       whenever the antenna check reports a violation (14              its own that never inserts a cell. A violation gets a jumper to   (long net on a spare input ends
-       diodes in run r27's clip, 23 in run r25's). A diode             a higher metal beside the gate (``repair_antennas                 clean with no new cell; a new and a
-       is a new instance, so the metal stage would stop or             -jumper_only``); one that stays stops the stage with the net's    moved cell stop the stage);
-       change the base layers.                                         name. The stage compares every instance, master, place and        ``antenna`` and ``frozen`` of
-                                                                       orientation with its start after the patch, after routing and     ``otdoa_rx_m1`` (run r28a)
-                                                                       in the written database.
+       whenever the antenna check reports a violation (14              its own that never inserts a cell. A violation gets a jumper to   (9 cases: a long net on a spare
+       diodes in run r27's clip, 23 in run r25's). A diode             a higher metal beside the gate (``repair_antennas                 input ends clean with no new cell;
+       is a new instance, so the metal stage would stop or             -jumper_only``); one that stays stops the stage with the net's    a new and a moved cell and an
+       change the base layers.                                         name. The stage compares every instance, master, place and        undriven long net stop the stage);
+                                                                       orientation with its start after the patch, after routing and     ``antenna`` and ``frozen`` of
+                                                                       in the written database.                                          ``otdoa_rx_m1`` (run r28)
 E3     With ``--record`` the record check compares           medium    The new revisions' record rows stand in ``signoff/pending``       the recording run with an empty
        nothing, so a pending record row has nothing under              while figures move, and the pending list is emptied in the        pending list, then ``--release`` on
        it and fails, and both revisions would end SIGNOFF              commit that the recording run builds. Every stage and check was   both revisions

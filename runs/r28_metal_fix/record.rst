@@ -97,30 +97,84 @@ and place (``pass u_regfile: reference spares 5 used, all kept``).
 =================
 
 ``make signoff-m1`` and ``make CLIP_REVISION=clip_m1 signoff-clip`` ran
-side by side with 6 jobs each, after the stages above, with the two
-record rows pending. Excerpts are in ``signoff_m1_excerpt.txt`` and
-``signoff_clip_m1_excerpt.txt``.
+side by side at commit ``b4f637f`` with 6 jobs each, after the stages
+above, with the two record rows pending. Both ended SIGNOFF OPEN with 30
+checks passed and only ``record`` open, as pending (``runs/signoff.csv`` has
+no rows for the new names yet). Excerpts are in ``signoff_m1_excerpt.txt``
+and ``signoff_clip_m1_excerpt.txt``.
+
+=======================================  ==================  ==================
+figure                                   ``otdoa_rx_m1``     ``otdoa_rx_clip_m1``
+=======================================  ==================  ==================
+setup, ``clk_core`` slow                 +0.169 ns           +0.078 ns
+hold, worst corner and mode              +0.016 ns           +0.015 ns
+port-register skew, worst                0.293 ns            0.309 ns
+clock pin slew                           121 ps              132 ps
+power by the check                       19.03 mW            19.10 mW
+power with the SRAMs by state            21.39 mW            21.47 mW
+cells added, removed, resized, moved     0, 0, 0, 0          319, 3, 28, 14
+nets rerouted (``frozen``)               22                  842
+drc                                      3,614 s             3,777 s
+=======================================  ==================  ==================
+
+``frozen`` of ``otdoa_rx_m1`` kept ``base_layers``, ports, pins, pin order,
+outline and clock tree against release 1.1's base. Its figures match the
+base's to the picosecond and the microwatt: M1 adds five gates on
+``hclk`` paths with nanoseconds of slack. The mutant check drew the same
+survivors as release 1.1's base and clip (lane 1's stage valid, the hop
+equalizer's start match, the clip acknowledge receiver), none on the M1
+lines.
+
+The own checks beside each run passed: shift through all 7 chains, the
+four-state simulation with each copy's bench (ID ``0x4F54_0002``), macros
+and grid against release 1.0 (``otdoa_rx_m1``) and against ``otdoa_rx_m1``
+(clip), the slack through every touched net, the spare reports, the clock
+report (spread 0.798 and 0.769 ns at the slow corner), the combiner unit
+bench and the mutant proofs. One did not: the mutants of the M1 lines ran
+in a scratch folder that another run of the same script was using, and
+stopped on a file that the other had made. The script now takes a scratch
+folder of its own (``--scratch``), and ``make m1-mutants`` ran again alone
+(section 5).
 
 5 Tests
 =======
 
-``tests/flow/metal_eco_test.sh`` ran against run r26's base. A first run
-held seven cases, and all passed. The case of an undriven net was added
-after it and ran alone, from a copy of the script with only that case,
-and passed. The long net on a spare input (2.4 mm to a capture writer
-register) routed with no antenna violation, so no jumper was needed. The
-undriven net between two spares had one violation after routing and one
-after the jumper step, and the stage stopped naming it, as it must.
-``tests/flow/spare_report_test.sh`` passed its seven cases.
+After the sign-off runs, on the same build:
+
+- ``make m1-mutants``: 17 of 17 mutants of the M1 lines killed in both
+  revisions, in 23.7 minutes (``m1_mutants.txt``). The clear placed after
+  the event terms (``clear_wins``) passes every top-level run and is killed
+  only by the register file's unit bench, which puts a result, an abort and
+  a clip event in the cycle of an accepted START. With a comment change as
+  an extra mutant the script failed, as it must (``--extra comment``).
+- ``make m1-regfile`` and ``make CLIP_REVISION=clip_m1 clip-regfile``: the
+  unit bench passes on both copies (164 and 223 checks).
+- ``tests/flow/metal_eco_test.sh``: 9 of 9 cases in one run
+  (``metal_eco_test.txt``). The digest check accepts release 1.1's DEF and
+  stops on a changed one; the stage stops on a fifth ``mux2_1``, on a spare
+  2 mm away, on a moved and on a new cell. The long net on a spare input
+  (2.4 mm, to a capture writer register) routed with no antenna violation,
+  so no jumper was needed. The net with no driver between two spares kept
+  its violation after the jumper step, and the stage stopped naming it.
+- ``tests/flow/spare_report_test.sh``: 7 of 7 cases (``spare_report_test.txt``).
+- ``.ci/run`` from a fresh clone of ``1397e02`` with an empty HOME: 12 of 12
+  steps in 1,145 s, the benches of both release 1.2 copies included.
+
+The spare reports of release 1.1's two revisions and of release 1.2's are
+in ``spares_*.txt``, and the touched-path tables in
+``touched_paths_func.txt`` and ``touched_paths_shift.txt``.
 
 6 Open
 ======
 
 - The recording run has not been made: one ``make signoff
   SIGNOFF_FLAGS=--record`` from an empty build folder, about 4.5 hours,
-  then ``--release`` on both revisions.
-- The jumper step has been seen to run only on the undriven net, where no
-  jumper can help; no case had a violation that a jumper cleared.
+  then ``--release`` on both revisions. The trials above ran on run r26's
+  base, not on a base rebuilt in the same run.
+- The jumper step has run only on the undriven net, where no jumper can
+  help; no case had a violation that a jumper cleared.
 - The priority of a same-cycle event over the START clear can't be reached
-  from the ports, so it rests on the model's tests and the register file's
-  unit bench.
+  from the ports, so only the register file's unit bench and the model's
+  tests cover it.
+- The clip revision on ``otdoa_rx_m1`` reads 21.47 mW with the SRAMs by
+  state, 0.03 mW inside the goal.

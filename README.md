@@ -76,7 +76,7 @@ The block is flat, so its timing is its own.
 | macros and grid against release 1.0 (own check) | unchanged | - | `compare-base` passes | `compare-start` passes | `compare-base` passes | `m1-compare-start` passes | `compare-base` passes against `otdoa_rx_m1` |
 | ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | 52 (36 resized, 16 moved; 329 added, 3 removed) | 0 cells added, removed, moved or resized; 5 spares and 6 pins rewired | 42 (28 resized, 14 moved; 319 added, 3 removed) |
 | profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | met | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 |
-| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass | pass | pass; M1 mutants see Status | pass |
+| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass | pass | pass; 17 of 17 mutants of the M1 lines killed (`make m1-mutants`) | pass |
 | equivalence | final = synthesized = RTL | pass | pass | pass | pass | pass, against the M1 RTL | pass, against the M1 and clip RTL |
 | structure | no undriven pin, crossings listed | pass, 10 of 10 crossings | pass, 11 of 11 | pass, 10 of 10 | pass, 11 of 11 | pass, 10 of 10 | pass, 11 of 11 |
 | routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 3,558 s with the kit's extra rules) | pass (DRC 3,979 s) | pass (DRC 3,614 s) | pass (DRC 3,777 s) |
@@ -195,7 +195,8 @@ Open:
   both revisions are still to be made. The record rows of both revisions
   stand in `signoff/pending` until then.
 - **Power margin**: the clip revision is within the goal by 0.04 mW with
-  the SRAMs counted by state (21.46 mW). The sign-off check weighs each
+  the SRAMs counted by state (21.46 mW; release 1.2's trial 21.47 mW, 0.03
+  mW). The sign-off check weighs each
   SRAM clock condition by the product of the enables' duty cycles, as if
   they were independent, and reads the combiner banks at 49 uW each where
   their reads come to 640 uW at the Liberty's energy; the project counts
@@ -205,6 +206,16 @@ Open:
   the rooms and spares were not moved in this revision.
 - The combiner unit bench (`eco/tb`) cannot be an extra bench of the
   sign-off configuration, which takes benches of the top only.
+
+Release 1.2's weaknesses: `eco/m1_metal.tcl` names nets of release 1.1's
+synthesis (such as `_050626_`, the START decode), which hold only for the
+base that the digest check admits. The metal ECO's jumper step has run
+only on a test net that no jumper can mend; no case had a violation that a
+jumper cleared. The priority of an event over the START clear in the same
+cycle can't be reached from the ports, so only the register file's unit
+bench and the model test it. Each M1 spare lies 59 to 92 um from its pins,
+within the stage's 100 um reach, and the clip ECO's 50 um reach is measured
+to a new cell's place, so one of its spares drives a load 248 um away.
 
 Known weaknesses: each finish pass of the base routes every signal net
 again, which moved hold by about 30 ps in runs r25 and r26; the margins of
@@ -224,12 +235,16 @@ The test command is `bash .ci/run`. It runs the model tests, the four-state
 simulation, the proofs of the surviving mutants (`make mutant-proof`), the
 test of the clip's best-round rule (`tests/flow/clip_rounds_test.sh`), the
 sign-off command's function checks (`signoff run signoff/otdoa_rx.toml
---only lock,design,bench,coverage,mutants`), the flow through detailed
-placement with its checks (`make ci`), `signoff run --early` on the placed
-database and the floorplan check. It takes about 20 minutes, and passed at commit `d089104` (the last code
-change, the build of release 1.1) from a fresh clone with an empty HOME (9 of 9 steps, 917 s;
-that clone lay outside the workspace, so `lock` was not applicable there),
-as it did at `a2b819f`, `19e1d0f`, `6c46590`, `3cf0dd5` and `86afd59`.
+--only lock,design,bench,coverage,mutants`), the design and bench checks of
+release 1.2's two patched copies, the flow through detailed placement with
+its checks (`make ci`), `signoff run --early` on the placed database and the
+floorplan check. It takes about 20 minutes, and passed at commit `1397e02`
+from a fresh clone with an empty HOME (12 of 12 steps, 1,145 s; that clone
+lay outside the workspace, so `lock` was not applicable there), as it did at
+`d089104` (the build of release 1.1), `a2b819f`, `19e1d0f`, `6c46590`,
+`3cf0dd5` and `86afd59`. The tests of the metal ECO, the spare report and
+the M1 mutants need a routed base or take longer, and run beside the
+sign-off runs (`m1-own-checks`) or by hand.
 
 | command | does |
 |---|---|
@@ -259,9 +274,13 @@ as it did at `a2b819f`, `19e1d0f`, `6c46590`, `3cf0dd5` and `86afd59`.
 | `tests/flow/metal_eco_test.sh`, `tests/flow/spare_report_test.sh` | the metal ECO and the base digest on bad inputs, and the spare report, on the base in `build/otdoa_rx` |
 | `python3 model/otdoa_model.py tests/cases/workload --trace` | the model's intermediate values for one case |
 
-Release 1.1 is rebuilt by `make signoff` (8 threads, about 3.5 hours) in a
-checkout of its commit beside the lock; the build files equal those of
-`d089104`, at which run r27 built it.
+Release 1.2 will be recorded by `make signoff SIGNOFF_FLAGS=--record` (8
+threads, about 4.5 hours) from an empty build folder. Release 1.1 is rebuilt
+by `make signoff` (about 3.5 hours) in a checkout of its commit beside the
+lock; the build files of its commit equal those of `d089104`, at which run
+r27 built it. `make signoff-1.1` at a later commit builds release 1.1's two
+revisions with that commit's scripts; it has not been run since the clip
+ECO took the spare rule.
 
 Release 1.0 is rebuilt from its commit: `git checkout 86afd59`, then `make
 signoff` as that commit's README says. The sign-off lock now holds the power
