@@ -47,8 +47,10 @@ Commit ``f0b0637`` and the commits after it:
 3 Stages
 ========
 
-``flow/metal_eco.tcl`` ran twice by hand (r28a) and once through ``make``,
-at 8 threads, on run r26's base. Every run printed the same report:
+``flow/metal_eco.tcl`` ran once by hand (r28a) and twice through ``make``,
+at 8 threads, on run r26's base; the second ``make`` run followed the
+change of the jumper step to one iteration (GRT-0121). Every run printed
+the same report:
 
 .. code-block:: text
 
@@ -68,8 +70,8 @@ at 8 threads, on run r26's base. Every run printed the same report:
     extracted, functional mode: setup 0.169 ns, hold 0.016 ns
 
 Detailed routing of the 19 nets took about 6 minutes, the whole stage with
-the GDS and the extraction about 12. The database written by ``make`` had
-the same SHA-256 as the hand run's. The worst slack through the touched
+the GDS and the extraction about 12. The two ``make`` runs wrote databases
+with the same SHA-256, so the clip revision built on the first stands. The worst slack through the touched
 nets (``scripts/touched_paths.tcl``, extracted) is 3.017 ns of setup on the
 ID term into ``ahb_hrdata[1]`` and 0.262 ns of hold on the START decode,
 both at their corners in the functional mode. Shift mode is looser.
