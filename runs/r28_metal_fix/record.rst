@@ -159,6 +159,8 @@ After the sign-off runs, on the same build:
   so no jumper was needed. The net with no driver between two spares kept
   its violation after the jumper step, and the stage stopped naming it.
 - ``tests/flow/spare_report_test.sh``: 7 of 7 cases (``spare_report_test.txt``).
+- ``tests/flow/touched_paths_test.sh``: 4 of 4 cases; the touched-path
+  report fails on an unknown net, a missing extraction and an empty list.
 - ``.ci/run`` from a fresh clone of ``1397e02`` with an empty HOME: 12 of 12
   steps in 1,145 s, the benches of both release 1.2 copies included.
 

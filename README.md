@@ -271,7 +271,7 @@ sign-off runs (`m1-own-checks`) or by hand.
 | `make check` | the stitched design against the floorplan and scan targets |
 | `make flush` | shift simulation through every scan chain |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model (`--m1`: only `eco/m1_cases/`) |
-| `tests/flow/metal_eco_test.sh`, `tests/flow/spare_report_test.sh` | the metal ECO and the base digest on bad inputs, and the spare report, on the base in `build/otdoa_rx` |
+| `tests/flow/metal_eco_test.sh`, `tests/flow/spare_report_test.sh`, `tests/flow/touched_paths_test.sh` | the metal ECO and the base digest on bad inputs, the spare report, and the touched-path report, on the builds in `build/` |
 | `python3 model/otdoa_model.py tests/cases/workload --trace` | the model's intermediate values for one case |
 
 Release 1.2 will be recorded by `make signoff SIGNOFF_FLAGS=--record` (8
