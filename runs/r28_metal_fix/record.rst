@@ -164,6 +164,12 @@ After the sign-off runs, on the same build:
 - ``.ci/run`` from a fresh clone of ``1397e02`` with an empty HOME: 12 of 12
   steps in 1,145 s, the benches of both release 1.2 copies included.
 
+``m1_final.png`` and ``clip_m1_final.png`` are drawn from the stages'
+``6_final.def`` by ``flow/picture.py``, and ``m1_spares.png`` from
+``otdoa_rx_m1``'s database by ``scripts/eco_picture.tcl``: M1's nets
+highlighted, its five spares marked, the register file's room empty to
+their east, and all other routing hidden.
+
 The spare reports of release 1.1's two revisions and of release 1.2's are
 in ``spares_*.txt``, and the touched-path tables in
 ``touched_paths_func.txt`` and ``touched_paths_shift.txt``.

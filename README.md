@@ -46,7 +46,11 @@ Use): both revisions signed off (base run r17, clip run r21, `signoff run
 run r26's): capture banks along the south and north edges, the combiner
 row high in the east half of the central band, the lanes and the combiner
 logic in the channel below it.* The clip revision is
-`runs/r27_record/clip_final.png`. Release 1.0's pictures are
+`runs/r27_record/clip_final.png`. Release 1.2's trial pictures are
+`runs/r28_metal_fix/m1_final.png` and `clip_m1_final.png`, and
+`runs/r28_metal_fix/m1_spares.png` shows M1's 19 nets and five spares
+beside the register file's reserved room (`scripts/eco_picture.tcl`,
+signal routing hidden). Release 1.0's pictures are
 `runs/r17_clean_signoff/final.png` (base) and
 `runs/r21_clean_record/final.png` (clip).
 
