@@ -4,7 +4,8 @@
 # Run as: DATABASE=file.odb NETS=list.txt SPARES="name ..." AREA="x0 y0 x1 y1"
 #         OUT=file.png QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/eco_picture.tcl
 # Signal routing is hidden, so that only the listed nets (highlighted) and
-# the cells show.
+# the cells show. The GUI session exits with status 0 even after an error,
+# which it prints, so look for the image rather than the status.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
