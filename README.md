@@ -197,7 +197,9 @@ Open:
 
 - **Release 1.2 is not released**: its recording run and `--release` on
   both revisions are still to be made. The record rows of both revisions
-  stand in `signoff/pending` until then.
+  stood in `signoff/pending` through run r28, and the list was then
+  emptied, so that the recording run builds a commit with nothing pending. Until that run has committed `runs/signoff.csv`, a
+  sign-off run of either release 1.2 revision fails on `record` alone.
 - **Power margin**: the clip revision is within the goal by 0.04 mW with
   the SRAMs counted by state (21.46 mW; release 1.2's trial 21.47 mW, 0.03
   mW). The sign-off check weighs each
