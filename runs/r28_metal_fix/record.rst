@@ -170,6 +170,10 @@ After the sign-off runs, on the same build:
 highlighted, its five spares marked, the register file's room empty to
 their east, and all other routing hidden.
 
+Release 1.1's clip revision was built again with the spare rule (``make
+clip`` on run r26's base, at ``6caa4e4``). Its ``6_final.def`` and
+``6_final.odb`` have the same MD5 sums as run r27b's, built before the rule.
+
 The spare reports of release 1.1's two revisions and of release 1.2's are
 in ``spares_*.txt``, and the touched-path tables in
 ``touched_paths_func.txt`` and ``touched_paths_shift.txt``.

@@ -285,8 +285,9 @@ threads, about 4.5 hours) from an empty build folder. Release 1.1 is rebuilt
 by `make signoff` (about 3.5 hours) in a checkout of its commit beside the
 lock; the build files of its commit equal those of `d089104`, at which run
 r27 built it. `make signoff-1.1` at a later commit builds release 1.1's two
-revisions with that commit's scripts; it has not been run since the clip
-ECO took the spare rule.
+revisions with that commit's scripts. With the spare rule, `make clip` on
+run r26's base wrote a clip revision with the same DEF and database (MD5) as
+before it (run r28); the whole `make signoff-1.1` has not been run.
 
 Release 1.0 is rebuilt from its commit: `git checkout 86afd59`, then `make
 signoff` as that commit's README says. The sign-off lock now holds the power
