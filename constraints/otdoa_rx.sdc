@@ -96,13 +96,16 @@ set_false_path -hold -from $fifo_words -to [get_clocks clk_core]
 
 # Configuration and the profile read address are held static by the
 # register file from before the start or request toggle until the core has
-# taken them.
+# taken them. An AHB reset that clears them while a toggle crosses also
+# lowers the host link, which stops the core before it uses them.
 set host_held [get_cells {u_regfile.cfg_* u_regfile.preq_addr*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $host_held -to [get_clocks clk_core]
 set_false_path -hold -from $host_held -to [get_clocks clk_core]
 
-# Results and profile read data are held static by the core from before the
-# done or acknowledge toggle until the register file has taken them.
+# Results and profile read data change only at the core's report or read
+# answer and have no reset, so they are static from before the done or
+# acknowledge toggle until the register file has taken them, also when the
+# core is reset while the toggle crosses.
 set core_held [get_cells {u_control.res_* u_control.pack_data*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_held -to [get_clocks hclk]
 set_false_path -hold -from $core_held -to [get_clocks hclk]

@@ -5,24 +5,13 @@
 # ============================================================================
 # Extraction
 # ============================================================================
-# The platform's OpenRCX rules hold one nominal corner. As in sign-off, the
-# slow corner takes their capacitance times 1.12 and the fast corner times
-# 0.88, by the SPEF's capacitance unit.
+source flow/rc_scale.tcl
 define_process_corner -ext_model_index 0 nominal
 proc extract_corners {name} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::build_dir/$name.spef
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set input  [open $::build_dir/$name.spef]
-        set output [open $::build_dir/${name}_$corner.spef w]
-        while {[gets $input line] >= 0} {
-            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-                set line "*C_UNIT [expr {$value * $scale}] $unit"
-            }
-            puts $output $line
-        }
-        close $input
-        close $output
+    foreach corner {slow fast} {
+        write_corner_spef $::build_dir/$name.spef $::build_dir/${name}_$corner.spef $corner
         read_spef -corner $corner $::build_dir/${name}_$corner.spef
     }
 }

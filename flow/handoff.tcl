@@ -84,11 +84,14 @@ if {$estimate} {
                (HANDOFF_ESTIMATE=1 writes placement estimates for a trial)"
     }
 
-    # The platform's rules hold a single process corner, so the SPEFs of
-    # the three corners carry the same values.
+    # Each corner's SPEF has sign-off's capacitance scaling, and the timing
+    # model below is written from it
+    source flow/rc_scale.tcl
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef_file
+    write_spef $handoff_dir/${stem}_nominal.spef
+    write_corner_spef $handoff_dir/${stem}_nominal.spef $spef_file $corner
+    file delete $handoff_dir/${stem}_nominal.spef
     read_spef $spef_file
 }
 

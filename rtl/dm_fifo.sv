@@ -4,6 +4,7 @@
 module dm_fifo (
     input  logic        clk_dm,
     input  logic        dm_rst_n,
+    input  logic        dm_core_rst_n,
     input  logic        dm_link_up,
     input  logic        dm_valid,
     output logic        dm_ready,
@@ -107,8 +108,14 @@ module dm_fifo (
     assign wr_used      = wr_count - rd_seen;
     assign wr_committed = wr_used + {3'b000, in_valid} + {3'b000, accept};
 
-    always_ff @(posedge clk_dm or negedge dm_rst_n) begin
-        if (!dm_rst_n) begin
+    // The core reset's own copy closes the port at once, because dm_link_up
+    // learns of that reset only through the alive synchronizer
+    logic ready_rst_n;
+
+    assign ready_rst_n = dm_rst_n & dm_core_rst_n;
+
+    always_ff @(posedge clk_dm or negedge ready_rst_n) begin
+        if (!ready_rst_n) begin
             dm_ready <= 1'b0;
         end else begin
             dm_ready <= dm_link_up & (wr_committed < 4'd8);

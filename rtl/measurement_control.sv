@@ -287,31 +287,22 @@ module measurement_control (
     // ========================================================================
     // Results
     // ========================================================================
-    // res_* change only at the report, so they are static while the done
-    // toggle crosses and until the next start
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            res_aborted      <= 1'b0;
-            res_detected     <= 1'b0;
-            res_path_bin     <= '0;
-            res_fraction     <= '0;
-            res_peak         <= '0;
-            res_noise        <= '0;
-            res_sweep_cycles <= '0;
-        end else begin
-            if (report) begin
-                res_aborted <= (phase == ABORT);
-            end
-            if ((phase == SWEEP) && sweep_done) begin
-                res_sweep_cycles <= sweep_cycles;
-            end
-            if ((phase == DETECT) && detect_done) begin
-                res_detected <= det_detected;
-                res_path_bin <= det_path_bin;
-                res_fraction <= det_fraction;
-                res_peak     <= det_peak;
-                res_noise    <= det_noise;
-            end
+    // res_* change only at the report and have no reset. A done toggle sent
+    // just before a core reset is still delivered until the host link falls,
+    // and the register file must then take the results of that report.
+    always_ff @(posedge gated_clk) begin
+        if (report) begin
+            res_aborted <= (phase == ABORT);
+        end
+        if ((phase == SWEEP) && sweep_done) begin
+            res_sweep_cycles <= sweep_cycles;
+        end
+        if ((phase == DETECT) && detect_done) begin
+            res_detected <= det_detected;
+            res_path_bin <= det_path_bin;
+            res_fraction <= det_fraction;
+            res_peak     <= det_peak;
+            res_noise    <= det_noise;
         end
     end
 
@@ -322,15 +313,19 @@ module measurement_control (
         if (!rst_n) begin
             host_rd_req  <= 1'b0;
             host_rd_addr <= '0;
-            pack_data    <= '0;
         end else begin
             host_rd_req <= preq_event;
             if (preq_event) begin
                 host_rd_addr <= preq_addr;
             end
-            if (host_rd_ack) begin
-                pack_data <= host_rd_data;
-            end
+        end
+    end
+
+    // No reset, for the same reason as res_*: the pack toggle may still be
+    // delivered after a core reset
+    always_ff @(posedge gated_clk) begin
+        if (host_rd_ack) begin
+            pack_data <= host_rd_data;
         end
     end
 

@@ -57,6 +57,16 @@ module otdoa_rx #(
         .rst_out_n (dm_rst_n)
     );
 
+    // Core reset in clk_dm, for the demodulator port
+    logic dm_core_rst_n;
+
+    reset_sync u_dm_core_reset (
+        .clk       (clk_dm),
+        .rst_in_n  (rst_core_n),
+        .test_mode (test_mode),
+        .rst_out_n (dm_core_rst_n)
+    );
+
     // core <-> hclk
     logic core_alive_h;
     logic core_sees_host;
@@ -288,6 +298,7 @@ module otdoa_rx #(
     dm_fifo u_fifo (
         .clk_dm      (clk_dm),
         .dm_rst_n    (dm_rst_n),
+        .dm_core_rst_n(dm_core_rst_n),
         .dm_link_up  (dm_core_up),
         .dm_valid    (dm_valid),
         .dm_ready    (dm_ready),

@@ -128,7 +128,7 @@ reason = "FIFO words are read only behind the synchronized write pointer"
 scheme = "qualified"
 from   = ["u_regfile.cfg_threshold", "u_regfile.cfg_subframe", "u_regfile.cfg_seq_offset", "u_regfile.cfg_power_shift",
           "u_regfile.cfg_num_occasions", "u_regfile.cfg_num_hops", "u_regfile.cfg_crs", "u_regfile.cfg_cell_id"]
-reason = "configuration is held while a measurement runs and taken by clk_core on the synchronized start toggle"
+reason = "configuration is held while a measurement runs and taken by clk_core on the synchronized start toggle; an AHB reset that clears it also lowers the host link, which stops the core"
 
 [[crossing]]
 scheme = "qualified"
@@ -139,4 +139,4 @@ reason = "the profile read address is held from before its request toggle until 
 scheme = "qualified"
 from   = ["u_control.res_sweep_cycles", "u_control.pack_data", "u_control.res_peak", "u_control.res_path_bin",
           "u_control.res_noise", "u_control.res_fraction", "u_control.res_detected", "u_control.res_aborted"]
-reason = "results are held until hclk acknowledges, and taken by hclk on the synchronized done or pack toggle"
+reason = "results and profile data have no reset and change only at the report or read answer, so they are held through a core reset until hclk takes them on the synchronized done or pack toggle"
