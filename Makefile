@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate sram-power signoff signoff-1.1 signoff-base signoff-clip signoff-clip-m1 base-own-checks clip-own-checks clip-spares clip-combiner clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate sram-power signoff signoff-base signoff-clip base-own-checks clip-own-checks clip-spares clip-combiner bench-copy regfile handoff-rc clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -173,8 +173,8 @@ handoff: $(BUILD)/6_final.gds
 	@ls -l $(BUILD)/handoff
 
 # Four-state simulation: no control output unknown after reset
-xstate:
-	scripts/xstate_sim.sh
+xstate: bench-copy
+	BENCH=$(BASE_BENCH)/tb/xstate_tb.sv scripts/xstate_sim.sh
 
 # Clock arrival spread per domain and utilization of the final database,
 # with the sign-off run's extracted parasitics where they exist
@@ -207,33 +207,27 @@ clock-estimate: $(BUILD)/4_cts.odb
 sram-power:
 	python3 scripts/sram_power.py $(SIGNOFF_OUT)
 
-# Release 1.2 from a clean build folder: release 1.1's base, its metal fix
-# otdoa_rx_m1 and the clip revision otdoa_rx_clip_m1 on that, then the
-# sign-off command with every check (drc included) on both release 1.2
-# revisions, each beside its own checks. Each step runs even when one
-# before it fails. SIGNOFF_FLAGS passes --record or --release to the
-# sign-off command. Once otdoa_rx_m1 is routed and its views written, its
-# checks and the clip revision (its ECO, then its checks) run side by side;
-# each stamp is written through a file of its own (stamp, above), so that
-# the two can read the stamps before them at once.
-# signoff-1.1 does the same for release 1.1's two revisions.
+# Both revisions from a clean build folder: the base from RTL, its hand-off
+# views, then side by side the base's sign-off run beside its own checks
+# and the clip revision (its ECO, then its checks). Each step runs even
+# when one before it fails. SIGNOFF_FLAGS passes --record or --release to
+# the sign-off command. Each stamp is written through a file of its own
+# (stamp, above), so that the two can read the stamps before them at once.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 signoff:
-	rm -rf $(BUILD) $(M1) build/otdoa_rx_clip_m1 build/eco_m1 build/eco_clip_m1
-	$(MAKE) --no-print-directory m1 m1-handoff
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-m1 signoff-clip-m1
-
-signoff-1.1:
-	rm -rf $(BUILD) build/otdoa_rx_clip build/eco
+	rm -rf $(BUILD) build/otdoa_rx_clip build/eco build/bench
 	$(MAKE) --no-print-directory finish handoff
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-base signoff-clip
 
-signoff-clip-m1:
-	$(MAKE) --no-print-directory CLIP_REVISION=clip_m1 signoff-clip
+# The base's bench is the released bench with change order M1's ID and
+# START rule (eco/tb_m1.patch), in a copy
+BASE_BENCH := build/bench
+bench-copy:
+	eco/apply.sh $(BASE_BENCH) base
 
 signoff-base:
-	$(MAKE) --no-print-directory finish handoff
+	$(MAKE) --no-print-directory finish handoff bench-copy
 	status=0; \
 	$(MAKE) --no-print-directory base-own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/otdoa_rx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -251,7 +245,18 @@ base-own-checks:
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory eco-room || status=1; \
 	$(MAKE) --no-print-directory compare-start || status=1; \
+	$(MAKE) --no-print-directory regfile || status=1; \
+	$(MAKE) --no-print-directory handoff-rc || status=1; \
 	exit $$status
+
+# The register file's unit bench, which reaches an event in the cycle of an
+# accepted START
+regfile:
+	REVISION=m1 RTL_DIR=rtl WORK_DIR=$(BUILD)/regfile_tb eco/tb/run_regfile_m1.sh
+
+# Capacitance of the hand-off SPEFs against sign-off's corner scaling
+handoff-rc:
+	python3 scripts/check_handoff_rc.py $(BUILD)/handoff
 
 # The ECO revision after the base, on the base's routed database, and its
 # own checks beside its sign-off run
@@ -259,7 +264,7 @@ signoff-clip:
 	$(MAKE) --no-print-directory clip clip-handoff
 	status=0; \
 	$(MAKE) --no-print-directory clip-own-checks > $(CLIP)/logs/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/otdoa_rx_$(CLIP_REVISION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/otdoa_rx_clip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(CLIP)/logs/own_checks.log; \
 	$(MAKE) --no-print-directory clip-clock-report || status=1; \
@@ -272,132 +277,9 @@ clip-own-checks:
 	$(MAKE) --no-print-directory compare-base || status=1; \
 	$(MAKE) --no-print-directory clip-combiner || status=1; \
 	$(MAKE) --no-print-directory clip-spares || status=1; \
-	$(if $(filter clip_m1,$(CLIP_REVISION)),$(MAKE) --no-print-directory clip-regfile || status=1;) \
+	$(MAKE) --no-print-directory clip-regfile || status=1; \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
-	exit $$status
-
-# ============================================================================
-# Release 1.2's base: change order M1 by an all-metal ECO
-# ============================================================================
-# rtl/ stays release 1.1's, since it builds the taped-out base layers. The M1
-# RTL is a patched copy (eco/apply.sh), synthesized for the equivalence
-# check. flow/metal_eco.tcl maps eco/m1_metal.tcl onto spare gates and
-# existing cells of the base's routed database, after the base has been
-# compared with the digest of release 1.1's (run r27's 6_final.def, written
-# by sha256sum).
-M1             := build/otdoa_rx_m1
-M1_STAMPS      := $(M1)/stamps
-M1_COPY        := build/eco_m1/rtl
-M1_RTL         := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_m1.json'))['files']))")
-BASE_DIGEST    := eco/otdoa_rx_1.1.sha256
-
-.PHONY: m1-rtl m1-synth m1 m1-handoff m1-paths m1-flush m1-xstate m1-compare-start m1-clock-report \
-        m1-spares m1-regfile m1-mutants m1-own-checks signoff-m1
-
-$(M1_STAMPS)/patch: eco/apply.sh eco/m1.patch eco/tb_m1.patch $(RTL) $(BENCH_SOURCES) FORCE
-	$(call stamp,patch)
-
-$(M1_RTL) &: $(M1_STAMPS)/patch
-	eco/apply.sh $(M1_COPY) m1
-
-m1-rtl: $(M1_RTL)
-
-$(M1_STAMPS)/synth: flow/synth.tcl eco/design_m1.json $(M1_RTL) $(SETTINGS) FORCE
-	$(call stamp,$(YOSYS_VERSION))
-
-$(M1)/1_synth.v: $(M1_STAMPS)/synth
-	@mkdir -p $(M1)/logs
-	DESIGN_FILE=eco/design_m1.json BUILD_DIR=$(M1) $(YOSYS) -c flow/synth.tcl > $(M1)/logs/1_synth.log 2>&1 || \
-	    (tail -20 $(M1)/logs/1_synth.log; exit 1)
-
-m1-synth: $(M1)/1_synth.v
-
-$(M1_STAMPS)/eco: flow/metal_eco.tcl flow/spares.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/stream.tcl \
-                  eco/m1_metal.tcl scripts/check_base_digest.sh $(BASE_DIGEST) $(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.txt $(SDC) $(SETTINGS) FORCE
-	$(call stamp,$(OPENROAD_VERSION))
-
-# The base must be release 1.1's as taped out; the ECO stops otherwise
-$(M1)/6_final.gds: $(STAMPS)/finish $(M1_STAMPS)/eco
-	@mkdir -p $(M1)/logs $(M1)/reports
-	scripts/check_base_digest.sh $(BUILD) $(BASE_DIGEST)
-	BUILD_DIR=$(M1) BASE_DIR=$(BUILD) $(OPENROAD) flow/metal_eco.tcl > $(M1)/logs/6_1_metal_eco.log 2>&1 || \
-	    (tail -20 $(M1)/logs/6_1_metal_eco.log; exit 1)
-	cp $(BUILD)/reports/scan_chains.txt $(M1)/reports/scan_chains.txt
-	@cat $(M1)/reports/metal_eco.txt
-
-$(M1)/6_final.odb $(M1)/reports/scan_chains.txt: $(M1)/6_final.gds ;
-
-m1: $(M1)/6_final.gds $(M1)/1_synth.v
-
-m1-handoff: $(M1)/6_final.gds
-	for view in slow:func fast:func typical:func typical:shift; do \
-	    BUILD_DIR=$(M1) CORNER=$${view%:*} MODE=$${view#*:} $(OPENROAD) flow/handoff.tcl \
-	        > $(M1)/logs/7_handoff_$${view/:/_}.log 2>&1 || { tail -20 $(M1)/logs/7_handoff_$${view/:/_}.log; exit 1; }; \
-	done
-	@ls -l $(M1)/handoff
-
-# Setup and hold through every net that the ECO touched, at both corners,
-# in each mode in a session of its own, on the stage's extraction
-m1-paths: $(M1)/6_final.gds
-	for mode in func shift; do \
-	    BUILD_DIR=$(M1) MODE=$$mode $(OPENROAD) scripts/touched_paths.tcl > $(M1)/logs/touched_paths_$$mode.log 2>&1 || \
-	        { tail -20 $(M1)/logs/touched_paths_$$mode.log; exit 1; }; \
-	done
-	@cat $(M1)/reports/touched_paths_func.txt $(M1)/reports/touched_paths_shift.txt
-
-m1-flush: $(M1)/6_final.gds
-	BUILD_DIR=$(M1) DATABASE=$(M1)/6_final.odb scripts/scan_flush.sh > $(M1)/logs/scan_flush.log 2>&1 || \
-	    (tail -20 $(M1)/logs/scan_flush.log; exit 1)
-	@tail -12 $(M1)/logs/scan_flush.log
-
-m1-xstate: m1-rtl
-	BUILD_DIR=$(M1) DESIGN_FILE=eco/design_m1.json BENCH=$(M1_COPY)/tb/xstate_tb.sv scripts/xstate_sim.sh
-
-m1-compare-start: $(M1)/6_final.gds
-	BASE=$(START) ECO=$(M1)/6_final.odb $(OPENROAD) scripts/compare_base.tcl
-
-M1_SIGNOFF_OUT := build/signoff/otdoa_rx_m1
-m1-clock-report: $(M1)/6_final.gds
-	env DATABASE=$(M1)/6_final.odb REPORT=$(M1)/reports/clock_report.txt \
-	    $$(test -f $(M1_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef && \
-	       echo SPEF_SLOW=$(M1_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(M1_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) \
-	    $(OPENROAD) scripts/clock_report.tcl
-
-# Spares by unit and kind, free or used, of release 1.1's base and of M1's
-m1-spares: $(M1)/6_final.gds
-	DATABASE=$(BUILD)/6_final.odb REPORT=$(BUILD)/reports/spare_report.txt $(OPENROAD) scripts/spare_report.tcl \
-	    > $(BUILD)/logs/spare_report.log 2>&1 || (tail -20 $(BUILD)/logs/spare_report.log; exit 1)
-	DATABASE=$(M1)/6_final.odb REPORT=$(M1)/reports/spare_report.txt $(OPENROAD) scripts/spare_report.tcl \
-	    > $(M1)/logs/spare_report.log 2>&1 || (tail -20 $(M1)/logs/spare_report.log; exit 1)
-
-# Mutants of the M1 lines in both revisions, each caught by the M1 runs or
-# by the register file's unit bench, which alone reaches an event in the
-# cycle of an accepted START
-m1-mutants:
-	python3 scripts/m1_mutants.py --jobs 2 --scratch $(M1)/mutants
-
-m1-regfile: m1-rtl
-	REVISION=m1 RTL_DIR=$(M1_COPY)/rtl WORK_DIR=$(M1)/regfile_tb eco/tb/run_regfile_m1.sh
-
-m1-own-checks:
-	status=0; \
-	$(MAKE) --no-print-directory m1-paths || status=1; \
-	$(MAKE) --no-print-directory m1-flush || status=1; \
-	$(MAKE) --no-print-directory m1-xstate || status=1; \
-	$(MAKE) --no-print-directory m1-compare-start || status=1; \
-	$(MAKE) --no-print-directory m1-spares || status=1; \
-	$(MAKE) --no-print-directory m1-regfile || status=1; \
-	$(MAKE) --no-print-directory m1-mutants || status=1; \
-	exit $$status
-
-signoff-m1:
-	$(MAKE) --no-print-directory m1 m1-handoff
-	status=0; \
-	$(MAKE) --no-print-directory m1-own-checks > $(M1)/logs/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/otdoa_rx_m1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$own || status=1; \
-	cat $(M1)/logs/own_checks.log; \
-	$(MAKE) --no-print-directory m1-clock-report || status=1; \
+	python3 scripts/check_handoff_rc.py $(CLIP)/handoff || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -407,23 +289,12 @@ signoff-m1:
 # the patched RTL is synthesized for the equivalence check; eco/clip_eco.sv,
 # mapped by eco/clip_eco_synth.tcl, is the logic that flow/clip_eco.tcl adds
 # to the base's 6_final.odb. The base revision's files are not touched.
-# CLIP_REVISION = clip builds release 1.1's clip revision on release 1.1's
-# base; clip_m1 builds release 1.2's on the base that carries M1.
-CLIP_REVISION  ?= clip
-CLIP           := build/otdoa_rx_$(CLIP_REVISION)
+CLIP           := build/otdoa_rx_clip
 CLIP_STAMPS    := $(CLIP)/stamps
-CLIP_DESIGN    := eco/design_$(CLIP_REVISION).json
-ifeq ($(CLIP_REVISION),clip)
+CLIP_DESIGN    := eco/design_clip.json
 CLIP_BASE      := $(BUILD)
 CLIP_COPY      := build/eco/rtl
-CLIP_PATCHES   := eco/clip.patch eco/tb_clip.patch
-else ifeq ($(CLIP_REVISION),clip_m1)
-CLIP_BASE      := build/otdoa_rx_m1
-CLIP_COPY      := build/eco_clip_m1/rtl
-CLIP_PATCHES   := eco/m1.patch eco/clip_m1.patch eco/tb_m1.patch eco/tb_clip_m1.patch
-else
-$(error CLIP_REVISION is clip or clip_m1)
-endif
+CLIP_PATCHES   := eco/clip_m1.patch eco/tb_m1.patch eco/tb_clip_m1.patch
 CLIP_RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CLIP_DESIGN)'))['files']))")
 CLIP_SDC       := constraints/clip.sdc constraints/clip_func.sdc constraints/clip_shift.sdc
 BENCH_SOURCES  := $(shell find tb tests -type f | sort)
@@ -434,7 +305,7 @@ $(CLIP_STAMPS)/patch: eco/apply.sh $(CLIP_PATCHES) $(RTL) $(BENCH_SOURCES) FORCE
 	$(call stamp,patch)
 
 $(CLIP_RTL) &: $(CLIP_STAMPS)/patch
-	eco/apply.sh $(CLIP_COPY) $(CLIP_REVISION)
+	eco/apply.sh $(CLIP_COPY) clip
 
 clip-rtl: $(CLIP_RTL)
 
@@ -486,7 +357,7 @@ clip-handoff: $(CLIP)/6_final.gds
 
 # The clock report of the clip revision, with its own constraints (after
 # CLIP is defined, since a rule's prerequisites expand where it stands)
-CLIP_SIGNOFF_OUT := build/signoff/otdoa_rx_$(CLIP_REVISION)
+CLIP_SIGNOFF_OUT := build/signoff/otdoa_rx_clip
 clip-clock-report: $(CLIP)/6_final.gds
 	env DATABASE=$(CLIP)/6_final.odb REPORT=$(CLIP)/reports/clock_report.txt SDC=constraints/clip_func.sdc \
 	    $$(test -f $(CLIP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef && \
@@ -502,7 +373,7 @@ clip-flush: $(CLIP)/6_final.gds
 clip-xstate: clip-rtl
 	BUILD_DIR=$(CLIP) DESIGN_FILE=$(CLIP_DESIGN) BENCH=$(CLIP_COPY)/tb/xstate_tb.sv scripts/xstate_sim.sh
 
-# The register file's unit bench on release 1.2's clip revision
+# The register file's unit bench on the clip revision
 .PHONY: clip-regfile
 clip-regfile: clip-rtl
 	REVISION=clip_m1 RTL_DIR=$(CLIP_COPY)/rtl WORK_DIR=$(CLIP)/regfile_tb eco/tb/run_regfile_m1.sh

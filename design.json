@@ -66,11 +66,12 @@
   "bench": {
     "top": "otdoa_rx_tb",
     "files": [
-      "tb/otdoa_rx_tb.sv"
+      "build/bench/tb/otdoa_rx_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/m1_cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -83,7 +84,7 @@
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_dm",
-      "+test=busy",
+      "+test=busy +sequence=start_clear",
       "+test=weak",
       "+test=abort_window"
     ]

@@ -216,6 +216,12 @@ file                               content
 ``otdoa_rx_<corner>.lib``          timing model, each written in a session with that corner alone
 =================================  ============================================================
 
+The kit's extraction rules hold one nominal corner. As in sign-off, the
+slow SPEF carries 1.12 times the nominal capacitance and the fast SPEF 0.88
+times, with resistance unchanged, and each timing model is written from its
+corner's SPEF (``flow/rc_scale.tcl``). ``make handoff-rc`` compares the three
+SPEFs.
+
 The timing models are written without the SDC's driving cells, so that the
 chip's own drivers are not counted twice.
 

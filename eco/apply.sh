@@ -4,26 +4,22 @@
 # ----------------------------------------------------------------------------
 # Run as: eco/apply.sh [folder] [revision], with the folder relative to the
 # repository. Revisions and their patches, applied in this order:
-#   clip     release 1.1's clip revision: eco/clip.patch, eco/tb_clip.patch
-#            (default folder build/eco/rtl)
-#   m1       release 1.2's base, change order M1: eco/m1.patch, eco/tb_m1.patch
-#            (default folder build/eco_m1/rtl)
-#   clip_m1  release 1.2's clip revision: M1, then the clip patches rebased
-#            on it, eco/clip_m1.patch and eco/tb_clip_m1.patch
-#            (default folder build/eco_clip_m1/rtl)
+#   base  the released bench with change order M1's ID and START rule,
+#         eco/tb_m1.patch (default folder build/bench)
+#   clip  the clip change order, eco/clip_m1.patch, with the bench patches
+#         eco/tb_m1.patch and eco/tb_clip_m1.patch (default folder
+#         build/eco/rtl)
 # rtl/, tb/ and tests/ stay as released.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 revision=${2:-clip}
 case "$revision" in
-    clip)    patches=(eco/clip.patch eco/tb_clip.patch)
-             default=build/eco/rtl ;;
-    m1)      patches=(eco/m1.patch eco/tb_m1.patch)
-             default=build/eco_m1/rtl ;;
-    clip_m1) patches=(eco/m1.patch eco/clip_m1.patch eco/tb_m1.patch eco/tb_clip_m1.patch)
-             default=build/eco_clip_m1/rtl ;;
-    *)       echo "apply.sh: unknown revision $revision (clip, m1 or clip_m1)" >&2; exit 2 ;;
+    base) patches=(eco/tb_m1.patch)
+          default=build/bench ;;
+    clip) patches=(eco/clip_m1.patch eco/tb_m1.patch eco/tb_clip_m1.patch)
+          default=build/eco/rtl ;;
+    *)    echo "apply.sh: unknown revision $revision (base or clip)" >&2; exit 2 ;;
 esac
 target=${1:-$default}
 rm -rf "$target/rtl" "$target/tb" "$target/tests" "$target/design.json"

@@ -70,7 +70,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/m1_cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -83,7 +84,7 @@
       "+test=clip_reset_core",
       "+test=clip_reset_ahb",
       "+test=clip_reset_dm",
-      "+test=busy",
+      "+test=busy +sequence=clip_start_clear",
       "+test=clip_aborts",
       "+test=clip_burst"
     ]
