@@ -75,6 +75,16 @@ driver  = "sg13g2_buf_2"
 load_ff = 20
 
 # ============================================================================
+# Extra benches
+# ============================================================================
+# Core and demodulator port resets against results, abort reports and
+# profile data in flight
+[[extra_bench]]
+top      = "reset_race_tb"
+files    = ["tests/bench/reset_race_tb.sv"]
+plusargs = ["+test=done_race", "+test=abort_race", "+test=profile_race", "+test=dm_ready"]
+
+# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]
