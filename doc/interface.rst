@@ -54,13 +54,10 @@ port                dir    width   clock       description
 An element is transferred at each rising edge of ``clk_dm`` at which
 ``dm_valid`` and ``dm_ready`` are both high. The source holds the element
 while ``dm_valid`` is high and ``dm_ready`` is low. ``dm_ready`` comes from a
-register. It is low while ``rst_dm_n`` is asserted, falls within four
-``clk_dm`` cycles of the assertion of ``rst_core_n``, stays low until both
-FIFO sides are out of reset and linked, and is low while the 8-deep FIFO is
-full. Elements accepted in the cycles before it falls are lost with the
-measurement. The core
-drains the FIFO at up to one element per core cycle, so the port takes an
-element every ``clk_dm`` cycle while the core runs.
+register. It is low while ``rst_dm_n`` or ``rst_core_n`` is asserted, until
+both FIFO sides are out of reset and linked, and while the 8-deep FIFO is
+full. The core drains the FIFO at up to one element per core cycle, so the
+port takes an element every ``clk_dm`` cycle while the core runs.
 
 Elements of a subframe are sent symbol by symbol, the 72 subcarriers of a hop
 in ascending order. The tag names the hop of the occasion (0 to 7) and the
@@ -70,15 +67,16 @@ symbol (0 to 13). Which elements are stored is given in section 5.
 ------------------
 
 The slave decodes a 4 KB window. Register accesses complete with zero wait
-states. Every access is taken as a 32-bit access to the word at
-``ahb_haddr[11:2]``. A write with ``ahb_hsize`` other than 2 (word), a write
-to a read-only register or to an unused address is ignored and completes
-OKAY. A read of an unused address returns 0.
+states. A read returns every register as left by all earlier writes,
+including a write in the access just before it. Every access is taken as a
+32-bit access to the word at ``ahb_haddr[11:2]``. A write with ``ahb_hsize``
+other than 2 (word), a write to a read-only register or to an unused address
+is ignored and completes OKAY. A read of an unused address returns 0.
 
-A read of the profile window is forwarded to the core and completes with wait
-states (``ahb_hreadyout`` low) until the data returns, about 10 ``hclk``
-cycles. It completes with a two-cycle ERROR response instead while a
-measurement is busy or while the core is in reset (STATUS.CORE_DOWN).
+A read of the profile window is forwarded to the core and completes with at
+most 10 wait states (``ahb_hreadyout`` low) while the data returns. It
+completes with a two-cycle ERROR response instead while a measurement is busy
+or while the core is in reset (STATUS.CORE_DOWN).
 
 The slave uses ``ahb_hresetn`` without a synchronizer, so a transfer in the
 first cycle after its release is taken.
@@ -102,8 +100,11 @@ offset    name             access  reset         content
 0x024     PEAK             RO      0             power at the first path
 0x028     NOISE            RO      0             noise floor
 0x02C     SWEEP_CYCLES     RO      0             combiner read cycles of the last sweep
-0x400     PROFILE[0..255]  RO      undefined     power of bin b at 0x400 + 4 * b
+0x400     PROFILE[0..255]  RO      see below     power of bin b at 0x400 + 4 * b
 ========  ===============  ======  ============  ==============================================
+
+PROFILE is undefined after power-up. A reset of any domain while no
+measurement runs leaves it unchanged.
 
 The fields are listed below. Bits not listed read 0.
 
@@ -152,8 +153,10 @@ IRQ_ENABLE.ABORTED).
 2. Write CTRL with START = 1. BUSY reads 1 from the next access on.
 3. Send the occasions' elements on the demodulator port, each occasion
    starting with hop 0, symbol 0.
-4. Wait for ``irq`` or poll STATUS. At the end BUSY falls and either DONE or
-   ABORTED is set.
+4. Wait for ``irq`` or poll STATUS. At the end BUSY falls, DONE or ABORTED is
+   set and, with DONE, the result registers take the new result, all in one
+   ``hclk`` cycle. A poll that finds BUSY low can therefore read the result
+   at once.
 5. Read PATH, PEAK, NOISE and SWEEP_CYCLES, and the profile if needed. Write 1
    to DONE to clear it and the interrupt.
 
@@ -167,44 +170,60 @@ start of the FFT window. PEAK is the power of the path's bin and NOISE the
 mean power of the 256 bins, both in the units of the profile.
 SWEEP_CYCLES is 73,728 at two lanes.
 
+DONE is set at most 690 us after the port accepts the last element of the
+measurement.
+
 4.3 Concurrent requests
 -----------------------
 
 Where two requests meet on one register or resource, the outcome is as
 follows.
 
-==============================================  ===============================================================
-case                                            outcome
-==============================================  ===============================================================
-START written while BUSY                        ignored, START_IGNORED set; the running measurement goes on
-START written while CORE_DOWN                   ignored, START_IGNORED set
-START and ABORT in one write                    START acts when idle, ABORT acts when busy
-ABORT written while idle                        ignored
-CELL, MEASURE or DETECT written while BUSY      ignored, the register keeps its value
-profile read while BUSY or CORE_DOWN            ERROR response, no data
-profile read while idle                         wait states, then the stored power
-STATUS write of 1 to an event bit in the        the event is set; setting wins over clearing
-cycle that the event arrives
-core reset during a profile read                ERROR response once the core link falls
-core reset while BUSY                           BUSY falls, ABORTED set, results unchanged
-demodulator reset while BUSY                    the core aborts the measurement: BUSY falls, ABORTED set
-AHB reset while BUSY                            registers reset; the core aborts without a report
-element arriving while no capture is armed      accepted and discarded
-==============================================  ===============================================================
+==========================================  ======================================================================
+case                                        outcome
+==========================================  ======================================================================
+START written while BUSY                    ignored and START_IGNORED set, the running measurement goes on
+START written while CORE_DOWN               ignored and START_IGNORED set
+START and ABORT in one write                START acts when idle, ABORT acts when busy
+ABORT written while idle                    ignored
+ABORT written while BUSY                    BUSY falls and ABORTED is set within 0.5 us of the write
+CELL, MEASURE or DETECT written while BUSY  ignored, the register keeps its value
+profile read while BUSY or CORE_DOWN        ERROR response, no data
+profile read while idle                     wait states, then the stored power
+W1C write in the cycle an event arrives     the event is set, because setting wins over clearing
+core reset during a profile read            ERROR response once the core link falls
+core reset while BUSY                       CORE_DOWN reads 1 first, and one ``hclk`` cycle later BUSY falls and
+                                            ABORTED is set (a STATUS read can show BUSY and CORE_DOWN together).
+                                            The results are unchanged.
+demodulator reset while BUSY                the core aborts the measurement, and BUSY falls and ABORTED is set
+                                            within 0.5 us of the assertion of ``rst_dm_n``
+AHB reset while BUSY                        registers reset, and the core aborts without a report
+element arriving while no capture is armed  accepted and discarded
+==========================================  ======================================================================
+
+After a measurement that is aborted, by ABORT or by a reset of any domain,
+the profile is undefined until the next measurement ends with DONE.
 
 5 Capture rules
 ===============
 
 After START has reached the core and the combiner has been cleared, the
-capture writer is armed for occasion 0. An armed writer discards elements
-until the first element of a run with tag 0x00 arrives (an element with tag
-0x00 whose predecessor had another tag, or the first element after a core
-reset), and stores from that one on. A stored
-element is at hop = tag[7:4], symbol = tag[3:0] and subcarrier k, which counts
-from 0 within a run of equal tags. An element with hop >= HOPS, symbol > 13
-or k > 71 is discarded. The occasion's capture ends with the element at
-hop HOPS - 1, symbol 13, k = 71, after which elements are discarded until the
-writer is armed for the next occasion, when the equalizer has read every hop.
+capture writer is armed for occasion 0. START must therefore be written at
+least 2.5 us before the first element of the first occasion. An armed writer
+discards elements until the first element of a run with tag 0x00 arrives (an
+element with tag 0x00 whose predecessor had another tag, or the first element
+after a core reset), and stores from that one on.
+
+A demodulator reset does not start a run. When the element before the reset
+and the first one after it both have tag 0x00, that occasion is skipped and
+the next one is captured.
+
+A stored element is at hop = tag[7:4], symbol = tag[3:0] and subcarrier k,
+which counts from 0 within a run of equal tags. An element with hop >= HOPS,
+symbol > 13 or k > 71 is discarded. The occasion's capture ends with the
+element at hop HOPS - 1, symbol 13, k = 71, after which elements are
+discarded until the writer is armed for the next occasion, when the
+equalizer has read every hop.
 
 Equalizing one occasion takes at most 4,608 core cycles (39.2 us). The first
 element of the next occasion must therefore arrive at least 40 us after the
@@ -250,11 +269,11 @@ register  bit   access  field
 STATUS    8     W1C     CLIP: an element at full scale was stored since the last clear
 ========  ====  ======  ==========================================================
 
-CLIP is set within 0.8 us of the port accepting the element, and within 7
-to 8 ``hclk`` cycles when the FIFO is empty. A write of 1 to bit 8 clears
-CLIP, and a write of 0 leaves it. CLIP is not an interrupt source. IRQ_ENABLE
-has no bit for it, bit 8 of IRQ_ENABLE reads 0, and ``irq`` does not depend
-on CLIP.
+CLIP is set within 0.8 us of the port accepting the element. When the FIFO
+is empty, it is set within nine ``hclk`` cycles of the ``clk_dm`` edge that
+accepts the element. A write of 1 to bit 8 clears CLIP, and a write of 0
+leaves it. CLIP is not an interrupt source. IRQ_ENABLE has no bit for it,
+bit 8 of IRQ_ENABLE reads 0, and ``irq`` does not depend on CLIP.
 
 The events cross from ``clk_core`` to ``hclk`` with one toggle outstanding at
 a time. Events that arrive while a toggle waits for its acknowledge are
@@ -286,8 +305,7 @@ case                                               outcome
 =================================================  ============================================================
 write of 1 to CLIP in the cycle an event arrives   CLIP stays set, because setting wins over clearing
 write of 1 to CLIP before the event arrives        CLIP is set again when the event arrives
-write of 1 to CLIP while an event waits for the    CLIP is set again when the waiting event is delivered
-acknowledge of the previous one
+write of 1 to CLIP while an event waits            CLIP is set again when the waiting event is delivered
 =================================================  ============================================================
 
 7 Release 1.2

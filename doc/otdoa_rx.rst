@@ -15,7 +15,7 @@ lanes. A detector finds the first path with a sub-bin fraction and reports it
 over AHB-Lite with a level interrupt.
 
 The block is one flat level, ``otdoa_rx``, in IHP SG13G2. It holds 12 SRAM
-macros, about 32,000 standard cells and three clock domains. The ports and
+macros, about 61,000 standard cells and three clock domains. The ports and
 registers are specified in the interface document (Friedberg-PRE interface,
 sections 2 to 4).
 
@@ -67,14 +67,19 @@ The effect of a reset of one domain alone is given below.
 =================  ========================================================================================================
 reset asserted     effect
 =================  ========================================================================================================
-``rst_core_n``     The measurement in progress is lost. The ``hclk`` side sees the core link fall, clears BUSY, sets ABORTED,
-                   and answers every profile access with an ERROR response until the link is up again. Registers keep their
-                   values. ``dm_ready`` falls in step with ``clk_dm`` and the FIFO is emptied.
+``rst_core_n``     The measurement in progress is lost. STATUS.CORE_DOWN reads 1 within 0.1 us of the assertion, and one
+                   ``hclk`` cycle later BUSY falls and ABORTED is set. Every profile access gets an ERROR response until the
+                   link is up again. CORE_DOWN reads 0 again no sooner than two ``hclk`` cycles and no later than 0.5 us
+                   after the release, so a START in the first cycle after the release is ignored. Registers keep their
+                   values, and the result registers of the core and the profile read data are kept. ``dm_ready`` is low
+                   from the first ``clk_dm`` edge after the assertion and the FIFO is emptied. ``dm_ready`` rises within
+                   0.5 us of the later of the releases of ``rst_core_n`` and ``rst_dm_n``.
 ``ahb_hresetn``    Every register returns to its reset value and ``irq`` falls. The core sees the host link fall and aborts
                    the measurement in progress without a report. No start, abort or done event is taken from the toggles.
 ``rst_dm_n``       ``dm_ready`` is low while the reset is asserted and until the link with the core is up. The FIFO is emptied.
-                   The core aborts a measurement in progress, reports it with ABORTED, and the capture writer waits for the
-                   next hop 0, symbol 0 element of a new measurement, so no element is stored at a shifted position.
+                   The core aborts a measurement in progress and reports it with ABORTED. The reset does not start a run of
+                   tag 0x00, so when the element before the reset and the first one after it both have tag 0x00, that
+                   occasion is skipped and the next one is captured (Friedberg-PRE interface, section 5).
 =================  ========================================================================================================
 
 2.3 Modes
@@ -98,8 +103,8 @@ the core domain:
    measurement never writes contribute zero.
 2. For each occasion o = 0 to NUM_OCC - 1:
 
-   a. Capture. The capture writer is armed. It discards elements until one
-      with tag 0x00 (hop 0, symbol 0) arrives, then stores hop h of the
+   a. Capture. The capture writer is armed. It discards elements until a run
+      of tag 0x00 (hop 0, symbol 0) begins, then stores hop h of the
       occasion in capture bank h. Capture ends when the element of hop
       NUM_HOPS - 1, symbol 13, subcarrier 71 is written.
    b. Equalize. For each hop h in ascending order, the equalizer reads the
@@ -116,10 +121,10 @@ the core domain:
 
 While no measurement is armed for capture, the FIFO is still drained and
 every element is accepted and discarded. Capture of a measurement therefore
-starts at the first hop 0, symbol 0 element after the start has reached the
-core (after the 192-cycle clear), and an element that arrives earlier is
-lost. Software must start the measurement before the first subframe of the
-occasion.
+starts at the first run of tag 0x00 after the start has reached the core
+(after the 192-cycle clear), and an element that arrives earlier is lost.
+Software must write START at least 2.5 us before the first element of the
+first occasion.
 
 4 Signal processing
 ===================
