@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate sram-power signoff signoff-base signoff-clip base-own-checks clip-own-checks clip-spares clip-combiner bench-copy regfile handoff-rc clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate sram-power signoff signoff-base signoff-clip base-own-checks clip-own-checks clip-spares clip-combiner bench-copy regfile reset-race stitch-case handoff-rc clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -246,6 +246,7 @@ base-own-checks:
 	$(MAKE) --no-print-directory eco-room || status=1; \
 	$(MAKE) --no-print-directory compare-start || status=1; \
 	$(MAKE) --no-print-directory regfile || status=1; \
+	$(MAKE) --no-print-directory reset-race || status=1; \
 	$(MAKE) --no-print-directory handoff-rc || status=1; \
 	exit $$status
 
@@ -253,6 +254,17 @@ base-own-checks:
 # accepted START
 regfile:
 	REVISION=m1 RTL_DIR=rtl WORK_DIR=$(BUILD)/regfile_tb eco/tb/run_regfile_m1.sh
+
+# The reset race bench on its own, with a line for each run (sign-off runs
+# it as an extra bench only for coverage and mutants)
+reset-race:
+	tests/bench/run_reset_race.sh $(BUILD)/reset_race
+
+# The hop stitch case of a two-path channel, which fails on this design:
+# expected from the reference model's predictor stitch, which the RTL does
+# not have
+stitch-case: bench-copy
+	tests/bench/run_case.sh build/bench/tb/otdoa_rx_tb.sv tests/fixes/stitch_8 $(BUILD)/stitch_case
 
 # Capacitance of the hand-off SPEFs against sign-off's corner scaling
 handoff-rc:

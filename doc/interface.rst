@@ -170,6 +170,13 @@ start of the FFT window. PEAK is the power of the path's bin and NOISE the
 mean power of the 256 bins, both in the units of the profile.
 SWEEP_CYCLES is 73,728 at two lanes.
 
+A bin is taken as the first path only when its power exceeds both
+THRESHOLD times NOISE and one eighth of the strongest bin's power. A first
+path more than 9.03 dB below the strongest bin is therefore not reported,
+and a clean single path is reported at its delay at every HOPS and every
+THRESHOLD. Without the second condition a sidelobe of a strong path would
+be taken when THRESHOLD is below about 0.85 * HOPS.
+
 DONE is set at most 690 us after the port accepts the last element of the
 measurement.
 

@@ -268,6 +268,13 @@ the equalizer does:
    term 2 * aD_h restores the channel's own phase slope over that distance,
    which would otherwise be removed at every hop and move the path. The
    recurrence is serial in hop order.
+
+   The recurrence is exact only for a channel whose phase is linear over
+   the hop. With two paths the edge sums lean toward the stronger pilots and
+   the hop's mean slope is not the slope at its edge, so every hop gets a
+   phase step. In the reference model the first path of 160 of 200 two-path
+   channels (paths 10 to 60 bins apart, no noise, eight hops) is reported
+   more than one bin from its delay, and of 164 at four hops.
 4. Occasion phase, for o >= 1 and h = 0 only. Each pilot of hop 0 is turned,
    w = rotate(z, -(theta_0 * (l - 7))), and sent to the combiner to be
    correlated with the stored sum at subcarrier s = k. The occasion phase is
@@ -338,10 +345,12 @@ The design is built with two lanes, so a profile takes 73,728 cycles
 4.8 Detector
 ------------
 
-1. Noise floor: noise = (sum of P(b) over the 256 bins) >> 8.
-2. Threshold: T = (noise * THRESHOLD) >> 4, where THRESHOLD is unsigned
-   (4.4 fixed point), compared at full width.
-3. First path: b1 is the smallest b with P(b) > T. If there is none, the
+1. Noise floor and strongest bin: noise = (sum of P(b) over the 256 bins)
+   >> 8, and Pmax is the largest P(b). Both are taken in one pass over the
+   profile.
+2. Level: T = (noise * THRESHOLD) >> 4, where THRESHOLD is unsigned (4.4
+   fixed point), and L = max(T, Pmax >> 3), compared at full width.
+3. First path: b1 is the smallest b with P(b) > L. If there is none, the
    result has DETECTED = 0 and bin, fraction and peak 0, and the noise
    floor is still reported.
 4. Peak: starting at bp = b1, bp is advanced while bp < 255 and
@@ -354,6 +363,14 @@ The design is built with two lanes, so a profile takes 73,728 cycles
 
 The first-path delay is (bin + fraction / 128) * 65.1 ns from the start of
 the demodulator's FFT window.
+
+The noise floor of a strong path is set by the path itself, about 4 / N of
+its peak with N = 72 * HOPS combined subcarriers, so T alone lies under the
+path's first sidelobe (-13.3 dB, and at most -12.1 dB of the strongest
+sampled bin) when THRESHOLD is below about 0.85 * HOPS. The level Pmax >> 3
+(-9.03 dB) keeps the sidelobes out at every THRESHOLD. A first path more
+than 9.03 dB below the strongest bin is therefore not reported, and a later
+bin is taken instead.
 
 5 Units and pipeline
 ====================

@@ -301,10 +301,14 @@ def power_shift_for(result):
 
 
 def threshold_for(powers, first_delay):
-    """Middle of the THRESHOLD range that finds the planted first path."""
+    """Middle of the THRESHOLD range at which the noise threshold alone finds the planted first path.
+
+    The floor below the strongest bin is left out, because with it most cases
+    find their path at every THRESHOLD.
+    """
     good = []
     for threshold in range(1, 256):
-        detection = model.detect(powers, threshold)
+        detection = model.detect(powers, threshold, peak_shift=None)
         if detection.detected and abs(detection.delay_bins - first_delay) <= 1.0:
             good.append(threshold)
     if not good:

@@ -560,6 +560,11 @@ def bin_powers(bins_i, bins_q, power_shift):
 # ============================================================================
 # Detector
 # ============================================================================
+# The first path must also exceed the strongest bin shifted right by
+# PEAK_SHIFT (9.03 dB below it). A clean path's sampled sidelobes reach
+# -12.1 dB of its strongest bin, and the noise threshold alone lets them
+# through at THRESHOLD below about 0.85 HOPS.
+PEAK_SHIFT = 3
 
 
 @dataclass
@@ -579,11 +584,12 @@ class Detection:
         return self.bin + self.fraction / 128
 
 
-def detect(powers, threshold):
+def detect(powers, threshold, peak_shift=PEAK_SHIFT):
     noise = sum(powers) >> 8
     limit = (noise * threshold) >> 4
+    floor = max(powers) >> peak_shift if peak_shift is not None else 0
 
-    first = next((b for b, power in enumerate(powers) if power > limit), None)
+    first = next((b for b, power in enumerate(powers) if power > limit and power > floor), None)
     if first is None:
         return Detection(False, 0, 0, 0, noise)
 

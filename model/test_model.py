@@ -12,6 +12,7 @@ import sys
 import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import fault_cases
 import gen_cases
 import otdoa_model as model
 
@@ -271,6 +272,54 @@ def test_occasion_phase_recovers_flipped_occasion():
     # Without the occasion phase the two occasions cancel at the path.
     near_path = max(without.powers[max(0, round(delay) - 1):round(delay) + 2])
     assert near_path < 0.25 * single.detection.peak
+
+
+# ============================================================================
+# First path of a clean path
+# ============================================================================
+
+
+def test_detector_skips_a_bin_at_an_eighth_of_the_strongest():
+    powers = [10] * 256
+    powers[60:63] = [8000, 64000, 9000]
+    powers[57] = 64000 >> 3
+    result = model.detect(powers, 0x40)
+    assert (result.bin, result.peak) == (61, 64000)
+    powers[57] += 1
+    result = model.detect(powers, 0x40)
+    assert (result.bin, result.peak) == (57, 8001)
+
+
+@pytest.mark.parametrize("name, hops, delay", fault_cases.SIDELOBE_CASES)
+def test_sidelobe_case_reports_the_path(name, hops, delay):
+    registers, elements, result = fault_cases.clean_path_case(hops, delay)
+    assert registers[1] == 0x0014_0100 | hops and registers[2] & 0xFF == 0x40
+    d = result.detection
+    assert d.detected and d.peak == max(result.powers)
+    assert abs(d.bin - delay) <= 0.5
+    assert abs(d.delay_bins - delay) <= 0.1
+
+
+@pytest.mark.parametrize("crs", [False, True])
+@pytest.mark.parametrize("hops", range(1, 9))
+def test_clean_path_reported_at_its_delay(crs, hops):
+    for delay in (14.3, 100.5, 181.7):
+        registers, elements, result = fault_cases.clean_path_case(hops, delay, crs)
+        d = result.detection
+        assert abs(d.bin - delay) <= 0.5, delay
+        assert abs(d.delay_bins - delay) <= 0.15, delay
+
+
+def test_fix_case_files_regenerate_identically(tmp_path):
+    fault_cases.main(["--out", str(tmp_path)])
+    for name in [case[0] for case in fault_cases.SIDELOBE_CASES] + ["no_path"]:
+        folder = os.path.join(fault_cases.FIXES_FOLDER, name, "small")
+        for file_name in ("regs.hex", "elements.hex", "expected.hex"):
+            assert filecmp.cmp(tmp_path / name / "small" / file_name, os.path.join(folder, file_name),
+                               shallow=False), f"{name}/{file_name}"
+        result = model.run_case(folder)
+        assert model.read_hex(os.path.join(folder, "expected.hex")) == result.expected_words()
+        assert result.detection.detected == (name != "no_path")
 
 
 # ============================================================================

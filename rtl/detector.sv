@@ -29,6 +29,7 @@ module detector (
         NOISE,
         SCALE,
         LEVEL,
+        FLOOR,
         SEARCH,
         DIFFERENCE,
         MAGNITUDE,
@@ -195,6 +196,8 @@ module detector (
     logic [17:0] trial_part;
     logic [34:0] remainder_twice;
     logic [35:0] level;
+    logic [35:0] floor_level;
+    logic        below_floor;
     logic        above_level;
     logic        above_center;
     logic        last_bin;
@@ -240,6 +243,8 @@ module detector (
                            - 18'(carry[0]);
 
     assign level        = accumulator[39:4];
+    assign floor_level  = 36'(peak[31:3]);
+    assign below_floor  = level < floor_level;
     assign above_level  = 36'(sample_power) > level;
     assign above_center = sample_power > peak;
     assign last_bin     = sample_bin == 8'd255;
@@ -290,6 +295,10 @@ module detector (
                 end
 
                 LEVEL: begin
+                    state <= FLOOR;
+                end
+
+                FLOOR: begin
                     state <= SEARCH;
                 end
 
@@ -370,10 +379,14 @@ module detector (
                 end
             end
 
+            // peak holds the strongest bin until the search replaces it
             SUM: begin
                 if (sample_valid) begin
                     accumulator <= {sum_high, sum_low[19:0]};
                     carry       <= {1'b0, sum_low[20]};
+                    if (above_center) begin
+                        peak <= sample_power;
+                    end
                 end
             end
 
@@ -393,6 +406,14 @@ module detector (
             LEVEL: begin
                 accumulator[39:20] <= folded_high;
                 carry              <= '0;
+            end
+
+            // The level is raised to the strongest bin over 8, so that a
+            // sidelobe of a strong path can't be taken as the first path
+            FLOOR: begin
+                if (below_floor) begin
+                    accumulator[39:4] <= floor_level;
+                end
             end
 
             SEARCH: begin
@@ -454,6 +475,9 @@ module detector (
             end
 
             FINISH: begin
+                if (!detected) begin
+                    peak <= '0;
+                end
                 if (negative) begin
                     fraction <= -{1'b0, quotient};
                 end else begin
