@@ -92,8 +92,12 @@ W1     The edge sums L and U add pilots six subcarriers apart and        model s
        cancel near 85.3 bins of delay, and are weak beyond about 50      bins is missed or moved by up to 9 bins; exact
        bins, so stitching is noise-limited there. A correlation of the   without noise at every delay tried
        adjacent pilots of neighbouring hops would avoid it.
-W2     Two paths 4 to 7 bins apart make the channel's phase non-linear   model sweep: the ``small`` channel (two hops) is
-       across the stitch, which leaves a phase step at every hop.        not found from 50 bins up
+W2     Two paths make the channel's phase non-linear across the          ``model/stitch_cases.py --statistics``: the first
+       stitch, so the edge sums and the hop's mean slope leave a phase   path of 160 of 200 two-path channels (10 to 60
+       step at every hop and the first path moves. A two-tap predictor   bins apart, eight hops, no noise) is off by more
+       across the boundary (the model's ``stitch="predict"``) keeps      than one bin, none with the predictor;
+       it, but changes every case's expected profile and needs a new     ``tests/fixes/stitch_8`` fails on the RTL
+       estimator in the equalizer.                                       (``make stitch-case``, bin 31 for 40)
 W3     The occasion phase aligns hop 0 only; at low SNR the later hops   model: ``occasion_flip`` at 60 bins and 3 dB
        of different occasions add less than coherently.                  gives 1.3 times one occasion's peak, not 4
 W4     The carrier offset is estimated per hop and is noisy at low SNR.  model: theta spread of about +-500 at 3 dB
@@ -245,4 +249,31 @@ E3     With ``--record`` the record check compares           medium    The new r
        it and fails, and both revisions would end SIGNOFF              commit that the recording run builds. Every stage and check was   both revisions
        FAIL. The build takes about 4.5 hours, so a second              tried on the working build first (run r28).
        attempt does not fit one session.
+=====  ====================================================  ========  ================================================================  =====================================
+
+7 Faults mended in release 1.2
+==============================
+
+The faults below were found in release 1.1's RTL and flow after its
+release. Each has a test that fails on release 1.1's RTL or flow and passes
+on release 1.2's, except F5, which stays open as W2.
+
+=====  ====================================================  ========  ================================================================  =====================================
+id     failing case                                          severity  fix or reason for none                                            covered by
+=====  ====================================================  ========  ================================================================  =====================================
+F1     A core reset while a result, an abort report or       high      The core's result registers and profile read data have no         ``tests/bench/reset_race_tb.sv``
+       profile data crosses to ``hclk`` hands the register             reset, so a toggle delivered before the host link falls takes     (``done_race``, ``abort_race``,
+       file zeros: DONE with no path, an abort read as                 the values of its own report.                                     ``profile_race``), an extra bench of
+       DONE, or a profile read of 0 with an OKAY response.                                                                               both revisions
+F2     At the reset THRESHOLD a sidelobe of a clean path     high      The first path must also exceed an eighth of the strongest bin    ``tests/fixes/sidelobe_5`` and
+       is taken as the first path from five hops up (85                (specification 4.8). A first path more than 9.03 dB below the     ``sidelobe_8`` (extra bench runs);
+       to 144 of 200 delays at five to eight hops).                    strongest bin is no longer reported.                              ``model/fault_cases.py --sweep``
+F3     ``dm_ready`` stays high for up to three ``clk_dm``    high      A copy of ``rst_core_n`` synchronized to ``clk_dm`` clears the    the released bench's first-edge
+       edges after ``rst_core_n`` is asserted, and the                 ``dm_ready`` register at once.                                    check; ``dm_ready`` run of the reset
+       elements taken there are dropped.                                                                                                 race bench
+F4     The slow and fast hand-off SPEFs and timing models    medium    Each corner's SPEF is written with sign-off's scaling (1.12 and   ``tests/flow/handoff_rc_test.sh``;
+       carry nominal RC, while sign-off scales the                     0.88 times the capacitance, ``flow/rc_scale.tcl``), and its       ``make handoff-rc`` on both
+       capacitance.                                                    timing model from it.                                             revisions
+F5     The hop stitch moves the first path of a two-path     high      Not mended (W2).                                                  ``make stitch-case`` fails
+       channel (bin 31 for 40 at eight hops).
 =====  ====================================================  ========  ================================================================  =====================================

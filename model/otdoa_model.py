@@ -412,6 +412,7 @@ class HopRecord:
     psi: int
     occasion_i: int = 0
     occasion_q: int = 0
+    step: int = 0
 
 
 def conjugate_products(pairs):
@@ -423,7 +424,63 @@ def conjugate_products(pairs):
     return sum_i, sum_q
 
 
-def equalize_occasion(config, banks, combiner, occasion, occasion_phase=True, stitch_slope=True):
+# Stitch rules. "hop" joins the edge sums and restores twice the slope of
+# the whole hop (release 1.1). "predict" carries each hop across the
+# boundary with a two-tap linear predictor, forward from hop h - 1 and
+# backward from hop h, which is exact for two paths at any spacing.
+STITCHES         = ("hop", "predict")
+PREDICT_BITS     = 18
+PREDICT_LOADING  = 10
+
+
+def normalize(values, bits=PREDICT_BITS):
+    """Shift every value right by one amount so that the largest fits in bits."""
+    shift = max(magnitude(value) for value in values).bit_length() - (bits - 1)
+    if shift <= 0:
+        return list(values)
+    return [value >> shift for value in values]
+
+
+def predicted_step(statistics, cross_near, cross_far):
+    """Stitch step from the summed statistics of both hops and the cross products."""
+    inner, outer, lag_i, lag_q, far_i, far_q = normalize(statistics)
+    inner += inner >> PREDICT_LOADING
+    outer += outer >> PREDICT_LOADING
+
+    # coefficients times the determinant
+    near_i = outer * lag_i - (lag_i * far_i + lag_q * far_q)
+    near_q = outer * lag_q - (lag_i * far_q - lag_q * far_i)
+    far_i, far_q = inner * far_i - (lag_i * lag_i - lag_q * lag_q), inner * far_q - 2 * lag_i * lag_q
+    near_i, near_q, far_i, far_q = normalize((near_i, near_q, far_i, far_q))
+
+    # The one lag-6 pair across the boundary counts twice, once for each direction of prediction
+    x_near_i, x_near_q, x_far_i, x_far_q = normalize((2 * cross_near[0], 2 * cross_near[1]) + cross_far)
+
+    step_i = near_i * x_near_i + near_q * x_near_q + far_i * x_far_i + far_q * x_far_q
+    step_q = near_i * x_near_q - near_q * x_near_i + far_i * x_far_q - far_q * x_far_i
+    return cordic_vector(step_i, step_q)
+
+
+def prediction_statistics(rows, slope):
+    """Sums of the predictor's forward and backward normal equations over m = 0 to 9.
+
+    rows holds the pilots of each symbol and slope is the hop's D.
+    """
+    inner = outer = 0
+    for row in rows:
+        power = [z_i * z_i + z_q * z_q for z_i, z_q in row]
+        inner += 2 * sum(power[1:11])
+        outer += sum(power[0:10]) + sum(power[2:12])
+    edge_i, edge_q = conjugate_products(pair for row in rows for pair in ((row[0], row[1]), (row[10], row[11])))
+    far_i, far_q = conjugate_products((row[m], row[m + 2]) for row in rows for m in range(10))
+    return [inner, outer, 2 * slope[0] - edge_i, 2 * slope[1] - edge_q, 2 * far_i, 2 * far_q]
+
+
+def equalize_occasion(config, banks, combiner, occasion, occasion_phase=True, stitch_slope=True, stitch="hop",
+                      phases=None):
+    """Equalize one occasion into the combiner. phases, when given, replaces phi per hop."""
+    if stitch not in STITCHES:
+        raise ValueError(f"stitch must be one of {', '.join(STITCHES)}")
     records = []
     symbol_pairs = CRS_PAIRS if config.crs else PRS_PAIRS
     phi = 0
@@ -452,6 +509,9 @@ def equalize_occasion(config, banks, combiner, occasion, occasion_phase=True, st
             (by_symbol[early][m], by_symbol[late][m]) for early, late in symbol_pairs for m in range(12))
         slope_i, slope_q = conjugate_products(
             (row[m], row[m + 1]) for row in by_symbol.values() for m in range(11))
+        if stitch == "predict":
+            statistics = prediction_statistics(list(by_symbol.values()), (slope_i, slope_q))
+            edge = {symbol: (row[10], row[11]) for symbol, row in by_symbol.items()}
 
         # frequency offset
         t7 = signed_angle(cordic_vector(corr_i, corr_q))
@@ -461,9 +521,23 @@ def equalize_occasion(config, banks, combiner, occasion, occasion_phase=True, st
         lower = cordic_vector(lower_i, lower_q)
         upper = cordic_vector(upper_i, upper_q)
         slope = cordic_vector(slope_i, slope_q)
-        if hop > 0:
-            phi = (phi + lower - previous_upper - (2 * slope if stitch_slope else 0)) % TURN
+        step = 0
+        if stitch == "predict":
+            if hop > 0:
+                cross_near = conjugate_products((previous_edge[symbol][1], row[0]) for symbol, row in by_symbol.items())
+                cross_far = conjugate_products(pair for symbol, row in by_symbol.items()
+                                               for pair in ((previous_edge[symbol][0], row[0]),
+                                                            (previous_edge[symbol][1], row[1])))
+                step = predicted_step([now + before for now, before in zip(statistics, previous_statistics)],
+                                      cross_near, cross_far)
+                phi = (phi + step) % TURN
+            previous_statistics, previous_edge = statistics, edge
+        elif hop > 0:
+            step = (lower - previous_upper - (2 * slope if stitch_slope else 0)) % TURN
+            phi = (phi + step) % TURN
         previous_upper = upper
+        if phases is not None:
+            phi = phases[hop] % TURN
 
         # occasion phase
         occasion_i = occasion_q = 0
@@ -482,7 +556,7 @@ def equalize_occasion(config, banks, combiner, occasion, occasion_phase=True, st
             combiner.add(HOP_SUBCARRIERS * hop + k, p_i, p_q)
 
         records.append(HopRecord(occasion, hop, corr_i, corr_q, t7, theta, lower, upper,
-                                 slope_i, slope_q, slope, phi, psi, occasion_i, occasion_q))
+                                 slope_i, slope_q, slope, phi, psi, occasion_i, occasion_q, step))
     return records
 
 
@@ -641,7 +715,7 @@ class Result:
 
 
 def measure(config, elements, lanes=DESIGN_LANES, occasion_phase=True, banks=None, stitch_slope=True,
-            revision="base"):
+            revision="base", stitch="hop", phases=None):
     if revision not in REVISIONS:
         raise ValueError(f"revision must be one of {', '.join(REVISIONS)}")
     clip_revision = revision in CLIP_REVISIONS
@@ -651,7 +725,8 @@ def measure(config, elements, lanes=DESIGN_LANES, occasion_phase=True, banks=Non
     clipped = []
 
     def on_occasion(occasion):
-        records.extend(equalize_occasion(config, banks, combiner, occasion, occasion_phase, stitch_slope))
+        records.extend(equalize_occasion(config, banks, combiner, occasion, occasion_phase, stitch_slope, stitch,
+                                         phases))
 
     captured = capture_occasions(elements, config.hops, config.occasions, banks, on_occasion,
                                  zero_clipped=clip_revision, clipped=clipped)
@@ -836,9 +911,10 @@ def load_case(folder):
     return config, elements
 
 
-def run_case(folder, lanes=DESIGN_LANES, occasion_phase=True, stitch_slope=True, revision="base"):
+def run_case(folder, lanes=DESIGN_LANES, occasion_phase=True, stitch_slope=True, revision="base", stitch="hop"):
     config, elements = load_case(folder)
-    return measure(config, elements, lanes, occasion_phase, stitch_slope=stitch_slope, revision=revision)
+    return measure(config, elements, lanes, occasion_phase, stitch_slope=stitch_slope, revision=revision,
+                   stitch=stitch)
 
 
 # ============================================================================
@@ -909,10 +985,13 @@ def main(argv=None):
     parser.add_argument("--no-occasion-phase", action="store_true", help="leave psi at 0 on every occasion")
     parser.add_argument("--no-stitch-slope", action="store_true", help="leave the 2 * aD term out of the stitch phase")
     parser.add_argument("--revision", choices=REVISIONS, default="base", help="design revision to model")
+    parser.add_argument("--stitch", choices=STITCHES, default="hop",
+                        help="stitch rule: hop (edge sums and hop slope) or predict (two-tap prediction)")
     parser.add_argument("--check", action="store_true", help="compare with the case's expected.hex (and clip.hex)")
     args = parser.parse_args(argv)
 
-    result = run_case(args.case, args.lanes, not args.no_occasion_phase, not args.no_stitch_slope, args.revision)
+    result = run_case(args.case, args.lanes, not args.no_occasion_phase, not args.no_stitch_slope, args.revision,
+                      args.stitch)
     if args.trace:
         print_trace(result)
     else:

@@ -13,6 +13,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fault_cases
+import stitch_cases
 import gen_cases
 import otdoa_model as model
 
@@ -276,8 +277,7 @@ def test_occasion_phase_recovers_flipped_occasion():
 
 # ============================================================================
 # First path of a clean path
-# ============================================================================
-
+# =====================================================================
 
 def test_detector_skips_a_bin_at_an_eighth_of_the_strongest():
     powers = [10] * 256
@@ -320,6 +320,74 @@ def test_fix_case_files_regenerate_identically(tmp_path):
         result = model.run_case(folder)
         assert model.read_hex(os.path.join(folder, "expected.hex")) == result.expected_words()
         assert result.detection.detected == (name != "no_path")
+
+
+# ============================================================================
+# Stitch of multipath channels
+# ============================================================================
+STITCH_FOLDER = os.path.join(stitch_cases.FIXES_FOLDER, "stitch_8", "small")
+
+
+def multipath_measurement(stitch, crs, hops, paths, seed, hop_phases=None):
+    identity = 301 if crs else 1234
+    cell, measure_word, detect_word = model.encode_registers(identity, crs, 3, hops, 1, 20, stitch_cases.THRESHOLD, 0)
+    config = model.Config.from_registers(cell, measure_word, detect_word)
+    elements = stitch_cases.multipath_elements(config, paths, seed, hop_phases)
+    return stitch_cases.fitted_measure(config, elements, stitch)
+
+
+def test_hop_slope_stitch_moves_two_equal_paths():
+    registers, elements, result = stitch_cases.stitch_8_case("hop")
+    assert (result.detection.bin, result.detection.fraction) == (31, -1)
+
+
+def test_predicted_stitch_keeps_two_equal_paths():
+    registers, elements, result = stitch_cases.stitch_8_case("predict")
+    assert abs(result.detection.delay_bins - 40.0) <= 1.0
+    assert all(abs(model.signed_angle(record.phi)) < 16 for record in result.records)
+
+
+def test_stitch_case_matches_predicted_stitch(tmp_path):
+    stitch_cases.main(["--out", str(tmp_path)])
+    for file_name in ("regs.hex", "elements.hex", "expected.hex"):
+        assert filecmp.cmp(tmp_path / "small" / file_name, os.path.join(STITCH_FOLDER, file_name),
+                           shallow=False), file_name
+    result = model.run_case(STITCH_FOLDER, stitch="predict")
+    assert model.compare_expected(result, STITCH_FOLDER, io.StringIO()) == 0
+    assert model.compare_expected(model.run_case(STITCH_FOLDER), STITCH_FOLDER, io.StringIO()) > 0
+
+
+@pytest.mark.parametrize("crs, hops", [(False, 8), (False, 4), (True, 8), (True, 3)])
+@pytest.mark.parametrize("ratio, spacing", [(1.0, 10.0), (0.6, 27.5), (1.0, 60.0)])
+def test_predicted_stitch_removes_hop_phase_steps(crs, hops, ratio, spacing):
+    rng = random.Random(hops * 100 + int(spacing))
+    hop_phases = [rng.uniform(0, 2 * math.pi) for _ in range(hops)]
+    paths = [(33.3, 1.1, ratio), (33.3 + spacing, 2.9, 1.0)]
+    result = multipath_measurement("predict", crs, hops, paths, 5, hop_phases)
+    # The loading of the predictor leaves up to three degrees over eight hops with unequal paths
+    for record, phase in zip(result.records, hop_phases):
+        want = round((phase - hop_phases[0]) * model.TURN / (2 * math.pi))
+        assert abs(model.signed_angle(record.phi - want)) <= 600
+    assert abs(result.detection.delay_bins - paths[0][0]) <= 1.0
+
+
+@pytest.mark.parametrize("crs, hops", [(False, 8), (True, 4)])
+@pytest.mark.parametrize("delay", [0.4, 30.0, 85.0, 170.0, 250.0])
+def test_predicted_stitch_keeps_single_paths(crs, hops, delay):
+    hop_phases = [0.0, 2.5, 4.0, 1.0, 5.5, 3.0, 0.5, 2.0][:hops]
+    result = multipath_measurement("predict", crs, hops, [(delay, 0.7, 1.0)], 6, hop_phases)
+    strongest = max(range(model.BINS), key=result.powers.__getitem__)
+    assert abs(strongest - delay) <= 1.0
+    assert abs(result.detection.delay_bins - delay) <= 1.0
+
+
+@pytest.mark.parametrize("hops", [8, 4])
+def test_two_path_channels_keep_their_first_path(hops):
+    jobs = [(stitch_cases.FIRST_SEED + n, hops, "two", True, stitch, None, 0.0, False)
+            for n in range(12) for stitch in ("hop", "predict")]
+    errors = [stitch_cases.first_path_error(job) for job in jobs]
+    assert sum(error > 1.0 for error in errors[0::2]) >= 4
+    assert max(errors[1::2]) <= 1.0
 
 
 # ============================================================================
