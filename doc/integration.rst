@@ -247,13 +247,15 @@ abstract, pins and supply straps in both. What differs:
 - the netlist, parasitics and timing models, which the chip must take from
   the revision it integrates.
 
-Release 1.2 keeps both revisions and adds change order M1 (interface
-specification, section 7) to each. Its base revision, ``otdoa_rx_m1``, is
-release 1.1's base with new metal and vias only (section 9). Its clip
-revision, ``otdoa_rx_clip_m1``, is the clip change order applied by ECO to
-``otdoa_rx_m1`` as above. The chip sees the same LEF abstract, pins and
-supply straps in every revision, and the ID register tells them apart
-(``0x4F54_0001`` for release 1.1, ``0x4F54_0002`` for release 1.2).
+Release 1.2 is built again from RTL, base revision and clip revision alike.
+It carries change order M1 (interface specification, section 7) in the
+register file, keeps the core's results and profile read data through a
+core reset, closes ``dm_ready`` at once on ``rst_core_n``, and keeps a
+sidelobe from being taken as the first path (specification, section 4.8).
+Outline, pins and their order are release 1.0's, so the chip sees the same
+LEF abstract, pins and supply straps in every revision, and the ID register
+tells them apart (``0x4F54_0001`` for release 1.1, ``0x4F54_0002`` for
+release 1.2).
 
 9 Metal-only changes
 ====================
@@ -261,13 +263,14 @@ supply straps in every revision, and the ID register tells them apart
 9.1 Spare gates
 ---------------
 
-Release 1.1's base layers are taped out, so a later fix of the base
-revision may change only metal and via layers. Every cell, its master, its
-place and orientation, the fill and the tie cells stay as release 1.1 has
-them. Such a fix maps its logic onto spare gates and onto existing cells
-whose pins it rewires (``flow/metal_eco.tcl``). It adds no buffer, hold cell
-or antenna diode, so timing and antennas are met by the choice of spares
-and routes alone.
+Once a base revision's base layers are taped out, a later fix of it may
+change only metal and via layers. Every cell, its master, its place and
+orientation, the fill and the tie cells stay as taped out. Such a fix maps
+its logic onto spare gates and onto existing cells whose pins it rewires
+(``flow/metal_eco.tcl``, which made change order M1 on release 1.1's base
+in run r28 and runs at commit ``944c6af``). It adds no buffer, hold cell or
+antenna diode, so timing and antennas are met by the choice of spares and
+routes alone.
 
 The spares were placed at release 1.0 beside the cell nearest the centre of
 three units: the capture writer, the combiner and the register file. Each
@@ -295,32 +298,15 @@ state, place and loads, and the ECO scripts take only free ones, within
 9.2 Spares in use
 -----------------
 
-Change order M1 takes five register-file spares and rewires six pins of
-existing cells (run r28). The clip revision takes one more ``o21ai_1`` in
-the register file and one in the combiner, as in release 1.1. The free
-spares after each revision are given below.
+Release 1.2's base revision uses no spare, because change order M1 is in
+its RTL. The clip revision takes SPARES_CLIP. The free spares after each
+revision are given below (``make clip-spares``, run r29).
 
-=================  ====================  ====================  ====================
-unit               ``otdoa_rx``          ``otdoa_rx_m1``       ``otdoa_rx_clip_m1``
-=================  ====================  ====================  ====================
-capture writer     36                    36                    36
-combiner           36                    36                    35
-register file      36                    31                    30
-=================  ====================  ====================  ====================
-
-The register file's M1 spares are listed below. Its ``START_IGNORED`` mux
-keeps input ``A0`` on its tie, which also holds the ID term of
-``ahb_hrdata[0]`` low.
-
-=====================  ===========  =====================================================
-spare                  kind         function
-=====================  ===========  =====================================================
-``spare_regfile_15``   ``inv_2``    done event with abort, for ABORTED's set term
-``spare_regfile_28``   ``mux2_1``   DONE's next state: set term alone on an accepted START
-``spare_regfile_26``   ``mux2_1``   ABORTED's next state, the same way
-``spare_regfile_29``   ``mux2_1``   START_IGNORED's next state: 0 on an accepted START
-``spare_regfile_21``   ``a21oi_1``  ID term into ``ahb_hrdata[1]``
-=====================  ===========  =====================================================
+=================  ====================  ====================
+unit               ``otdoa_rx``          ``otdoa_rx_clip``
+=================  ====================  ====================
+SPARE_TABLE
+=================  ====================  ====================
 
 9.3 What the spares can serve
 -----------------------------
@@ -328,15 +314,14 @@ spare                  kind         function
 The free spares can serve a small combinational change within about 100 um
 of a unit's spares, on signals that exist there: a changed next-state
 function of existing registers, a forced or gated enable, a constant on the
-read mux, an inversion, or a selection between two existing signals. The
-register file has one ``mux2_1`` left, so a further change there that
-needs two selections must build one from NAND gates.
+read mux, an inversion, or a selection between two existing signals.
 
 They cannot serve a change that needs state. Without a spare flop, a new
 register, counter, synchronizer or pipeline stage needs new base layers, as
 does a new clock gate. The measurement control, the detector, the lanes
-and the FIFO have no spares within reach. The next base revision should
-carry a few scan flops with reset in each unit's spare group, free of
-dont_touch so that the clock tree can reach them, more ``mux2_1`` at the
-register file, spares beside the measurement control, and the ID value
-drawn from tie cells bit by bit, so that an ID change is a pin swap.
+and the FIFO have no spares within reach. Release 1.2's base carries the same spare groups as release 1.0's. A
+later base revision would serve metal fixes better with a few scan flops
+with reset in each unit's spare group, free of dont_touch so that the clock
+tree can reach them, more ``mux2_1`` at the register file, spares beside
+the measurement control, and the ID value drawn from tie cells bit by bit,
+so that an ID change is a pin swap.
