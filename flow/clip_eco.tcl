@@ -846,19 +846,36 @@ foreach inst [$block getInsts] {
 }
 if {[llength $result_clock_pins] != 50} { error "[llength $result_clock_pins] result registers in u_combiner, not 50" }
 set_clock_uncertainty -setup [expr {$::uncertainty(clk_core) + $result_margin}] $result_clock_pins
+# A cell that a stopped repair left with no pin on a net is removed
+proc remove_orphans {} {
+    foreach inst [orphan_insts] {
+        note "cell left unconnected by the repair, removed: [$inst getName] ([[$inst getMaster] getName])"
+        odb::dbInst_destroy $inst
+    }
+}
+
 # Rebuffering stopped on a global route here in the first trial
 # (GRT-0703), as in the last rounds (flow/clip_last.tcl): the repair then
-# runs again without it
+# runs again without it. In run r29 that repair stopped on GRT-0703 too, so
+# a third one renews the incremental route first and only sizes and swaps
+# pins, which leave every net's pins where they are.
 set setup_options [list -setup -setup_margin 0.15 -max_utilization $repair_max_util -repair_tns $repair_tns]
 if {[catch {repair_timing {*}$setup_options} message]} {
     note "setup repair stopped ($message), again without rebuffering"
-    repair_timing {*}$setup_options -skip_buffering
+    remove_orphans
+    if {[catch {repair_timing {*}$setup_options -skip_buffering} message]} {
+        note "setup repair stopped again ($message), a third time by sizing alone"
+        remove_orphans
+        if {[catch {global_route -end_incremental} message]} {
+            note "closing the incremental route: $message"
+        }
+        global_route -start_incremental
+        if {[catch {repair_timing {*}$setup_options -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
+            note "setup repair stopped a third time ($message), setup is left to the last rounds"
+        }
+    }
 }
-# A cell that the stopped repair left with no pin on a net is removed
-foreach inst [orphan_insts] {
-    note "cell left unconnected by the repair, removed: [$inst getName] ([[$inst getMaster] getName])"
-    odb::dbInst_destroy $inst
-}
+remove_orphans
 unset_clock_uncertainty -setup $result_clock_pins
 timing_line "after setup repair, placement"
 puts "pin limits repaired: [repair_pin_limits $report_dir/clip_eco_limits.txt clip_limit_buffer]"
