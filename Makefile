@@ -73,7 +73,7 @@ $(STAMPS)/droute: flow/droute.tcl $(BUILD)/5_1_grt.odb $(SETTINGS) FORCE
 $(STAMPS)/eco: flow/eco.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(BUILD)/5_route.odb $(SDC) $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-$(STAMPS)/finish: flow/finish.tcl flow/antenna_diodes.tcl $(BUILD)/5_3_eco.odb $(SETTINGS) FORCE
+$(STAMPS)/finish: flow/finish.tcl flow/eco_cap.tcl flow/eco_route.tcl flow/pin_limits.tcl flow/rc_scale.tcl flow/antenna_diodes.tcl $(BUILD)/5_3_eco.odb $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 $(STAMPS)/picture: flow/picture.py $(BUILD)/3_place.def FORCE
@@ -141,6 +141,8 @@ $(BUILD)/6_final.gds: $(STAMPS)/finish
 	        || { tail -20 $(LOGS)/6_finish_$$pass.log; exit 1; }; \
 	done
 	@grep -h "last repair" $(LOGS)/6_finish*.log
+	$(OPENROAD) flow/eco_cap.tcl > $(LOGS)/6_eco_cap.log 2>&1 || (tail -20 $(LOGS)/6_eco_cap.log; exit 1)
+	@grep -hE "load split|drivers near|violators left" $(LOGS)/6_eco_cap.log
 
 # The finish stage writes the database beside the GDS, and scan stitching
 # the chain report, so the clip revision can start from an empty folder
