@@ -91,14 +91,15 @@ asserted for at least 130 ns (four cycles of ``clk_dm``) so that every
 neighbouring domain sees it. ``ahb_hresetn`` must be released in step with
 ``hclk``, as the AHB fabric does.
 
-``clk_core`` enters at the west edge and runs on a buf_8 trunk along the
-central band, which feeds 15 taps through a balanced spine. Local trees
-of at most 8 sinks hang below the taps and below every clock gate, and
-late and early branches are moved or padded until the registers' arrivals
-agree. Leaf buffers and the last buffer of each pad chain are sized to
-their loads, so most leaves are buf_2 (0.818 ns of spread and 4.09 ns of
-mean insertion at the slow corner in run r23; release 1.0 had a buf_16
-trunk, buf_8 leaves, 0.727 ns and 3.53 ns).
+``clk_core`` enters at the west edge and runs on a ``sg13g2_buf_4`` trunk
+along the central band, which feeds 15 taps through a balanced spine.
+Local trees of at most 8 sinks hang below the taps and below every clock
+gate, and late and early branches are moved or padded until the registers'
+arrivals agree. Leaf buffers and the last buffer of each pad chain are
+sized to their loads, so most leaves are buf_2. In release 1.2's base
+revision the registers of ``clk_core`` see 5.60 ns of mean insertion and
+0.81 ns of spread at the slow corner, and 2.15 ns and 0.37 ns at the fast
+corner, on the sign-off extraction (run r29).
 Every register is behind at most one clock gate. Where synthesis put a
 gate behind a unit's gate, the floorplan stage moves it onto the unit
 gate's clock and feeds it both enables through one AND gate. Each SRAM is clocked about 0.5 ns before the
@@ -193,8 +194,8 @@ buffer. ``scan_en`` selects shift on every scan flop and opens every clock
 gate. There are eight chains, by clock domain: six of ``clk_core``, one of
 ``hclk`` and one of ``clk_dm``, each from ``scan_in[i]`` to ``scan_out[i]``
 on the west edge. Shift runs each clock at 25 MHz (the ``shift`` mode's SDC).
-The chains hold every flop, 7,384 in the base revision and 7,399 in the clip
-revision; ``build/otdoa_rx*/reports/scan_chains.txt`` gives each chain's
+The chains hold every flop, 7,276 in release 1.2's base revision and 7,291
+in its clip revision (run r29); ``build/otdoa_rx*/reports/scan_chains.txt`` gives each chain's
 length, first and last flop, and ``make flush`` (``make clip-flush``) shifts
 through all of them in simulation.
 
@@ -299,13 +300,16 @@ state, place and loads, and the ECO scripts take only free ones, within
 -----------------
 
 Release 1.2's base revision uses no spare, because change order M1 is in
-its RTL. The clip revision takes SPARES_CLIP. The free spares after each
+its RTL. The clip revision takes four combiner spares (three ``o21ai_1``
+and one ``xor2_1``) for its limited sums. The free spares after each
 revision are given below (``make clip-spares``, run r29).
 
 =================  ====================  ====================
 unit               ``otdoa_rx``          ``otdoa_rx_clip``
 =================  ====================  ====================
-SPARE_TABLE
+capture writer     36                    36
+combiner           36                    32
+register file      36                    36
 =================  ====================  ====================
 
 9.3 What the spares can serve

@@ -318,9 +318,9 @@ write of 1 to CLIP while an event waits            CLIP is set again when the wa
 7 Release 1.2
 =============
 
-Release 1.2 applies change order M1 to both revisions. It changes the
-register file alone, and the measurement and its results are as in release
-1.1. Sections 1 to 6 hold for release 1.2 except where this section differs.
+Release 1.2 applies change order M1 to both revisions, in the register
+file. Sections 1 to 6 describe release 1.2 and hold except where this
+section differs.
 
 7.1 Clear by START
 ------------------

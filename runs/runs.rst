@@ -89,4 +89,10 @@ r28_metal_fix        metal ECO    +0.169       -           +0.016      0        
 r28_metal_fix        ECO          +0.078       -           +0.015      0         -      -            clip on otdoa_rx_m1: one round
 r28_metal_fix        sign-off     +0.169       0.000       +0.016      0         0      -            m1: OPEN on pending record, 30
 r28_metal_fix        sign-off     +0.078       0.000       +0.015      0         0      -            clip_m1: OPEN, 30; 19.10 mW
+r29_fixes            placement    +0.406       0.000       -0.450      -         -      -            release 1.2 from RTL, M1 in RTL
+r29_fixes            global rte   -0.264       -1.003      -0.092      0         -      -            core reset recovery, 6 endpoints
+r29_fixes            finish       +0.367       -           +0.020      0         -      -            three passes; pass 1 hold -0.194
+r29_fixes            sign-off     +0.367       0.000       +0.020      0         0      1.194 mm2    base --record: FAIL, one pin 306 fF
+r29_fixes            ECO          +0.068       -           +0.018      0         -      -            clip: third repair after GRT-0703
+r29_fixes            sign-off     +0.068       0.000       +0.018      0         -      -            clip: frozen fails, clock buffer moved
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

@@ -9,313 +9,205 @@ fraction over AHB-Lite with an interrupt. It is one flat block in IHP SG13G2
 with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 30.72 MHz demodulator clock.
 
-**Release 1.2** (change order M1: an accepted START clears DONE, ABORTED
-and START_IGNORED, and ID reads `0x4F54_0002`) is built and tried but **not
-yet released**. Its base revision `otdoa_rx_m1` is release 1.1's taped-out
-base with new metal and vias only: five register-file spare gates and six
-rewired pins, every cell, master, place and fill unchanged (`frozen`
-with `base_layers` passes). Its clip revision `otdoa_rx_clip_m1` is the
-clip change order by ECO on that base. Run r28 tried every stage and
-check on the working build (`runs/r28_metal_fix/record.rst`); the
-recording run, one `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder (about 4.5 hours), and `signoff run --release` on both
-revisions have not been made, so no release 1.2 exists yet.
+**Release 1.2** carries change order M1 (an accepted START clears DONE,
+ABORTED and START_IGNORED, and ID reads `0x4F54_0002`) in the RTL, with
+faults F1 to F4 mended (see Status). Run r29 built it from RTL: the base
+revision by `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+commit `6980293` beside the lock, and the clip revision, after its ECO
+stage stopped there on a router error and was mended (`fc51cea`), by `make
+signoff-clip SIGNOFF_FLAGS=--record` in the same clone. **It is not signed
+off**: the base ends `SIGNOFF FAIL otdoa_rx: 29 passed; failed:
+electrical`, on one pin (`u_control.run_cell_id[10]/Q` drives 306.2 fF at
+the slow corner, where the flop's limit is 300 fF), and the clip revision fails `frozen` on one moved clock buffer of the base (below); its DRC check was still running when these figures were written, and every other check passed. Fault
+F5 (the hop stitch moves the first path of a two-path channel) is open.
+No `--release` run was made. Release 1.1 stays the released design.
 
 **Release 1.1** (commit `0385e8e`: the build files of `d089104` and the
-recording run's figures) is the released design: the
-low-power revision, the same block pin for pin and outline for outline as
-release 1.0, at **19.03 mW** in the sign-off workload (release 1.0: 26.94
-mW) against the goal of 21.5 mW, and **21.39 mW** with the SRAMs counted
-by enable state (`make sram-power`); the clip revision reads 19.10 and
-21.46 mW. One `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder, in a clean checkout of
-commit `d089104` beside the lock with 8 threads (run r27), rebuilt both
-revisions in 3 h 30 min and exited 0. It ended `SIGNOFF PASS otdoa_rx: 30
-passed` and `SIGNOFF PASS otdoa_rx_clip: 30 passed`, and every own check of
-both halves passed. `runs/signoff.csv` holds that run's figures, and
-`signoff run --release` then passed on both builds (`SIGNOFF PASS
-otdoa_rx: 31 passed`, `SIGNOFF PASS otdoa_rx_clip: 31 passed`).
+recording run's figures) is the released low-power design: the same block
+pin for pin and outline for outline as release 1.0, at 19.03 mW in the
+sign-off workload against the goal of 21.5 mW (21.39 mW with the SRAMs
+counted by enable state), signed off by one `make signoff
+SIGNOFF_FLAGS=--record` (run r27) and `signoff run --release` on both
+revisions. **Release 1.0** (commit `86afd59`) stays buildable from its
+commit.
 
-**Release 1.0** (commit `86afd59`) stays buildable from its commit (see
-Use): both revisions signed off (base run r17, clip run r21, `signoff run
---release` on both), at 26.94 and 27.02 mW.
+Release 1.2 first existed as an all-metal fix of release 1.1's taped-out
+base (change order M1 on five spare gates, run r28, never recorded or
+released). The faults mended since need new base layers, so that route is
+closed. Its scripts stay in the tree, outside the build and CI, and run at
+commit `944c6af` (`git checkout 944c6af`, then `make signoff` there):
+`flow/metal_eco.tcl`, `eco/m1_metal.tcl`, `eco/m1.patch`,
+`eco/design_m1.json`, `eco/design_clip_m1.json`, `eco/otdoa_rx_1.1.sha256`,
+`scripts/check_base_digest.sh`, `scripts/m1_mutants.py`,
+`scripts/touched_paths.tcl`, `scripts/eco_picture.tcl`,
+`signoff/otdoa_rx_m1.toml`, `signoff/otdoa_rx_clip_m1.toml`,
+`tests/flow/metal_eco_test.sh`, `tests/flow/spare_report_test.sh` and
+`tests/flow/touched_paths_test.sh`.
+Release 1.1's own clip patches (`eco/clip.patch`, `eco/tb_clip.patch`) run
+at `d089104`.
 
-![routed otdoa_rx](runs/r27_record/final.png)
+![routed otdoa_rx](runs/r29_fixes/final.png)
 
-*Routed base revision of release 1.1 (run r27, north up; the same layout as
-run r26's): capture banks along the south and north edges, the combiner
-row high in the east half of the central band, the lanes and the combiner
-logic in the channel below it.* The clip revision is
-`runs/r27_record/clip_final.png`. Release 1.2's trial pictures are
-`runs/r28_metal_fix/m1_final.png` and `clip_m1_final.png`, and
-`runs/r28_metal_fix/m1_spares.png` shows M1's 19 nets and five spares
-beside the register file's reserved room (`scripts/eco_picture.tcl`,
-signal routing hidden). Release 1.0's pictures are
-`runs/r17_clean_signoff/final.png` (base) and
-`runs/r21_clean_record/final.png` (clip).
+*Routed base revision of release 1.2 (run r29, north up): capture banks
+along the south and north edges, the combiner row high in the east half of
+the central band, the lanes and the combiner logic in the channel below
+it.* The clip revision is `runs/r29_fixes/clip_final.png`. Release 1.1's
+pictures are `runs/r27_record/final.png` and `clip_final.png`.
 
 ## Targets and results
 
-Release 1.0's figures come from runs r17 (base) and r21 (clip), each one
-uninterrupted `make signoff-base` or `make signoff-clip` from an empty
-build folder, and their release runs. Release 1.1's come from run r27
+Release 1.2's figures come from run r29 (`runs/r29_fixes/record.rst`),
+the base from `make signoff SIGNOFF_FLAGS=--record` at `6980293` and the clip revision from `make signoff-clip SIGNOFF_FLAGS=--record` at `fc51cea` in the same clone (8 threads), with their own checks. Release 1.1's come from run r27
 (`runs/r27_record/record.rst`), one `make signoff` at `d089104`, and its
-release runs. Release 1.2's come from run r28 (`runs/r28_metal_fix/record.rst`),
-trial sign-off runs at commit `b4f637f` on the working build, which holds
-run r26's base (the same files as run r27's); they are not a recording run.
-The block is flat, so its timing is its own.
+release runs. The block is flat, so its timing is its own.
 
-| target | specification | release 1.0 base, r17 | release 1.0 clip, r21 | release 1.1 base, r27 | release 1.1 clip, r27 | release 1.2 base `otdoa_rx_m1`, r28 trial | release 1.2 clip `otdoa_rx_clip_m1`, r28 trial |
-|---|---|---|---|---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.179 ns | +0.076 ns | +0.169 ns | +0.051 ns | +0.169 ns | +0.078 ns |
-| hold, every corner and mode | slack >= 0 | +0.009 ns | +0.014 ns | +0.016 ns (one endpoint within 20 ps) | +0.016 ns (one endpoint within 20 ps) | +0.016 ns | +0.015 ns |
-| port registers of each clock | within 500 ps of the mean | worst 0.196 ns | worst 0.202 ns | worst 0.293 ns | worst 0.308 ns | worst 0.293 ns | worst 0.309 ns |
-| clock pin slew, typical | 150 ps | 90 ps | 91 ps | 121 ps | 133 ps | 121 ps | 132 ps |
-| core clock spread (own check) | 1.0 ns | 0.727 ns slow, 0.258 fast; 3.53 ns mean insertion | 0.699 / 0.240 ns | 0.798 ns slow, 0.245 fast; 5.77 ns mean insertion | 0.768 ns slow, 0.249 fast | 0.798 ns slow, 0.246 fast | 0.769 ns slow, 0.249 fast |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | met | met | met |
-| port budgets | dm 13.0 ns, AHB 8.3 / 9.2 ns, irq 9.2 ns | met | met | met | met | met (ID and STATUS reads included) | met |
-| power in the workload (locked goal since 1.1) | at most 21.5 mW | 26.94 mW | 27.02 mW | 19.03 mW by the check, 21.39 mW with the SRAMs by state | 19.10 mW by the check, 21.46 mW with the SRAMs by state | 19.03 mW by the check, 21.39 mW with the SRAMs by state | 19.10 mW by the check, 21.47 mW with the SRAMs by state |
-| static IR drop | 3% per rail | 0.043% | 0.043% | 0.033% | 0.033% | 0.033% | 0.033% |
-| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2 | same | same; `frozen` passes | same; `frozen` passes against the base | same; `frozen` keeps base layers, ports, pins, outline and clock tree against release 1.1 | same; `frozen` passes against `otdoa_rx_m1` |
-| macros and grid against release 1.0 (own check) | unchanged | - | `compare-base` passes | `compare-start` passes | `compare-base` passes | `m1-compare-start` passes | `compare-base` passes against `otdoa_rx_m1` |
-| ECO changes (own goal) | moved + resized base cells <= 400 | - | 48 | - | 52 (36 resized, 16 moved; 329 added, 3 removed) | 0 cells added, removed, moved or resized; 5 spares and 6 pins rewired | 42 (28 resized, 14 moved; 319 added, 3 removed) |
-| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | met | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 |
-| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass | pass | pass; 17 of 17 mutants of the M1 lines killed (`make m1-mutants`) | pass |
-| equivalence | final = synthesized = RTL | pass | pass | pass | pass | pass, against the M1 RTL | pass, against the M1 and clip RTL |
-| structure | no undriven pin, crossings listed | pass, 10 of 10 crossings | pass, 11 of 11 | pass, 10 of 10 | pass, 11 of 11 | pass, 10 of 10 | pass, 11 of 11 |
-| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 3,558 s with the kit's extra rules) | pass (DRC 3,979 s) | pass (DRC 3,614 s) | pass (DRC 3,777 s) |
-| scan, four-state reset | full scan; no unknown control output | pass | pass | pass | pass | pass | pass |
-| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 30 | PASS, 30; release PASS, 31 | PASS, 30 checks; release PASS, 31 | PASS, 30 checks; release PASS, 31 | OPEN, 30 passed, only the pending record row open; no recording or release run yet | OPEN, 30 passed, only the pending record row open; no recording or release run yet |
-
-The power of the workload splits as follows (sign-off power check, typical
-corner; release 1.0 from run r22's rebuild of `86afd59`, which repeats r17's
-26.94 mW; `make power-report` gives the full table).
-
-| power (mW) | release 1.0 base | release 1.1 base, r27 | release 1.1 clip, r27 | release 1.2 base, r28 trial | release 1.2 clip, r28 trial |
+| target | specification | release 1.1 base, r27 | release 1.1 clip, r27 | release 1.2 base, r29 | release 1.2 clip, r29 |
 |---|---|---|---|---|---|
-| clock buffers and gates | 10.40 | 5.37 | 5.39 | 5.37 | 5.39 |
-| flops | 7.34 | 6.51 | 6.54 | 6.51 | 6.54 |
-| data buffers and inverters | 2.00 | 2.22 | 2.23 | 2.22 | 2.23 |
-| other logic | 3.88 | 3.93 | 3.94 | 3.93 | 3.94 |
-| SRAMs, by the sign-off check | 3.33 | 1.00 | 1.00 | 1.00 | 1.00 |
-| total, by the sign-off check | 26.94 | 19.03 | 19.10 | 19.03 | 19.10 |
-| SRAM clock edges by enable state (`make sram-power`) | - | 3.36 | 3.36 | 3.36 | 3.36 |
-| total with the SRAMs by state | - | 21.39 | 21.46 | 21.39 | 21.47 |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.169 ns | +0.051 ns | +0.367 ns | +0.068 ns |
+| hold, every corner and mode | slack >= 0 | +0.016 ns | +0.016 ns | +0.020 ns (fast corner) | +0.018 ns (fast corner) |
+| port registers of each clock | within 500 ps of the mean | worst 0.293 ns | worst 0.308 ns | worst 0.290 ns | met (`clocks` passes) |
+| clock pin slew, typical | 150 ps | 121 ps | 133 ps | 120 ps | met (`clocks` passes) |
+| core clock spread (own check) | 1.0 ns | 0.798 ns slow, 0.245 fast | 0.768 / 0.249 ns | 0.809 ns slow, 0.368 fast; 5.60 ns mean insertion | not read |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | **missed**: `u_control.run_cell_id[10]/Q` drives 306.2 fF at the slow corner, limit 300 fF | met |
+| power in the workload (locked goal) | at most 21.5 mW | 19.03 mW; 21.39 mW with the SRAMs by state | 19.10 / 21.46 mW | 18.74 mW; 21.10 mW with the SRAMs by state | met (`power` and `goals` checks pass); figure not read |
+| static IR drop | 3% per rail | 0.033% | 0.033% | 0.052% | 0.02% |
+| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2, `frozen` passes | same | same, `frozen` passes | same; `frozen` **misses** `clock_tree` against the base: one clock leaf buffer moved 3.36 um |
+| ECO changes (own goal) | moved + resized base cells <= 400 | - | 52 | - | 142 (30 resized, 112 moved; 299 added) |
+| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 |
+| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass (98.9% lines, 97.6% branches, 29 of 30 and 19 of 20 mutants) | pass |
+| equivalence, structure, crossings | final = synthesized = RTL; crossings listed | pass | pass | pass | pass |
+| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,578 s) | routing, antenna, LVS pass; DRC still running at landing |
+| own checks | scan flush, four-state, floorplan, compare with release 1.0, unit and reset race benches, hand-off scaling | pass | pass | pass | pass (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) |
+| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 31 | PASS, 30; release PASS, 31 | **FAIL** on `electrical` alone, 29 passed; no release run | not finished at landing; `frozen` fails on `clock_tree`, 26 other checks passed |
 
 ## Status
 
-The RTL was frozen at commit `bbef463` for release 1.0. Release 1.1 changes
-it three times, each for a figure of a power report: the SRAM wrappers hold
-`A_REN` low between accesses (`0ade993`, run r23), the delay lanes lose the
-register stage that copied the operand register (`d3e9eab`, run r23, 7,274
-flops against 7,384), and the combiner's registers other than the banks'
-read path move behind an inner clock gate that stays shut while the sweep
-reads (`8e20137`, run r24: 203 registers and 0.451 mW of tree clocked 42.6%
-of the workload, 39.8% of it for the sweep). Any further RTL change needs
-such a reason too.
+Release 1.2 changes the RTL for change order M1 and for the faults below
+(review table, section 7), each with a test that fails on release 1.1's
+RTL or flow and passes on release 1.2's (`runs/r29_fixes/record.rst`,
+section 3).
 
-Closed for release 1.0, base revision: specification and interface
-(`doc/`), review table, bit-exact reference model, full RTL, testbench (12
-runs), constraints for `func` and `shift`, synthesis, floorplan, power grid,
-placement with port buffers, scan stitching, clock trees with one gating
-level and a trunk along the central band, routing, the ECO stage, the
-finish stage, GDS, hand-off views (`doc/integration.rst`, section 7), and
-every sign-off check. Clip revision: patches, cases and model option, ECO
-stage and repair rounds, hand-off views, sign-off and `--release`.
+| fault | state | test |
+|---|---|---|
+| F1: a core reset while a result, an abort report or profile data crosses to `hclk` handed the register file zeros | mended: the core's results and profile read data have no reset | `tests/bench/reset_race_tb.sv` (`done_race`, `abort_race`, `profile_race`), an extra bench of both revisions |
+| F2: at the reset THRESHOLD a sidelobe of a clean path was taken as the first path from five hops up | mended: the first path must also exceed an eighth of the strongest bin, so a first path more than 9.03 dB below it is no longer reported | `tests/fixes/sidelobe_5`, `sidelobe_8` (extra bench runs), `model/fault_cases.py --sweep 200` |
+| F3: `dm_ready` stayed high for up to three `clk_dm` edges after `rst_core_n` was asserted | mended: a `clk_dm` copy of the core reset clears it at once | the released bench's first-edge check, `dm_ready` run of the reset race bench |
+| F4: the slow and fast hand-off views carried nominal RC | mended: each corner's SPEF has sign-off's capacitance scaling, and its Liberty is written from it | `tests/flow/handoff_rc_test.sh`, `make handoff-rc` |
+| F5: the hop stitch moves the first path of a two-path channel (bin 31 for 40 at eight hops; 160 of 200 two-path channels off by more than one bin) | **open** (`signoff/pending`, review table W2) | `make stitch-case` fails |
 
-Done for release 1.1:
-
-- The sign-off lock now holds the power goal (21.5 mW), the testbench and
-  its cases; they are copied unchanged into `signoff/` and `tb/`.
-- Power report of a sign-off run by kind, unit, clock tree level and gate
-  (`make power-report`, release 1.0's baseline in run r22), a clock power
-  estimate at the tree stage with the workload's gate activity (`make
-  clock-estimate`), and the SRAM power by enable state (`make sram-power`).
-- Clock tree (`flow/cts.tcl`): sibling leaves merged up to the fanout
-  limit; leaves, gate leaves, far-sink buffers and pad drivers sized to
-  0.18 ns of slew; inner buffers above the gates at buf_4 where the slew
-  allows; late branches fed by one trunk stage; pads below a gate whose
-  enable has slack, and delay cells in pad chains; a buf_4 trunk. The
-  capture writer, combiner and register file keep their leaves as built for
-  the clip change. Clock power 10.40 mW (release 1.0) to 5.37 mW (run r25).
-- Drop-in check: release 1.0's floorplan is committed as
-  `signoff/start/otdoa_rx_1.0.def` (written by `scripts/write_start.tcl`);
-  `[frozen]` in the base configuration keeps ports, pins, pin order and
-  outline against it and passes in runs r23 to r27; `make compare-start`
-  compares macros, grid and supply pins with it.
-- Proofs of the surviving and expected mutants (`make mutant-proof`): base
-  mutant 104 (review table W7, drawn as 103 in run r25) and clip mutant 13,
-  as before, and the combiner's inner clock gate held open (review table
-  P8). The lane change brings one equivalent survivor, listed without
-  proof (review table P7).
-- The finish stage runs up to three passes, each on the pass before and its
-  own extraction, which mended run r24's two misses. Port paths keep 0.1 ns
-  of hold there and in the clip's last rounds (run r25's base miss), every
-  pass keeps 20 ps of hold, and the combiner's result registers keep 0.3 ns
-  more setup margin than the rest (run r26).
-- The clip ECO keeps scan pins on their registers, which mends run r24's
-  broken chain. Its placement repair gives the combiner's result registers
-  0.8 ns more setup margin, since placement parasitics read 1.06 ns too
-  optimistic on the saturation's path in run r25. Its last rounds
-  (`flow/clip_rounds.sh`) buffer slow drivers on failing paths and keep the
-  best round; `tests/flow/clip_rounds_test.sh` tests that rule.
-- The clip's ECO stage and rounds route only the nets they touched
-  (`flow/eco_route.tcl`, commit `36f8dcb`); every other wire stays as the
-  base routed it. Before, each step routed the whole block again and moved
-  paths it had not touched (run r26b: -0.041 ns). The stage and rounds now
-  take 25 minutes and print the same figures at 6 and 8 threads.
-- `make signoff` runs the base's checks and the clip revision side by side
-  once the base is routed, and each revision's own checks beside its
-  sign-off run: the recording run took 3 h 30 min.
-- The ECO count: the flow counts every new cell but fill, the frozen check
-  leaves antenna diodes out. On run r25's clip revision the flow's 323
-  added cells are the frozen check's 300 plus 23 antenna diodes, which
-  reconciles release 1.0's 286 against 270.
-
-Done for release 1.2 (run r28, tried on the working build; not recorded):
-
-- Change order M1 as an all-metal ECO (`flow/metal_eco.tcl`, patch
-  `eco/m1_metal.tcl`) on release 1.1's routed base, after the rebuilt base
-  is compared with run r27's DEF digest (`eco/otdoa_rx_1.1.sha256`). It
-  takes an `inv_2`, three `mux2_1` and an `a21oi_1` of the register file,
-  routes 19 nets, and changes no cell; it stops on a missing spare, a spare
-  out of reach, a changed cell or an antenna violation that a jumper can't
-  clear (`tests/flow/metal_eco_test.sh`, 8 cases).
-- The M1 RTL (`eco/m1.patch`) and bench, the clip patches rebased on it,
-  the model's `m1` and `clip_m1` revisions with a register-file model, two
-  M1 sequences (`eco/m1_cases`, from the model), the interface
-  specification's section 7, and the mutants of the M1 lines
-  (`scripts/m1_mutants.py`).
-- A spare is free only while its inputs sit on its own tie net and its
-  output has no net (`flow/spares.tcl`), in the clip ECO and in the spare
-  report (`scripts/spare_report.tcl`, `tests/flow/spare_report_test.sh`).
-  The clip revision on `otdoa_rx_m1` keeps M1's five spares with their
-  pins and meets timing after one round (+0.078 ns).
-- Integration notes, section 9 (metal-only changes); review rows E1 to E3.
+F5 stays open because the reference model's predictor stitch
+(`stitch="predict"`, which misses none of the 200 channels without noise)
+needs a new estimator in the equalizer, and it changes the expected profile
+of every released case, which the locked bench compares bit for bit. The
+released stitch is exact only for a phase that is linear over the hop
+(specification, section 4.5).
 
 Open:
 
-- **Release 1.2 is not released**: its recording run and `--release` on
-  both revisions are still to be made. The record rows of both revisions
-  stood in `signoff/pending` through run r28, and the list was then
-  emptied, so that the recording run builds a commit with nothing pending. Until that run has committed `runs/signoff.csv`, a
-  sign-off run of either release 1.2 revision fails on `record` alone.
-- **Power margin**: the clip revision is within the goal by 0.04 mW with
-  the SRAMs counted by state (21.46 mW; release 1.2's trial 21.47 mW, 0.03
-  mW). The sign-off check weighs each
-  SRAM clock condition by the product of the enables' duty cycles, as if
-  they were independent, and reads the combiner banks at 49 uW each where
-  their reads come to 640 uW at the Liberty's energy; the project counts
-  them by state. The goal is met by both counts.
-- The ECO puts new cells beside their connections, not in the reserved
-  rooms (29 of 229 in a room in runs r25 to r27), and uses 2 spare gates;
-  the rooms and spares were not moved in this revision.
-- The combiner unit bench (`eco/tb`) cannot be an extra bench of the
-  sign-off configuration, which takes benches of the top only.
+- **Base capacitance miss**: one flop output at 306.2 fF against 300 fF
+  (slow corner, sign-off extraction). The finish stage's third pass routed
+  every signal net again after its limit check (4 cells changed), and its
+  last check of the written database reads placement parasitics, so the
+  miss was not seen before sign-off. `flow/eco_cap.tcl`, now the last step
+  of `make finish`, buffers every driver over 90% of a slew or capacitance
+  limit on the finish stage's extraction and routes only the nets it
+  touched. Run by hand on run r29's base after the recording run, it
+  buffered that one pin, kept setup at +0.367 ns and hold at +0.020 ns,
+  and `signoff run --only electrical,slack,routing,antenna,structure` on
+  the result passed, with setup +0.367 ns and hold +0.020 ns (`runs/r29_fixes/eco_cap_trial.txt`). The
+  whole sign-off of the mended base, and a `make` run with the step, have
+  not been made.
+- **F5**, above, with its pending row in `signoff/pending`.
+- **One `make signoff`**: the two revisions come from two `make` runs in
+  one clone, and the clip revision's from a commit with one more change
+  (`flow/clip_eco.tcl`). The clip ECO's setup repair stopped on GRT-0703
+  twice on the new base; a third repair, sizing alone after the incremental
+  route is renewed, now follows.
+- **Clip clock tree**: the clip ECO moved one of the base's clock leaf buffers (`clkbuf_leaf_65_u_sweep.gen_lane[0].u_lane.clk`, same master and net) by 3.36 um, so `frozen` fails on `clock_tree`. Its ECO also moved 112 base cells (release 1.1's: 16). Which step moved the buffer is not yet found; the third repair by sizing, new in this run, is the first suspect.
+- No `signoff run --release` on either revision.
+- The figures that the interface specification now gives for DONE after
+  the last element (690 us), ABORT and the demodulator reset (0.5 us),
+  START before the first element (2.5 us) and CORE_DOWN were taken from the
+  change request and not measured here; the `dm_ready` figures were
+  measured by the reset race bench.
 
-Release 1.2's weaknesses: `eco/m1_metal.tcl` names nets of release 1.1's
-synthesis (such as `_050626_`, the START decode), which hold only for the
-base that the digest check admits. The metal ECO's jumper step has run
-only on a test net that no jumper can mend; no case had a violation that a
-jumper cleared. The priority of an event over the START clear in the same
-cycle can't be reached from the ports, so only the register file's unit
-bench and the model test it. Each M1 spare lies 59 to 92 um from its pins,
-within the stage's 100 um reach, and the clip ECO's 50 um reach is measured
-to a new cell's place, so one of its spares drives a load 248 um away.
-
-Known weaknesses: each finish pass of the base routes every signal net
-again, which moved hold by about 30 ps in runs r25 and r26; the margins of
-the finish stage (20 ps of hold, 0.1 ns on port paths, 0.3 ns of setup at
-the combiner's result registers) absorb that, they do not remove it.
-Routing only the touched nets, as the clip now does, was not tried on the
-base. A clip round's repair counts no wire on the nets it changes
-(EST-0027), so a round can land worse than it read (run r27, round 1:
--0.093 to -0.154 ns); the best-round rule keeps the best. Hold margins are
-thin: release 1.0's base read +9 ps at the fast corner, release 1.1's +16
-ps on both revisions (one base endpoint within 20 ps). The weaknesses of
-the algorithm and the tests are listed in the review table, section 4.
+Known weaknesses: the detector's level at an eighth of the strongest bin
+keeps a first path more than 9.03 dB below the strongest bin from being
+reported. Each finish pass of the base routes every signal net again,
+which moved hold by about 30 ps in runs r25 and r26 and caused this run's
+capacitance miss. A clip round's repair counts no wire on the nets it
+changes (EST-0027), so a round can land worse than it read. Hold margins
+are thin: +20 ps at the fast corner on release 1.2's base. The sign-off
+power check weighs each SRAM clock condition by the product of the
+enables' duty cycles, and under-reports the SRAMs by about 2.36 mW; the
+goal is met by both counts. The weaknesses of the algorithm and the tests
+are listed in the review table, section 4.
 
 ## Use
 
 The test command is `bash .ci/run`. It runs the model tests, the four-state
 simulation, the proofs of the surviving mutants (`make mutant-proof`), the
-test of the clip's best-round rule (`tests/flow/clip_rounds_test.sh`), the
+test of the clip's best-round rule, the bench copies (`eco/apply.sh`), the
 sign-off command's function checks (`signoff run signoff/otdoa_rx.toml
---only lock,design,bench,coverage,mutants`), the design and bench checks of
-release 1.2's two patched copies, the flow through detailed placement with
-its checks (`make ci`), `signoff run --early` on the placed database and the
-floorplan check. It takes about 20 minutes, and passed at commit `1397e02`
-from a fresh clone with an empty HOME (12 of 12 steps, 1,145 s; that clone
-lay outside the workspace, so `lock` was not applicable there), as it did at
-`d089104` (the build of release 1.1), `a2b819f`, `19e1d0f`, `6c46590`,
-`3cf0dd5` and `86afd59`. The tests of the metal ECO, the spare report and
-the M1 mutants need a routed base or take longer, and run beside the
-sign-off runs (`m1-own-checks`) or by hand.
+--only lock,design,bench,coverage,mutants`, with the reset race bench and
+the first-path cases as extra benches), the clip revision's bench, the
+register file's unit bench, the hand-off scaling test, the flow through
+detailed placement with its checks (`make ci`), `signoff run --early` on
+the placed database and the floorplan check. It passed at commit
+`22b10ba` from a fresh clone with an empty HOME (13 of 13 steps, 1,615 s
+of steps; that clone lay outside the workspace, so `lock` was not
+applicable there).
 
 | command | does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `finish` | one stage each, saved under `build/otdoa_rx/`; a stage reruns when its inputs' content changes |
-| `make handoff` | GDS, LEF abstract, netlist, SDC, and SPEF and Liberty for each corner, in `build/otdoa_rx/handoff/` |
-| `make signoff` | release 1.2 from an empty build folder: release 1.1's base, `otdoa_rx_m1` and its views, then side by side `signoff-m1` (the sign-off command beside `m1-own-checks`, then the clock report) and `signoff-clip-m1` (patched RTL and synthesis, the clip ECO on `otdoa_rx_m1` and its rounds, views, the sign-off command beside `clip-own-checks`, then the clock report); `SIGNOFF_FLAGS=--record` or `--release` and `SIGNOFF_JOBS` pass on |
-| `make signoff-1.1` | release 1.1's two revisions the same way (`signoff-base`, `signoff-clip`) |
-| `make m1`, `m1-handoff` | change order M1 by the metal ECO on the base's `6_final.odb`, in `build/otdoa_rx_m1/`, with the patched RTL's synthesis, and its views |
-| `make m1-paths`, `m1-flush`, `m1-xstate`, `m1-compare-start`, `m1-spares`, `m1-mutants`, `m1-clock-report` | `otdoa_rx_m1`'s own checks: slack through every touched net in both modes, shift simulation, four-state simulation, macros and grid against release 1.0, spare reports of the base and of M1, mutants of the M1 lines, clock report |
-| `make clip`, `clip-handoff` | the clip revision by ECO on the base's `6_final.odb`, in `build/otdoa_rx_clip/`, and its views; with `CLIP_REVISION=clip_m1`, on `otdoa_rx_m1`'s, in `build/otdoa_rx_clip_m1/` |
-| `make clip-spares` | the clip revision's spare report, each spare that its base used kept with its pins |
-| `make clip-flush`, `clip-xstate`, `compare-base`, `clip-combiner` | the clip revision's shift simulation, four-state simulation, macros and grid against the base, combiner unit bench |
-| `make xstate` | four-state Icarus simulation: no control output unknown after reset |
-| `make clock-report` | clock arrival spread per domain and utilization of the final database |
-| `make clip-clock-report` | the same for the clip revision, with its constraints |
-| `make mutant-proof` | SymbiYosys proofs that clip mutant 13, base mutant 104 (the hop equalizer's start match) and the combiner's inner clock gate held open change no output after a reset, each with a change that must fail |
-| `make power-report` | power of a sign-off run's workload by kind, unit, clock tree level and gate (`POWER_TABLE`, `POWER_DATABASE` point elsewhere) |
-| `make sram-power` | SRAM clock energy of a sign-off run by enable state, beside the sign-off check's figure |
-| `make clock-estimate` | clock tree power of `4_cts.odb` with the gate activity of an earlier sign-off workload (`ACTIVITY=.../activity/activity.tcl`) |
-| `make compare-start` | macros, grid and supply pins of the final database against release 1.0's floorplan (`signoff/start/otdoa_rx_1.0.def`) |
-| `make eco-room` | free sites, spare gates and clock leaf fanout kept for the clip change |
+| `make signoff` | both revisions from an empty build folder: the base from RTL and its views, then side by side `signoff-base` (the sign-off command beside `base-own-checks`, then the clock report) and `signoff-clip` (patched RTL and synthesis, the clip ECO on the base and its rounds, views, the sign-off command beside `clip-own-checks`, then the clock report); `SIGNOFF_FLAGS=--record` or `--release` and `SIGNOFF_JOBS` pass on |
+| `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `finish` | one stage each, saved under `build/otdoa_rx/`; a stage reruns when its inputs' content changes; `finish` ends with the load split on drivers near a limit (`flow/eco_cap.tcl`) |
+| `make handoff`, `clip-handoff` | GDS, LEF abstract, netlist, SDC, and SPEF and Liberty for each corner, in `build/otdoa_rx*/handoff/` |
+| `make handoff-rc` | the three SPEFs' capacitance against sign-off's corner scaling (`scripts/check_handoff_rc.py`) |
+| `make bench-copy` | the base's bench copy in `build/bench/` (`eco/apply.sh build/bench base`) |
+| `make reset-race` | the reset race bench, a line for each run (`tests/bench/run_reset_race.sh`) |
+| `make stitch-case` | the bench on `tests/fixes/stitch_8`, which fails on this design (F5) |
+| `make regfile`, `clip-regfile` | the register file's unit bench on each revision |
+| `make clip`, `clip-spares`, `clip-flush`, `clip-xstate`, `compare-base`, `clip-combiner` | the clip revision by ECO on the base's `6_final.odb`, in `build/otdoa_rx_clip/`, and its own checks |
+| `make xstate`, `flush`, `check`, `eco-room`, `compare-start` | the base's own checks: four-state simulation, shift simulation through every chain, floorplan and scan targets, room for ECOs, macros and grid against release 1.0's floorplan |
+| `make clock-report`, `clip-clock-report` | clock arrival spread per domain and utilization of the final database |
+| `make mutant-proof` | SymbiYosys proofs that clip mutant 13, base mutant 104 and the combiner's inner clock gate held open change no output after a reset |
+| `make power-report`, `sram-power`, `clock-estimate` | power of a sign-off run's workload by kind, unit, tree level and gate; SRAM power by enable state; clock tree power at the tree stage |
 | `make power-sources` | IR-drop feed points for the sign-off configuration |
 | `make ci` | the flow through scan stitching from an empty build folder, with the CI checks and the shift simulation |
-| `make check` | the stitched design against the floorplan and scan targets |
-| `make flush` | shift simulation through every scan chain |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model (`--m1`: only `eco/m1_cases/`) |
-| `tests/flow/metal_eco_test.sh`, `tests/flow/spare_report_test.sh`, `tests/flow/touched_paths_test.sh` | the metal ECO and the base digest on bad inputs, the spare report, and the touched-path report, on the builds in `build/` |
-| `python3 model/otdoa_model.py tests/cases/workload --trace` | the model's intermediate values for one case |
+| `python3 model/fault_cases.py` | regenerates `tests/fixes/sidelobe_*` and `no_path`; `--sweep 200` counts clean paths reported off their delay (`--no-floor`: without the level at the strongest bin) |
+| `python3 model/stitch_cases.py` | regenerates `tests/fixes/stitch_8`; `--statistics --stitch hop` or `predict` counts two-path channels whose first path moves |
 
-Release 1.2 will be recorded by `make signoff SIGNOFF_FLAGS=--record` (8
-threads, about 4.5 hours) from an empty build folder. Release 1.1 is rebuilt
-by `make signoff` (about 3.5 hours) in a checkout of its commit beside the
-lock; the build files of its commit equal those of `d089104`, at which run
-r27 built it. `make signoff-1.1` at a later commit builds release 1.1's two
-revisions with that commit's scripts. With the spare rule, `make clip` on
-run r26's base wrote a clip revision with the same DEF and database (MD5) as
-before it (run r28); the whole `make signoff-1.1` has not been run.
-
-Release 1.0 is rebuilt from its commit: `git checkout 86afd59`, then `make
-signoff` as that commit's README says. The sign-off lock now holds the power
-goal of 21.5 mW, the testbench and its cases, so `signoff run` at that
-commit fails `lock` in a checkout beside the lock, because its limits file
-lacks the goal; release 1.0 was signed off against the limits of its day.
-`signoff/start/otdoa_rx_1.0.def` was written from that commit's
-`2_2_pdn.odb` by `scripts/write_start.tcl`, which is run from a later
-checkout with `DATABASE`, `OUT` and `ORIGIN` set.
+Release 1.2 is rebuilt by `make signoff` (8 threads, about 4 hours, two of them for the base's stages) in a
+checkout of its commit beside the lock. Release 1.1 is rebuilt by `make
+signoff` in a checkout of `d089104`, and release 1.0 by `git checkout
+86afd59`, then `make signoff` as that commit's README says. The sign-off
+lock now holds the power goal, the testbench and its cases, so `signoff
+run` at `86afd59` fails `lock` beside the lock; release 1.0 was signed off
+against the limits of its day.
 
 The project needs the installed sign-off command `signoff`, Yosys (with
-`read_slang`), SymbiYosys with yices, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest,
-the IHP SG13G2 kit under `$PDK_ROOT` and the ORFS ihp-sg13g2 platform under
-`$FLOW_HOME`, whose files are read where they lie.
+`read_slang`), SymbiYosys with yices, OpenROAD, Verilator, Icarus Verilog,
+KLayout, Python 3 with numpy and pytest, the IHP SG13G2 kit under
+`$PDK_ROOT` and the ORFS ihp-sg13g2 platform under `$FLOW_HOME`, whose files
+are read where they lie.
 
 ## Layout
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `otdoa_rx.sv` is the top |
-| `tb/` | top-level testbench, four-state testbench |
-| `model/` | reference model, case generator, model tests |
-| `tests/cases/` | generated stimulus and expected results |
+| `tb/` | the released top-level testbench and four-state testbench (locked) |
+| `tests/bench/` | reset race testbench and the runners of the extra benches |
+| `model/` | reference model, case generators, model tests |
+| `tests/cases/` | the released stimulus and expected results (locked) |
+| `tests/fixes/` | the first-path cases of faults F2 and F5 |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts by stage |
-| `scripts/` | scan stitching and flush, CI checks, four-state simulation, clock report, power report and clock power estimate, feed points, start DEF, mutant proofs, twiddle table |
-| `signoff/` | sign-off configurations of the four revisions, the locked limits and release 1.0's floorplan as the frozen start |
-| `eco/` | the change orders: clip patches, ECO logic, cell count, combiner unit bench; M1 patches, metal patch, cases and release 1.1's base digest |
+| `scripts/` | scan stitching and flush, CI checks, four-state simulation, clock and power reports, hand-off scaling check, feed points, start DEF, mutant proofs |
+| `signoff/` | sign-off configurations, the locked limits, release 1.0's floorplan as the frozen start, and the pending list |
+| `eco/` | the change orders: clip patches, ECO logic, M1 and bench patches, M1 sequences, unit benches; release 1.2's metal-fix files, which run at `944c6af` |
 | `doc/` | specification, interface, integration notes, review table |
-| `tests/flow/` | tests of the clip's best-round rule, the metal ECO and the spare report |
-| `runs/` | run table, run records and the layout picture |
+| `tests/flow/` | tests of the clip's best-round rule, the hand-off scaling, and (at `944c6af`) the metal ECO and spare report |
+| `runs/` | run table, run records and layout pictures |
