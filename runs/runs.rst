@@ -94,5 +94,5 @@ r29_fixes            global rte   -0.264       -1.003      -0.092      0        
 r29_fixes            finish       +0.367       -           +0.020      0         -      -            three passes; pass 1 hold -0.194
 r29_fixes            sign-off     +0.367       0.000       +0.020      0         0      1.194 mm2    base --record: FAIL, one pin 306 fF
 r29_fixes            ECO          +0.068       -           +0.018      0         -      -            clip: third repair after GRT-0703
-r29_fixes            sign-off     +0.068       0.000       +0.018      0         -      -            clip: frozen fails, clock buffer moved
+r29_fixes            sign-off     +0.068       0.000       +0.018      0         0      -            clip --record: FAIL frozen, 18.81 mW
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

@@ -156,9 +156,9 @@ electrical,slack,routing,antenna,structure`` on the mended copy passed
 (setup +0.367 ns, hold +0.020 ns). The stage is now the last step of ``make finish``; the whole
 sign-off of a base built with it has not been run.
 
-The clip revision's sign-off run (``signoff_otdoa_rx_clip.txt``) was still
-in its DRC check when this record was written. Every other check passed
-but ``frozen``, which failed on the base's clock tree:
+The clip revision's sign-off run (``signoff_otdoa_rx_clip.txt``) ended
+``SIGNOFF FAIL otdoa_rx_clip (not signed off): 29 passed; failed:
+frozen`` (DRC 5,039 s), on the base's clock tree:
 
 .. code-block:: text
 
@@ -179,12 +179,12 @@ figure                                          1.1 base, r27       1.1 clip, r2
 ==============================================  ==================  ==================  ==================  ==================
 setup slack, slow corner (ns)                   +0.169              +0.051              +0.367              +0.068
 hold slack, fast corner (ns)                    +0.016              +0.016              +0.020              +0.018
-synthesized cells                               61,091              -                   60,824              -
+synthesized cells                               61,091              -                   60,824              61,649
 flops                                           7,274               7,289               7,276               7,291
-power, sign-off check (mW)                      19.03               19.10               18.74               not read
-power with the SRAMs by state (mW)              21.39               21.46               21.10               not read
+power, sign-off check (mW)                      19.03               19.10               18.74               18.81
+power with the SRAMs by state (mW)              21.39               21.46               21.10               21.17
 core clock mean insertion, slow (ns)            5.77                -                   5.60                -
-verdict                                         PASS, 30            PASS, 30            FAIL, 29            frozen fails
+verdict                                         PASS, 30            PASS, 30            FAIL, 29            FAIL, 29
 ==============================================  ==================  ==================  ==================  ==================
 
 6 Not done or not checked

@@ -18,7 +18,7 @@ stage stopped there on a router error and was mended (`fc51cea`), by `make
 signoff-clip SIGNOFF_FLAGS=--record` in the same clone. **It is not signed
 off**: the base ends `SIGNOFF FAIL otdoa_rx: 29 passed; failed:
 electrical`, on one pin (`u_control.run_cell_id[10]/Q` drives 306.2 fF at
-the slow corner, where the flop's limit is 300 fF), and the clip revision fails `frozen` on one moved clock buffer of the base (below); its DRC check was still running when these figures were written, and every other check passed. Fault
+the slow corner, where the flop's limit is 300 fF), and the clip revision ends `SIGNOFF FAIL otdoa_rx_clip: 29 passed; failed: frozen`, on one clock buffer of the base that its ECO moved (below). Fault
 F5 (the hop stitch moves the first path of a two-path channel) is open.
 No `--release` run was made. Release 1.1 stays the released design.
 
@@ -65,20 +65,20 @@ release runs. The block is flat, so its timing is its own.
 |---|---|---|---|---|---|
 | `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.169 ns | +0.051 ns | +0.367 ns | +0.068 ns |
 | hold, every corner and mode | slack >= 0 | +0.016 ns | +0.016 ns | +0.020 ns (fast corner) | +0.018 ns (fast corner) |
-| port registers of each clock | within 500 ps of the mean | worst 0.293 ns | worst 0.308 ns | worst 0.290 ns | met (`clocks` passes) |
-| clock pin slew, typical | 150 ps | 121 ps | 133 ps | 120 ps | met (`clocks` passes) |
-| core clock spread (own check) | 1.0 ns | 0.798 ns slow, 0.245 fast | 0.768 / 0.249 ns | 0.809 ns slow, 0.368 fast; 5.60 ns mean insertion | not read |
+| port registers of each clock | within 500 ps of the mean | worst 0.293 ns | worst 0.308 ns | worst 0.290 ns | worst 0.288 ns |
+| clock pin slew, typical | 150 ps | 121 ps | 133 ps | 120 ps | 148 ps |
+| core clock spread (own check) | 1.0 ns | 0.798 ns slow, 0.245 fast | 0.768 / 0.249 ns | 0.809 ns slow, 0.368 fast; 5.60 ns mean insertion | 0.798 ns slow, 0.366 fast |
 | slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | **missed**: `u_control.run_cell_id[10]/Q` drives 306.2 fF at the slow corner, limit 300 fF | met |
-| power in the workload (locked goal) | at most 21.5 mW | 19.03 mW; 21.39 mW with the SRAMs by state | 19.10 / 21.46 mW | 18.74 mW; 21.10 mW with the SRAMs by state | met (`power` and `goals` checks pass); figure not read |
-| static IR drop | 3% per rail | 0.033% | 0.033% | 0.052% | 0.02% |
+| power in the workload (locked goal) | at most 21.5 mW | 19.03 mW; 21.39 mW with the SRAMs by state | 19.10 / 21.46 mW | 18.74 mW; 21.10 mW with the SRAMs by state | 18.81 mW; 21.17 mW with the SRAMs by state |
+| static IR drop | 3% per rail | 0.033% | 0.033% | 0.052% | 0.052% |
 | die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2, `frozen` passes | same | same, `frozen` passes | same; `frozen` **misses** `clock_tree` against the base: one clock leaf buffer moved 3.36 um |
 | ECO changes (own goal) | moved + resized base cells <= 400 | - | 52 | - | 142 (30 resized, 112 moved; 299 added) |
 | profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 |
 | function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass (98.9% lines, 97.6% branches, 29 of 30 and 19 of 20 mutants) | pass |
 | equivalence, structure, crossings | final = synthesized = RTL; crossings listed | pass | pass | pass | pass |
-| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,578 s) | routing, antenna, LVS pass; DRC still running at landing |
+| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,578 s) | pass (DRC 5,039 s) |
 | own checks | scan flush, four-state, floorplan, compare with release 1.0, unit and reset race benches, hand-off scaling | pass | pass | pass | pass (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) |
-| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 31 | PASS, 30; release PASS, 31 | **FAIL** on `electrical` alone, 29 passed; no release run | not finished at landing; `frozen` fails on `clock_tree`, 26 other checks passed |
+| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 31 | PASS, 30; release PASS, 31 | **FAIL** on `electrical` alone, 29 passed; no release run | **FAIL** on `frozen` (`clock_tree`) alone, 29 passed; no release run |
 
 ## Status
 
