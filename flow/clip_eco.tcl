@@ -866,10 +866,15 @@ if {[catch {repair_timing {*}$setup_options} message]} {
     if {[catch {repair_timing {*}$setup_options -skip_buffering} message]} {
         note "setup repair stopped again ($message), a third time by sizing alone"
         remove_orphans
+        # Closing the incremental route after the stopped repair legalized
+        # every cell in run r29 (83,238) and moved 112 of the base's, a clock
+        # leaf buffer among them, so the unchanged cells are locked here
+        set locked [lock_unchanged $before]
         if {[catch {global_route -end_incremental} message]} {
             note "closing the incremental route: $message"
         }
         global_route -start_incremental
+        unlock_cells $locked
         if {[catch {repair_timing {*}$setup_options -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
             note "setup repair stopped a third time ($message), setup is left to the last rounds"
         }
@@ -925,6 +930,7 @@ check_placement -verbose
 # The routed ECO database, its extracted parasitics and the base's cells as
 # they were read, for flow/clip_last.tcl (a stage of its own, so that the
 # last repair can run again without the ECO before it)
+check_clock_cells $before clip_eco
 write_db $build_dir/6_1_eco.odb
 set snapshot_file [open $build_dir/6_1_base_cells.txt w]
 dict for {name state} $before { puts $snapshot_file [list $name {*}$state] }

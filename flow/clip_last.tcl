@@ -86,6 +86,7 @@ set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e9}]
 note [format "last repair %d reads: setup %.3f ns, hold %.3f ns" $round $setup_wns $hold_wns]
 
 proc write_files {} {
+    check_clock_cells $::before clip_last
     write_db      $::build_dir/6_final.odb
     write_def     $::build_dir/6_final.def
     write_verilog $::build_dir/6_final.v

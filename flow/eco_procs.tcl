@@ -66,8 +66,9 @@ proc orphan_insts {} {
     return $orphans
 }
 
-# Only new and changed cells may move, so that every other wire stays valid
-proc legalize_changed {before} {
+# Cells unchanged since the snapshot are LOCKED, so that a legalization
+# moves only new and changed cells; unlock_cells sets them PLACED again
+proc lock_unchanged {before} {
     set movable [dict create]
     foreach inst [changed_insts $before] { dict set movable $inst 1 }
     set locked {}
@@ -76,10 +77,52 @@ proc legalize_changed {before} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    return $locked
+}
+
+proc unlock_cells {locked} {
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# Only new and changed cells may move, so that every other wire stays valid
+proc legalize_changed {before} {
+    set locked [lock_unchanged $before]
     global_connect
     detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    unlock_cells $locked
     check_placement -verbose
+}
+
+# Cells of the snapshot that drive a clock net (the tree's buffers and
+# inverters, and the clock gates) and have moved, changed master or gone.
+# A change order on a built base keeps its clock tree as it was.
+proc changed_clock_cells {before} {
+    set changed {}
+    dict for {name state} $before {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} {
+            if {[string match clkbuf_* $name] || [string match clkload* $name]} { lappend changed "$name (removed)" }
+            continue
+        }
+        set drives_clock 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set drives_clock 1 }
+        }
+        if {!$drives_clock} continue
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {$now ne $state} { lappend changed "$name ([join $state { }] -> [join $now { }])" }
+    }
+    return $changed
+}
+
+proc check_clock_cells {before stage} {
+    set changed [changed_clock_cells $before]
+    if {[llength $changed]} {
+        error "$stage changed [llength $changed] clock cells of the base: [lrange $changed 0 4]"
+    }
+    puts "$stage: no clock cell of the base changed"
 }
 
 # ============================================================================
