@@ -70,10 +70,10 @@ $(STAMPS)/route: flow/route.tcl flow/pin_limits.tcl $(BUILD)/4_cts.odb $(SDC) $(
 $(STAMPS)/droute: flow/droute.tcl $(BUILD)/5_1_grt.odb $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-$(STAMPS)/eco: flow/eco.tcl flow/eco_procs.tcl flow/pin_limits.tcl $(BUILD)/5_route.odb $(SDC) $(SETTINGS) FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/eco_procs.tcl flow/rc_scale.tcl flow/pin_limits.tcl $(BUILD)/5_route.odb $(SDC) $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
-$(STAMPS)/finish: flow/finish.tcl flow/eco_cap.tcl flow/eco_route.tcl flow/pin_limits.tcl flow/rc_scale.tcl flow/antenna_diodes.tcl $(BUILD)/5_3_eco.odb $(SETTINGS) FORCE
+$(STAMPS)/finish: flow/finish.tcl flow/eco_cap.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/pin_limits.tcl flow/rc_scale.tcl flow/antenna_diodes.tcl $(BUILD)/5_3_eco.odb $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 $(STAMPS)/picture: flow/picture.py $(BUILD)/3_place.def FORCE
@@ -341,7 +341,7 @@ $(CLIP)/clip_eco.json: $(CLIP_STAMPS)/logic
 	BUILD_DIR=$(CLIP) $(YOSYS) -c eco/clip_eco_synth.tcl > $(CLIP)/logs/clip_eco_synth.log 2>&1 || \
 	    (tail -20 $(CLIP)/logs/clip_eco_synth.log; exit 1)
 
-$(CLIP_STAMPS)/eco: flow/clip_eco.tcl flow/spares.tcl flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/pin_limits.tcl $(SDC) $(CLIP_SDC) \
+$(CLIP_STAMPS)/eco: flow/clip_eco.tcl flow/spares.tcl flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/rc_scale.tcl flow/eco_route.tcl flow/pin_limits.tcl $(SDC) $(CLIP_SDC) \
                     $(CLIP)/clip_eco.json $(CLIP_BASE)/6_final.odb $(CLIP_BASE)/reports/scan_chains.txt $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
@@ -350,7 +350,7 @@ $(CLIP)/6_1_eco.odb: $(CLIP_STAMPS)/eco
 	BUILD_DIR=$(CLIP) BASE_DIR=$(CLIP_BASE) $(OPENROAD) flow/clip_eco.tcl > $(CLIP)/logs/6_1_clip_eco.log 2>&1 || \
 	    (tail -20 $(CLIP)/logs/6_1_clip_eco.log; exit 1)
 
-$(CLIP_STAMPS)/last: flow/clip_last.tcl flow/clip_rounds.sh flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/pin_limits.tcl $(CLIP_SDC) \
+$(CLIP_STAMPS)/last: flow/clip_last.tcl flow/clip_rounds.sh flow/stream.tcl flow/antenna_diodes.tcl flow/eco_procs.tcl flow/rc_scale.tcl flow/eco_route.tcl flow/pin_limits.tcl $(CLIP_SDC) \
                      $(CLIP)/6_1_eco.odb $(CLIP_BASE)/reports/scan_chains.txt $(SETTINGS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
