@@ -99,7 +99,7 @@ arrivals agree. Leaf buffers and the last buffer of each pad chain are
 sized to their loads, so most leaves are buf_2. In release 1.2's base
 revision the registers of ``clk_core`` see 5.60 ns of mean insertion and
 0.81 ns of spread at the slow corner, and 2.15 ns and 0.37 ns at the fast
-corner, on the sign-off extraction (run r29).
+corner, on the sign-off extraction (runs r29 and r30).
 Every register is behind at most one clock gate. Where synthesis put a
 gate behind a unit's gate, the floorplan stage moves it onto the unit
 gate's clock and feeds it both enables through one AND gate. Each SRAM is clocked about 0.5 ns before the
@@ -195,7 +195,7 @@ gate. There are eight chains, by clock domain: six of ``clk_core``, one of
 ``hclk`` and one of ``clk_dm``, each from ``scan_in[i]`` to ``scan_out[i]``
 on the west edge. Shift runs each clock at 25 MHz (the ``shift`` mode's SDC).
 The chains hold every flop, 7,276 in release 1.2's base revision and 7,291
-in its clip revision (run r29); ``build/otdoa_rx*/reports/scan_chains.txt`` gives each chain's
+in its clip revision (runs r29 and r30); ``build/otdoa_rx*/reports/scan_chains.txt`` gives each chain's
 length, first and last flop, and ``make flush`` (``make clip-flush``) shifts
 through all of them in simulation.
 
@@ -302,7 +302,7 @@ state, place and loads, and the ECO scripts take only free ones, within
 Release 1.2's base revision uses no spare, because change order M1 is in
 its RTL. The clip revision takes four combiner spares (three ``o21ai_1``
 and one ``xor2_1``) for its limited sums. The free spares after each
-revision are given below (``make clip-spares``, run r29).
+revision are given below (``make clip-spares``, runs r29 and r30).
 
 =================  ====================  ====================
 unit               ``otdoa_rx``          ``otdoa_rx_clip``

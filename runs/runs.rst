@@ -95,4 +95,9 @@ r29_fixes            finish       +0.367       -           +0.020      0        
 r29_fixes            sign-off     +0.367       0.000       +0.020      0         0      1.194 mm2    base --record: FAIL, one pin 306 fF
 r29_fixes            ECO          +0.068       -           +0.018      0         -      -            clip: third repair after GRT-0703
 r29_fixes            sign-off     +0.068       0.000       +0.018      0         0      -            clip --record: FAIL frozen, 18.81 mW
+r30_record           finish       +0.367       -           +0.020      0         -      -            eco_cap: one load split, limits met
+r30_record           sign-off     +0.367       0.000       +0.020      0         0      1.194 mm2    base --record: PASS, 30 checks
+r30_record           ECO          +0.129       -           +0.021      0         -      -            clip: base cells locked, 17 moved
+r30_record           sign-off     +0.129       0.000       +0.021      0         0      1.198 mm2    clip --record: PASS, 30 checks
+r30_record           release      +0.367       0.000       +0.020      0         0      -            base --release: PASS, 31 checks
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

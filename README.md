@@ -11,16 +11,16 @@ with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 
 **Release 1.2** carries change order M1 (an accepted START clears DONE,
 ABORTED and START_IGNORED, and ID reads `0x4F54_0002`) in the RTL, with
-faults F1 to F4 mended (see Status). Run r29 built it from RTL: the base
-revision by `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
-commit `6980293` beside the lock, and the clip revision, after its ECO
-stage stopped there on a router error and was mended (`fc51cea`), by `make
-signoff-clip SIGNOFF_FLAGS=--record` in the same clone. **It is not signed
-off**: the base ends `SIGNOFF FAIL otdoa_rx: 29 passed; failed:
-electrical`, on one pin (`u_control.run_cell_id[10]/Q` drives 306.2 fF at
-the slow corner, where the flop's limit is 300 fF), and the clip revision ends `SIGNOFF FAIL otdoa_rx_clip: 29 passed; failed: frozen`, on one clock buffer of the base that its ECO moved (below). Fault
-F5 (the hop stitch moves the first path of a two-path channel) is open.
-No `--release` run was made. Release 1.1 stays the released design.
+faults F1 to F4 mended (see Status). Run r30 built both revisions from RTL
+in one `make signoff SIGNOFF_FLAGS=--record`, in a clean clone of commit
+`b7c0eed` beside the lock, from an empty build folder: the base ends
+`SIGNOFF PASS otdoa_rx: 30 passed` and the clip revision
+`SIGNOFF PASS otdoa_rx_clip: 30 passed`.
+Fault F5 (the hop stitch moves the first path of a two-path channel) is
+open; its row in `signoff/pending` is the project's own, which the
+sign-off command does not read. `signoff run --release` passed on the base (`SIGNOFF PASS otdoa_rx: 31
+passed`); the clip revision's release run has not ended. Release 1.1 stays the released
+design.
 
 **Release 1.1** (commit `0385e8e`: the build files of `d089104` and the
 recording run's figures) is the released low-power design: the same block
@@ -46,39 +46,40 @@ commit `944c6af` (`git checkout 944c6af`, then `make signoff` there):
 Release 1.1's own clip patches (`eco/clip.patch`, `eco/tb_clip.patch`) run
 at `d089104`.
 
-![routed otdoa_rx](runs/r29_fixes/final.png)
+![routed otdoa_rx](runs/r30_record/final.png)
 
-*Routed base revision of release 1.2 (run r29, north up): capture banks
+*Routed base revision of release 1.2 (run r30, north up): capture banks
 along the south and north edges, the combiner row high in the east half of
 the central band, the lanes and the combiner logic in the channel below
-it.* The clip revision is `runs/r29_fixes/clip_final.png`. Release 1.1's
+it.* The clip revision is `runs/r30_record/clip_final.png`. Release 1.1's
 pictures are `runs/r27_record/final.png` and `clip_final.png`.
 
 ## Targets and results
 
-Release 1.2's figures come from run r29 (`runs/r29_fixes/record.rst`),
-the base from `make signoff SIGNOFF_FLAGS=--record` at `6980293` and the clip revision from `make signoff-clip SIGNOFF_FLAGS=--record` at `fc51cea` in the same clone (8 threads), with their own checks. Release 1.1's come from run r27
+Release 1.2's figures come from run r30 (`runs/r30_record/record.rst`):
+one `make signoff SIGNOFF_FLAGS=--record` at `b7c0eed` (8 threads), with
+both revisions' own checks. Release 1.1's come from run r27
 (`runs/r27_record/record.rst`), one `make signoff` at `d089104`, and its
 release runs. The block is flat, so its timing is its own.
 
-| target | specification | release 1.1 base, r27 | release 1.1 clip, r27 | release 1.2 base, r29 | release 1.2 clip, r29 |
+| target | specification | release 1.1 base, r27 | release 1.1 clip, r27 | release 1.2 base, r30 | release 1.2 clip, r30 |
 |---|---|---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.169 ns | +0.051 ns | +0.367 ns | +0.068 ns |
-| hold, every corner and mode | slack >= 0 | +0.016 ns | +0.016 ns | +0.020 ns (fast corner) | +0.018 ns (fast corner) |
-| port registers of each clock | within 500 ps of the mean | worst 0.293 ns | worst 0.308 ns | worst 0.290 ns | worst 0.288 ns |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.169 ns | +0.051 ns | +0.367 ns | +0.129 ns |
+| hold, every corner and mode | slack >= 0 | +0.016 ns | +0.016 ns | +0.020 ns (fast corner) | +0.021 ns (fast corner) |
+| port registers of each clock | within 500 ps of the mean | worst 0.293 ns | worst 0.308 ns | worst 0.290 ns | worst 0.284 ns |
 | clock pin slew, typical | 150 ps | 121 ps | 133 ps | 120 ps | 148 ps |
-| core clock spread (own check) | 1.0 ns | 0.798 ns slow, 0.245 fast | 0.768 / 0.249 ns | 0.809 ns slow, 0.368 fast; 5.60 ns mean insertion | 0.798 ns slow, 0.366 fast |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | **missed**: `u_control.run_cell_id[10]/Q` drives 306.2 fF at the slow corner, limit 300 fF | met |
+| core clock spread (own check) | 1.0 ns | 0.798 ns slow, 0.245 fast | 0.768 / 0.249 ns | 0.809 ns slow, 0.368 fast; 5.60 ns mean insertion | 0.803 ns slow, 0.364 fast |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | met |
 | power in the workload (locked goal) | at most 21.5 mW | 19.03 mW; 21.39 mW with the SRAMs by state | 19.10 / 21.46 mW | 18.74 mW; 21.10 mW with the SRAMs by state | 18.81 mW; 21.17 mW with the SRAMs by state |
 | static IR drop | 3% per rail | 0.033% | 0.033% | 0.052% | 0.052% |
-| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2, `frozen` passes | same | same, `frozen` passes | same; `frozen` **misses** `clock_tree` against the base: one clock leaf buffer moved 3.36 um |
-| ECO changes (own goal) | moved + resized base cells <= 400 | - | 52 | - | 142 (30 resized, 112 moved; 299 added) |
+| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2, `frozen` passes | same | same, `frozen` passes | same; `frozen` passes against the base (`clock_tree` unchanged) |
+| ECO changes (own goal) | moved + resized base cells <= 400 | - | 52 | - | 46 (29 resized, 17 moved; 304 added) |
 | profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 |
-| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass (98.9% lines, 97.6% branches, 29 of 30 and 19 of 20 mutants) | pass |
+| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass (98.9% lines, 97.6% branches, 29 of 30 and 19 of 20 mutants) | pass (99.0% lines, 97.6% branches, 28 of 30 and 19 of 20 mutants) |
 | equivalence, structure, crossings | final = synthesized = RTL; crossings listed | pass | pass | pass | pass |
-| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,578 s) | pass (DRC 5,039 s) |
+| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,420 s) | pass (DRC 5,268 s) |
 | own checks | scan flush, four-state, floorplan, compare with release 1.0, unit and reset race benches, hand-off scaling | pass | pass | pass | pass (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) |
-| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 31 | PASS, 30; release PASS, 31 | **FAIL** on `electrical` alone, 29 passed; no release run | **FAIL** on `frozen` (`clock_tree`) alone, 29 passed; no release run |
+| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 31 | PASS, 30; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | @C_SIGNOFF@ |
 
 ## Status
 
@@ -102,40 +103,38 @@ of every released case, which the locked bench compares bit for bit. The
 released stitch is exact only for a phase that is linear over the hop
 (specification, section 4.5).
 
+Closed in run r30: the base's capacitance miss of run r29 (one flop
+output at 306.2 fF against 300 fF) is mended by `flow/eco_cap.tcl`, the
+last step of `make finish`, which buffered that pin and kept setup and
+hold; and the clip ECO keeps the base's clock tree, because the base's
+unchanged cells stay locked when the ECO closes its incremental route
+after a stopped repair (that step legalized every cell in run r29 and
+moved a clock leaf buffer). `clip_eco.tcl` and `clip_last.tcl` stop if a
+base cell on a clock net moved or changed (`tests/flow/clock_cells_test.sh`
+fails on run r29's clip database), and `eco_cap.tcl` stops on missed
+timing after its split (`tests/flow/eco_cap_fail_test.sh`, with
+`clk_core` 0.8 ns shorter); its stop on a limit still missed has not been
+run on a bad input. Both tests need routed databases and are not in CI
+(`runs/r30_record/`).
+
 Open:
 
-- **Base capacitance miss**: one flop output at 306.2 fF against 300 fF
-  (slow corner, sign-off extraction). The finish stage's third pass routed
-  every signal net again after its limit check (4 cells changed), and its
-  last check of the written database reads placement parasitics, so the
-  miss was not seen before sign-off. `flow/eco_cap.tcl`, now the last step
-  of `make finish`, buffers every driver over 90% of a slew or capacitance
-  limit on the finish stage's extraction and routes only the nets it
-  touched. Run by hand on run r29's base after the recording run, it
-  buffered that one pin, kept setup at +0.367 ns and hold at +0.020 ns,
-  and `signoff run --only electrical,slack,routing,antenna,structure` on
-  the result passed, with setup +0.367 ns and hold +0.020 ns (`runs/r29_fixes/eco_cap_trial.txt`). The
-  whole sign-off of the mended base, and a `make` run with the step, have
-  not been made.
-- **F5**, above, with its pending row in `signoff/pending`.
-- **One `make signoff`**: the two revisions come from two `make` runs in
-  one clone, and the clip revision's from a commit with one more change
-  (`flow/clip_eco.tcl`). The clip ECO's setup repair stopped on GRT-0703
-  twice on the new base; a third repair, sizing alone after the incremental
-  route is renewed, now follows.
-- **Clip clock tree**: the clip ECO moved one of the base's clock leaf buffers (`clkbuf_leaf_65_u_sweep.gen_lane[0].u_lane.clk`, same master and net) by 3.36 um, so `frozen` fails on `clock_tree`. Its ECO also moved 112 base cells (release 1.1's: 16). Which step moved the buffer is not yet found; the third repair by sizing, new in this run, is the first suspect.
-- No `signoff run --release` on either revision.
+- **F5**, above, with its row in `signoff/pending`.
+- The clip revision's `signoff run --release` has not ended.
 - The figures that the interface specification now gives for DONE after
   the last element (690 us), ABORT and the demodulator reset (0.5 us),
   START before the first element (2.5 us) and CORE_DOWN were taken from the
   change request and not measured here; the `dm_ready` figures were
   measured by the reset race bench.
+- The clip ECO's setup repair stops on GRT-0703 twice on this base
+  (placement parasitics) and ends with its third repair, by sizing alone;
+  its last round on extracted parasitics then meets setup and hold.
 
 Known weaknesses: the detector's level at an eighth of the strongest bin
 keeps a first path more than 9.03 dB below the strongest bin from being
 reported. Each finish pass of the base routes every signal net again,
-which moved hold by about 30 ps in runs r25 and r26 and caused this run's
-capacitance miss. A clip round's repair counts no wire on the nets it
+which moved hold by about 30 ps in runs r25 and r26 and caused run r29's
+capacitance miss, which `eco_cap.tcl` now buffers after the passes. A clip round's repair counts no wire on the nets it
 changes (EST-0027), so a round can land worse than it read. Hold margins
 are thin: +20 ps at the fast corner on release 1.2's base. The sign-off
 power check weighs each SRAM clock condition by the product of the
@@ -156,7 +155,7 @@ detailed placement with its checks (`make ci`), `signoff run --early` on
 the placed database and the floorplan check. It passed at commit
 `22b10ba` from a fresh clone with an empty HOME (13 of 13 steps, 1,615 s
 of steps; that clone lay outside the workspace, so `lock` was not
-applicable there).
+applicable there), and CI passed on the landing of `b41916f` (2,126 s).
 
 | command | does |
 |---|---|
@@ -179,7 +178,8 @@ applicable there).
 | `python3 model/fault_cases.py` | regenerates `tests/fixes/sidelobe_*` and `no_path`; `--sweep 200` counts clean paths reported off their delay (`--no-floor`: without the level at the strongest bin) |
 | `python3 model/stitch_cases.py` | regenerates `tests/fixes/stitch_8`; `--statistics --stitch hop` or `predict` counts two-path channels whose first path moves |
 
-Release 1.2 is rebuilt by `make signoff` (8 threads, about 4 hours, two of them for the base's stages) in a
+Release 1.2 is rebuilt by `make signoff` (8 threads; 4 h 51 min in run r30,
+beside other runs, 2 h 39 min of it for the base's stages) in a
 checkout of its commit beside the lock. Release 1.1 is rebuilt by `make
 signoff` in a checkout of `d089104`, and release 1.0 by `git checkout
 86afd59`, then `make signoff` as that commit's README says. The sign-off
@@ -209,5 +209,5 @@ are read where they lie.
 | `signoff/` | sign-off configurations, the locked limits, release 1.0's floorplan as the frozen start, and the pending list |
 | `eco/` | the change orders: clip patches, ECO logic, M1 and bench patches, M1 sequences, unit benches; release 1.2's metal-fix files, which run at `944c6af` |
 | `doc/` | specification, interface, integration notes, review table |
-| `tests/flow/` | tests of the clip's best-round rule, the hand-off scaling, and (at `944c6af`) the metal ECO and spare report |
+| `tests/flow/` | tests of the clip's best-round rule, the hand-off scaling, the clip ECO's clock-tree check and eco_cap's stop (these two on routed databases, outside CI), and (at `944c6af`) the metal ECO and spare report |
 | `runs/` | run table, run records and layout pictures |
