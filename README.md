@@ -79,7 +79,7 @@ release runs. The block is flat, so its timing is its own.
 | equivalence, structure, crossings | final = synthesized = RTL; crossings listed | pass | pass | pass | pass |
 | routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,420 s) | pass (DRC 5,268 s) |
 | own checks | scan flush, four-state, floorplan, compare with release 1.0, unit and reset race benches, hand-off scaling | pass | pass | pass | pass (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) |
-| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 31 | PASS, 30; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | @C_SIGNOFF@ |
+| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 31 | PASS, 30; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release run not ended |
 
 ## Status
 
