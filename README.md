@@ -17,8 +17,8 @@ in one `make signoff SIGNOFF_FLAGS=--record`, in a clean clone of commit
 `SIGNOFF PASS otdoa_rx: 30 passed` and the clip revision
 `SIGNOFF PASS otdoa_rx_clip: 30 passed`.
 Fault F5 (the hop stitch moves the first path of a two-path channel) is
-open; its row in `signoff/pending` is the project's own, which the
-sign-off command does not read. `signoff run --release` passed on the base (`SIGNOFF PASS otdoa_rx: 31
+open; its row in `signoff/pending` has a key of the project's own, which
+the sign-off command leaves to the project. `signoff run --release` passed on the base (`SIGNOFF PASS otdoa_rx: 31
 passed`); the clip revision's release run has not ended. Release 1.1 stays the released
 design.
 
