@@ -100,4 +100,5 @@ r30_record           sign-off     +0.367       0.000       +0.020      0        
 r30_record           ECO          +0.129       -           +0.021      0         -      -            clip: base cells locked, 17 moved
 r30_record           sign-off     +0.129       0.000       +0.021      0         0      1.198 mm2    clip --record: PASS, 30 checks
 r30_record           release      +0.367       0.000       +0.020      0         0      -            base --release: PASS, 31 checks
+r30_record           release      +0.129       0.000       +0.021      0         0      -            clip --release: PASS, 31 checks
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

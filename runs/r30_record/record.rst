@@ -1,6 +1,6 @@
-==========================================================================
-Run 30: release 1.2 from RTL in one make signoff, both revisions
-==========================================================================
+===========================================================================
+Run 30: release 1.2 from RTL in one make signoff, both revisions signed off
+===========================================================================
 
 1 Cause
 =======
@@ -146,7 +146,9 @@ revision's figures were committed there (``ccd9aab``, ``5db58c7``), each
 with ``--out`` of its own. The base's (``release_otdoa_rx.txt``, 6 jobs)
 ended ``SIGNOFF PASS otdoa_rx: 31 passed; not applicable: rebuilt,
 levels, faults``, with ``record`` passing 18 of 18 figures; its DRC took
-1,368 s. The clip revision's release run has not ended.
+1,368 s. The clip revision's (``release_otdoa_rx_clip.txt``, 8 jobs) ended
+``SIGNOFF PASS otdoa_rx_clip: 31 passed; not applicable: rebuilt, levels,
+faults``, with ``record`` passing 19 of 19 figures; its DRC took 1,260 s.
 
 
 7 Not done or not checked
@@ -155,6 +157,5 @@ levels, faults``, with ``record`` passing 18 of 18 figures; its DRC took
 - F5 (the hop stitch moves the first path of a two-path channel) stays
   open: ``make stitch-case`` fails, as in run r29, and the row stands in
   ``signoff/pending`` as the project's own.
-- The clip revision's ``signoff run --release`` has not ended.
 - The reset race bench runs in RTL simulation only; sign-off's gate-level
   runs take the design's own bench.

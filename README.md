@@ -18,12 +18,13 @@ in one `make signoff SIGNOFF_FLAGS=--record`, in a clean clone of commit
 `SIGNOFF PASS otdoa_rx_clip: 30 passed`.
 Fault F5 (the hop stitch moves the first path of a two-path channel) is
 open; its row in `signoff/pending` has a key of the project's own, which
-the sign-off command leaves to the project. `signoff run --release` passed on the base (`SIGNOFF PASS otdoa_rx: 31
-passed`); the clip revision's release run has not ended. Release 1.1 stays the released
-design.
+the sign-off command leaves to the project. `signoff run --release` then passed on both (`SIGNOFF PASS otdoa_rx: 31
+passed`, `SIGNOFF PASS otdoa_rx_clip: 31 passed`), so release 1.2 is the
+released design: commit `5db58c7`, the build files of `b7c0eed` and the
+recording run's figures.
 
 **Release 1.1** (commit `0385e8e`: the build files of `d089104` and the
-recording run's figures) is the released low-power design: the same block
+recording run's figures) is the low-power design before it: the same block
 pin for pin and outline for outline as release 1.0, at 19.03 mW in the
 sign-off workload against the goal of 21.5 mW (21.39 mW with the SRAMs
 counted by enable state), signed off by one `make signoff
@@ -79,7 +80,7 @@ release runs. The block is flat, so its timing is its own.
 | equivalence, structure, crossings | final = synthesized = RTL; crossings listed | pass | pass | pass | pass |
 | routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,420 s) | pass (DRC 5,268 s) |
 | own checks | scan flush, four-state, floorplan, compare with release 1.0, unit and reset race benches, hand-off scaling | pass | pass | pass | pass (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) |
-| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 31 | PASS, 30; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release run not ended |
+| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 31 | PASS, 30; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 |
 
 ## Status
 
@@ -120,7 +121,6 @@ run on a bad input. Both tests need routed databases and are not in CI
 Open:
 
 - **F5**, above, with its row in `signoff/pending`.
-- The clip revision's `signoff run --release` has not ended.
 - The figures that the interface specification now gives for DONE after
   the last element (690 us), ABORT and the demodulator reset (0.5 us),
   START before the first element (2.5 us) and CORE_DOWN were taken from the
