@@ -153,9 +153,9 @@ the first-path cases as extra benches), the clip revision's bench, the
 register file's unit bench, the hand-off scaling test, the flow through
 detailed placement with its checks (`make ci`), `signoff run --early` on
 the placed database and the floorplan check. It passed at commit
-`22b10ba` from a fresh clone with an empty HOME (13 of 13 steps, 1,615 s
-of steps; that clone lay outside the workspace, so `lock` was not
-applicable there), and CI passed on the landing of `b41916f` (2,126 s).
+`85f2896` (13 of 13 steps, 1,967 s of steps) in a fresh clone beside
+the lock with an empty HOME; the commits after it change only the README
+and run records.
 
 | command | does |
 |---|---|
