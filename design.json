@@ -17,7 +17,7 @@
     "rtl/descrambler.sv",
     "rtl/cordic_rotate.sv",
     "rtl/cordic_vector.sv",
-    "rtl/hop_equalizer.sv",
+    "rtl/stitch_predictor.sv", "rtl/hop_equalizer.sv",
     "rtl/occasion_combiner.sv",
     "rtl/twiddle_gen.sv",
     "rtl/delay_lane.sv",

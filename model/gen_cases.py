@@ -319,6 +319,25 @@ def threshold_for(powers, first_delay):
 # ============================================================================
 # Case generation
 # ============================================================================
+# THRESHOLD and POWER_SHIFT of the released cases. They were fitted by
+# power_shift_for and threshold_for when the cases were first made and are
+# part of each case's registers, which stay fixed, so a case built again
+# keeps them while its expected results follow the model.
+RELEASED_DETECT = {
+    "workload":     (129, 22),
+    "crs":          (173, 19),
+    "full_scale":   (201, 24),
+    "small":        (142, 19),
+    "occasion_flip": (128, 21),
+    "cell_change/a": (162, 20),
+    "cell_change/b": (128, 18),
+    "weak":         (197, 19),
+    "clip_i":       (151, 19),
+    "clip_q":       (151, 19),
+    "clip_both":    (154, 19),
+    "clip_outside": (148, 20),
+    "clip_burst":   (144, 19),
+}
 
 
 def build_case(case, lanes=model.DESIGN_LANES):
@@ -337,6 +356,8 @@ def build_case(case, lanes=model.DESIGN_LANES):
     config.power_shift = power_shift_for(trial) if case.power_shift is None else case.power_shift
     powers = model.bin_powers(trial.bins_i, trial.bins_q, config.power_shift)
     config.threshold, threshold_range = threshold_for(powers, case.paths[0][0])
+    if case.name in RELEASED_DETECT:
+        config.threshold, config.power_shift = RELEASED_DETECT[case.name]
     if config.threshold is None:
         raise RuntimeError(f"{case.name}: no THRESHOLD finds the path at {case.paths[0][0]} bins")
 

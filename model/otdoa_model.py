@@ -403,16 +403,14 @@ class HopRecord:
     corr_q: int
     t7: int
     theta: int
-    lower: int
-    upper: int
+    statistics: list
     slope_i: int
     slope_q: int
-    slope: int
+    step: int
     phi: int
     psi: int
     occasion_i: int = 0
     occasion_q: int = 0
-    step: int = 0
 
 
 def conjugate_products(pairs):
@@ -424,11 +422,9 @@ def conjugate_products(pairs):
     return sum_i, sum_q
 
 
-# Stitch rules. "hop" joins the edge sums and restores twice the slope of
-# the whole hop (release 1.1). "predict" carries each hop across the
-# boundary with a two-tap linear predictor, forward from hop h - 1 and
-# backward from hop h, which is exact for two paths at any spacing.
-STITCHES         = ("hop", "predict")
+# The stitch carries each hop across the boundary with a two-tap linear
+# predictor, forward from hop h - 1 and backward from hop h, which is exact
+# for two paths at any spacing (specification 4.5 step 3).
 PREDICT_BITS     = 18
 PREDICT_LOADING  = 10
 
@@ -476,16 +472,12 @@ def prediction_statistics(rows, slope):
     return [inner, outer, 2 * slope[0] - edge_i, 2 * slope[1] - edge_q, 2 * far_i, 2 * far_q]
 
 
-def equalize_occasion(config, banks, combiner, occasion, occasion_phase=True, stitch_slope=True, stitch="hop",
-                      phases=None):
+def equalize_occasion(config, banks, combiner, occasion, occasion_phase=True, phases=None):
     """Equalize one occasion into the combiner. phases, when given, replaces phi per hop."""
-    if stitch not in STITCHES:
-        raise ValueError(f"stitch must be one of {', '.join(STITCHES)}")
     records = []
     symbol_pairs = CRS_PAIRS if config.crs else PRS_PAIRS
     phi = 0
     psi = 0
-    previous_upper = 0
 
     for hop in range(config.hops):
         pilots = []
@@ -497,45 +489,28 @@ def equalize_occasion(config, banks, combiner, occasion, occasion_phase=True, st
             by_symbol.setdefault(symbol, []).append(z)
 
         # estimate pass
-        lower_i = lower_q = upper_i = upper_q = 0
-        for symbol, k, z_i, z_q in pilots:
-            if k < 12:
-                lower_i += z_i
-                lower_q += z_q
-            if k >= 60:
-                upper_i += z_i
-                upper_q += z_q
         corr_i, corr_q = conjugate_products(
             (by_symbol[early][m], by_symbol[late][m]) for early, late in symbol_pairs for m in range(12))
         slope_i, slope_q = conjugate_products(
             (row[m], row[m + 1]) for row in by_symbol.values() for m in range(11))
-        if stitch == "predict":
-            statistics = prediction_statistics(list(by_symbol.values()), (slope_i, slope_q))
-            edge = {symbol: (row[10], row[11]) for symbol, row in by_symbol.items()}
+        statistics = prediction_statistics(list(by_symbol.values()), (slope_i, slope_q))
+        edge = {symbol: (row[10], row[11]) for symbol, row in by_symbol.items()}
 
         # frequency offset
         t7 = signed_angle(cordic_vector(corr_i, corr_q))
         theta = (t7 * 9362 + 32768) >> 16
 
         # stitching
-        lower = cordic_vector(lower_i, lower_q)
-        upper = cordic_vector(upper_i, upper_q)
-        slope = cordic_vector(slope_i, slope_q)
         step = 0
-        if stitch == "predict":
-            if hop > 0:
-                cross_near = conjugate_products((previous_edge[symbol][1], row[0]) for symbol, row in by_symbol.items())
-                cross_far = conjugate_products(pair for symbol, row in by_symbol.items()
-                                               for pair in ((previous_edge[symbol][0], row[0]),
-                                                            (previous_edge[symbol][1], row[1])))
-                step = predicted_step([now + before for now, before in zip(statistics, previous_statistics)],
-                                      cross_near, cross_far)
-                phi = (phi + step) % TURN
-            previous_statistics, previous_edge = statistics, edge
-        elif hop > 0:
-            step = (lower - previous_upper - (2 * slope if stitch_slope else 0)) % TURN
+        if hop > 0:
+            cross_near = conjugate_products((previous_edge[symbol][1], row[0]) for symbol, row in by_symbol.items())
+            cross_far = conjugate_products(pair for symbol, row in by_symbol.items()
+                                           for pair in ((previous_edge[symbol][0], row[0]),
+                                                        (previous_edge[symbol][1], row[1])))
+            step = predicted_step([now + before for now, before in zip(statistics, previous_statistics)],
+                                  cross_near, cross_far)
             phi = (phi + step) % TURN
-        previous_upper = upper
+        previous_statistics, previous_edge = statistics, edge
         if phases is not None:
             phi = phases[hop] % TURN
 
@@ -555,8 +530,8 @@ def equalize_occasion(config, banks, combiner, occasion, occasion_phase=True, st
             p_i, p_q = cordic_rotate(z_i, z_q, alpha)
             combiner.add(HOP_SUBCARRIERS * hop + k, p_i, p_q)
 
-        records.append(HopRecord(occasion, hop, corr_i, corr_q, t7, theta, lower, upper,
-                                 slope_i, slope_q, slope, phi, psi, occasion_i, occasion_q, step))
+        records.append(HopRecord(occasion, hop, corr_i, corr_q, t7, theta, statistics, slope_i, slope_q, step,
+                                 phi, psi, occasion_i, occasion_q))
     return records
 
 
@@ -714,8 +689,7 @@ class Result:
         return [int(self.clip)] + self.clipped
 
 
-def measure(config, elements, lanes=DESIGN_LANES, occasion_phase=True, banks=None, stitch_slope=True,
-            revision="base", stitch="hop", phases=None):
+def measure(config, elements, lanes=DESIGN_LANES, occasion_phase=True, banks=None, revision="base", phases=None):
     if revision not in REVISIONS:
         raise ValueError(f"revision must be one of {', '.join(REVISIONS)}")
     clip_revision = revision in CLIP_REVISIONS
@@ -725,8 +699,7 @@ def measure(config, elements, lanes=DESIGN_LANES, occasion_phase=True, banks=Non
     clipped = []
 
     def on_occasion(occasion):
-        records.extend(equalize_occasion(config, banks, combiner, occasion, occasion_phase, stitch_slope, stitch,
-                                         phases))
+        records.extend(equalize_occasion(config, banks, combiner, occasion, occasion_phase, phases))
 
     captured = capture_occasions(elements, config.hops, config.occasions, banks, on_occasion,
                                  zero_clipped=clip_revision, clipped=clipped)
@@ -911,10 +884,9 @@ def load_case(folder):
     return config, elements
 
 
-def run_case(folder, lanes=DESIGN_LANES, occasion_phase=True, stitch_slope=True, revision="base", stitch="hop"):
+def run_case(folder, lanes=DESIGN_LANES, occasion_phase=True, revision="base"):
     config, elements = load_case(folder)
-    return measure(config, elements, lanes, occasion_phase, stitch_slope=stitch_slope, revision=revision,
-                   stitch=stitch)
+    return measure(config, elements, lanes, occasion_phase, revision=revision)
 
 
 # ============================================================================
@@ -929,11 +901,11 @@ def print_trace(result, out=sys.stdout):
               f"occasions {config.occasions} seq_offset {config.seq_offset} "
               f"threshold {config.threshold} power_shift {config.power_shift} lanes {result.lanes}\n\n")
 
-    out.write("occ hop            CI            CQ     t7  theta     aL     aU"
-              "            DI            DQ     aD    phi    psi            QI            QQ\n")
+    out.write("occ hop            CI            CQ     t7  theta            DI            DQ   step"
+              "    phi    psi            QI            QQ\n")
     for r in result.records:
         out.write(f"{r.occasion:3d} {r.hop:3d} {r.corr_i:13d} {r.corr_q:13d} {r.t7:6d} {r.theta:6d} "
-                  f"{r.lower:6d} {r.upper:6d} {r.slope_i:13d} {r.slope_q:13d} {r.slope:6d} "
+                  f"{r.slope_i:13d} {r.slope_q:13d} {r.step:6d} "
                   f"{r.phi:6d} {r.psi:6d} {r.occasion_i:13d} {r.occasion_q:13d}\n")
 
     out.write("\ncombiner  s  bank addr  word          I        Q\n")
@@ -983,15 +955,11 @@ def main(argv=None):
     parser.add_argument("--trace", action="store_true", help="print per-hop values, combiner words and profile")
     parser.add_argument("--lanes", type=int, default=DESIGN_LANES)
     parser.add_argument("--no-occasion-phase", action="store_true", help="leave psi at 0 on every occasion")
-    parser.add_argument("--no-stitch-slope", action="store_true", help="leave the 2 * aD term out of the stitch phase")
     parser.add_argument("--revision", choices=REVISIONS, default="base", help="design revision to model")
-    parser.add_argument("--stitch", choices=STITCHES, default="hop",
-                        help="stitch rule: hop (edge sums and hop slope) or predict (two-tap prediction)")
     parser.add_argument("--check", action="store_true", help="compare with the case's expected.hex (and clip.hex)")
     args = parser.parse_args(argv)
 
-    result = run_case(args.case, args.lanes, not args.no_occasion_phase, not args.no_stitch_slope, args.revision,
-                      args.stitch)
+    result = run_case(args.case, args.lanes, not args.no_occasion_phase, args.revision)
     if args.trace:
         print_trace(result)
     else:

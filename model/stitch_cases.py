@@ -72,19 +72,19 @@ def multipath_elements(config, paths, seed, hop_phases=None, amplitude=AMPLITUDE
     return gen_cases.element_stream(value_i, value_q)
 
 
-def fitted_measure(config, elements, stitch, phases=None):
+def fitted_measure(config, elements, phases=None):
     """Measurement with POWER_SHIFT fitted as for the generated cases."""
-    result = model.measure(config, elements, stitch=stitch, phases=phases)
+    result = model.measure(config, elements, phases=phases)
     config.power_shift = gen_cases.power_shift_for(result)
     result.powers = model.bin_powers(result.bins_i, result.bins_q, config.power_shift)
     result.detection = model.detect(result.powers, config.threshold)
     return result
 
 
-def stitch_8_case(stitch):
+def stitch_8_case():
     config = model.Config.from_registers(*STITCH_8_REGISTERS, THRESHOLD)
     elements = multipath_elements(config, STITCH_8_PATHS, STITCH_8_SEED)
-    result = fitted_measure(config, elements, stitch)
+    result = fitted_measure(config, elements)
     registers = model.encode_registers(config.cell_id, config.crs, config.subframe, config.hops,
                                        config.occasions, config.seq_offset, config.threshold, config.power_shift)
     return registers, elements, result
@@ -132,7 +132,7 @@ def first_path_error(job):
     """Distance in bins of the detected path from the first path.
 
     A stitch of "true" sets phi to each hop's own phase, which leaves no
-    stitch error.
+    stitch error; "predict" is the design's stitch.
     """
     seed, hops, kind, hop_phase, stitch, snr_db, frequency_offset, crs = job
     config, paths, hop_phases, element_seed = draw_channel(seed, hops, kind, hop_phase, crs)
@@ -141,9 +141,9 @@ def first_path_error(job):
     if stitch == "true":
         phases = [0] * hops if hop_phases is None else \
             [int(round((phase - hop_phases[0]) * model.TURN / (2 * np.pi))) for phase in hop_phases]
-        result = fitted_measure(config, elements, "hop", phases)
+        result = fitted_measure(config, elements, phases)
     else:
-        result = fitted_measure(config, elements, stitch)
+        result = fitted_measure(config, elements)
     d = result.detection
     return abs(d.delay_bins - paths[0][0]) if d.detected else float("inf")
 
@@ -165,8 +165,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="multipath stitch cases and first-path statistics")
     parser.add_argument("--out", default=os.path.join(FIXES_FOLDER, "stitch_8"),
                         help="folder to hold the case folder small")
-    parser.add_argument("--stitch", choices=model.STITCHES + ("true",), default="predict",
-                        help="stitch rule of the expected results, or of the statistics")
+    parser.add_argument("--stitch", choices=("predict", "true"), default="predict",
+                        help="stitch of the statistics: the design's, or each hop's true phase")
     parser.add_argument("--statistics", action="store_true", help="count missed first paths instead")
     parser.add_argument("--count", type=int, default=200)
     parser.add_argument("--snr", type=float, help="element SNR in dB (no noise when left out)")
@@ -186,10 +186,10 @@ def main(argv=None):
                           f"{count:4d}/{args.count}")
         return 0
 
-    registers, elements, result = stitch_8_case(args.stitch)
+    registers, elements, result = stitch_8_case()
     write_case(os.path.join(args.out, "small"), registers, elements, result)
     d = result.detection
-    print(f"stitch_8 {args.stitch}: CELL {registers[0]:08x} MEASURE {registers[1]:08x} DETECT {registers[2]:08x} "
+    print(f"stitch_8: CELL {registers[0]:08x} MEASURE {registers[1]:08x} DETECT {registers[2]:08x} "
           f"PATH {d.path_word:08x} (bin {d.bin} fraction {d.fraction}) PEAK {d.peak} NOISE {d.noise}")
     return 0
 

@@ -46,15 +46,15 @@ module hop_equalizer (
         CORRELATE_VECTOR = 4'd9,
         DEROTATE         = 4'd10,
         DRAIN            = 4'd11,
-        FINISH           = 4'd12
+        FINISH           = 4'd12,
+        STITCH_WAIT      = 4'd13,
+        STITCH_VECTOR    = 4'd14
     } state_t;
 
-    typedef enum logic [2:0] {
-        SYMBOL_CORRELATION = 3'd0,
-        LOWER_EDGE         = 3'd1,
-        SUBCARRIER_SLOPE   = 3'd2,
-        UPPER_EDGE         = 3'd3,
-        OCCASION           = 3'd4
+    typedef enum logic [1:0] {
+        SYMBOL_CORRELATION = 2'd0,
+        STITCH_STEP        = 2'd1,
+        OCCASION           = 2'd2
     } vector_source_t;
 
     // Estimate order: the symbols of a pair alternate, single symbols follow
@@ -168,16 +168,9 @@ module hop_equalizer (
         end
     end
 
-    // Cycles an estimate pilot holds the product engine
-    always_comb begin
-        if (mode_send) begin
-            issue_cost = 2'd1;
-        end else if (issue_late) begin
-            issue_cost = (issue_index == '0) ? 2'd1 : 2'd2;
-        end else begin
-            issue_cost = (issue_index == '0) ? 2'd0 : 2'd1;
-        end
-    end
+    // Cycles after an issue before the next: a send pilot leaves the return
+    // buffer in one, an estimate pilot holds the product engines for two
+    assign issue_cost = 2'd1;
 
     assign issue_subcarrier = 7'(symbol_first) + 7'({issue_index, 2'b00}) + 7'({issue_index, 1'b0});
     assign issue_element    = {issue_symbol, 6'd0} + {3'd0, issue_symbol, 3'd0} + 10'(issue_subcarrier);
@@ -339,6 +332,8 @@ module hop_equalizer (
     logic [15:0]        rotate_base;
 
     logic               s1_valid;
+    logic [3:0]         s1_symbol;
+    logic [3:0]         s1_m;
     logic [6:0]         s1_subcarrier;
     logic               s1_last;
     logic               s1_late;
@@ -367,6 +362,11 @@ module hop_equalizer (
 
     assign take = !s1_valid || s1_free;
 
+    // Pilot m of a symbol lies at subcarrier k = 6m + (0 to 5)
+    function automatic logic [3:0] pilot_number(logic [6:0] subcarrier);
+        return 4'(subcarrier / 7'd6);
+    endfunction
+
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_valid <= 1'b0;
@@ -379,6 +379,8 @@ module hop_equalizer (
 
     always_ff @(posedge gated_clk) begin
         if (pop) begin
+            s1_symbol     <= head.symbol;
+            s1_m          <= pilot_number(head.subcarrier);
             s1_subcarrier <= head.subcarrier;
             s1_last       <= head.last;
             s1_late       <= head.late;
@@ -394,83 +396,35 @@ module hop_equalizer (
     end
 
     // ========================================================================
-    // Edge sums
-    // ========================================================================
-    logic               estimate_start;
-    logic               estimate_first_step;
-    logic signed [21:0] lower_i;
-    logic signed [21:0] lower_q;
-    logic signed [21:0] upper_i;
-    logic signed [21:0] upper_q;
-    logic [1:0]         product_step;
-
-    assign estimate_start      = (state == LOAD) && reference_ready && !load_request;
-    assign estimate_first_step = s1_valid && !mode_send && (product_step == '0);
-
-    always_ff @(posedge gated_clk) begin
-        if (estimate_start) begin
-            lower_i <= '0;
-            lower_q <= '0;
-            upper_i <= '0;
-            upper_q <= '0;
-        end else if (estimate_first_step) begin
-            if (s1_subcarrier < 7'd12) begin
-                lower_i <= lower_i + 22'(s1_i);
-                lower_q <= lower_q + 22'(s1_q);
-            end
-            if (s1_subcarrier >= 7'd60) begin
-                upper_i <= upper_i + 22'(s1_i);
-                upper_q <= upper_q + 22'(s1_q);
-            end
-        end
-    end
-
-    // ========================================================================
     // Product engine
     // ========================================================================
-    // Every product is the received pilot times the conjugate of an earlier
-    // one, so z_b * conj(z_a) = g * y_b * conj(y_a) with g one of 2, 2j,
-    // -2 and -2j set by the four reference bits. y_b * conj(y_a) = P takes
-    // three real products: k1 = r (p + q), k2 = p (r - s), k3 = q (r + s),
-    // with y_b = p + jq and conj(y_a) = r + js, Re P = k1 - k3 and
-    // Im P = k1 - k2. k2 is taken as p (r - s) because s - r reaches 2^16
-    // and would need an 18-bit factor.
-    //
-    // Step 0 does k1 of the first product (D, or C at m = 0 of a late
-    // symbol) and k1 of a second (C), step 1 does k2 and k3 of the first,
-    // step 2 k2 and k3 of the second. No two real products of one step
-    // reach the same sum.
+    // Every estimate pilot is held for two cycles (product steps 0 and 1),
+    // in which the stitch predictor takes its products. The symbol
+    // correlation takes, for the second pilot m of a pair, the product with
+    // pilot m of the first: z_b * conj(z_a) = g * y_b * conj(y_a) with g one
+    // of 2, 2j, -2 and -2j set by the four reference bits. y_b * conj(y_a) =
+    // P takes three real products: k1 = r (p + q), k2 = p (r - s),
+    // k3 = q (r + s), with y_b = p + jq and conj(y_a) = r + js, Re P = k1 - k3
+    // and Im P = k1 - k2. k2 is taken as p (r - s) because s - r reaches 2^16
+    // and would need an 18-bit factor. Step 0 does k1, step 1 k2 and k3, and
+    // no two real products of one step reach the same sum.
     typedef struct packed {
         logic        valid;
-        logic        slope;
         logic [1:0]  real_weight;
         logic [1:0]  imag_weight;
     } operation_t;
 
-    logic signed [15:0] previous_i [2];
-    logic signed [15:0] previous_q [2];
-    logic               previous_a [2];
-    logic               previous_b [2];
-    logic               has_slope;
-    logic               has_pair;
-    logic [1:0]         last_step;
-    logic               first_index;
-    logic signed [15:0] first_other_i;
-    logic signed [15:0] first_other_q;
-    logic               first_other_a;
-    logic               first_other_b;
+    logic               estimate_start;
+    logic               product_step;
+    logic signed [15:0] previous_i;
+    logic signed [15:0] previous_q;
+    logic               previous_a;
+    logic               previous_b;
     logic signed [16:0] own_sum;
 
-    assign has_slope     = !s1_first;
-    assign has_pair      = s1_late;
-    assign last_step     = 2'(has_slope) + 2'(has_pair);
-    assign first_index   = has_slope && s1_late;
-    assign first_other_i = previous_i[first_index];
-    assign first_other_q = previous_q[first_index];
-    assign first_other_a = previous_a[first_index];
-    assign first_other_b = previous_b[first_index];
-    assign own_sum       = 17'(s1_data_i) + 17'(s1_data_q);
-    assign s1_free       = mode_send ? rotate_ready : (product_step == last_step);
+    assign estimate_start = (state == LOAD) && reference_ready && !load_request;
+    assign own_sum        = 17'(s1_data_i) + 17'(s1_data_q);
+    assign s1_free        = mode_send ? rotate_ready : product_step;
 
     // Weight {nonzero, negative} of one real product in the I and Q sums
     function automatic logic [3:0] weights(logic bit_a, logic bit_b, logic other_a, logic other_b,
@@ -504,43 +458,21 @@ module hop_equalizer (
     operation_t         next_operation [2];
 
     always_comb begin
-        logic first_slope;
-        first_slope = has_slope;
         next_x = '{default: '0};
         next_w = '{default: '0};
         next_operation = '{default: '0};
-        case (product_step)
-            2'd0: begin
-                next_x[0] = first_other_i;
-                next_w[0] = own_sum;
-                next_operation[0] = {has_slope || has_pair, first_slope,
-                                     weights(s1_bit_a, s1_bit_b, first_other_a, first_other_b, 2'd1)};
-                next_x[1] = previous_i[0];
-                next_w[1] = own_sum;
-                next_operation[1] = {has_slope && has_pair, 1'b0,
-                                     weights(s1_bit_a, s1_bit_b, previous_a[0], previous_b[0], 2'd1)};
-            end
-            2'd1: begin
-                next_x[0] = s1_data_i;
-                next_w[0] = 17'(first_other_i) + 17'(first_other_q);
-                next_operation[0] = {1'b1, first_slope,
-                                     weights(s1_bit_a, s1_bit_b, first_other_a, first_other_b, 2'd2)};
-                next_x[1] = s1_data_q;
-                next_w[1] = 17'(first_other_i) - 17'(first_other_q);
-                next_operation[1] = {1'b1, first_slope,
-                                     weights(s1_bit_a, s1_bit_b, first_other_a, first_other_b, 2'd3)};
-            end
-            default: begin
-                next_x[0] = s1_data_i;
-                next_w[0] = 17'(previous_i[0]) + 17'(previous_q[0]);
-                next_operation[0] = {1'b1, 1'b0,
-                                     weights(s1_bit_a, s1_bit_b, previous_a[0], previous_b[0], 2'd2)};
-                next_x[1] = s1_data_q;
-                next_w[1] = 17'(previous_i[0]) - 17'(previous_q[0]);
-                next_operation[1] = {1'b1, 1'b0,
-                                     weights(s1_bit_a, s1_bit_b, previous_a[0], previous_b[0], 2'd3)};
-            end
-        endcase
+        if (!product_step) begin
+            next_x[0] = previous_i;
+            next_w[0] = own_sum;
+            next_operation[0] = {s1_late, weights(s1_bit_a, s1_bit_b, previous_a, previous_b, 2'd1)};
+        end else begin
+            next_x[0] = s1_data_i;
+            next_w[0] = 17'(previous_i) + 17'(previous_q);
+            next_operation[0] = {s1_late, weights(s1_bit_a, s1_bit_b, previous_a, previous_b, 2'd2)};
+            next_x[1] = s1_data_q;
+            next_w[1] = 17'(previous_i) - 17'(previous_q);
+            next_operation[1] = {s1_late, weights(s1_bit_a, s1_bit_b, previous_a, previous_b, 2'd3)};
+        end
         if (!s1_valid || mode_send) begin
             next_operation[0].valid = 1'b0;
             next_operation[1].valid = 1'b0;
@@ -549,21 +481,22 @@ module hop_equalizer (
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_step <= '0;
+            product_step <= 1'b0;
         end else if (abort || mode_send) begin
-            product_step <= '0;
+            product_step <= 1'b0;
         end else if (s1_valid) begin
-            product_step <= (product_step == last_step) ? 2'd0 : product_step + 2'd1;
+            product_step <= !product_step;
         end
     end
 
-    // Previous pilot of each symbol of the pair
+    // Pilot m of the first symbol of the pair, which pilot m of the second
+    // follows
     always_ff @(posedge gated_clk) begin
-        if (s1_valid && !mode_send && (product_step == last_step)) begin
-            previous_i[s1_late] <= s1_data_i;
-            previous_q[s1_late] <= s1_data_q;
-            previous_a[s1_late] <= s1_bit_a;
-            previous_b[s1_late] <= s1_bit_b;
+        if (s1_valid && !mode_send && product_step && !s1_late) begin
+            previous_i <= s1_data_i;
+            previous_q <= s1_data_q;
+            previous_a <= s1_bit_a;
+            previous_b <= s1_bit_b;
         end
     end
 
@@ -601,19 +534,17 @@ module hop_equalizer (
     end
 
     // ========================================================================
-    // Correlation sums
+    // Symbol correlation
     // ========================================================================
-    // Sums of 40 bits hold C and D exactly, |g P| <= 2^32 for each product.
+    // A sum of 40 bits holds C exactly, |g P| <= 2^32 for each product.
     logic signed [39:0] correlation_i;
     logic signed [39:0] correlation_q;
-    logic signed [39:0] slope_i;
-    logic signed [39:0] slope_q;
 
     function automatic logic signed [39:0] accumulate(logic signed [39:0] sum, operation_t operation_a,
                                                       logic signed [32:0] product_a,
                                                       operation_t operation_b,
                                                       logic signed [32:0] product_b,
-                                                      logic slope, logic imaginary);
+                                                      logic imaginary);
         logic [1:0]         weight_a;
         logic [1:0]         weight_b;
         logic signed [39:0] term;
@@ -622,10 +553,10 @@ module hop_equalizer (
         weight_b = imaginary ? operation_b.imag_weight : operation_b.real_weight;
         term     = '0;
         negative = 1'b0;
-        if (operation_a.valid && (operation_a.slope == slope) && weight_a[1]) begin
+        if (operation_a.valid && weight_a[1]) begin
             term     = 40'(signed'({product_a, 1'b0}));
             negative = weight_a[0];
-        end else if (operation_b.valid && (operation_b.slope == slope) && weight_b[1]) begin
+        end else if (operation_b.valid && weight_b[1]) begin
             term     = 40'(signed'({product_b, 1'b0}));
             negative = weight_b[0];
         end
@@ -636,29 +567,51 @@ module hop_equalizer (
         if (estimate_start) begin
             correlation_i <= '0;
             correlation_q <= '0;
-            slope_i       <= '0;
-            slope_q       <= '0;
         end else begin
             correlation_i <= accumulate(correlation_i, product_operation[0], product[0],
-                                        product_operation[1], product[1], 1'b0, 1'b0);
+                                        product_operation[1], product[1], 1'b0);
             correlation_q <= accumulate(correlation_q, product_operation[0], product[0],
-                                        product_operation[1], product[1], 1'b0, 1'b1);
-            slope_i       <= accumulate(slope_i, product_operation[0], product[0],
-                                        product_operation[1], product[1], 1'b1, 1'b0);
-            slope_q       <= accumulate(slope_q, product_operation[0], product[0],
-                                        product_operation[1], product[1], 1'b1, 1'b1);
+                                        product_operation[1], product[1], 1'b1);
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        for (int target = 0; target < 4; target++) begin
+        for (int target = 0; target < 2; target++) begin
             assert (!rst_n || !(product_operation[0].valid && product_operation[1].valid
-                      && (product_operation[0].slope == product_operation[1].slope)
                       && (target[0] ? (product_operation[0].imag_weight[1] && product_operation[1].imag_weight[1])
                                     : (product_operation[0].real_weight[1] && product_operation[1].real_weight[1]))))
                 else $error("two products reach one correlation sum");
         end
     end
+
+    // ========================================================================
+    // Stitch predictor
+    // ========================================================================
+    logic               stitch_busy;
+    logic               stitch_solve;
+    logic               stitch_solved;
+    logic signed [39:0] stitch_i;
+    logic signed [39:0] stitch_q;
+
+    stitch_predictor u_stitch (
+        .clk          (gated_clk),
+        .rst_n        (rst_n),
+        .abort        (abort),
+        .clear        (estimate_start),
+        .first_hop    (hop == '0),
+        .pilot_valid  (s1_valid && !mode_send),
+        .pilot_step   (product_step),
+        .pilot_late   (s1_late),
+        .pilot_symbol (s1_symbol),
+        .pilot_m      (s1_m),
+        .pilot_i      (s1_i),
+        .pilot_q      (s1_q),
+        .busy         (stitch_busy),
+        .solve_start  (stitch_solve),
+        .solved       (stitch_solved),
+        .step_i       (stitch_i),
+        .step_q       (stitch_q)
+    );
 
     // ========================================================================
     // Vectoring
@@ -676,17 +629,9 @@ module hop_equalizer (
                 vector_x = correlation_i;
                 vector_y = correlation_q;
             end
-            LOWER_EDGE: begin
-                vector_x = 40'(lower_i);
-                vector_y = 40'(lower_q);
-            end
-            SUBCARRIER_SLOPE: begin
-                vector_x = slope_i;
-                vector_y = slope_q;
-            end
-            UPPER_EDGE: begin
-                vector_x = 40'(upper_i);
-                vector_y = 40'(upper_q);
+            STITCH_STEP: begin
+                vector_x = stitch_i;
+                vector_y = stitch_q;
             end
             default: begin
                 vector_x = corr_i;
@@ -717,8 +662,6 @@ module hop_equalizer (
     // ========================================================================
     logic [15:0] phi;
     logic [15:0] psi;
-    logic [15:0] lower_angle;
-    logic [15:0] upper_previous;
     logic [9:0]  s1_index;
     logic        pilot_last;
 
@@ -756,7 +699,7 @@ module hop_equalizer (
 
     assign estimate_empty = (outstanding == '0) && !s1_valid && !operation[0].valid && !operation[1].valid
                           && !partial_operation[0].valid && !partial_operation[1].valid
-                          && !product_operation[0].valid && !product_operation[1].valid;
+                          && !product_operation[0].valid && !product_operation[1].valid && !stitch_busy;
     assign send_empty     = (outstanding == '0) && !s1_valid;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -782,8 +725,7 @@ module hop_equalizer (
             theta          <= '0;
             phi            <= '0;
             psi            <= '0;
-            lower_angle    <= '0;
-            upper_previous <= '0;
+            stitch_solve   <= 1'b0;
             rotate_base    <= '0;
         end else if (abort) begin
             state        <= IDLE;
@@ -791,11 +733,13 @@ module hop_equalizer (
             corr_clear   <= 1'b0;
             load_request <= 1'b0;
             vector_start <= 1'b0;
+            stitch_solve <= 1'b0;
         end else begin
             done         <= 1'b0;
             corr_clear   <= 1'b0;
             load_request <= 1'b0;
             vector_start <= 1'b0;
+            stitch_solve <= 1'b0;
 
             // combiner_idle counts only from the cycle after the last pilot
             // was taken, because the combiner lowers it one cycle late
@@ -834,9 +778,7 @@ module hop_equalizer (
             if (angle_valid) begin
                 case (vector_source)
                     SYMBOL_CORRELATION: theta <= theta_next;
-                    LOWER_EDGE:         lower_angle <= angle;
-                    SUBCARRIER_SLOPE:   phi <= (hop == '0) ? 16'd0 : phi + lower_angle - upper_previous - {angle[14:0], 1'b0};
-                    UPPER_EDGE:         upper_previous <= angle;
+                    STITCH_STEP:        phi <= phi + angle;
                     default: begin
                         psi         <= angle;
                         psi_pending <= 1'b0;
@@ -856,7 +798,6 @@ module hop_equalizer (
                         psi_pending    <= (occasion != '0);
                         phi            <= '0;
                         psi            <= '0;
-                        upper_previous <= '0;
                     end
                 end
                 LOAD: begin
@@ -879,21 +820,29 @@ module hop_equalizer (
                     end
                 end
                 SETTLE: begin
+                    // The stitch step is solved while C is vectored
                     if (estimate_empty) begin
                         state         <= VECTOR;
                         vector_start  <= 1'b1;
                         vector_source <= SYMBOL_CORRELATION;
+                        stitch_solve  <= 1'b1;
                     end
                 end
                 VECTOR: begin
-                    // The upper edge is needed only by the next hop, so its
-                    // vector runs on during the send passes
                     if (angle_valid) begin
+                        state <= (hop == '0) ? PREPARE : STITCH_WAIT;
+                    end
+                end
+                STITCH_WAIT: begin
+                    if (stitch_solved) begin
+                        state         <= STITCH_VECTOR;
                         vector_start  <= 1'b1;
-                        vector_source <= vector_source_t'(vector_source + 3'd1);
-                        if (vector_source == SUBCARRIER_SLOPE) begin
-                            state <= PREPARE;
-                        end
+                        vector_source <= STITCH_STEP;
+                    end
+                end
+                STITCH_VECTOR: begin
+                    if (angle_valid) begin
+                        state <= PREPARE;
                     end
                 end
                 PREPARE: begin
