@@ -191,9 +191,9 @@ module stitch_predictor (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            operation <= '{default: '0};
+            operation <= '{default: operation_t'('0)};
         end else if (abort) begin
-            operation <= '{default: '0};
+            operation <= '{default: operation_t'('0)};
         end else begin
             operation[0] <= next_operation;
             operation[1] <= operation[0];

@@ -108,7 +108,7 @@ def receiver_checks():
 EQUALIZER = RTL / "hop_equalizer.sv"
 EQUALIZER_UNITS = [RTL / f"{name}.sv" for name in (
     "clock_gate", "sync_2ff", "toggle_receiver", "toggle_sender", "descrambler",
-    "cordic_vector", "cordic_rotate", "measurement_control", "hop_equalizer")]
+    "cordic_vector", "cordic_rotate", "measurement_control", "stitch_predictor", "hop_equalizer")]
 
 CASE_HEAD = "            case (state)\n                IDLE: begin\n                    if (start) begin\n"
 START_CLEAR = ("                        hop            <= '0;\n"

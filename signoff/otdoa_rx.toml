@@ -71,12 +71,13 @@ files    = ["tests/bench/reset_race_tb.sv"]
 plusargs = ["+test=done_race", "+test=abort_race", "+test=profile_race", "+test=dm_ready"]
 
 # First path of a clean single path at five and eight hops, with the reset
-# THRESHOLD, and a profile with no path (model/fault_cases.py)
+# THRESHOLD, and a profile with no path (model/fault_cases.py); the first
+# path of two equal paths at eight hops (model/stitch_cases.py)
 [[extra_bench]]
 top      = "otdoa_rx_tb"
 files    = ["build/bench/tb/otdoa_rx_tb.sv"]
 plusargs = ["+test=small +cases=tests/fixes/sidelobe_5", "+test=small +cases=tests/fixes/sidelobe_8",
-            "+test=small +cases=tests/fixes/no_path"]
+            "+test=small +cases=tests/fixes/no_path", "+test=small +cases=tests/fixes/stitch_8"]
 
 # ============================================================================
 # Macros
