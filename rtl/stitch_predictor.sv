@@ -240,18 +240,18 @@ module stitch_predictor (
     // ========================================================================
     // Solve
     // ========================================================================
-    typedef enum logic [3:0] {
-        IDLE      = 4'd0,
-        SHIFT     = 4'd1,
-        NORMALIZE = 4'd2,
-        LOAD      = 4'd3,
-        MOMENTS   = 4'd4,
-        DRAIN     = 4'd5,
-        SHIFT_2   = 4'd6,
-        NORMAL_2  = 4'd7,
-        STEP      = 4'd8,
-        DRAIN_2   = 4'd9,
-        DONE      = 4'd10
+    // The sums are normalized where the multiplier takes them: every value of
+    // a group is shifted right by the group's excess, so that the largest
+    // magnitude fits 18 bits, and the loaded inner and outer sums fit 19.
+    typedef enum logic [2:0] {
+        IDLE    = 3'd0,
+        SHIFT   = 3'd1,
+        MOMENTS = 3'd2,
+        DRAIN   = 3'd3,
+        SHIFT_2 = 3'd4,
+        STEP    = 3'd5,
+        DRAIN_2 = 3'd6,
+        DONE    = 3'd7
     } phase_t;
 
     // Solve sums: 0 to 3 the coefficient vector times the determinant
@@ -265,8 +265,9 @@ module stitch_predictor (
 
     phase_t             phase;
     logic [4:0]         count;
-    logic [5:0]         shift_a;
-    logic [5:0]         shift_b;
+    logic [5:0]         moment_shift;
+    logic [5:0]         cross_shift;
+    logic [5:0]         coefficient_shift;
     logic signed [39:0] coefficient [4];
 
     assign solved = (phase == DONE);
@@ -287,84 +288,147 @@ module stitch_predictor (
         return value ^ {44{value[43]}};
     endfunction
 
-    logic [43:0] moment_magnitudes;
-    logic [43:0] cross_magnitudes;
-    logic [43:0] coefficient_magnitudes;
-
     // The near cross sum counts twice, its pair once for each direction of
     // prediction
-    assign moment_magnitudes = magnitude(inner) | magnitude(outer) | magnitude(lag_i) | magnitude(lag_q)
-                             | magnitude(far_i) | magnitude(far_q);
-    assign cross_magnitudes  = magnitude(44'(signed'({near_cross_i, 1'b0}))) | magnitude(44'(signed'({near_cross_q, 1'b0})))
-                             | magnitude(far_cross_i) | magnitude(far_cross_q);
+    logic signed [43:0] near_cross_twice_i;
+    logic signed [43:0] near_cross_twice_q;
+    logic [43:0]        moment_magnitudes;
+    logic [43:0]        cross_magnitudes;
+    logic [43:0]        coefficient_magnitudes;
+
+    assign near_cross_twice_i = 44'(signed'({near_cross_i, 1'b0}));
+    assign near_cross_twice_q = 44'(signed'({near_cross_q, 1'b0}));
+    assign moment_magnitudes  = magnitude(inner) | magnitude(outer) | magnitude(lag_i) | magnitude(lag_q)
+                              | magnitude(far_i) | magnitude(far_q);
+    assign cross_magnitudes   = magnitude(near_cross_twice_i) | magnitude(near_cross_twice_q)
+                              | magnitude(far_cross_i) | magnitude(far_cross_q);
     assign coefficient_magnitudes = magnitude(44'(coefficient[0])) | magnitude(44'(coefficient[1]))
                                   | magnitude(44'(coefficient[2])) | magnitude(44'(coefficient[3]));
 
-    // Products of the solve, one a cycle: the coefficients from the
-    // normalized sums, then the step from the normalized coefficients and
-    // cross sums. After normalization every value lies in 18 bits, and the
-    // loaded inner and outer sums in 19.
+    // Products of the solve, one a cycle: the coefficients from the moments,
+    // then the step from the coefficients and the cross sums
+    typedef enum logic [3:0] {
+        X_LAG_I  = 4'd0,
+        X_LAG_Q  = 4'd1,
+        X_FAR_I  = 4'd2,
+        X_FAR_Q  = 4'd3,
+        X_NEAR_I = 4'd4,
+        X_NEAR_Q = 4'd5,
+        X_FAR_CI = 4'd6,
+        X_FAR_CQ = 4'd7
+    } x_source_t;
+
+    typedef enum logic [3:0] {
+        W_OUTER   = 4'd0,
+        W_INNER   = 4'd1,
+        W_LAG_I   = 4'd2,
+        W_LAG_Q   = 4'd3,
+        W_FAR_I   = 4'd4,
+        W_FAR_Q   = 4'd5,
+        W_CROSS_I = 4'd6,
+        W_CROSS_Q = 4'd7,
+        W_CFAR_I  = 4'd8,
+        W_CFAR_Q  = 4'd9
+    } w_source_t;
+
+    x_source_t          x_source;
+    w_source_t          w_source;
+    logic signed [43:0] x_value;
+    logic signed [43:0] w_value;
+    logic signed [43:0] x_shifted;
+    logic signed [43:0] w_shifted;
+
     always_comb begin
         logic [5:0] index;
-        solve_x        = '0;
-        solve_w        = '0;
+        x_source       = X_LAG_I;
+        w_source       = W_OUTER;
         solve_target   = NEAR_I;
         solve_negative = 1'b0;
         solve_double   = 1'b0;
         index          = (phase == STEP) ? 6'(count) + 6'd11 : 6'(count);
         case (index)
-            6'd0:  begin solve_x = lag_i[17:0];          solve_w = outer[18:0];               solve_target = NEAR_I; end
-            6'd1:  begin solve_x = lag_i[17:0];          solve_w = far_i[18:0];               solve_target = NEAR_I; solve_negative = 1'b1; end
-            6'd2:  begin solve_x = lag_q[17:0];          solve_w = far_q[18:0];               solve_target = NEAR_I; solve_negative = 1'b1; end
-            6'd3:  begin solve_x = lag_q[17:0];          solve_w = outer[18:0];               solve_target = NEAR_Q; end
-            6'd4:  begin solve_x = lag_i[17:0];          solve_w = far_q[18:0];               solve_target = NEAR_Q; solve_negative = 1'b1; end
-            6'd5:  begin solve_x = lag_q[17:0];          solve_w = far_i[18:0];               solve_target = NEAR_Q; end
-            6'd6:  begin solve_x = far_i[17:0];          solve_w = inner[18:0];               solve_target = FAR_I; end
-            6'd7:  begin solve_x = lag_i[17:0];          solve_w = lag_i[18:0];               solve_target = FAR_I; solve_negative = 1'b1; end
-            6'd8:  begin solve_x = lag_q[17:0];          solve_w = lag_q[18:0];               solve_target = FAR_I; end
-            6'd9:  begin solve_x = far_q[17:0];          solve_w = inner[18:0];               solve_target = FAR_Q; end
-            6'd10: begin solve_x = lag_i[17:0];          solve_w = lag_q[18:0];               solve_target = FAR_Q; solve_negative = 1'b1; solve_double = 1'b1; end
-            6'd11: begin solve_x = coefficient[0][17:0]; solve_w = near_cross_i[18:0];        solve_target = STEP_I; end
-            6'd12: begin solve_x = coefficient[1][17:0]; solve_w = near_cross_q[18:0];        solve_target = STEP_I; end
-            6'd13: begin solve_x = coefficient[2][17:0]; solve_w = far_cross_i[18:0];         solve_target = STEP_I; end
-            6'd14: begin solve_x = coefficient[3][17:0]; solve_w = far_cross_q[18:0];         solve_target = STEP_I; end
-            6'd15: begin solve_x = coefficient[0][17:0]; solve_w = near_cross_q[18:0];        solve_target = STEP_Q; end
-            6'd16: begin solve_x = coefficient[1][17:0]; solve_w = near_cross_i[18:0];        solve_target = STEP_Q; solve_negative = 1'b1; end
-            6'd17: begin solve_x = coefficient[2][17:0]; solve_w = far_cross_q[18:0];         solve_target = STEP_Q; end
-            default: begin solve_x = coefficient[3][17:0]; solve_w = far_cross_i[18:0];       solve_target = STEP_Q; solve_negative = 1'b1; end
+            6'd0:  begin x_source = X_LAG_I;  w_source = W_OUTER;   solve_target = NEAR_I; end
+            6'd1:  begin x_source = X_LAG_I;  w_source = W_FAR_I;   solve_target = NEAR_I; solve_negative = 1'b1; end
+            6'd2:  begin x_source = X_LAG_Q;  w_source = W_FAR_Q;   solve_target = NEAR_I; solve_negative = 1'b1; end
+            6'd3:  begin x_source = X_LAG_Q;  w_source = W_OUTER;   solve_target = NEAR_Q; end
+            6'd4:  begin x_source = X_LAG_I;  w_source = W_FAR_Q;   solve_target = NEAR_Q; solve_negative = 1'b1; end
+            6'd5:  begin x_source = X_LAG_Q;  w_source = W_FAR_I;   solve_target = NEAR_Q; end
+            6'd6:  begin x_source = X_FAR_I;  w_source = W_INNER;   solve_target = FAR_I; end
+            6'd7:  begin x_source = X_LAG_I;  w_source = W_LAG_I;   solve_target = FAR_I; solve_negative = 1'b1; end
+            6'd8:  begin x_source = X_LAG_Q;  w_source = W_LAG_Q;   solve_target = FAR_I; end
+            6'd9:  begin x_source = X_FAR_Q;  w_source = W_INNER;   solve_target = FAR_Q; end
+            6'd10: begin x_source = X_LAG_I;  w_source = W_LAG_Q;   solve_target = FAR_Q; solve_negative = 1'b1;
+                         solve_double = 1'b1; end
+            6'd11: begin x_source = X_NEAR_I; w_source = W_CROSS_I; solve_target = STEP_I; end
+            6'd12: begin x_source = X_NEAR_Q; w_source = W_CROSS_Q; solve_target = STEP_I; end
+            6'd13: begin x_source = X_FAR_CI; w_source = W_CFAR_I;  solve_target = STEP_I; end
+            6'd14: begin x_source = X_FAR_CQ; w_source = W_CFAR_Q;  solve_target = STEP_I; end
+            6'd15: begin x_source = X_NEAR_I; w_source = W_CROSS_Q; solve_target = STEP_Q; end
+            6'd16: begin x_source = X_NEAR_Q; w_source = W_CROSS_I; solve_target = STEP_Q; solve_negative = 1'b1; end
+            6'd17: begin x_source = X_FAR_CI; w_source = W_CFAR_Q;  solve_target = STEP_Q; end
+            default: begin x_source = X_FAR_CQ; w_source = W_CFAR_I; solve_target = STEP_Q; solve_negative = 1'b1; end
         endcase
+
+        case (x_source)
+            X_LAG_I:  x_value = lag_i;
+            X_LAG_Q:  x_value = lag_q;
+            X_FAR_I:  x_value = far_i;
+            X_FAR_Q:  x_value = far_q;
+            X_NEAR_I: x_value = 44'(coefficient[0]);
+            X_NEAR_Q: x_value = 44'(coefficient[1]);
+            X_FAR_CI: x_value = 44'(coefficient[2]);
+            default:  x_value = 44'(coefficient[3]);
+        endcase
+        case (w_source)
+            W_OUTER:   w_value = outer;
+            W_INNER:   w_value = inner;
+            W_LAG_I:   w_value = lag_i;
+            W_LAG_Q:   w_value = lag_q;
+            W_FAR_I:   w_value = far_i;
+            W_FAR_Q:   w_value = far_q;
+            W_CROSS_I: w_value = near_cross_twice_i;
+            W_CROSS_Q: w_value = near_cross_twice_q;
+            W_CFAR_I:  w_value = far_cross_i;
+            default:   w_value = far_cross_q;
+        endcase
+
+        x_shifted = x_value >>> ((phase == STEP) ? coefficient_shift : moment_shift);
+        w_shifted = w_value >>> ((phase == STEP) ? cross_shift : moment_shift);
+        // Diagonal loading of the normal equations
+        if ((w_source == W_OUTER) || (w_source == W_INNER)) begin
+            w_shifted = w_shifted + (w_shifted >>> LOADING);
+        end
+        solve_x = x_shifted[17:0];
+        solve_w = w_shifted[18:0];
     end
 
     assign solve_issue = (phase == MOMENTS) || (phase == STEP);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase   <= IDLE;
-            count   <= '0;
-            shift_a <= '0;
-            shift_b <= '0;
+            phase             <= IDLE;
+            count             <= '0;
+            moment_shift      <= '0;
+            cross_shift       <= '0;
+            coefficient_shift <= '0;
         end else if (abort || clear) begin
             phase <= IDLE;
             count <= '0;
         end else begin
             case (phase)
                 IDLE: begin
+                    count <= '0;
                     if (solve_start) begin
                         phase <= first_hop ? DONE : SHIFT;
                     end
                 end
                 SHIFT: begin
-                    shift_a <= excess(moment_magnitudes);
-                    shift_b <= excess(cross_magnitudes);
-                    phase   <= NORMALIZE;
-                end
-                NORMALIZE: phase <= LOAD;
-                LOAD: begin
-                    phase <= MOMENTS;
-                    count <= '0;
+                    moment_shift <= excess(moment_magnitudes);
+                    cross_shift  <= excess(cross_magnitudes);
+                    phase        <= MOMENTS;
                 end
                 MOMENTS: begin
-                    count <= count + 5'd1;
+                    count <= (count == 5'd10) ? 5'd0 : count + 5'd1;
                     if (count == 5'd10) begin
                         phase <= DRAIN;
                     end
@@ -375,12 +439,8 @@ module stitch_predictor (
                     end
                 end
                 SHIFT_2: begin
-                    shift_a <= excess(coefficient_magnitudes);
-                    phase   <= NORMAL_2;
-                end
-                NORMAL_2: begin
-                    phase <= STEP;
-                    count <= '0;
+                    coefficient_shift <= excess(coefficient_magnitudes);
+                    phase             <= STEP;
                 end
                 STEP: begin
                     count <= count + 5'd1;
@@ -399,7 +459,7 @@ module stitch_predictor (
         end
     end
 
-    // Statistics and their normalization in place
+    // Statistics, and on solve the sums of two hops in place
     always_ff @(posedge clk) begin
         if (clear) begin
             inner        <= '0;
@@ -451,34 +511,15 @@ module stitch_predictor (
                     endcase
                 end
             end
-        end else if (phase == NORMALIZE) begin
-            inner        <= inner >>> shift_a;
-            outer        <= outer >>> shift_a;
-            lag_i        <= lag_i >>> shift_a;
-            lag_q        <= lag_q >>> shift_a;
-            far_i        <= far_i >>> shift_a;
-            far_q        <= far_q >>> shift_a;
-            near_cross_i <= 44'(signed'({near_cross_i, 1'b0})) >>> shift_b;
-            near_cross_q <= 44'(signed'({near_cross_q, 1'b0})) >>> shift_b;
-            far_cross_i  <= far_cross_i >>> shift_b;
-            far_cross_q  <= far_cross_q >>> shift_b;
-        end else if (phase == LOAD) begin
-            // Diagonal loading of the normal equations
-            inner <= inner + (inner >>> LOADING);
-            outer <= outer + (outer >>> LOADING);
         end
     end
 
     // Coefficients and step
     always_ff @(posedge clk) begin
-        if (phase == LOAD) begin
+        if (phase == SHIFT) begin
             coefficient <= '{default: '0};
             step_i      <= '0;
             step_q      <= '0;
-        end else if (phase == NORMAL_2) begin
-            for (int j = 0; j < 4; j++) begin
-                coefficient[j] <= coefficient[j] >>> shift_a;
-            end
         end else if (operation[2].solving) begin
             if (operation[2].solve_target == STEP_I) begin
                 step_i <= operation[2].solve_negative ? step_i - 40'(solve_term) : step_i + 40'(solve_term);
