@@ -113,11 +113,12 @@ set dont_use_cells {
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The outline is derived from the frozen two-lane synthesis with scan flops
-# counted: 0.980 mm2 of cells and 1.463 mm2 of macros at 52% give 4.70 mm2
-# of core (synth_summary.txt computes it). The die is 4:1, and the core is a
-# whole number of sites (0.48 um) and rows (3.78 um), which puts the
-# floorplan at 52.1%.
+# The outline is frozen. It was derived from the frozen two-lane synthesis
+# with scan flops counted: 0.980 mm2 of cells and 1.463 mm2 of macros at 52%
+# give 4.70 mm2 of core. The die is 4:1, and the core is a whole number of
+# sites (0.48 um) and rows (3.78 um). The stitch predictor's cells raise the
+# floorplan's utilization above that 52% (scripts/check_floorplan.tcl holds
+# it below 62%).
 set site            CoreSite
 set target_util     0.52
 set aspect_ratio    4.0

@@ -29,8 +29,7 @@ proc near {a b {tolerance 0.01}} {
 # Targets
 # ============================================================================
 # target                value
-set floorplan_util      0.520
-set util_tolerance      0.003
+set floorplan_util_max  0.620
 set die_ratio           4.0
 set row_spacing_um      20.0
 set dm_gap_um           80.0
@@ -55,6 +54,9 @@ verdict [expr {$max_route_layer eq $top_signal_layer}] "settings: top layer" \
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
+verdict [expr {[near [microns [$core dx]] $core_width] && [near [microns [$core dy]] $core_height]}] \
+    "outline frozen" [format "core %.2f x %.2f um against %.2f x %.2f" \
+    [microns [$core dx]] [microns [$core dy]] $core_width $core_height]
 verdict [near $ratio $die_ratio 0.01] "outline 4:1" [format "die %.2f x %.2f um, %.3f:1" \
     [microns [$die dx]] [microns [$die dy]] $ratio]
 
@@ -74,8 +76,10 @@ proc used_area {block} {
     list $cells $macros [expr {[microns [$core dx]] * [microns [$core dy]]}]
 }
 
-# Utilization is held at the floorplan stage, before placement adds repair
-# buffers, and only reported on the placed design
+# The outline is frozen (settings.tcl), so the floorplan's utilization
+# follows the RTL's cells; it is held below its ceiling at the floorplan
+# stage, before placement adds repair buffers, and only reported on the
+# placed design
 if {![file exists $floorplan]} {
     verdict 0 "floorplan utilization" "no floorplan database $floorplan"
 } else {
@@ -83,9 +87,9 @@ if {![file exists $floorplan]} {
     odb::read_db $floorplan_db $floorplan
     lassign [used_area [[$floorplan_db getChip] getBlock]] cell_area macro_area core_area
     set utilization [expr {($cell_area + $macro_area) / $core_area}]
-    verdict [expr {abs($utilization - $floorplan_util) <= $util_tolerance}] "floorplan utilization" \
-        [format "%.2f%% against %.1f%% +- %.1f (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-            [expr {100 * $utilization}] [expr {100 * $floorplan_util}] [expr {100 * $util_tolerance}] \
+    verdict [expr {$utilization <= $floorplan_util_max}] "floorplan utilization" \
+        [format "%.2f%% against at most %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+            [expr {100 * $utilization}] [expr {100 * $floorplan_util_max}] \
             $cell_area $macro_area $core_area]
     odb::dbDatabase_destroy $floorplan_db
 }
