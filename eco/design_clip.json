@@ -17,7 +17,7 @@
     "build/eco/rtl/rtl/descrambler.sv",
     "build/eco/rtl/rtl/cordic_rotate.sv",
     "build/eco/rtl/rtl/cordic_vector.sv",
-    "build/eco/rtl/rtl/hop_equalizer.sv",
+    "build/eco/rtl/rtl/stitch_predictor.sv", "build/eco/rtl/rtl/hop_equalizer.sv",
     "build/eco/rtl/rtl/occasion_combiner.sv",
     "build/eco/rtl/rtl/twiddle_gen.sv",
     "build/eco/rtl/rtl/delay_lane.sv",
