@@ -18,7 +18,7 @@ SDC       := constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sd
 export TMPDIR    := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate sram-power signoff signoff-base signoff-clip base-own-checks clip-own-checks clip-spares clip-combiner bench-copy regfile reset-race stitch-case handoff-rc clean FORCE
+.PHONY: all synth floorplan pdn place scan cts groute route eco finish flush check ci ci-checks power-sources xstate clock-report eco-room compare-start power-report clock-estimate sram-power signoff signoff-base signoff-clip base-own-checks clip-own-checks clip-spares clip-combiner bench-copy regfile reset-race stitch-case equalizer-cycles handoff-rc clean FORCE
 .DELETE_ON_ERROR:
 
 all: scan
@@ -266,6 +266,11 @@ reset-race:
 # 40 and 100 bins over eight hops (sign-off runs it as an extra bench)
 stitch-case: bench-copy
 	tests/bench/run_case.sh build/bench/tb/otdoa_rx_tb.sv tests/fixes/stitch_8 $(BUILD)/stitch_case
+
+# Core cycles the equalizer takes for each occasion of the cases of eight
+# hops and the CRS case, against the 4,608 of the interface specification
+equalizer-cycles: bench-copy
+	tests/bench/run_equalizer_cycles.sh $(BUILD)/equalizer_cycles
 
 # Capacitance of the hand-off SPEFs against sign-off's corner scaling
 handoff-rc:

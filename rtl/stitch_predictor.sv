@@ -331,8 +331,27 @@ module stitch_predictor (
         W_CFAR_Q  = 4'd9
     } w_source_t;
 
+    // An operation is chosen in one cycle and its operands are selected,
+    // shifted and loaded in the next
+    typedef struct packed {
+        logic       valid;
+        x_source_t  x_source;
+        w_source_t  w_source;
+        logic [5:0] x_shift;
+        logic [5:0] w_shift;
+        logic       load;
+        logic [2:0] target;
+        logic       negative;
+        logic       doubled;
+    } solve_operation_t;
+
     x_source_t          x_source;
     w_source_t          w_source;
+    logic [2:0]         chosen_target;
+    logic               chosen_negative;
+    logic               chosen_double;
+    solve_operation_t   chosen;
+    solve_operation_t   solve_operation;
     logic signed [43:0] x_value;
     logic signed [43:0] w_value;
     logic signed [43:0] x_shifted;
@@ -340,36 +359,59 @@ module stitch_predictor (
 
     always_comb begin
         logic [5:0] index;
-        x_source       = X_LAG_I;
-        w_source       = W_OUTER;
-        solve_target   = NEAR_I;
-        solve_negative = 1'b0;
-        solve_double   = 1'b0;
-        index          = (phase == STEP) ? 6'(count) + 6'd11 : 6'(count);
+        x_source        = X_LAG_I;
+        w_source        = W_OUTER;
+        chosen_target   = NEAR_I;
+        chosen_negative = 1'b0;
+        chosen_double   = 1'b0;
+        index           = (phase == STEP) ? 6'(count) + 6'd11 : 6'(count);
         case (index)
-            6'd0:  begin x_source = X_LAG_I;  w_source = W_OUTER;   solve_target = NEAR_I; end
-            6'd1:  begin x_source = X_LAG_I;  w_source = W_FAR_I;   solve_target = NEAR_I; solve_negative = 1'b1; end
-            6'd2:  begin x_source = X_LAG_Q;  w_source = W_FAR_Q;   solve_target = NEAR_I; solve_negative = 1'b1; end
-            6'd3:  begin x_source = X_LAG_Q;  w_source = W_OUTER;   solve_target = NEAR_Q; end
-            6'd4:  begin x_source = X_LAG_I;  w_source = W_FAR_Q;   solve_target = NEAR_Q; solve_negative = 1'b1; end
-            6'd5:  begin x_source = X_LAG_Q;  w_source = W_FAR_I;   solve_target = NEAR_Q; end
-            6'd6:  begin x_source = X_FAR_I;  w_source = W_INNER;   solve_target = FAR_I; end
-            6'd7:  begin x_source = X_LAG_I;  w_source = W_LAG_I;   solve_target = FAR_I; solve_negative = 1'b1; end
-            6'd8:  begin x_source = X_LAG_Q;  w_source = W_LAG_Q;   solve_target = FAR_I; end
-            6'd9:  begin x_source = X_FAR_Q;  w_source = W_INNER;   solve_target = FAR_Q; end
-            6'd10: begin x_source = X_LAG_I;  w_source = W_LAG_Q;   solve_target = FAR_Q; solve_negative = 1'b1;
-                         solve_double = 1'b1; end
-            6'd11: begin x_source = X_NEAR_I; w_source = W_CROSS_I; solve_target = STEP_I; end
-            6'd12: begin x_source = X_NEAR_Q; w_source = W_CROSS_Q; solve_target = STEP_I; end
-            6'd13: begin x_source = X_FAR_CI; w_source = W_CFAR_I;  solve_target = STEP_I; end
-            6'd14: begin x_source = X_FAR_CQ; w_source = W_CFAR_Q;  solve_target = STEP_I; end
-            6'd15: begin x_source = X_NEAR_I; w_source = W_CROSS_Q; solve_target = STEP_Q; end
-            6'd16: begin x_source = X_NEAR_Q; w_source = W_CROSS_I; solve_target = STEP_Q; solve_negative = 1'b1; end
-            6'd17: begin x_source = X_FAR_CI; w_source = W_CFAR_Q;  solve_target = STEP_Q; end
-            default: begin x_source = X_FAR_CQ; w_source = W_CFAR_I; solve_target = STEP_Q; solve_negative = 1'b1; end
+            6'd0:  begin x_source = X_LAG_I;  w_source = W_OUTER;   chosen_target = NEAR_I; end
+            6'd1:  begin x_source = X_LAG_I;  w_source = W_FAR_I;   chosen_target = NEAR_I; chosen_negative = 1'b1; end
+            6'd2:  begin x_source = X_LAG_Q;  w_source = W_FAR_Q;   chosen_target = NEAR_I; chosen_negative = 1'b1; end
+            6'd3:  begin x_source = X_LAG_Q;  w_source = W_OUTER;   chosen_target = NEAR_Q; end
+            6'd4:  begin x_source = X_LAG_I;  w_source = W_FAR_Q;   chosen_target = NEAR_Q; chosen_negative = 1'b1; end
+            6'd5:  begin x_source = X_LAG_Q;  w_source = W_FAR_I;   chosen_target = NEAR_Q; end
+            6'd6:  begin x_source = X_FAR_I;  w_source = W_INNER;   chosen_target = FAR_I; end
+            6'd7:  begin x_source = X_LAG_I;  w_source = W_LAG_I;   chosen_target = FAR_I; chosen_negative = 1'b1; end
+            6'd8:  begin x_source = X_LAG_Q;  w_source = W_LAG_Q;   chosen_target = FAR_I; end
+            6'd9:  begin x_source = X_FAR_Q;  w_source = W_INNER;   chosen_target = FAR_Q; end
+            6'd10: begin x_source = X_LAG_I;  w_source = W_LAG_Q;   chosen_target = FAR_Q; chosen_negative = 1'b1;
+                         chosen_double = 1'b1; end
+            6'd11: begin x_source = X_NEAR_I; w_source = W_CROSS_I; chosen_target = STEP_I; end
+            6'd12: begin x_source = X_NEAR_Q; w_source = W_CROSS_Q; chosen_target = STEP_I; end
+            6'd13: begin x_source = X_FAR_CI; w_source = W_CFAR_I;  chosen_target = STEP_I; end
+            6'd14: begin x_source = X_FAR_CQ; w_source = W_CFAR_Q;  chosen_target = STEP_I; end
+            6'd15: begin x_source = X_NEAR_I; w_source = W_CROSS_Q; chosen_target = STEP_Q; end
+            6'd16: begin x_source = X_NEAR_Q; w_source = W_CROSS_I; chosen_target = STEP_Q; chosen_negative = 1'b1; end
+            6'd17: begin x_source = X_FAR_CI; w_source = W_CFAR_Q;  chosen_target = STEP_Q; end
+            default: begin x_source = X_FAR_CQ; w_source = W_CFAR_I; chosen_target = STEP_Q; chosen_negative = 1'b1; end
         endcase
 
-        case (x_source)
+        chosen.valid    = (phase == MOMENTS) || (phase == STEP);
+        chosen.x_source = x_source;
+        chosen.w_source = w_source;
+        chosen.x_shift  = (phase == STEP) ? coefficient_shift : moment_shift;
+        chosen.w_shift  = (phase == STEP) ? cross_shift : moment_shift;
+        // Diagonal loading of the normal equations
+        chosen.load     = (w_source == W_OUTER) || (w_source == W_INNER);
+        chosen.target   = chosen_target;
+        chosen.negative = chosen_negative;
+        chosen.doubled  = chosen_double;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            solve_operation <= '0;
+        end else if (abort || clear) begin
+            solve_operation <= '0;
+        end else begin
+            solve_operation <= chosen;
+        end
+    end
+
+    always_comb begin
+        case (solve_operation.x_source)
             X_LAG_I:  x_value = lag_i;
             X_LAG_Q:  x_value = lag_q;
             X_FAR_I:  x_value = far_i;
@@ -379,7 +421,7 @@ module stitch_predictor (
             X_FAR_CI: x_value = 44'(coefficient[2]);
             default:  x_value = 44'(coefficient[3]);
         endcase
-        case (w_source)
+        case (solve_operation.w_source)
             W_OUTER:   w_value = outer;
             W_INNER:   w_value = inner;
             W_LAG_I:   w_value = lag_i;
@@ -392,17 +434,19 @@ module stitch_predictor (
             default:   w_value = far_cross_q;
         endcase
 
-        x_shifted = x_value >>> ((phase == STEP) ? coefficient_shift : moment_shift);
-        w_shifted = w_value >>> ((phase == STEP) ? cross_shift : moment_shift);
-        // Diagonal loading of the normal equations
-        if ((w_source == W_OUTER) || (w_source == W_INNER)) begin
+        x_shifted = x_value >>> solve_operation.x_shift;
+        w_shifted = w_value >>> solve_operation.w_shift;
+        if (solve_operation.load) begin
             w_shifted = w_shifted + (w_shifted >>> LOADING);
         end
-        solve_x = x_shifted[17:0];
-        solve_w = w_shifted[18:0];
+        solve_x        = x_shifted[17:0];
+        solve_w        = w_shifted[18:0];
+        solve_target   = solve_operation.target;
+        solve_negative = solve_operation.negative;
+        solve_double   = solve_operation.doubled;
     end
 
-    assign solve_issue = (phase == MOMENTS) || (phase == STEP);
+    assign solve_issue = solve_operation.valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -434,7 +478,8 @@ module stitch_predictor (
                     end
                 end
                 DRAIN: begin
-                    if (!operation[0].solving && !operation[1].solving && !operation[2].solving) begin
+                    if (!solve_operation.valid && !operation[0].solving && !operation[1].solving
+                        && !operation[2].solving) begin
                         phase <= SHIFT_2;
                     end
                 end
@@ -449,7 +494,8 @@ module stitch_predictor (
                     end
                 end
                 DRAIN_2: begin
-                    if (!operation[0].solving && !operation[1].solving && !operation[2].solving) begin
+                    if (!solve_operation.valid && !operation[0].solving && !operation[1].solving
+                        && !operation[2].solving) begin
                         phase <= DONE;
                     end
                 end

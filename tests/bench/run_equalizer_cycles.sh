@@ -25,15 +25,13 @@ models="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x48_c2_bm
 models="$models $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 models="$models eco/tb/sg13g2_slgcp_1.sv"
 
-if [ ! -x "$build/otdoa_rx_tb" ] || [ -n "${REBUILD:-}" ]; then
-    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-            -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --timescale 1ns/1ps \
-            --top-module otdoa_rx_tb --Mdir "$build" -o otdoa_rx_tb \
-            $models $files tests/bench/equalizer_cycles.sv "$bench" > "$build/build.log" 2>&1; then
-        tail -20 "$build/build.log"
-        echo "build failed, see $build/build.log"
-        exit 2
-    fi
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+        -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --timescale 1ns/1ps \
+        --top-module otdoa_rx_tb --Mdir "$build" -o otdoa_rx_tb \
+        $models $files tests/bench/equalizer_cycles.sv "$bench" > "$build/build.log" 2>&1; then
+    tail -20 "$build/build.log"
+    echo "build failed, see $build/build.log"
+    exit 2
 fi
 
 status=0
