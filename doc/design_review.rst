@@ -83,21 +83,18 @@ S6     The clip toggle can lose an even number of clip       medium    The clip 
 ==================
 
 The weaknesses below were found by the model's delay sweeps, by the mutant
-check or by reasoning. None has a fix in this revision.
+check, by the released cases or by reasoning. None has a fix in this
+revision.
 
 =====  ================================================================  ===============================================
 id     weakness                                                          evidence
 =====  ================================================================  ===============================================
-W1     The edge sums L and U add pilots six subcarriers apart and        model sweep: at 6 dB the path near 85 and 250
-       cancel near 85.3 bins of delay, and are weak beyond about 50      bins is missed or moved by up to 9 bins; exact
-       bins, so stitching is noise-limited there. A correlation of the   without noise at every delay tried
-       adjacent pilots of neighbouring hops would avoid it.
-W2     Two paths make the channel's phase non-linear across the          ``model/stitch_cases.py --statistics``: the first
-       stitch, so the edge sums and the hop's mean slope leave a phase   path of 160 of 200 two-path channels (10 to 60
-       step at every hop and the first path moves. A two-tap predictor   bins apart, eight hops, no noise) is off by more
-       across the boundary (the model's ``stitch="predict"``) keeps      than one bin, none with the predictor;
-       it, but changes every case's expected profile and needs a new     ``tests/fixes/stitch_8`` fails on the RTL
-       estimator in the equalizer.                                       (``make stitch-case``, bin 31 for 40)
+W1     The stitch step is estimated from second-order sums of one hop    ``model/stitch_cases.py --statistics --snr 6``
+       pair, so it is noisy at low SNR and is pulled by a few outlying   and ``--snr 0`` (random hop phases, 200
+       pilots, which the power weighting favours. Single paths are       channels each) give the counts at the left; the
+       missed by more than one bin in 16 of 200 channels at eight hops   release 1.1 stitch missed 98 and 88 single
+       and 6 at four at 0 dB (none at 6 dB); two paths 10 to 60 bins     paths at 6 dB
+       apart in 21 and 20 of 200 at 6 dB, 59 and 69 at 0 dB.
 W3     The occasion phase aligns hop 0 only; at low SNR the later hops   model: ``occasion_flip`` at 60 bins and 3 dB
        of different occasions add less than coherently.                  gives 1.3 times one occasion's peak, not 4
 W4     The carrier offset is estimated per hop and is noisy at low SNR.  model: theta spread of about +-500 at 3 dB
@@ -148,6 +145,14 @@ W10    One mutant survives the mutant check of the clip revision, and    mutant 
        kill the mutant; the proof's harness (``tests/formal/``) keeps
        the link, the gate and the receiver of the RTL and leaves every
        other input free.
+W11    Two released cases, whose stimulus and registers stay fixed,      ``model/test_model.py``
+       miss with the predictor stitch. ``clip_both`` reports its first   (``test_detected_path_near_planted_delay`` and
+       path at 16.36 bins for 17.4 (1.04 bins): its two-hop step is      ``test_peak_below_the_power_limit``, strict
+       15.6 degrees off, pulled by its planted near-full-scale pilots    expected failures for these two cases); the
+       (168.3 degrees without them, 175.4 true). ``cell_change/a``'s     bench compares both cases bit for bit and
+       peak bin reaches the power limit (PEAK 2^31) at its released      passes
+       POWER_SHIFT 20, since the stitch now adds its hops coherently;
+       its first path is 241.15 bins for 240.6.
 =====  ================================================================  ===============================================
 
 5 Review of the low-power revision
@@ -256,7 +261,8 @@ E3     With ``--record`` the record check compares           medium    The new r
 
 The faults below were found in release 1.1's RTL and flow after its
 release. Each has a test that fails on release 1.1's RTL or flow and passes
-on release 1.2's, except F5, which stays open as W2.
+on release 1.2's; F5's test also fails on release 1.2 as first released
+(commit ``5db58c7``), whose stitch was still that of release 1.1.
 
 =====  ====================================================  ========  ================================================================  =====================================
 id     failing case                                          severity  fix or reason for none                                            covered by
@@ -274,6 +280,8 @@ F3     ``dm_ready`` stays high for up to three ``clk_dm``    high      A copy of
 F4     The slow and fast hand-off SPEFs and timing models    medium    Each corner's SPEF is written with sign-off's scaling (1.12 and   ``tests/flow/handoff_rc_test.sh``;
        carry nominal RC, while sign-off scales the                     0.88 times the capacitance, ``flow/rc_scale.tcl``), and its       ``make handoff-rc`` on both
        capacitance.                                                    timing model from it.                                             revisions
-F5     The hop stitch moves the first path of a two-path     high      Not mended (W2).                                                  ``make stitch-case`` fails
-       channel (bin 31 for 40 at eight hops).
+F5     The hop stitch moves the first path of a two-path     high      Each hop is carried across its boundary by a two-tap linear       ``tests/fixes/stitch_8`` (extra bench
+       channel (bin 31 for 40 at eight hops; 160 of 200                predictor, forward from hop h - 1 and backward from hop h         run of both revisions, bin 40);
+       two-path channels 10 to 60 bins apart off by more               (specification 4.5 step 3, ``rtl/stitch_predictor.sv``), which    ``model/stitch_cases.py --statistics``
+       than one bin at eight hops, without noise).                     is exact for one path and for two at any spacing.                 (none of 200 off at four and eight hops)
 =====  ====================================================  ========  ================================================================  =====================================

@@ -240,41 +240,67 @@ in any order, because it only forms exact sums. For each hop h of occasion o
 the equalizer does:
 
 1. Estimate pass. Over the pilots of the hop it forms, at full precision,
-   the lower edge L (sum of pilots with k < 12), the upper edge U (sum of
-   pilots with k >= 60), the symbol correlation C and the subcarrier
-   correlation D:
+   the symbol correlation C and the sums of the stitch. Every product below
+   is zb * conj(za), written "zb times za", with
 
-       CI = sum(zb_I * za_I + zb_Q * za_Q)
-       CQ = sum(zb_Q * za_I - zb_I * za_Q)
+       PI = zb_I * za_I + zb_Q * za_Q
+       PQ = zb_Q * za_I - zb_I * za_Q
 
-   over m = 0 to 11 of each symbol pair (a, b), which is (3, 10), (5, 12)
-   and (6, 13) for PRS, or (0, 7) and (4, 11) for CRS, with za and zb pilot
-   m of symbols a and b; and D, formed the same way, over every pilot
-   symbol and m = 0 to 10, with za pilot m and zb pilot m + 1 of the same
-   symbol. The pairs of C are seven symbols apart on the same subcarrier, so
-   the channel's delay cancels and only the carrier offset remains. The
-   pilots of D are six subcarriers apart in one symbol, so its phase is the
-   channel's phase slope over six subcarriers.
+   and a sum of products sums PI and PQ apart. C is the sum over m = 0 to
+   11 of each symbol pair (a, b), which is (3, 10), (5, 12) and (6, 13) for
+   PRS, or (0, 7) and (4, 11) for CRS, with za and zb pilot m of symbols a
+   and b. The pairs of C are seven symbols apart on the same subcarrier, so
+   the channel's delay cancels and only the carrier offset remains.
+
+   With z_m pilot m of one pilot symbol, summed over every pilot symbol of
+   the hop and with p_m = z_m_I^2 + z_m_Q^2, the stitch sums are the inner
+   power sum G = sum over m = 1 to 10 of 2 * p_m, the outer power sum
+   H = sum over m = 0 to 9 of p_m plus sum over m = 2 to 11 of p_m, the
+   lag sum R of z_m times z_(m-1), taken once at m = 1 and m = 11 and
+   twice at m = 2 to 10,
+   and the far sum F = sum over m = 2 to 11 of 2 * (z_m times z_(m-2)). For
+   h >= 1, with z'_m pilot m of the same symbol in hop h - 1, it also forms
+   the near cross sum X = sum of z_0 times z'_11 and the far cross sum
+   Y = sum of z_0 times z'_10 and z_1 times z'_11.
 2. Frequency offset. The phase step per symbol is
    theta_h = (t7 * 9362 + 32768) >>> 16, with t7 = vector(CI, CQ) read as
    signed.
-3. Stitching. aL_h = vector(L), aU_h = vector(U) and aD_h = vector(D). The
-   stitch phase is phi_0 = 0 and
+3. Stitching. The stitch phase is phi_0 = 0 and phi_h = phi_(h-1) + s_h for
+   h >= 1, serial in hop order. The step s_h is found as follows, where to
+   normalize a group of values is to shift each right (arithmetic) by
+   max(0, n - 17), n being the bit length of the largest magnitude in the
+   group (v for v >= 0, -v - 1 for v < 0):
 
-       phi_h = phi_(h-1) + aL_h - aU_(h-1) - 2 * aD_h
+   a. G, H, RI, RQ, FI and FQ are each the sum of that of hop h and that of
+      hop h - 1, and the six are normalized together. Then G = G + (G >>> 10)
+      and H = H + (H >>> 10).
+   b. The coefficients are
 
-   for h >= 1, so that the lower edge of hop h joins the upper edge of hop
-   h - 1. The centres of the two edges lie 12 subcarriers apart, and the
-   term 2 * aD_h restores the channel's own phase slope over that distance,
-   which would otherwise be removed at every hop and move the path. The
-   recurrence is serial in hop order.
+          AI = H * RI - (RI * FI + RQ * FQ)
+          AQ = H * RQ - (RI * FQ - RQ * FI)
+          BI = G * FI - (RI * RI - RQ * RQ)
+          BQ = G * FQ - 2 * RI * RQ
 
-   The recurrence is exact only for a channel whose phase is linear over
-   the hop. With two paths the edge sums lean toward the stronger pilots and
-   the hop's mean slope is not the slope at its edge, so every hop gets a
-   phase step. In the reference model the first path of 160 of 200 two-path
-   channels (paths 10 to 60 bins apart, no noise, eight hops) is reported
-   more than one bin from its delay, and of 164 at four hops.
+      and the four are normalized together.
+   c. (2 * XI, 2 * XQ, YI, YQ) are normalized together.
+   d. s_h = vector(TI, TQ), with
+
+          TI = AI * 2XI + AQ * 2XQ + BI * YI + BQ * YQ
+          TQ = AI * 2XQ - AQ * 2XI + BI * YQ - BQ * YI
+
+      in the normalized values.
+
+   The pilots of a channel of one or two paths, six subcarriers apart,
+   follow z_(m+2) = a1 * z_(m+1) + a2 * z_m for every m, across a hop
+   boundary as well once the hops' own phases are removed. G, H, R and F
+   form the forward and backward normal equations of that two-tap
+   predictor over hops h - 1 and h, (A, B) is its coefficient pair times
+   their determinant, and X and Y compare the pilots on each side of the
+   boundary with the prediction from the other side. Without noise, s_h is
+   therefore the phase of hop h against hop h - 1 for a single path and for
+   two paths at any spacing, but for the loading, which keeps the equations
+   solvable when the hops hold a single path and turns the step by at most
+   a few degrees.
 4. Occasion phase, for o >= 1 and h = 0 only. Each pilot of hop 0 is turned,
    w = rotate(z, -(theta_0 * (l - 7))), and sent to the combiner to be
    correlated with the stored sum at subcarrier s = k. The occasion phase is
@@ -286,8 +312,8 @@ the equalizer does:
    p = rotate(z, alpha), and added into the combiner at subcarrier
    s = 72 * h + k.
 
-The product theta_h * (l - 7) is taken modulo 65536. C and D are below 2^44
-in magnitude, L and U below 2^22.
+The product theta_h * (l - 7) is taken modulo 65536. C is below 2^40 in
+magnitude, and every stitch sum, and every sum of two hops, below 2^41.
 
 4.6 Occasion combiner
 ---------------------
@@ -393,6 +419,7 @@ capture banks           ``capture_bank``          8 x 512x64, output registered 
 bank mux                ``bank_mux``              64-bit 8:1 selection in two pipeline stages
 descrambler             ``descrambler``           Gold sequence, pilot pattern, reference bits
 hop equalizer           ``hop_equalizer``         estimate, stitching, occasion phase, derotation
+stitch predictor        ``stitch_predictor``      stitch sums and the step of the two-tap predictor (4.5 step 3)
 CORDIC                  ``cordic_vector``,        pipelined micro-rotations
                         ``cordic_rotate``
 occasion combiner       ``occasion_combiner``     read-add-write and correlation on three 256x48 banks

@@ -165,7 +165,8 @@ and run records.
 | `make handoff-rc` | the three SPEFs' capacitance against sign-off's corner scaling (`scripts/check_handoff_rc.py`) |
 | `make bench-copy` | the base's bench copy in `build/bench/` (`eco/apply.sh build/bench base`) |
 | `make reset-race` | the reset race bench, a line for each run (`tests/bench/run_reset_race.sh`) |
-| `make stitch-case` | the bench on `tests/fixes/stitch_8`, which fails on this design (F5) |
+| `make stitch-case` | the bench on `tests/fixes/stitch_8` (two equal paths at 40 and 100 bins, eight hops) |
+| `make equalizer-cycles` | the bench with a cycle counter bound into the equalizer, on the cases of eight hops and the CRS case; fails an occasion over 4,608 core cycles (`tests/bench/run_equalizer_cycles.sh`) |
 | `make regfile`, `clip-regfile` | the register file's unit bench on each revision |
 | `make clip`, `clip-spares`, `clip-flush`, `clip-xstate`, `compare-base`, `clip-combiner` | the clip revision by ECO on the base's `6_final.odb`, in `build/otdoa_rx_clip/`, and its own checks |
 | `make xstate`, `flush`, `check`, `eco-room`, `compare-start` | the base's own checks: four-state simulation, shift simulation through every chain, floorplan and scan targets, room for ECOs, macros and grid against release 1.0's floorplan |
@@ -174,9 +175,9 @@ and run records.
 | `make power-report`, `sram-power`, `clock-estimate` | power of a sign-off run's workload by kind, unit, tree level and gate; SRAM power by enable state; clock tree power at the tree stage |
 | `make power-sources` | IR-drop feed points for the sign-off configuration |
 | `make ci` | the flow through scan stitching from an empty build folder, with the CI checks and the shift simulation |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model (`--m1`: only `eco/m1_cases/`) |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model, with the released cases' THRESHOLD and POWER_SHIFT (`--m1`: only `eco/m1_cases/`) |
 | `python3 model/fault_cases.py` | regenerates `tests/fixes/sidelobe_*` and `no_path`; `--sweep 200` counts clean paths reported off their delay (`--no-floor`: without the level at the strongest bin) |
-| `python3 model/stitch_cases.py` | regenerates `tests/fixes/stitch_8`; `--statistics --stitch hop` or `predict` counts two-path channels whose first path moves |
+| `python3 model/stitch_cases.py` | regenerates `tests/fixes/stitch_8`; `--statistics` counts one- and two-path channels whose first path is reported more than one bin off (`--snr` adds noise; `--stitch true` sets each hop's true phase) |
 
 Release 1.2 is rebuilt by `make signoff` (8 threads; 4 h 51 min in run r30,
 beside other runs, 2 h 39 min of it for the base's stages) in a
@@ -199,9 +200,9 @@ are read where they lie.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `otdoa_rx.sv` is the top |
 | `tb/` | the released top-level testbench and four-state testbench (locked) |
-| `tests/bench/` | reset race testbench and the runners of the extra benches |
+| `tests/bench/` | reset race testbench, the equalizer cycle counter and the runners of the extra benches |
 | `model/` | reference model, case generators, model tests |
-| `tests/cases/` | the released stimulus and expected results (locked) |
+| `tests/cases/` | the released stimulus (locked) and the expected results the model writes for it |
 | `tests/fixes/` | the first-path cases of faults F2 and F5 |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts by stage |
