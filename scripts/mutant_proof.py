@@ -110,6 +110,13 @@ EQUALIZER_UNITS = [RTL / f"{name}.sv" for name in (
     "clock_gate", "sync_2ff", "toggle_receiver", "toggle_sender", "descrambler",
     "cordic_vector", "cordic_rotate", "measurement_control", "stitch_predictor", "hop_equalizer")]
 
+# The stitch predictor's outputs and the equalizer signals that drive its
+# inputs (the predictor runs on the equalizer's gated clock, whose enable
+# follows state, start, abort and done)
+STITCH_OUTPUTS = ("stitch_busy", "stitch_solved", "stitch_i", "stitch_q")
+STITCH_INPUTS = ("state", "estimate_start", "hop", "s1_valid", "mode_send", "product_step", "s1_late",
+                 "s1_symbol", "s1_m", "s1_i", "s1_q", "stitch_solve")
+
 CASE_HEAD = "            case (state)\n                IDLE: begin\n                    if (start) begin\n"
 START_CLEAR = ("                        hop            <= '0;\n"
                "                        hop_base       <= '0;\n")
@@ -150,11 +157,17 @@ def equalizer_checks():
     harness = FORMAL / "equalizer_hop_proof.sv"
     units = [path for path in EQUALIZER_UNITS if path.stem != "measurement_control"]
     files = [harness, CELL, *units]
+    copies = ("hop_equalizer", "hop_equalizer_mut")
     for name, (edits, expected) in EQUALIZER_CHANGES.items():
         written = {"hop_equalizer_mut.sv": module_copy(EQUALIZER, "hop_equalizer", "hop_equalizer_mut", edits)}
-        script = [slang_read([CELL, *units, pathlib.Path("hop_equalizer_mut.sv")],
-                             ["hop_equalizer", "hop_equalizer_mut"]),
-                  "expose hop_equalizer/w:state",
+        script = [slang_read([CELL, *units, pathlib.Path("hop_equalizer_mut.sv")], list(copies)),
+                  # The stitch predictor is cut out of both copies: its
+                  # outputs become inputs that the harness drives alike, and
+                  # its inputs and each copy's state become outputs that the
+                  # harness compares
+                  " ".join(["delete", *(f"{copy}/u_stitch" for copy in copies)]),
+                  " ".join(["expose -input", *(f"{copy}/w:{wire}" for copy in copies for wire in STITCH_OUTPUTS)]),
+                  " ".join(["expose", *(f"{copy}/w:{wire}" for copy in copies for wire in STITCH_INPUTS)]),
                   f"read -formal -sv {harness.name}",
                   "prep -top equalizer_hop_proof",
                   "memory_map",
