@@ -131,7 +131,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 pin_access
-global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
