@@ -261,6 +261,18 @@ set north_y0  [[[lindex $capture 4] getBBox] yMin]
 set upper_channel_blockage [odb::dbBlockage_create $block $row_x0 [$row_box yMax] $row_x1 $north_y0]
 $upper_channel_blockage setSoft
 
+# The upper part of the demodulator gap between B1 and B2 is kept for routing
+# during global placement: the FIFO's cells keep the part by the pins. With
+# the gap filled by bank mux cells, their nets left it past the corners of
+# the two banks' pin edges and overflowed three gcells there at global route.
+set dm_fifo_depth 70.0
+set dm_gap_blockage [odb::dbBlockage_create $block \
+    [expr {round(($dm_gap_x0 + $macro_halo) * $dbu)}] \
+    [expr {round(($core_y0 + $dm_fifo_depth) * $dbu)}] \
+    [expr {round(($dm_gap_x1 - $macro_halo) * $dbu)}] \
+    [expr {round(($core_y0 + $bank_height + $channel_halo) * $dbu)}]]
+$dm_gap_blockage setSoft
+
 # ============================================================================
 # Pins
 # ============================================================================
