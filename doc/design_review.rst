@@ -102,8 +102,8 @@ W5     The PRS pattern leaves an alias 18 dB down, 170.67 bins before    model
        the path, which a low THRESHOLD can take as the first path.
 W6     The 24-bit combiner wrap and the 50-bit reach of the lane         arithmetic: sums stay below 2^20 with 15
        accumulators can't be reached from the demodulator port.          occasions; ``full_scale`` reaches 2^40
-W7     One mutant survives the mutant check, and no port sequence can    mutant check of ``signoff`` (survivor 104 of
-       reach it. In ``rtl/hop_equalizer.sv`` line 849, the match of the  this draw); ``make mutant-proof``
+W7     Mutant 104 survives the mutant check, and no port sequence can    mutant check of ``signoff`` (survivor 104 of
+       reach it. In ``rtl/hop_equalizer.sv`` line 791, the match of the  this draw); ``make mutant-proof``
        IDLE arm of the sequence case (``if (start)``) is stuck at 1 in   (``scripts/mutant_proof.py``, SymbiYosys with
        the mux tree of ``hop``. DRAIN's arm comes first in that tree,    ABC's PDR): the start is proved to come only in
        so a start clears ``hop`` in every state but DRAIN. The only      IDLE, and fails when it is free; the changed
@@ -153,6 +153,21 @@ W11    Two released cases, whose stimulus and registers stay fixed,      ``model
        peak bin reaches the power limit (PEAK 2^31) at its released      passes
        POWER_SHIFT 20, since the stitch now adds its hops coherently;
        its first path is 241.15 bins for 240.6.
+W12    Three more mutants of the current draw survive on both            mutant check of ``signoff``, base and clip
+       revisions, with no test or proof yet. Survivor 3                  (survivors 3, 97 and 103 of this draw; the bars
+       (``rtl/cordic_vector.sv`` line 101, bit 12 of the zero padding    are met: base 28 of 30 and 17 of 20, clip 27 of
+       of ``frame_y`` inverted) moves a vectored angle only when the     30 and 17 of 20); the reasons at the left are
+       larger part of the input is below about 2^3, since the bit lands  read from the RTL, not proved; a case of a
+       12 places below the input's top bit. Survivor 97                  single path at six LSB (symbol correlation
+       (``rtl/stitch_predictor.sv`` line 458, ``abort || clear`` stuck   below 2^12) did not kill survivor 3 in a trial
+       at 0 in the logic of ``moment_shift``) lets ``moment_shift``
+       load in the SHIFT phase under an abort or a clear; every solve
+       passes SHIFT again before the shift is used. Survivor 103
+       (``rtl/hop_equalizer.sv`` line 705, ``stitch_solve`` without a
+       reset) leaves a solve pulse caught by a reset to reach the
+       predictor at the next start, in hop 0, where the solve only
+       copies sums that the hop's estimate pass clears and the next
+       solve overwrites.
 =====  ================================================================  ===============================================
 
 5 Review of the low-power revision

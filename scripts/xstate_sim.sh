@@ -29,6 +29,8 @@ rtl=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files'
 # output ports, members of packed structs in unpacked arrays), so Yosys
 # elaborates it and writes it out unoptimized. An unknown mux select then
 # gives X, and an unknown case selector takes the default as in the RTL.
+# The bitwise muxes of indexed writes ($bwmux, which Icarus lacks) become
+# gates (bwmuxmap).
 liberty="$platform_lib/sg13g2_stdcell_$corner.lib"
 models="$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for macro in $macros; do
@@ -39,7 +41,7 @@ done
 # shellcheck disable=SC2086
 yosys -q -l "$work/convert.log" -p "read_liberty -lib $liberty; \
     read_slang --top otdoa_rx $rtl; hierarchy -check -top otdoa_rx; \
-    proc; opt_clean; write_verilog -noattr $work/otdoa_rx.v" \
+    proc; bwmuxmap; opt_clean; write_verilog -noattr $work/otdoa_rx.v" \
     > /dev/null 2>&1 || { tail -20 "$work/convert.log"; exit 1; }
 
 # ============================================================================

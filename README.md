@@ -11,17 +11,18 @@ with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 
 **Release 1.2** carries change order M1 (an accepted START clears DONE,
 ABORTED and START_IGNORED, and ID reads `0x4F54_0002`) in the RTL, with
-faults F1 to F4 mended (see Status). Run r30 built both revisions from RTL
-in one `make signoff SIGNOFF_FLAGS=--record`, in a clean clone of commit
-`b7c0eed` beside the lock, from an empty build folder: the base ends
-`SIGNOFF PASS otdoa_rx: 30 passed` and the clip revision
-`SIGNOFF PASS otdoa_rx_clip: 30 passed`.
-Fault F5 (the hop stitch moves the first path of a two-path channel) is
-open; its row in `signoff/pending` has a key of the project's own, which
-the sign-off command leaves to the project. `signoff run --release` then passed on both (`SIGNOFF PASS otdoa_rx: 31
-passed`, `SIGNOFF PASS otdoa_rx_clip: 31 passed`), so release 1.2 is the
-released design: commit `5db58c7`, the build files of `b7c0eed` and the
-recording run's figures.
+faults F1 to F4 mended, and was released at commit `5db58c7` (the build
+files of `b7c0eed`, signed off by run r30 with `SIGNOFF PASS` on both
+revisions and `signoff run --release` passing on both). Its hop stitch is
+release 1.1's, which moves the first path of a two-path channel (fault F5).
+
+**This commit** mends F5: each hop is carried across its boundary by a
+two-tap linear predictor (specification, section 4.5; `rtl/stitch_predictor.sv`).
+The RTL passes the bench on every released case and on the fix cases, and
+the function checks of both revisions (see Status). It is **not signed
+off**: run r31 builds it from RTL and had not finished when these figures
+were written (see Targets and results). Release 1.2 at `5db58c7` stays the
+released design until a sign-off run of this RTL passes.
 
 **Release 1.1** (commit `0385e8e`: the build files of `d089104` and the
 recording run's figures) is the low-power design before it: the same block
@@ -86,8 +87,8 @@ release runs. The block is flat, so its timing is its own.
 
 Release 1.2 changes the RTL for change order M1 and for the faults below
 (review table, section 7), each with a test that fails on release 1.1's
-RTL or flow and passes on release 1.2's (`runs/r29_fixes/record.rst`,
-section 3).
+RTL or flow and passes on this commit's (`runs/r29_fixes/record.rst`,
+section 3, for F1 to F4; `runs/r31_record/record.rst` for F5).
 
 | fault | state | test |
 |---|---|---|
@@ -95,40 +96,43 @@ section 3).
 | F2: at the reset THRESHOLD a sidelobe of a clean path was taken as the first path from five hops up | mended: the first path must also exceed an eighth of the strongest bin, so a first path more than 9.03 dB below it is no longer reported | `tests/fixes/sidelobe_5`, `sidelobe_8` (extra bench runs), `model/fault_cases.py --sweep 200` |
 | F3: `dm_ready` stayed high for up to three `clk_dm` edges after `rst_core_n` was asserted | mended: a `clk_dm` copy of the core reset clears it at once | the released bench's first-edge check, `dm_ready` run of the reset race bench |
 | F4: the slow and fast hand-off views carried nominal RC | mended: each corner's SPEF has sign-off's capacitance scaling, and its Liberty is written from it | `tests/flow/handoff_rc_test.sh`, `make handoff-rc` |
-| F5: the hop stitch moves the first path of a two-path channel (bin 31 for 40 at eight hops; 160 of 200 two-path channels off by more than one bin) | **open** (`signoff/pending`, review table W2) | `make stitch-case` fails |
+| F5: the hop stitch moved the first path of a two-path channel (bin 31 for 40 at eight hops; 160 of 200 two-path channels off by more than one bin) | mended in the RTL, not yet signed off: a two-tap linear predictor across each hop boundary, exact for one path and for two at any spacing without noise | `tests/fixes/stitch_8` (extra bench run of both revisions, `make stitch-case`: bin 40), `model/stitch_cases.py --statistics` (none of 200 two-path channels off at four and eight hops) |
 
-F5 stays open because the reference model's predictor stitch
-(`stitch="predict"`, which misses none of the 200 channels without noise)
-needs a new estimator in the equalizer, and it changes the expected profile
-of every released case, which the locked bench compares bit for bit. The
-released stitch is exact only for a phase that is linear over the hop
-(specification, section 4.5).
-
-Closed in run r30: the base's capacitance miss of run r29 (one flop
-output at 306.2 fF against 300 fF) is mended by `flow/eco_cap.tcl`, the
-last step of `make finish`, which buffered that pin and kept setup and
-hold; and the clip ECO keeps the base's clock tree, because the base's
-unchanged cells stay locked when the ECO closes its incremental route
-after a stopped repair (that step legalized every cell in run r29 and
-moved a clock leaf buffer). `clip_eco.tcl` and `clip_last.tcl` stop if a
-base cell on a clock net moved or changed (`tests/flow/clock_cells_test.sh`
-fails on run r29's clip database), and `eco_cap.tcl` stops on missed
-timing after its split (`tests/flow/eco_cap_fail_test.sh`, with
-`clk_core` 0.8 ns shorter); its stop on a limit still missed has not been
-run on a bad input. Both tests need routed databases and are not in CI
-(`runs/r30_record/`).
+The fifteen released cases keep their locked stimulus and registers; their
+expected results are written again by the model with the new stitch (the
+stitch is the only cause of any change), and the bench passes all of them
+on both revisions. The equalizer now takes at most 3,927 core cycles for an
+occasion (workload and the other cases of eight hops, `make
+equalizer-cycles`) against the 4,608 of the interface specification, where
+release 1.2 took 4,221.
 
 Open:
 
-- **F5**, above, with its row in `signoff/pending`.
-- The figures that the interface specification now gives for DONE after
+- **Sign-off of this RTL.** Run r31 (`runs/r31_record/record.rst`) had not
+  finished; until one `make signoff` and `signoff run --release` pass on
+  both revisions, release 1.2 at `5db58c7` is the released design.
+- **Two released cases miss with the new stitch** (review table W11):
+  `clip_both` reports its first path at 16.36 bins for 17.4 (1.04 bins
+  off, where one bin is asked), because its planted near-full-scale pilots
+  pull its two-hop step by 15.6 degrees; `cell_change/a`'s peak bin
+  reaches the power limit (PEAK 2^31) at its released POWER_SHIFT 20. Both
+  stay in `model/test_model.py` as strict expected failures.
+- **Mutant survivors without a proof or test**: besides mutant 1
+  (`delay_lane.sv` line 288, listed since release 1.1) the new draw leaves
+  survivors 3 (`cordic_vector.sv` line 101, a constant bit of the
+  normalization), 97 (`stitch_predictor.sv` line 458, the phase reset in
+  the logic of `moment_shift`) and 103 (`hop_equalizer.sv` line 705,
+  `stitch_solve` without a reset) on both revisions. Both revisions still
+  meet the mutant bars (base 28 of 30 and 17 of 20; clip 27 of 30 and 17 of
+  20). Survivor 3 shows only where a vectored input is below about 2^3
+  (the changed bit then moves the angle by a least significant bit); a
+  case of a single path at six LSB (symbol correlation below 2^12) did not
+  kill it in a trial. See the review table, W7.
+- The figures that the interface specification gives for DONE after
   the last element (690 us), ABORT and the demodulator reset (0.5 us),
   START before the first element (2.5 us) and CORE_DOWN were taken from the
   change request and not measured here; the `dm_ready` figures were
   measured by the reset race bench.
-- The clip ECO's setup repair stops on GRT-0703 twice on this base
-  (placement parasitics) and ends with its third repair, by sizing alone;
-  its last round on extracted parasitics then meets setup and hold.
 
 Known weaknesses: the detector's level at an eighth of the strongest bin
 keeps a first path more than 9.03 dB below the strongest bin from being
