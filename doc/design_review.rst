@@ -156,13 +156,13 @@ W11    Two released cases, whose stimulus and registers stay fixed,      ``model
 W12    Three more mutants of the current draw survive on both            mutant check of ``signoff``, base and clip
        revisions, with no test or proof yet. Survivor 3                  (survivors 3, 97 and 103 of this draw; the bars
        (``rtl/cordic_vector.sv`` line 101, bit 12 of the zero padding    are met: base 28 of 30 and 17 of 20, clip 27 of
-       of ``frame_y`` inverted) moves a vectored angle only when the     30 and 17 of 20); the reasons at the left are
-       larger part of the input is below about 2^3, since the bit lands  read from the RTL, not proved; a case of a
-       12 places below the input's top bit. Survivor 97                  single path at six LSB (symbol correlation
-       (``rtl/stitch_predictor.sv`` line 458, ``abort || clear`` stuck   below 2^12) did not kill survivor 3 in a trial
-       at 0 in the logic of ``moment_shift``) lets ``moment_shift``
-       load in the SHIFT phase under an abort or a clear; every solve
-       passes SHIFT again before the shift is used. Survivor 103
+       of ``frame_y`` inverted) moves a vectored angle only when the     30 and 17 of 20). The reasons at the left are
+       larger part of the input is below about 2^3, since the bit lands  read from the RTL, not proved: an equivalence
+       12 places below the input's top bit. Survivor 97                  proof of survivor 97 on two copies of the
+       (``rtl/stitch_predictor.sv`` line 458, ``abort || clear`` stuck   predictor (as for W7) gave no verdict in 10
+       at 0 in the logic of ``moment_shift``) lets ``moment_shift``      minutes, and a case of a single path at six LSB
+       load in the SHIFT phase under an abort or a clear; every solve    (symbol correlation below 2^12) did not kill
+       passes SHIFT again before the shift is used. Survivor 103         survivor 3 in a trial
        (``rtl/hop_equalizer.sv`` line 705, ``stitch_solve`` without a
        reset) leaves a solve pulse caught by a reset to reach the
        predictor at the next start, in hop 0, where the solve only
