@@ -129,7 +129,8 @@ W7     Mutant 104 survives the mutant check, and no port sequence can    mutant 
        left armed by an abort (``rtl/capture_writer.sv`` line 140,
        ``armed <= 1'b0`` inverted) was a third survivor and is caught
        by ``test=abort_window``.
-W8     The worst occasion takes 4,221 of the 4,608 equalizer cycles.     equalizer unit bench
+W8     The worst occasion takes 3,927 of the 4,608 equalizer cycles.     ``make equalizer-cycles`` (workload, full_scale,
+                                                                         occasion_flip, cell_change, crs)
 W9     The bin-255 split is built for three lanes but not exercised by   the lane unit bench checked it against the model
        the committed testbench at two lanes.                             at 2, 3 and 4 lanes; that bench is not kept
 W10    One mutant survives the mutant check of the clip revision, and    mutant check of ``signoff`` on the clip
