@@ -101,4 +101,15 @@ r30_record           ECO          +0.129       -           +0.021      0        
 r30_record           sign-off     +0.129       0.000       +0.021      0         0      1.198 mm2    clip --record: PASS, 30 checks
 r30_record           release      +0.367       0.000       +0.020      0         0      -            base --release: PASS, 31 checks
 r30_record           release      +0.129       0.000       +0.021      0         0      -            clip --release: PASS, 31 checks
+r31_record           placement    +0.083       0.000       -0.575      -         -      1.469 mm2    first start: worst path in the solve
+r31_record           placement    +0.156       0.000       -0.619      -         -      1.469 mm2    solve operation registered
+r31_record           clock tree   +0.174       0.000       +0.009      -         -      -            core clock spread 0.53 ns
+r31_record           global rte   -            -           -           3         -      -            GRT-0116 at the dm gap corners
+r31_record           global rte   -2.995       -49.22      -0.767      0         -      -            100 iterations; repair stalled
+r31_record           placement    +0.127       0.000       -0.620      -         -      1.469 mm2    soft blockage in the dm gap
+r31_record           clock tree   -0.061       -0.072      -0.017      -         -      -            two setup endpoints, repaired later
+r31_record           global rte   +0.026       0.000       -0.159      0         -      -            after repair (-0.640 before)
+r31_record           detail rte   -            -           -           0         0      -            router: 0 violations
+r31_record           ECO          -0.056       -           -0.002      0         -      -            extracted, after the ECO stage
+r31_record           finish       +0.101       -           +0.031      0         -      -            pass 1 of 3; one fanout of 9 over 8
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

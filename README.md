@@ -58,6 +58,16 @@ pictures are `runs/r27_record/final.png` and `clip_final.png`.
 
 ## Targets and results
 
+This commit's RTL has layout figures from run r31 only
+(`runs/r31_record/record.rst`, `runs/runs.rst`), which had not reached
+sign-off: with a soft blockage in the demodulator gap (commit `9af0e0f`) at
+12 threads, placement +0.127 ns, global route zero overflow and +0.026 ns
+after its repair, detailed route zero violations, the ECO stage -0.056 ns
+(hold -0.002 ns, extracted), the first of three finish passes +0.101 ns (hold +0.031 ns). The floorplan is at 58.7%
+utilization in the frozen outline (52.1% before); synthesis gives 80,874
+cells (60,824 before). `runs/r31_record/finish_pass1.png` is the first
+finish pass's layout.
+
 Release 1.2's figures come from run r30 (`runs/r30_record/record.rst`):
 one `make signoff SIGNOFF_FLAGS=--record` at `b7c0eed` (8 threads), with
 both revisions' own checks. Release 1.1's come from run r27
@@ -153,13 +163,14 @@ simulation, the proofs of the surviving mutants (`make mutant-proof`), the
 test of the clip's best-round rule, the bench copies (`eco/apply.sh`), the
 sign-off command's function checks (`signoff run signoff/otdoa_rx.toml
 --only lock,design,bench,coverage,mutants`, with the reset race bench and
-the first-path cases as extra benches), the clip revision's bench, the
-register file's unit bench, the hand-off scaling test, the flow through
-detailed placement with its checks (`make ci`), `signoff run --early` on
-the placed database and the floorplan check. It passed at commit
-`85f2896` (13 of 13 steps, 1,967 s of steps) in a fresh clone beside
-the lock with an empty HOME; the commits after it change only the README
-and run records.
+the first-path and stitch cases as extra benches), the clip revision's
+bench, the register file's unit bench, the equalizer's cycles per occasion
+(`tests/bench/run_equalizer_cycles.sh`), the hand-off scaling test, the
+flow through detailed placement with its checks (`make ci`), `signoff run
+--early` on the placed database and the floorplan check. It passed at
+commit `a03eae9` (14 of 14 steps, 3,923 s of steps) in a fresh clone
+beside the lock with an empty HOME; the commits after it change only the
+README, the review table and run records.
 
 | command | does |
 |---|---|
