@@ -441,7 +441,8 @@ unit then gives no ``done``. ``done`` of the equalizer comes after its last
 pilot has been written into its bank (``combiner_idle``). The combiner lowers
 ``idle`` in the cycle after it accepts a pilot and takes at most one pilot
 every two cycles, which is the rate the equalizer's 4,608-cycle bound per
-occasion assumes (4,221 cycles measured for eight hops). The pilot stream to
+occasion assumes (3,927 cycles measured for eight hops, ``make
+equalizer-cycles``). The pilot stream to
 the combiner is valid/ready. A host profile read is a request pulse with its
 address and an acknowledge pulse with the data, which the detector gives only
 while it is idle.
