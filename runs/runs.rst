@@ -112,4 +112,5 @@ r31_record           global rte   +0.026       0.000       -0.159      0        
 r31_record           detail rte   -            -           -           0         0      -            router: 0 violations
 r31_record           ECO          -0.056       -           -0.002      0         -      -            extracted, after the ECO stage
 r31_record           finish       +0.101       -           +0.031      0         -      -            pass 1 of 3; one fanout of 9 over 8
+r31_record           finish       +0.058       -           +0.031      0         -      -            pass 2 of 3
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

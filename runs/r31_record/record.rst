@@ -130,12 +130,13 @@ in the order of the stages:
 - The ECO stage on extracted parasitics ended at setup -0.056 ns and hold
   -0.002 ns; the first finish pass at +0.101 ns and +0.031 ns, with no
   antenna violation left and one net over the fanout limit (9 for 8,
-  ``place34921/X``, ``final_electrical.txt`` of that pass).
+  ``place34921/X``, ``final_electrical.txt`` of that pass); the second at
+  +0.058 ns and +0.031 ns, no antenna pin left.
   ``finish_pass1.png`` is drawn from that pass's ``6_final.def`` by
   ``flow/picture.py``: the gap between B1 and B2 (bottom, left of the
   middle) holds cells only by the pins.
 
-State at the end of the session: the second of the three finish passes was running, and stopped with the session. The run was not signed
+State at the end of the session: the third of the three finish passes was running, and stopped with the session. The run was not signed
 off: the sign-off command ran on neither revision, the clip change order
 was not applied to this base, and no figure here is a sign-off figure. A
 sign-off of this RTL needs one ``make signoff SIGNOFF_FLAGS=--record``

@@ -63,7 +63,7 @@ This commit's RTL has layout figures from run r31 only
 sign-off: with a soft blockage in the demodulator gap (commit `9af0e0f`) at
 12 threads, placement +0.127 ns, global route zero overflow and +0.026 ns
 after its repair, detailed route zero violations, the ECO stage -0.056 ns
-(hold -0.002 ns, extracted), the first of three finish passes +0.101 ns (hold +0.031 ns). The floorplan is at 58.7%
+(hold -0.002 ns, extracted), the first and second of three finish passes +0.101 ns and +0.058 ns (hold +0.031 ns). The floorplan is at 58.7%
 utilization in the frozen outline (52.1% before); synthesis gives 80,874
 cells (60,824 before). `runs/r31_record/finish_pass1.png` is the first
 finish pass's layout.
