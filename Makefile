@@ -447,7 +447,7 @@ ci-checks: $(BUILD)/3_scan.odb
 	MODE=shift $(OPENROAD) scripts/ci_checks.tcl > $(LOGS)/ci_shift.log 2>&1 & shift=$$!; \
 	DATABASE=$(BUILD)/3_scan.odb FLOORPLAN=$(BUILD)/2_1_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/ci_floorplan.log 2>&1; \
 	floorplan=$$?; wait $$func; func=$$?; wait $$shift; shift=$$?; \
-	grep -hE '^(pass|FAIL|note|  )' $(LOGS)/ci_func.log $(LOGS)/ci_shift.log $(LOGS)/ci_floorplan.log; \
+	grep -hE '^(pass|FAIL|open|note|  )' $(LOGS)/ci_func.log $(LOGS)/ci_shift.log $(LOGS)/ci_floorplan.log; \
 	echo "func $$func, shift $$shift, floorplan $$floorplan"; \
 	test $$func -eq 0 -a $$shift -eq 0 -a $$floorplan -eq 0
 

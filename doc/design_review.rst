@@ -169,6 +169,18 @@ W12    Three more mutants of the current draw survive on both            mutant 
        predictor at the next start, in hop 0, where the solve only
        copies sums that the hop's estimate pass clears and the next
        solve overwrites.
+W13    Three or more paths are not predicted exactly by the two-tap      ``model/stitch_cases.py --statistics --paths
+       stitch (specification 4.5, step 3), so the step is off and the    three``: the counts at the left, with hop
+       first path can move. Without noise, three-path channels (paths    phases none and random alike; ``--stitch
+       10 to 60 bins apart, the first at 0.6 or 1.0 of the second, the   true`` gives 0 of 200 at both; the two cases
+       third 0.3 to 1.0 of it, random identities, SEQ_OFFSET and hop     at the left were run on the model, which the
+       phases) are reported more than one bin off in 24 of 200 at        bench holds bit-exact to the RTL; neither is
+       eight hops and 27 of 200 at four: by 1.0 to 4.5 bins, and two at  a bench case
+       each hop count by taking a later path (42 to 53 bins off). The
+       same channels with each hop's true phase are all within one bin.
+       Eight hops, CELL 0x0003_04D2, DETECT 0x0000_1480, three equal
+       paths at 40, 90 and 150 bins without noise: PATH bin 36,
+       fraction 21 (bin 40 with the true hop phases).
 =====  ================================================================  ===============================================
 
 5 Review of the low-power revision

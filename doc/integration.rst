@@ -17,19 +17,24 @@ are TopMetal1 straps, and TopMetal2 is left to the chip.
 2.1 Outline
 -----------
 
-The outline follows from the synthesis of the frozen RTL at two lanes.
-Utilization is the standard-cell area with scan flops plus the macro area,
-over the core area, and is held at 52% at the floorplan stage. The outline
-is a 4:1 rectangle with the long edges north and south, so the core height
-is sqrt(A / 4) for a core area A, rounded to whole rows of 3.78 um and
-sites of 0.48 um.
+The outline was derived at RTL freeze from the synthesis of the frozen RTL
+at two lanes, at the specification's 52% starting utilization, and is
+frozen since. Utilization is the standard-cell area with scan flops plus
+the macro area, over the core area, at the floorplan stage. The outline is
+a 4:1 rectangle with the long edges north and south, so the core height is
+sqrt(A / 4) for a core area A, rounded to whole rows of 3.78 um and sites
+of 0.48 um.
 
-The derivation for the frozen synthesis is given below. The cell area is
-the floorplan stage's, after scan replacement and the clock-gate merge
-(section 3).
+The derivation at RTL freeze is given below. The cell area is the
+floorplan stage's, after scan replacement and the clock-gate merge
+(section 3). The current RTL, with the stitch predictor of specification
+4.5, puts 1.286 mm2 of cells in the same outline: 58.7% at the floorplan
+stage, against the specification's 52% (an open item, held by
+``scripts/check_floorplan.tcl``, which also keeps the flow's own ceiling
+of 62%).
 
 ================================  ========================  ======================
-quantity                          formula                   value
+quantity (at RTL freeze)          formula                   value
 ================================  ========================  ======================
 cell area with scan               floorplan stage           0.982 mm2
 macro area                        12 macros                 1.463 mm2

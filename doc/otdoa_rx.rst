@@ -15,7 +15,7 @@ lanes. A detector finds the first path with a sub-bin fraction and reports it
 over AHB-Lite with a level interrupt.
 
 The block is one flat level, ``otdoa_rx``, in IHP SG13G2. It holds 12 SRAM
-macros, about 61,000 standard cells and three clock domains. The ports and
+macros, about 81,000 standard cells and three clock domains. The ports and
 registers are specified in the interface document (Friedberg-PRE interface,
 sections 2 to 4).
 
@@ -300,7 +300,9 @@ the equalizer does:
    therefore the phase of hop h against hop h - 1 for a single path and for
    two paths at any spacing, but for the loading, which keeps the equations
    solvable when the hops hold a single path and turns the step by at most
-   a few degrees.
+   a few degrees. Three or more paths are not predicted exactly by two
+   taps, so the step is off and their first path can move by a few bins,
+   or a later path can be taken; the design review, W13, gives the counts.
 4. Occasion phase, for o >= 1 and h = 0 only. Each pilot of hop 0 is turned,
    w = rotate(z, -(theta_0 * (l - 7))), and sent to the combiner to be
    correlated with the stored sum at subcarrier s = k. The occasion phase is

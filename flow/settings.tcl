@@ -116,9 +116,9 @@ set dont_use_cells {
 # The outline is frozen. It was derived from the frozen two-lane synthesis
 # with scan flops counted: 0.980 mm2 of cells and 1.463 mm2 of macros at 52%
 # give 4.70 mm2 of core. The die is 4:1, and the core is a whole number of
-# sites (0.48 um) and rows (3.78 um). The stitch predictor's cells raise the
-# floorplan's utilization above that 52% (scripts/check_floorplan.tcl holds
-# it below 62%).
+# sites (0.48 um) and rows (3.78 um). The stitch predictor's cells put the
+# floorplan at 58.7% in this outline, against the specification's 52%: an
+# open item in signoff/pending, judged by scripts/check_floorplan.tcl.
 set site            CoreSite
 set target_util     0.52
 set aspect_ratio    4.0

@@ -107,8 +107,10 @@ def write_case(folder, registers, elements, result):
 # ============================================================================
 # Each channel draws an identity, subframe and SEQ_OFFSET, and either two
 # paths 10 to 60 bins apart with the first at 0.6 or 1.0 of the second and
-# the first delay in 2 to 150 bins, or one path in 2 to 250 bins. Hop
-# phases, where drawn, are uniform over a turn.
+# the first delay in 2 to 150 bins, three paths (the same two, the first
+# delay in 2 to 130 bins, and a third 10 to 60 bins after the second at 0.3
+# to 1.0 of it), or one path in 2 to 250 bins. Hop phases, where drawn, are
+# uniform over a turn.
 FIRST_SEED = 1000
 
 
@@ -122,6 +124,12 @@ def draw_channel(seed, hops, kind, hop_phase, crs=False):
         first = rng.uniform(2.0, 150.0)
         paths = [(first, rng.uniform(0, 2 * np.pi), float(rng.choice([0.6, 1.0]))),
                  (first + rng.uniform(10.0, 60.0), rng.uniform(0, 2 * np.pi), 1.0)]
+    elif kind == "three":
+        first = rng.uniform(2.0, 130.0)
+        second = first + rng.uniform(10.0, 60.0)
+        paths = [(first, rng.uniform(0, 2 * np.pi), float(rng.choice([0.6, 1.0]))),
+                 (second, rng.uniform(0, 2 * np.pi), 1.0),
+                 (second + rng.uniform(10.0, 60.0), rng.uniform(0, 2 * np.pi), rng.uniform(0.3, 1.0))]
     else:
         paths = [(rng.uniform(2.0, 250.0), rng.uniform(0, 2 * np.pi), 1.0)]
     hop_phases = rng.uniform(0, 2 * np.pi, hops) if hop_phase else None
@@ -172,12 +180,17 @@ def main(argv=None):
     parser.add_argument("--snr", type=float, help="element SNR in dB (no noise when left out)")
     parser.add_argument("--offset", type=float, default=0.0, help="carrier offset in Hz")
     parser.add_argument("--crs", action="store_true", help="CRS pattern instead of PRS")
+    parser.add_argument("--paths", default="two,one",
+                        help="kinds of channel in the statistics, from two, one and three")
     parser.add_argument("--processes", type=int, default=4)
     args = parser.parse_args(argv)
 
     if args.statistics:
         print(f"{'stitch':8s} {'paths':5s} {'hops':>4s} {'hop phase':>9s} {'missed':>6s}")
-        for kind in ("two", "one"):
+        kinds = args.paths.split(",")
+        if not kinds or any(kind not in ("one", "two", "three") for kind in kinds):
+            parser.error("--paths takes one, two and three, comma separated")
+        for kind in kinds:
             for hops in (8, 4):
                 for hop_phase in (False, True):
                     count = misses(hops, kind, hop_phase, args.stitch, args.count, args.snr, args.offset,

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.tcl : placed otdoa_rx against its floorplan and scan targets
 # ----------------------------------------------------------------------------
-# Run as: [DATABASE=file.odb] [FLOORPLAN=file.odb] openroad -exit -no_init scripts/check_floorplan.tcl
+# Run as: [DATABASE=file.odb] [FLOORPLAN=file.odb] [PENDING=file] openroad -exit -no_init scripts/check_floorplan.tcl
 source flow/settings.tcl
 
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/3_place.odb"}]
@@ -29,6 +29,11 @@ proc near {a b {tolerance 0.01}} {
 # Targets
 # ============================================================================
 # target                value
+# The requirements' physical targets give the outline 52% starting
+# utilization; the flow keeps its own ceiling of 62% for routing, reported
+# beside the target and never in its place
+set floorplan_util      0.520
+set util_tolerance      0.003
 set floorplan_util_max  0.620
 set die_ratio           4.0
 set row_spacing_um      20.0
@@ -76,10 +81,45 @@ proc used_area {block} {
     list $cells $macros [expr {[microns [$core dx]] * [microns [$core dy]]}]
 }
 
+# Open items: rows of signoff/pending under this check's own key
+# (otdoa_rx*:floorplan:ITEM, which the sign-off command leaves to the
+# project). A failed item with a row is printed as open and not counted; a
+# row under which nothing fails is a failure, as in the sign-off command.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+set pending_rows {}
+if {![file exists $pending_file]} {
+    verdict 0 "pending list" "no file $pending_file"
+} else {
+    set source [open $pending_file r]
+    foreach line [split [read $source] "\n"] {
+        if {[regexp {^otdoa_rx\*?:floorplan:(\S+)\s+(\S.*)$} $line -> item reason]} {
+            dict set pending_rows $item $reason
+        } elseif {[regexp {^otdoa_rx[^:\s]*:floorplan} $line]} {
+            verdict 0 "pending list" "unparsed row: $line"
+        }
+    }
+    close $source
+}
+set open_items {}
+set judged_keys {}
+
+proc judged {ok key item detail} {
+    if {[dict exists $::pending_rows $key]} {
+        lappend ::judged_keys $key
+        if {$ok} {
+            verdict 0 $item "$detail; pending row otdoa_rx*:floorplan:$key, but nothing fails"
+        } else {
+            lappend ::open_items $key
+            puts [format "%-5s %-28s %s" open $item "$detail (pending: otdoa_rx*:floorplan:$key)"]
+        }
+    } else {
+        verdict $ok $item $detail
+    }
+}
+
 # The outline is frozen (settings.tcl), so the floorplan's utilization
-# follows the RTL's cells; it is held below its ceiling at the floorplan
-# stage, before placement adds repair buffers, and only reported on the
-# placed design
+# follows the RTL's cells. It is judged at the floorplan stage, before
+# placement adds repair buffers, and only reported on the placed design.
 if {![file exists $floorplan]} {
     verdict 0 "floorplan utilization" "no floorplan database $floorplan"
 } else {
@@ -87,11 +127,19 @@ if {![file exists $floorplan]} {
     odb::read_db $floorplan_db $floorplan
     lassign [used_area [[$floorplan_db getChip] getBlock]] cell_area macro_area core_area
     set utilization [expr {($cell_area + $macro_area) / $core_area}]
-    verdict [expr {$utilization <= $floorplan_util_max}] "floorplan utilization" \
-        [format "%.2f%% against at most %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-            [expr {100 * $utilization}] [expr {100 * $floorplan_util_max}] \
+    judged [expr {abs($utilization - $floorplan_util) <= $util_tolerance}] utilization \
+        "floorplan utilization" \
+        [format "%.2f%% against %.1f%% +- %.1f (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+            [expr {100 * $utilization}] [expr {100 * $floorplan_util}] [expr {100 * $util_tolerance}] \
             $cell_area $macro_area $core_area]
+    verdict [expr {$utilization <= $floorplan_util_max}] "utilization ceiling (flow)" \
+        [format "%.2f%% against at most %.1f%%" [expr {100 * $utilization}] [expr {100 * $floorplan_util_max}]]
     odb::dbDatabase_destroy $floorplan_db
+}
+foreach key [dict keys $pending_rows] {
+    if {$key ni $judged_keys} {
+        verdict 0 "pending list" "row otdoa_rx*:floorplan:$key names no item of this check"
+    }
 }
 
 lassign [used_area $block] cell_area macro_area core_area
@@ -390,5 +438,5 @@ if {$stitched == 0} {
 # ============================================================================
 # Verdict
 # ============================================================================
-puts "$failures failures"
+puts "$failures failures, [llength $open_items] open"
 exit [expr {$failures ? 1 : 0}]

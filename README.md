@@ -63,8 +63,10 @@ This commit's RTL has layout figures from run r31 only
 sign-off: with a soft blockage in the demodulator gap (commit `9af0e0f`) at
 12 threads, placement +0.127 ns, global route zero overflow and +0.026 ns
 after its repair, detailed route zero violations, the ECO stage -0.056 ns
-(hold -0.002 ns, extracted), the first and second of three finish passes +0.101 ns and +0.058 ns (hold +0.031 ns). The floorplan is at 58.7%
-utilization in the frozen outline (52.1% before); synthesis gives 80,874
+(hold -0.002 ns, extracted), the first and second of three finish passes +0.101 ns and +0.058 ns (hold +0.031 ns). The floorplan is at 58.67%
+utilization in the frozen outline, against the specification's 52% (an
+open item in `signoff/pending`: the stitch predictor's cells in the outline
+frozen at RTL freeze); synthesis gives 80,874
 cells (60,824 before). `runs/r31_record/finish_pass1.png` is the first
 finish pass's layout.
 
@@ -85,6 +87,7 @@ release runs. The block is flat, so its timing is its own.
 | power in the workload (locked goal) | at most 21.5 mW | 19.03 mW; 21.39 mW with the SRAMs by state | 19.10 / 21.46 mW | 18.74 mW; 21.10 mW with the SRAMs by state | 18.81 mW; 21.17 mW with the SRAMs by state |
 | static IR drop | 3% per rail | 0.033% | 0.033% | 0.052% | 0.052% |
 | die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2, `frozen` passes | same | same, `frozen` passes | same; `frozen` passes against the base (`clock_tree` unchanged) |
+| starting utilization, floorplan stage (`make check`; the flow's own ceiling 62%) | 52% | not recorded | not recorded | 52.05% (measured on run r30's floorplan database) | same |
 | ECO changes (own goal) | moved + resized base cells <= 400 | - | 52 | - | 46 (29 resized, 17 moved; 304 added) |
 | profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 |
 | function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass (98.9% lines, 97.6% branches, 29 of 30 and 19 of 20 mutants) | pass (99.0% lines, 97.6% branches, 28 of 30 and 19 of 20 mutants) |
@@ -146,9 +149,9 @@ Open:
 
 Known weaknesses: the detector's level at an eighth of the strongest bin
 keeps a first path more than 9.03 dB below the strongest bin from being
-reported. Each finish pass of the base routes every signal net again,
-which moved hold by about 30 ps in runs r25 and r26 and caused run r29's
-capacitance miss, which `eco_cap.tcl` now buffers after the passes. A clip round's repair counts no wire on the nets it
+reported. Each finish pass of the base routes every signal net again, so
+hold and load can move after the pass's own checks; `flow/eco_cap.tcl`
+buffers drivers near their capacitance limit after the last pass. A clip round's repair counts no wire on the nets it
 changes (EST-0027), so a round can land worse than it read. Hold margins
 are thin: +20 ps at the fast corner on release 1.2's base. The sign-off
 power check weighs each SRAM clock condition by the product of the
