@@ -87,7 +87,7 @@ release runs. The block is flat, so its timing is its own.
 | power in the workload (locked goal) | at most 21.5 mW | 19.03 mW; 21.39 mW with the SRAMs by state | 19.10 / 21.46 mW | 18.74 mW; 21.10 mW with the SRAMs by state | 18.81 mW; 21.17 mW with the SRAMs by state |
 | static IR drop | 3% per rail | 0.033% | 0.033% | 0.052% | 0.052% |
 | die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2, `frozen` passes | same | same, `frozen` passes | same; `frozen` passes against the base (`clock_tree` unchanged) |
-| starting utilization, floorplan stage (`make check`; the flow's own ceiling 62%) | 52% | not recorded | not recorded | 52.05% (measured on run r30's floorplan database) | same |
+| starting utilization, floorplan stage (`make check`; the flow's own ceiling 62%) | 52%; this commit's RTL: **58.67%, open** (runs r31 and r32; cause: the stitch predictor's cells in the outline frozen at RTL freeze) | not recorded | not recorded | 52.05% (measured on run r30's floorplan database) | same |
 | ECO changes (own goal) | moved + resized base cells <= 400 | - | 52 | - | 46 (29 resized, 17 moved; 304 added) |
 | profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 |
 | function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass (98.9% lines, 97.6% branches, 29 of 30 and 19 of 20 mutants) | pass (99.0% lines, 97.6% branches, 28 of 30 and 19 of 20 mutants) |
