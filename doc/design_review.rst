@@ -158,17 +158,17 @@ W12    Three more mutants of the current draw survive on both            mutant 
        revisions, with no test or proof yet. Survivor 3                  (survivors 3, 97 and 103 of this draw; the bars
        (``rtl/cordic_vector.sv`` line 101, bit 12 of the zero padding    are met: base 28 of 30 and 17 of 20, clip 27 of
        of ``frame_y`` inverted) moves a vectored angle only when the     30 and 17 of 20). The reasons at the left are
-       larger part of the input is below about 2^3, since the bit lands  read from the RTL, not proved: an equivalence
-       12 places below the input's top bit. Survivor 97                  proof of survivor 97 on two copies of the
-       (``rtl/stitch_predictor.sv`` line 458, ``abort || clear`` stuck   predictor (as for W7) gave no verdict in 10
-       at 0 in the logic of ``moment_shift``) lets ``moment_shift``      minutes, and a case of a single path at six LSB
-       load in the SHIFT phase under an abort or a clear; every solve    (symbol correlation below 2^12) did not kill
-       passes SHIFT again before the shift is used. Survivor 103         survivor 3 in a trial
-       (``rtl/hop_equalizer.sv`` line 705, ``stitch_solve`` without a
-       reset) leaves a solve pulse caught by a reset to reach the
-       predictor at the next start, in hop 0, where the solve only
-       copies sums that the hop's estimate pass clears and the next
-       solve overwrites.
+       larger part of the input is below about 2^3, since the bit lands  read from the RTL, not proved. Equivalence
+       12 places below the input's top bit. Survivor 97                  proofs of survivor 97 gave no verdict: on two
+       (``rtl/stitch_predictor.sv`` line 458, ``abort || clear`` stuck   copies of the predictor (as for W7) in 10
+       at 0 in the logic of ``moment_shift``) lets ``moment_shift``      minutes, and on two copies
+       load in the SHIFT phase under an abort or a clear; every solve    of the predictor alone, every input free, in
+       passes SHIFT again before the shift is used. Survivor 103         40 minutes with ABC's PDR, with or without
+       (``rtl/hop_equalizer.sv`` line 705, ``stitch_solve`` without a    scorr ahead of it, where the must-fail change
+       reset) leaves a solve pulse caught by a reset to reach the        (the shift loaded one higher) gave none
+       predictor at the next start, in hop 0, where the solve only       either. A case of a single path at six LSB
+       copies sums that the hop's estimate pass clears and the next      (symbol correlation below 2^12) did not kill
+       solve overwrites.                                                 survivor 3 in a trial.
 W13    Three or more paths are not predicted exactly by the two-tap      ``model/stitch_cases.py --statistics --paths
        stitch (specification 4.5, step 3), so the step is off and the    three``: the counts at the left, with hop
        first path can move. Without noise, three-path channels (paths    phases none and random alike; ``--stitch
