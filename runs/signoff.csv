@@ -1,20 +1,20 @@
 name,figure,value
 otdoa_rx,bench_lanes,2
 otdoa_rx,bench_profile_cycles,73728
-otdoa_rx,cell_area_um2,1.19392e+06
+otdoa_rx,cell_area_um2,1.57367e+06
 otdoa_rx,core_area_um2,4.68553e+06
 otdoa_rx,die_area_um2,4.80662e+06
-otdoa_rx,excepted_endpoints,2182
+otdoa_rx,excepted_endpoints,2330
 otdoa_rx,exceptions,18
-otdoa_rx,hold_slack_ns,0.020188
+otdoa_rx,hold_slack_ns,0.032675
 otdoa_rx,max_delays_ns,81.062
 otdoa_rx,period_ns,8.51
-otdoa_rx,power_mw,18.7382
+otdoa_rx,power_mw,20.3944
 otdoa_rx,profile_lane_cycles,147456
-otdoa_rx,setup_slack_ns,0.36735
-otdoa_rx,synth_cells,60824
-otdoa_rx,timed_endpoints,33746
-otdoa_rx,wire_length_um,4.32099e+06
+otdoa_rx,setup_slack_ns,0.03877
+otdoa_rx,synth_cells,80552
+otdoa_rx,timed_endpoints,42261
+otdoa_rx,wire_length_um,5.40824e+06
 otdoa_rx_clip,bench_lanes,2
 otdoa_rx_clip,bench_profile_cycles,73728
 otdoa_rx_clip,cell_area_um2,1.19766e+06
