@@ -199,8 +199,8 @@ buffer. ``scan_en`` selects shift on every scan flop and opens every clock
 gate. There are eight chains, by clock domain: six of ``clk_core``, one of
 ``hclk`` and one of ``clk_dm``, each from ``scan_in[i]`` to ``scan_out[i]``
 on the west edge. Shift runs each clock at 25 MHz (the ``shift`` mode's SDC).
-The chains hold every flop, 7,276 in release 1.2's base revision and 7,291
-in its clip revision (runs r29 and r30); ``build/otdoa_rx*/reports/scan_chains.txt`` gives each chain's
+The chains hold every flop, 9,367 in release 1.3's base revision and 9,382
+in its clip revision (run r32); ``build/otdoa_rx*/reports/scan_chains.txt`` gives each chain's
 length, first and last flop, and ``make flush`` (``make clip-flush``) shifts
 through all of them in simulation.
 

@@ -113,4 +113,10 @@ r31_record           detail rte   -            -           -           0        
 r31_record           ECO          -0.056       -           -0.002      0         -      -            extracted, after the ECO stage
 r31_record           finish       +0.101       -           +0.031      0         -      -            pass 1 of 3; one fanout of 9 over 8
 r31_record           finish       +0.058       -           +0.031      0         -      -            pass 2 of 3
+r32_record           placement    +0.127       0.000       -0.620      -         -      1.469 mm2    clean record at 676604c, 12 threads
+r32_record           global rte   +0.026       0.000       -           0         -      -            after repair (-0.640 before)
+r32_record           ECO          -0.056       -           -0.002      0         -      -            extracted, as in r31
+r32_record           finish       +0.039       -           +0.033      0         -      -            pass 3 and eco_cap: two load splits
+r32_record           sign-off     +0.039       0.000       +0.033      0         0      1.574 mm2    base --record: PASS, 30; spread 1.69
+r32_record           ECO          +0.023       -           +0.027      0         -      -            clip: 45 resized, 23 moved
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

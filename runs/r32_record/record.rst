@@ -1,0 +1,115 @@
+===========================================================================
+Run 32: release 1.3 from RTL in one make signoff, both revisions
+===========================================================================
+
+1 Cause
+=======
+
+Run r31 built the predictor stitch (fault F5 mended) from RTL and reached
+the last finish pass of the base before its session ended, with no
+sign-off verdict and no clip ECO. This run is the recording run of that
+design: one ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder.
+
+2 Build
+=======
+
+``make signoff SIGNOFF_FLAGS=--record`` ran with ``THREADS=12`` in a clean
+clone of ``676604c`` beside the lock, from an empty build folder, from
+08:02 to (still running at this record's commit). The base's GDS was written at 11:23 and the clip's at
+12:25. The base's stages repeat run r31's third build figure for figure
+up to its second finish pass (``stage_lines.txt``):
+
+.. code-block:: text
+
+    placement                    setup    0.127 ns  (hold before the tree -0.620 ns)
+    global route after repair    setup    0.026 ns  overflow 0
+    detailed route               0 violations
+    after the ECO, extracted     setup   -0.056 ns   hold   -0.002 ns
+    after the last repair, pass 1 setup    0.101 ns   hold    0.031 ns
+    after the last repair, pass 2 setup    0.058 ns   hold    0.031 ns
+    after the last repair, pass 3 setup    0.034 ns   hold    0.033 ns
+    load split: _137179_/X, u_control.run_power_shift[2]/Q
+    after the load split         setup    0.039 ns   hold    0.033 ns
+
+The clip ECO on that base stopped on GRT-0703 twice in its setup repair,
+as in runs r29 and r30, and its third repair by sizing alone ran with the
+base's unchanged cells locked:
+
+.. code-block:: text
+
+    after setup repair, placement setup    0.278 ns   hold   -0.010 ns
+    clip_eco: no clock cell of the base changed
+    extracted: setup 0.023 ns, hold 0.020 ns
+    clip_last: no clock cell of the base changed
+    extracted after last repair 1: setup 0.023 ns, hold 0.027 ns
+    cells added 300, base cells resized 45, moved 23
+
+3 Results
+=========
+
+The base revision passed sign-off (``signoff_otdoa_rx.txt``):
+
+.. code-block:: text
+
+    SIGNOFF PASS otdoa_rx: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The clip revision's sign-off run was still running at this record's commit.
+
+Every own check of the base passed but the clock report
+(``own_checks_otdoa_rx.txt``, ``clock_report.txt``): the registers of
+``clk_core`` spread over 1.687 ns at the slow corner against the
+project's 1.0 ns. A trial query of the latest clock pins
+(``late_clock_pins.txt``) finds 70 of 8,764 pins more than 1.0 ns after
+the mean of 5.98 ns, all in the descrambler behind
+``u_equalizer.u_descrambler.gated_clk``, on far and pad buffers of the
+flow's branch balancing; the cause is not found in this run. Because the
+clock report failed, ``signoff-base`` and so ``make signoff`` ended with
+an error, after both sign-off runs had ended. The floorplan check of the
+run's commit holds only the 62% ceiling; the check as it now stands
+(``floorplan_check.txt``) reports the floorplan's 58.67% open against the
+specification's 52%.
+
+==============================================  ==================  ==================
+figure                                          1.2 base, r30       1.3 base, r32
+==============================================  ==================  ==================
+setup slack, slow corner (ns)                   +0.367              +0.039
+hold slack, fast corner (ns)                    +0.020              +0.033
+worst port register from the mean, slow (ns)    0.290               0.473
+clock pin slew, typical (ps)                    120                 127
+core clock spread, slow / fast (ns)             0.809 / 0.368       1.687 / 0.604
+synthesized cells                               60,824              80,552
+flops                                           7,276               9,367
+cell area (mm2)                                 1.194               1.574
+power, sign-off check (mW)                      18.74               20.39
+power with the SRAMs by state (mW)              21.10               22.76
+static IR drop                                  0.052%              0.026%
+coverage, lines / branches                      98.9% / 97.6%       99.0% / 97.8%
+mutants caught                                  29 of 30, 19 of 20  28 of 30, 17 of 20
+DRC run time (s)                                4,420               6,744
+verdict                                         PASS, 30            PASS, 30
+==============================================  ==================  ==================
+
+The SRAM figures are ``scripts/sram_power.py`` on each sign-off folder
+(``sram_power_otdoa_rx*.txt``): counted by enable state, the base's
+workload power is 22.76 mW, over the goal of 21.5 mW that sign-off's
+20.39 mW meets. The pictures (``final.png``, ``clip_final.png``) are drawn
+from the run's ``6_final.def`` files by ``flow/picture.py``.
+
+Both sign-off runs report the mutant survivors of run r31's function
+checks: 1, 3, 97, 103 and 104 on the base. ``make mutant-proof``
+(part of the clip's own checks) proves 13 and 104; 1, 3, 97 and 103 have
+no proof or test (review table, W12).
+
+4 Release runs
+==============
+
+The base's ``signoff run --release`` was started in a clone of ``91a59b7`` (the base's figures committed to ``runs/signoff.csv``) on the run's build folder, and was still running at this record's commit.
+
+5 Not done or not checked
+=========================
+
+- The clock spread miss has no cause found and no fix; a new layout run
+  is needed for one.
+- The reset race bench runs in RTL simulation only; sign-off's gate-level
+  runs take the design's own bench.

@@ -9,29 +9,30 @@ fraction over AHB-Lite with an interrupt. It is one flat block in IHP SG13G2
 with 12 SRAM macros, a 117.5 MHz core clock, a 60 MHz AHB clock and the
 30.72 MHz demodulator clock.
 
-**Release 1.2** carries change order M1 (an accepted START clears DONE,
-ABORTED and START_IGNORED, and ID reads `0x4F54_0002`) in the RTL, with
-faults F1 to F4 mended, and was released at commit `5db58c7` (the build
-files of `b7c0eed`, signed off by run r30 with `SIGNOFF PASS` on both
-revisions and `signoff run --release` passing on both). Its hop stitch is
-release 1.1's, which moves the first path of a two-path channel (fault F5).
+**Release 1.3** is this commit's design: release 1.2 with fault F5
+mended. Each hop is carried across its boundary by a two-tap linear
+predictor (specification, section 4.5; `rtl/stitch_predictor.sv`), so the
+first path of a two-path channel no longer moves. Its layout is built from
+commit `676604c` by run r32 (`runs/r32_record/record.rst`): one `make
+signoff SIGNOFF_FLAGS=--record` from an empty build folder, in which the
+base revision passed sign-off (`SIGNOFF PASS`). The clip revision's
+sign-off run and the base's `signoff run --release` were still running at
+this commit, so release 1.2 at `5db58c7` stays the released design until
+they pass. The commits after
+`676604c` change the floorplan check, a comment in the flow's settings, the
+documents and the run records, not the RTL, the constraints or what the
+flow builds. The floorplan is at 58.67% utilization against the
+specification's 52%, an open item (see Targets and results).
 
-**This commit** mends F5: each hop is carried across its boundary by a
-two-tap linear predictor (specification, section 4.5; `rtl/stitch_predictor.sv`).
-The RTL passes the bench on every released case and on the fix cases, and
-the function checks of both revisions (see Status). It is **not signed
-off**: run r31 builds it from RTL and had not finished when these figures
-were written (see Targets and results). Release 1.2 at `5db58c7` stays the
-released design until a sign-off run of this RTL passes.
-
-**Release 1.1** (commit `0385e8e`: the build files of `d089104` and the
-recording run's figures) is the low-power design before it: the same block
-pin for pin and outline for outline as release 1.0, at 19.03 mW in the
-sign-off workload against the goal of 21.5 mW (21.39 mW with the SRAMs
-counted by enable state), signed off by one `make signoff
-SIGNOFF_FLAGS=--record` (run r27) and `signoff run --release` on both
-revisions. **Release 1.0** (commit `86afd59`) stays buildable from its
-commit.
+**Release 1.2** (commit `5db58c7`: the build files of `b7c0eed`, signed off
+by run r30 on both revisions) carries change order M1 (an accepted START
+clears DONE, ABORTED and START_IGNORED, and ID reads `0x4F54_0002`) in the
+RTL, with faults F1 to F4 mended; its hop stitch is release 1.1's, which
+moves the first path of a two-path channel (F5). **Release 1.1** (commit
+`0385e8e`: the build files of `d089104`, run r27) is the low-power design
+before it, at 19.03 mW in the sign-off workload against the goal of
+21.5 mW, and **release 1.0** (commit `86afd59`) the first. Each stays
+buildable from its commit (see Use).
 
 Release 1.2 first existed as an all-metal fix of release 1.1's taped-out
 base (change order M1 on five spare gates, run r28, never recorded or
@@ -48,60 +49,52 @@ commit `944c6af` (`git checkout 944c6af`, then `make signoff` there):
 Release 1.1's own clip patches (`eco/clip.patch`, `eco/tb_clip.patch`) run
 at `d089104`.
 
-![routed otdoa_rx](runs/r30_record/final.png)
+![routed otdoa_rx](runs/r32_record/final.png)
 
-*Routed base revision of release 1.2 (run r30, north up): capture banks
+*Routed base revision of release 1.3 (run r32, north up): capture banks
 along the south and north edges, the combiner row high in the east half of
-the central band, the lanes and the combiner logic in the channel below
-it.* The clip revision is `runs/r30_record/clip_final.png`. Release 1.1's
-pictures are `runs/r27_record/final.png` and `clip_final.png`.
+the central band, the lanes, the equalizer with its stitch predictor and
+the combiner logic in the band between them.* The clip revision is
+`runs/r32_record/clip_final.png`. Release 1.2's pictures are
+`runs/r30_record/final.png` and `clip_final.png`.
 
 ## Targets and results
 
-This commit's RTL has layout figures from run r31 only
-(`runs/r31_record/record.rst`, `runs/runs.rst`), which had not reached
-sign-off: with a soft blockage in the demodulator gap (commit `9af0e0f`) at
-12 threads, placement +0.127 ns, global route zero overflow and +0.026 ns
-after its repair, detailed route zero violations, the ECO stage -0.056 ns
-(hold -0.002 ns, extracted), the first and second of three finish passes +0.101 ns and +0.058 ns (hold +0.031 ns). The floorplan is at 58.67%
-utilization in the frozen outline, against the specification's 52% (an
-open item in `signoff/pending`: the stitch predictor's cells in the outline
-frozen at RTL freeze); synthesis gives 80,874
-cells (60,824 before). `runs/r31_record/finish_pass1.png` is the first
-finish pass's layout.
+Release 1.3's figures come from run r32 (`runs/r32_record/record.rst`):
+one `make signoff SIGNOFF_FLAGS=--record` at `676604c` (12 threads), with
+both revisions' own checks, and its release runs. Release 1.2's come from
+run r30 (`runs/r30_record/record.rst`), and release 1.1's from run r27
+(`runs/r27_record/record.rst`). The block is flat, so its timing is its
+own.
 
-Release 1.2's figures come from run r30 (`runs/r30_record/record.rst`):
-one `make signoff SIGNOFF_FLAGS=--record` at `b7c0eed` (8 threads), with
-both revisions' own checks. Release 1.1's come from run r27
-(`runs/r27_record/record.rst`), one `make signoff` at `d089104`, and its
-release runs. The block is flat, so its timing is its own.
-
-| target | specification | release 1.1 base, r27 | release 1.1 clip, r27 | release 1.2 base, r30 | release 1.2 clip, r30 |
+| target | specification | release 1.2 base, r30 | release 1.2 clip, r30 | release 1.3 base, r32 | release 1.3 clip, r32 |
 |---|---|---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.169 ns | +0.051 ns | +0.367 ns | +0.129 ns |
-| hold, every corner and mode | slack >= 0 | +0.016 ns | +0.016 ns | +0.020 ns (fast corner) | +0.021 ns (fast corner) |
-| port registers of each clock | within 500 ps of the mean | worst 0.293 ns | worst 0.308 ns | worst 0.290 ns | worst 0.284 ns |
-| clock pin slew, typical | 150 ps | 121 ps | 133 ps | 120 ps | 148 ps |
-| core clock spread (own check) | 1.0 ns | 0.798 ns slow, 0.245 fast | 0.768 / 0.249 ns | 0.809 ns slow, 0.368 fast; 5.60 ns mean insertion | 0.803 ns slow, 0.364 fast |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | met |
-| power in the workload (locked goal) | at most 21.5 mW | 19.03 mW; 21.39 mW with the SRAMs by state | 19.10 / 21.46 mW | 18.74 mW; 21.10 mW with the SRAMs by state | 18.81 mW; 21.17 mW with the SRAMs by state |
-| static IR drop | 3% per rail | 0.033% | 0.033% | 0.052% | 0.052% |
-| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2, `frozen` passes | same | same, `frozen` passes | same; `frozen` passes against the base (`clock_tree` unchanged) |
-| starting utilization, floorplan stage (`make check`; the flow's own ceiling 62%) | 52%; this commit's RTL: **58.67%, open** (runs r31 and r32; cause: the stitch predictor's cells in the outline frozen at RTL freeze) | not recorded | not recorded | 52.05% (measured on run r30's floorplan database) | same |
-| ECO changes (own goal) | moved + resized base cells <= 400 | - | 52 | - | 46 (29 resized, 17 moved; 304 added) |
-| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 |
-| function | bench, gate simulation, 90% coverage, mutants | pass | pass | pass (98.9% lines, 97.6% branches, 29 of 30 and 19 of 20 mutants) | pass (99.0% lines, 97.6% branches, 28 of 30 and 19 of 20 mutants) |
-| equivalence, structure, crossings | final = synthesized = RTL; crossings listed | pass | pass | pass | pass |
-| routing, antenna, DRC, LVS | clean, no waiver | pass | pass | pass (DRC 4,420 s) | pass (DRC 5,268 s) |
-| own checks | scan flush, four-state, floorplan, compare with release 1.0, unit and reset race benches, hand-off scaling | pass | pass | pass | pass (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) |
-| sign-off | one `make signoff`, then `signoff run --release` | PASS, 30 checks; release PASS, 31 | PASS, 30; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.367 ns | +0.129 ns | +0.039 ns | run r32 running |
+| hold, every corner and mode | slack >= 0 | +0.020 ns (fast corner) | +0.021 ns (fast corner) | +0.033 ns (fast corner) | run r32 running |
+| port registers of each clock | within 500 ps of the mean | worst 0.290 ns | worst 0.284 ns | worst 0.473 ns | run r32 running |
+| clock pin slew, typical | 150 ps | 120 ps | 148 ps | 127 ps | run r32 running |
+| core clock spread (own check) | 1.0 ns | 0.809 ns slow, 0.368 fast; 5.60 ns mean insertion | 0.803 ns slow, 0.364 fast | **1.687 ns slow, missed**; 0.604 fast; 5.98 ns mean insertion (70 descrambler registers late, see Open) | run r32 running |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | run r32 running |
+| power in the workload (locked goal) | at most 21.5 mW | 18.74 mW; 21.10 mW with the SRAMs by state | 18.81 mW; 21.17 mW with the SRAMs by state | 20.39 mW; **22.76 mW with the SRAMs by state, over the goal** (see Open) | run r32 running |
+| static IR drop | 3% per rail | 0.052% | 0.052% | 0.026% | run r32 running |
+| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2, `frozen` passes | same; `frozen` passes against the base (`clock_tree` unchanged) | 4,806,618 um2, `frozen` passes | run r32 running |
+| starting utilization, floorplan stage (`make check`; the flow's own ceiling is 62%) | 52% | 52.05% (measured on run r30's floorplan database) | same | **58.67%, open**: the stitch predictor's cells (synthesis 80,552 cells, 60,824 in release 1.2) in the outline frozen at RTL freeze | same |
+| ECO changes (own goal) | moved + resized base cells <= 400 | - | 46 (29 resized, 17 moved; 304 added) | - | run r32 running |
+| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | run r32 running |
+| equalizer cycles per occasion (interface specification 5) | at most 4,608 | 4,221 | - (the same equalizer RTL, not run) | 3,927 (`make equalizer-cycles`, RTL) | - (the same equalizer RTL, not run) |
+| function | bench, gate simulation, 90% coverage, mutants | pass (98.9% lines, 97.6% branches, 29 of 30 and 19 of 20 mutants) | pass (99.0% lines, 97.6% branches, 28 of 30 and 19 of 20 mutants) | pass (99.0% lines, 97.8% branches, 28 of 30 and 17 of 20 mutants) | run r32 running |
+| equivalence, structure, crossings | final = synthesized = RTL; crossings listed | pass | pass | pass | run r32 running |
+| routing, antenna, DRC, LVS | clean, no waiver | pass (DRC 4,420 s) | pass (DRC 5,268 s) | pass (DRC 6,744 s) | run r32 running |
+| own checks | scan flush, four-state, floorplan, compare with release 1.0, unit and reset race benches, hand-off scaling | pass | pass (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) | pass but the clock spread (flush, four-state, floorplan with the utilization open, room for ECOs, compare with release 1.0, register-file and reset race benches, hand-off scaling) | run r32 running |
+| sign-off | one `make signoff`, then `signoff run --release` | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release run running | run r32 running |
 
 ## Status
 
-Release 1.2 changes the RTL for change order M1 and for the faults below
-(review table, section 7), each with a test that fails on release 1.1's
-RTL or flow and passes on this commit's (`runs/r29_fixes/record.rst`,
-section 3, for F1 to F4; `runs/r31_record/record.rst` for F5).
+Releases 1.2 and 1.3 change the RTL for change order M1 and for the faults
+below (review table, section 7), each with a test that fails on release
+1.1's RTL or flow and passes on this commit's (`runs/r29_fixes/record.rst`,
+section 3, for F1 to F4; `runs/r31_record/record.rst` for F5). All five
+are laid out together in run r32.
 
 | fault | state | test |
 |---|---|---|
@@ -109,38 +102,58 @@ section 3, for F1 to F4; `runs/r31_record/record.rst` for F5).
 | F2: at the reset THRESHOLD a sidelobe of a clean path was taken as the first path from five hops up | mended: the first path must also exceed an eighth of the strongest bin, so a first path more than 9.03 dB below it is no longer reported | `tests/fixes/sidelobe_5`, `sidelobe_8` (extra bench runs), `model/fault_cases.py --sweep 200` |
 | F3: `dm_ready` stayed high for up to three `clk_dm` edges after `rst_core_n` was asserted | mended: a `clk_dm` copy of the core reset clears it at once | the released bench's first-edge check, `dm_ready` run of the reset race bench |
 | F4: the slow and fast hand-off views carried nominal RC | mended: each corner's SPEF has sign-off's capacitance scaling, and its Liberty is written from it | `tests/flow/handoff_rc_test.sh`, `make handoff-rc` |
-| F5: the hop stitch moved the first path of a two-path channel (bin 31 for 40 at eight hops; 160 of 200 two-path channels off by more than one bin) | mended in the RTL, not yet signed off: a two-tap linear predictor across each hop boundary, exact for one path and for two at any spacing without noise | `tests/fixes/stitch_8` (extra bench run of both revisions, `make stitch-case`: bin 40), `model/stitch_cases.py --statistics` (none of 200 two-path channels off at four and eight hops) |
+| F5: the hop stitch moved the first path of a two-path channel (bin 31 for 40 at eight hops; 160 of 200 two-path channels off by more than one bin) | mended: a two-tap linear predictor across each hop boundary, exact for one path and for two at any spacing without noise | `tests/fixes/stitch_8` (extra bench run of both revisions, `make stitch-case`: bin 40), `model/stitch_cases.py --statistics` (none of 200 two-path channels off at four and eight hops) |
 
 The fifteen released cases keep their locked stimulus and registers; their
-expected results are written again by the model with the new stitch (the
+expected results are written by the model with the predictor stitch (the
 stitch is the only cause of any change), and the bench passes all of them
-on both revisions. The equalizer now takes at most 3,927 core cycles for an
+on both revisions. The equalizer takes at most 3,927 core cycles for an
 occasion (workload and the other cases of eight hops, `make
-equalizer-cycles`) against the 4,608 of the interface specification, where
-release 1.2 took 4,221.
+equalizer-cycles`) against the 4,608 of the interface specification.
 
 Open:
 
-- **Sign-off of this RTL.** Run r31 (`runs/r31_record/record.rst`) had not
-  finished; until one `make signoff` and `signoff run --release` pass on
-  both revisions, release 1.2 at `5db58c7` is the released design.
-- **Two released cases miss with the new stitch** (review table W11):
-  `clip_both` reports its first path at 16.36 bins for 17.4 (1.04 bins
-  off, where one bin is asked), because its planted near-full-scale pilots
-  pull its two-hop step by 15.6 degrees; `cell_change/a`'s peak bin
+- **Starting utilization.** The floorplan is at 58.67% in the frozen
+  outline against the specification's 52%: the stitch predictor adds about
+  20,000 cells, and the outline was frozen at RTL freeze by the locked die
+  area. `make check` (`scripts/check_floorplan.tcl`) holds the floorplan
+  to 52% +- 0.3 and reports it open under the row
+  `otdoa_rx*:floorplan:utilization` of `signoff/pending`; the flow's own
+  ceiling of 62% is met.
+- **The clip revision of release 1.3** had its ECO and layout in run r32 (setup +0.023 ns, hold +0.027 ns extracted; 45 base cells resized and 23 moved) and its sign-off run was still running at this commit, as was the base's `signoff run --release`.
+- **Core clock spread (own check, `make clock-report`).** On release 1.3's
+  base the registers of `clk_core` spread over 1.687 ns at the slow corner
+  against the project's 1.0 ns (0.604 ns at the fast corner), on the
+  sign-off extraction (run r32, `runs/r32_record/clock_report.txt`): 70 of
+  8,764 register clock pins, all in the descrambler behind its clock gate
+  (`u_equalizer.u_descrambler.gated_clk`), arrive up to 1.35 ns after the
+  mean of 5.98 ns, on the far and pad buffers of the flow's branch
+  balancing. The cause is not found yet. Sign-off's `clocks` check (port
+  registers within 500 ps of the mean: 0.473 ns) and every slack pass, but
+  `make signoff` ends with an error, since the clock report is one of its
+  own checks.
+- **Power with the SRAMs counted by enable state.** Sign-off's power check
+  reads 20.39 mW on release 1.3's base, within the goal of 21.5 mW;
+  `make sram-power`, which counts each SRAM clock edge by its enable state
+  where sign-off weighs it by the product of the enables' duty cycles,
+  gives 22.76 mW, over the goal (release 1.2: 21.10 mW). The stitch
+  predictor's logic is the difference (`runs/r32_record/sram_power_otdoa_rx.txt`).
+- **Two released cases miss with the predictor stitch** (review table
+  W11): `clip_both` reports its first path at 16.36 bins for 17.4 (1.04
+  bins off, where one bin is asked), because its planted near-full-scale
+  pilots pull its two-hop step by 15.6 degrees; `cell_change/a`'s peak bin
   reaches the power limit (PEAK 2^31) at its released POWER_SHIFT 20. Both
   stay in `model/test_model.py` as strict expected failures.
+- **Three or more paths** are not predicted exactly by the two-tap stitch:
+  without noise the model reports 24 of 200 three-path channels at eight
+  hops and 27 of 200 at four more than one bin off (review table W13).
 - **Mutant survivors without a proof or test**: besides mutant 1
-  (`delay_lane.sv` line 288, listed since release 1.1) the new draw leaves
+  (`delay_lane.sv` line 288, listed since release 1.1) the draw leaves
   survivors 3 (`cordic_vector.sv` line 101, a constant bit of the
-  normalization), 97 (`stitch_predictor.sv` line 458, the phase reset in
-  the logic of `moment_shift`) and 103 (`hop_equalizer.sv` line 705,
-  `stitch_solve` without a reset) on both revisions. Both revisions still
-  meet the mutant bars (base 28 of 30 and 17 of 20; clip 27 of 30 and 17 of
-  20). Survivor 3 shows only where a vectored input is below about 2^3
-  (the changed bit then moves the angle by a least significant bit); a
-  case of a single path at six LSB (symbol correlation below 2^12) did not
-  kill it in a trial. See the review table, W7.
+  normalization), 97 (`stitch_predictor.sv` line 458, `abort || clear`
+  stuck at 0 in the logic of `moment_shift`) and 103 (`hop_equalizer.sv`
+  line 705, `stitch_solve` without a reset) on both revisions (review
+  table W12). Both revisions meet the mutant bars (base 28 of 30 and 17 of 20 in run r32; clip 27 of 30 and 17 of 20 in the function checks of run r31).
 - The figures that the interface specification gives for DONE after
   the last element (690 us), ABORT and the demodulator reset (0.5 us),
   START before the first element (2.5 us) and CORE_DOWN were taken from the
@@ -151,13 +164,14 @@ Known weaknesses: the detector's level at an eighth of the strongest bin
 keeps a first path more than 9.03 dB below the strongest bin from being
 reported. Each finish pass of the base routes every signal net again, so
 hold and load can move after the pass's own checks; `flow/eco_cap.tcl`
-buffers drivers near their capacitance limit after the last pass. A clip round's repair counts no wire on the nets it
-changes (EST-0027), so a round can land worse than it read. Hold margins
-are thin: +20 ps at the fast corner on release 1.2's base. The sign-off
-power check weighs each SRAM clock condition by the product of the
-enables' duty cycles, and under-reports the SRAMs by about 2.36 mW; the
-goal is met by both counts. The weaknesses of the algorithm and the tests
-are listed in the review table, section 4.
+buffers drivers near their capacitance limit after the last pass. A clip
+round's repair counts no wire on the nets it changes (EST-0027), so a
+round can land worse than it read. Timing margins are thin on release
+1.3's base: setup +0.039 ns, hold +0.033 ns, and the port registers 0.473
+ns from the mean against 0.5 ns. The sign-off power check weighs each SRAM
+clock condition by the product of the enables' duty cycles, and
+under-reports the SRAMs by about 2.4 mW (see Open). The weaknesses of the
+algorithm and the tests are listed in the review table, section 4.
 
 ## Use
 
@@ -170,10 +184,11 @@ the first-path and stitch cases as extra benches), the clip revision's
 bench, the register file's unit bench, the equalizer's cycles per occasion
 (`tests/bench/run_equalizer_cycles.sh`), the hand-off scaling test, the
 flow through detailed placement with its checks (`make ci`), `signoff run
---early` on the placed database and the floorplan check. It passed at
-commit `a03eae9` (14 of 14 steps, 3,923 s of steps) in a fresh clone
-beside the lock with an empty HOME; the commits after it change only the
-README, the review table and run records.
+--early` on the placed database and the floorplan check (which passes with
+the utilization miss open, as listed). It passed at commit `127fd48` (14 of
+14 steps, 3,436 s of steps) in a fresh clone beside the lock with an empty
+HOME; the commits after it change only documents, run records and
+`runs/signoff.csv`.
 
 | command | does |
 |---|---|
@@ -197,14 +212,14 @@ README, the review table and run records.
 | `python3 model/fault_cases.py` | regenerates `tests/fixes/sidelobe_*` and `no_path`; `--sweep 200` counts clean paths reported off their delay (`--no-floor`: without the level at the strongest bin) |
 | `python3 model/stitch_cases.py` | regenerates `tests/fixes/stitch_8`; `--statistics` counts one- and two-path channels whose first path is reported more than one bin off (`--snr` adds noise; `--stitch true` sets each hop's true phase) |
 
-Release 1.2 is rebuilt by `make signoff` (8 threads; 4 h 51 min in run r30,
-beside other runs, 2 h 39 min of it for the base's stages) in a
-checkout of its commit beside the lock. Release 1.1 is rebuilt by `make
-signoff` in a checkout of `d089104`, and release 1.0 by `git checkout
-86afd59`, then `make signoff` as that commit's README says. The sign-off
-lock now holds the power goal, the testbench and its cases, so `signoff
-run` at `86afd59` fails `lock` beside the lock; release 1.0 was signed off
-against the limits of its day.
+Release 1.3 is rebuilt by `make signoff` (12 threads; the base to GDS in 3 h 21 min in run
+r32) in a checkout of its commit beside the lock. Release 1.2 is rebuilt
+by `make signoff` in a checkout of `b7c0eed` (8 threads; 4 h 51 min in run
+r30), release 1.1 in a checkout of `d089104`, and release 1.0 by `git
+checkout 86afd59`, then `make signoff` as that commit's README says. The
+sign-off lock now holds the power goal, the testbench and its cases, so
+`signoff run` at `86afd59` fails `lock` beside the lock; release 1.0 was
+signed off against the limits of its day.
 
 The project needs the installed sign-off command `signoff`, Yosys (with
 `read_slang`), SymbiYosys with yices, OpenROAD, Verilator, Icarus Verilog,
