@@ -62,8 +62,16 @@ Every own check of the base passed but the clock report
 project's 1.0 ns. A trial query of the latest clock pins
 (``late_clock_pins.txt``) finds 70 of 8,764 pins more than 1.0 ns after
 the mean of 5.98 ns, all in the descrambler behind
-``u_equalizer.u_descrambler.gated_clk``, on far and pad buffers of the
-flow's branch balancing; the cause is not found in this run. Because the
+``u_equalizer.u_descrambler.gated_clk``. Their capture clock path
+(``descrambler_clock_path.txt``) shows the cause: the descrambler's clock
+gate (``sg13g2_slgcp_1``) sits at (3432.5, 627.5) um, 159 um below both
+the pad buffer that feeds it and the root buffer of its tree (both at
+y = 786.2 um), and drives 0.203 pF with a 1.27 ns slew and 0.99 ns of
+delay at the slow corner. The gate, its root buffer and the pad buffer
+stand there from the clock tree stage on (``4_cts.odb``; the gate was at
+(3530.4, 559.4) um after placement), and no later stage moved them. The
+tree stage's own report had read the spread on estimated wires, 0.53 ns
+in run r31. Because the
 clock report failed, ``signoff-base`` and so ``make signoff`` ended with
 an error, after both sign-off runs had ended. The floorplan check of the
 run's commit holds only the 62% ceiling; the check as it now stands
@@ -109,7 +117,7 @@ The base's ``signoff run --release`` was started in a clone of ``91a59b7`` (the 
 5 Not done or not checked
 =========================
 
-- The clock spread miss has no cause found and no fix; a new layout run
-  is needed for one.
+- The clock spread miss has no fix; moving the descrambler's clock gate
+  beside its root buffer needs a new layout run.
 - The reset race bench runs in RTL simulation only; sign-off's gate-level
   runs take the design's own bench.

@@ -127,8 +127,13 @@ Open:
   sign-off extraction (run r32, `runs/r32_record/clock_report.txt`): 70 of
   8,764 register clock pins, all in the descrambler behind its clock gate
   (`u_equalizer.u_descrambler.gated_clk`), arrive up to 1.35 ns after the
-  mean of 5.98 ns, on the far and pad buffers of the flow's branch
-  balancing. The cause is not found yet. Sign-off's `clocks` check (port
+  mean of 5.98 ns. The cause is the descrambler's clock gate
+  (`sg13g2_slgcp_1`), which sits 159 um below both the pad buffer that
+  feeds it and the root buffer of its tree, and drives 0.203 pF with a
+  1.27 ns slew and 0.99 ns of delay at the slow corner
+  (`runs/r32_record/descrambler_clock_path.txt`). Moving the gate beside
+  its root buffer needs a new layout run, which this commit does not
+  have. Sign-off's `clocks` check (port
   registers within 500 ps of the mean: 0.473 ns) and every slack pass, but
   `make signoff` ends with an error, since the clock report is one of its
   own checks.
