@@ -70,8 +70,8 @@ y = 786.2 um), and drives 0.203 pF with a 1.27 ns slew and 0.99 ns of
 delay at the slow corner. The gate, its root buffer and the pad buffer
 stand there from the clock tree stage on (``4_cts.odb``; the gate was at
 (3530.4, 559.4) um after placement), and no later stage moved them. The
-tree stage's own report had read the spread on estimated wires, 0.53 ns
-in run r31. Because the
+tree stage's own report (``reports/cts_timing.txt``, estimated wires) had
+read a slow-corner spread of 0.711 ns. Because the
 clock report failed, ``signoff-base`` and so ``make signoff`` ended with
 an error, after both sign-off runs had ended. The floorplan check of the
 run's commit holds only the 62% ceiling; the check as it now stands
