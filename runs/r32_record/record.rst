@@ -112,7 +112,14 @@ no proof or test (review table, W12).
 4 Release runs
 ==============
 
-The base's ``signoff run --release`` was started in a clone of ``91a59b7`` (the base's figures committed to ``runs/signoff.csv``) on the run's build folder, and was still running at this record's commit.
+``signoff run --release`` of the base ran in a clone of ``91a59b7`` (the
+base's figures committed to ``runs/signoff.csv``) on the run's build
+folder, with ``--out`` of its own and 6 jobs (``release_otdoa_rx.txt``).
+It ended ``SIGNOFF PASS otdoa_rx: 31 passed; not applicable: rebuilt,
+levels, faults``, with ``record`` passing 18 of 18 figures; its DRC took
+1,482 s without the kit's extra rules, which a release of over 10,000
+cells leaves out. The project's own pending row (floorplan utilization)
+did not stop it.
 
 5 Not done or not checked
 =========================

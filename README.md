@@ -15,10 +15,10 @@ predictor (specification, section 4.5; `rtl/stitch_predictor.sv`), so the
 first path of a two-path channel no longer moves. Its layout is built from
 commit `676604c` by run r32 (`runs/r32_record/record.rst`): one `make
 signoff SIGNOFF_FLAGS=--record` from an empty build folder, in which the
-base revision passed sign-off (`SIGNOFF PASS`). The clip revision's
-sign-off run and the base's `signoff run --release` were still running at
-this commit, so release 1.2 at `5db58c7` stays the released design until
-they pass. The commits after
+base revision passed sign-off (`SIGNOFF PASS`, 30 checks) and then
+`signoff run --release` (`SIGNOFF PASS`, 31 checks). The clip revision's
+sign-off run was still running at this commit, so release 1.2 at `5db58c7`
+stays the released design until it passes. The commits after
 `676604c` change the floorplan check, a comment in the flow's settings, the
 documents and the run records, not the RTL, the constraints or what the
 flow builds. The floorplan is at 58.67% utilization against the
@@ -86,7 +86,7 @@ own.
 | equivalence, structure, crossings | final = synthesized = RTL; crossings listed | pass | pass | pass | run r32 running |
 | routing, antenna, DRC, LVS | clean, no waiver | pass (DRC 4,420 s) | pass (DRC 5,268 s) | pass (DRC 6,744 s) | run r32 running |
 | own checks | scan flush, four-state, floorplan, compare with release 1.0, unit and reset race benches, hand-off scaling | pass | pass (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) | pass but the clock spread (flush, four-state, floorplan with the utilization open, room for ECOs, compare with release 1.0, register-file and reset race benches, hand-off scaling) | run r32 running |
-| sign-off | one `make signoff`, then `signoff run --release` | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release run running | run r32 running |
+| sign-off | one `make signoff`, then `signoff run --release` | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release **PASS**, 31 | run r32 running |
 
 ## Status
 
@@ -120,7 +120,7 @@ Open:
   to 52% +- 0.3 and reports it open under the row
   `otdoa_rx*:floorplan:utilization` of `signoff/pending`; the flow's own
   ceiling of 62% is met.
-- **The clip revision of release 1.3** had its ECO and layout in run r32 (setup +0.023 ns, hold +0.027 ns extracted; 45 base cells resized and 23 moved) and its sign-off run was still running at this commit, as was the base's `signoff run --release`.
+- **The clip revision of release 1.3** had its ECO and layout in run r32 (setup +0.023 ns, hold +0.027 ns extracted; 45 base cells resized and 23 moved) and its sign-off run was still running at this commit.
 - **Core clock spread (own check, `make clock-report`).** On release 1.3's
   base the registers of `clk_core` spread over 1.687 ns at the slow corner
   against the project's 1.0 ns (0.604 ns at the fast corner), on the
