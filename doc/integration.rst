@@ -101,10 +101,13 @@ along the central band, which feeds 15 taps through a balanced spine.
 Local trees of at most 8 sinks hang below the taps and below every clock
 gate, and late and early branches are moved or padded until the registers'
 arrivals agree. Leaf buffers and the last buffer of each pad chain are
-sized to their loads, so most leaves are buf_2. In release 1.2's base
-revision the registers of ``clk_core`` see 5.60 ns of mean insertion and
-0.81 ns of spread at the slow corner, and 2.15 ns and 0.37 ns at the fast
-corner, on the sign-off extraction (runs r29 and r30).
+sized to their loads, so most leaves are buf_2. In release 1.3's base
+revision the registers of ``clk_core`` see 5.98 ns of mean insertion and
+1.69 ns of spread at the slow corner, and 2.30 ns and 0.60 ns at the fast
+corner, on the sign-off extraction (run r32). The spread is over the
+project's 1.0 ns: the descrambler's clock gate stands 159 um from its root
+buffer and its 70 registers arrive up to 1.35 ns after the mean at the
+slow corner. Sign-off's port-register skew is 0.473 ns against 0.5 ns.
 Every register is behind at most one clock gate. Where synthesis put a
 gate behind a unit's gate, the floorplan stage moves it onto the unit
 gate's clock and feeds it both enables through one AND gate. Each SRAM is clocked about 0.5 ns before the
@@ -253,15 +256,16 @@ abstract, pins and supply straps in both. What differs:
 - the netlist, parasitics and timing models, which the chip must take from
   the revision it integrates.
 
-Release 1.2 is built again from RTL, base revision and clip revision alike.
-It carries change order M1 (interface specification, section 7) in the
-register file, keeps the core's results and profile read data through a
-core reset, closes ``dm_ready`` at once on ``rst_core_n``, and keeps a
-sidelobe from being taken as the first path (specification, section 4.8).
-Outline, pins and their order are release 1.0's, so the chip sees the same
-LEF abstract, pins and supply straps in every revision, and the ID register
-tells them apart (``0x4F54_0001`` for release 1.1, ``0x4F54_0002`` for
-release 1.2).
+Releases 1.2 and 1.3 are built again from RTL, base revision and clip
+revision alike. Both carry change order M1 (interface specification,
+section 7) in the register file, keep the core's results and profile read
+data through a core reset, close ``dm_ready`` at once on ``rst_core_n``,
+and keep a sidelobe from being taken as the first path (specification,
+section 4.8); release 1.3 also stitches the hops by the two-tap predictor
+(specification, section 4.5). Outline, pins and their order are release
+1.0's, so the chip sees the same LEF abstract, pins and supply straps in
+every revision. The ID register reads ``0x4F54_0001`` for release 1.1 and
+``0x4F54_0002`` for releases 1.2 and 1.3, which it does not tell apart.
 
 9 Metal-only changes
 ====================
