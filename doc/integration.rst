@@ -308,16 +308,17 @@ state, place and loads, and the ECO scripts take only free ones, within
 9.2 Spares in use
 -----------------
 
-Release 1.2's base revision uses no spare, because change order M1 is in
-its RTL. The clip revision takes four combiner spares (three ``o21ai_1``
-and one ``xor2_1``) for its limited sums. The free spares after each
-revision are given below (``make clip-spares``, runs r29 and r30).
+Release 1.3's base revision uses no spare, because change order M1 is in
+its RTL. Its clip revision takes six combiner spares (four ``o21ai_1`` and
+two ``mux2_1``) for its limited sums, where release 1.2's took four. The
+free spares after each revision of release 1.3 are given below (``make
+clip-spares``, run r32).
 
 =================  ====================  ====================
 unit               ``otdoa_rx``          ``otdoa_rx_clip``
 =================  ====================  ====================
 capture writer     36                    36
-combiner           36                    32
+combiner           36                    30
 register file      36                    36
 =================  ====================  ====================
 

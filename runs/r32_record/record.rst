@@ -16,7 +16,7 @@ folder.
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran with ``THREADS=12`` in a clean
 clone of ``676604c`` beside the lock, from an empty build folder, from
-08:02 to (still running at this record's commit). The base's GDS was written at 11:23 and the clip's at
+08:02 to 14:12 (6 h 10 min). The base's GDS was written at 11:23 and the clip's at
 12:25. The base's stages repeat run r31's third build figure for figure
 up to its second finish pass (``stage_lines.txt``):
 
@@ -54,7 +54,19 @@ The base revision passed sign-off (``signoff_otdoa_rx.txt``):
 
     SIGNOFF PASS otdoa_rx: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The clip revision's sign-off run was still running at this record's commit.
+and so did the clip revision (``signoff_otdoa_rx_clip.txt``):
+
+.. code-block:: text
+
+    SIGNOFF PASS otdoa_rx_clip: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The clip revision's ``frozen`` check reads 0 changes in each frozen
+layer, ``clock_tree`` among them, and its own goal counts 68 changed
+base cells (45 resized, 23 moved; at most 400). Its own checks passed
+(``own_checks_otdoa_rx_clip.txt``), and its clock report failed as the
+base's did (``clip_clock_report.txt``: 1.709 ns at the slow corner). It
+takes six combiner spares where release 1.2's took four
+(``clip_spare_report.txt``).
 
 Every own check of the base passed but the clock report
 (``own_checks_otdoa_rx.txt``, ``clock_report.txt``): the registers of
@@ -78,34 +90,35 @@ run's commit holds only the 62% ceiling; the check as it now stands
 (``floorplan_check.txt``) reports the floorplan's 58.67% open against the
 specification's 52%.
 
-==============================================  ==================  ==================
-figure                                          1.2 base, r30       1.3 base, r32
-==============================================  ==================  ==================
-setup slack, slow corner (ns)                   +0.367              +0.039
-hold slack, fast corner (ns)                    +0.020              +0.033
-worst port register from the mean, slow (ns)    0.290               0.473
-clock pin slew, typical (ps)                    120                 127
-core clock spread, slow / fast (ns)             0.809 / 0.368       1.687 / 0.604
-synthesized cells                               60,824              80,552
-flops                                           7,276               9,367
-cell area (mm2)                                 1.194               1.574
-power, sign-off check (mW)                      18.74               20.39
-power with the SRAMs by state (mW)              21.10               22.76
-static IR drop                                  0.052%              0.026%
-coverage, lines / branches                      98.9% / 97.6%       99.0% / 97.8%
-mutants caught                                  29 of 30, 19 of 20  28 of 30, 17 of 20
-DRC run time (s)                                4,420               6,744
-verdict                                         PASS, 30            PASS, 30
-==============================================  ==================  ==================
+==============================================  ==================  ==================  ==================  ==================
+figure                                          1.2 base, r30       1.2 clip, r30       1.3 base, r32       1.3 clip, r32
+==============================================  ==================  ==================  ==================  ==================
+setup slack, slow corner (ns)                   +0.367              +0.129              +0.039              +0.023
+hold slack, fast corner (ns)                    +0.020              +0.021              +0.033              +0.027
+worst port register from the mean, slow (ns)    0.290               0.284               0.473               0.476
+clock pin slew, typical (ps)                    120                 148                 127                 146
+core clock spread, slow / fast (ns)             0.809 / 0.368       0.803 / 0.364       1.687 / 0.604       1.709 / 0.612
+synthesized cells                               60,824              61,649              80,552              81,029
+flops                                           7,276               7,291               9,367               9,382
+cell area (mm2)                                 1.194               1.198               1.574               1.577
+power, sign-off check (mW)                      18.74               18.81               20.39               20.47
+power with the SRAMs by state (mW)              21.10               21.17               22.76               22.83
+static IR drop                                  0.052%              0.052%              0.026%              0.026%
+coverage, lines / branches                      98.9% / 97.6%       99.0% / 97.6%       99.0% / 97.8%       99.1% / 97.8%
+mutants caught                                  29/30, 19/20        28/30, 19/20        28/30, 17/20        27/30, 17/20
+changed base cells (ECO)                        -                   46                  -                   68
+DRC run time (s)                                4,420               5,268               6,744               6,539
+verdict                                         PASS, 30            PASS, 30            PASS, 30            PASS, 30
+==============================================  ==================  ==================  ==================  ==================
 
 The SRAM figures are ``scripts/sram_power.py`` on each sign-off folder
 (``sram_power_otdoa_rx*.txt``): counted by enable state, the base's
-workload power is 22.76 mW, over the goal of 21.5 mW that sign-off's
+workload power is 22.76 mW (the clip's 22.83 mW), over the goal of 21.5 mW that sign-off's
 20.39 mW meets. The pictures (``final.png``, ``clip_final.png``) are drawn
 from the run's ``6_final.def`` files by ``flow/picture.py``.
 
 Both sign-off runs report the mutant survivors of run r31's function
-checks: 1, 3, 97, 103 and 104 on the base. ``make mutant-proof``
+checks: 1, 3, 97, 103 and 104 on the base, and 13 as well on the clip revision. ``make mutant-proof``
 (part of the clip's own checks) proves 13 and 104; 1, 3, 97 and 103 have
 no proof or test (review table, W12).
 

@@ -15,10 +15,10 @@ predictor (specification, section 4.5; `rtl/stitch_predictor.sv`), so the
 first path of a two-path channel no longer moves. Its layout is built from
 commit `676604c` by run r32 (`runs/r32_record/record.rst`): one `make
 signoff SIGNOFF_FLAGS=--record` from an empty build folder, in which the
-base revision passed sign-off (`SIGNOFF PASS`, 30 checks) and then
-`signoff run --release` (`SIGNOFF PASS`, 31 checks). The clip revision's
-sign-off run was still running at this commit, so release 1.2 at `5db58c7`
-stays the released design until it passes. The commits after
+base and clip revisions both passed sign-off (`SIGNOFF PASS`, 30 checks
+each), and then `signoff run --release` (the base's passed, `SIGNOFF PASS`, 31 checks; the clip revision's was still running at this commit, so release 1.2 at `5db58c7` stays the released design until it passes). The run's
+own clock report failed on both revisions (see Status), so `make signoff`
+ended with an error after both sign-off verdicts. The commits after
 `676604c` change the floorplan check, a comment in the flow's settings, the
 documents and the run records, not the RTL, the constraints or what the
 flow builds. The floorplan is at 58.67% utilization against the
@@ -69,24 +69,24 @@ own.
 
 | target | specification | release 1.2 base, r30 | release 1.2 clip, r30 | release 1.3 base, r32 | release 1.3 clip, r32 |
 |---|---|---|---|---|---|
-| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.367 ns | +0.129 ns | +0.039 ns | run r32 running |
-| hold, every corner and mode | slack >= 0 | +0.020 ns (fast corner) | +0.021 ns (fast corner) | +0.033 ns (fast corner) | run r32 running |
-| port registers of each clock | within 500 ps of the mean | worst 0.290 ns | worst 0.284 ns | worst 0.473 ns | run r32 running |
-| clock pin slew, typical | 150 ps | 120 ps | 148 ps | 127 ps | run r32 running |
-| core clock spread (own check) | 1.0 ns | 0.809 ns slow, 0.368 fast; 5.60 ns mean insertion | 0.803 ns slow, 0.364 fast | **1.687 ns slow, missed**; 0.604 fast; 5.98 ns mean insertion (70 descrambler registers late, see Open) | run r32 running |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | run r32 running |
-| power in the workload (locked goal) | at most 21.5 mW | 18.74 mW; 21.10 mW with the SRAMs by state | 18.81 mW; 21.17 mW with the SRAMs by state | 20.39 mW; **22.76 mW with the SRAMs by state, over the goal** (see Open) | run r32 running |
-| static IR drop | 3% per rail | 0.052% | 0.052% | 0.026% | run r32 running |
-| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2, `frozen` passes | same; `frozen` passes against the base (`clock_tree` unchanged) | 4,806,618 um2, `frozen` passes | run r32 running |
+| `clk_core` setup, slow corner, OCV 5%, extracted | 8.51 ns, slack >= 0 | +0.367 ns | +0.129 ns | +0.039 ns | +0.023 ns |
+| hold, every corner and mode | slack >= 0 | +0.020 ns (fast corner) | +0.021 ns (fast corner) | +0.033 ns (fast corner) | +0.027 ns (fast corner) |
+| port registers of each clock | within 500 ps of the mean | worst 0.290 ns | worst 0.284 ns | worst 0.473 ns | worst 0.476 ns |
+| clock pin slew, typical | 150 ps | 120 ps | 148 ps | 127 ps | 146 ps |
+| core clock spread (own check) | 1.0 ns | 0.809 ns slow, 0.368 fast; 5.60 ns mean insertion | 0.803 ns slow, 0.364 fast | **1.687 ns slow, missed**; 0.604 fast; 5.98 ns mean insertion (70 descrambler registers late, see Open) | **1.709 ns slow, missed**; 0.612 fast (the same cause) |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | met | met | met | met |
+| power in the workload (locked goal) | at most 21.5 mW | 18.74 mW; 21.10 mW with the SRAMs by state | 18.81 mW; 21.17 mW with the SRAMs by state | 20.39 mW; **22.76 mW with the SRAMs by state, over the goal** (see Open) | 20.47 mW; **22.83 mW with the SRAMs by state, over the goal** |
+| static IR drop | 3% per rail | 0.052% | 0.052% | 0.026% | 0.026% |
+| die area, outline, pins (frozen against release 1.0) | 4,770,000 to 4,870,000 um2 | 4,806,618 um2, `frozen` passes | same; `frozen` passes against the base (`clock_tree` unchanged) | 4,806,618 um2, `frozen` passes | same; `frozen` passes against the base (`clock_tree` unchanged) |
 | starting utilization, floorplan stage (`make check`; the flow's own ceiling is 62%) | 52% | 52.05% (measured on run r30's floorplan database) | same | **58.67%, open**: the stitch predictor's cells (synthesis 80,552 cells, 60,824 in release 1.2) in the outline frozen at RTL freeze | same |
-| ECO changes (own goal) | moved + resized base cells <= 400 | - | 46 (29 resized, 17 moved; 304 added) | - | run r32 running |
-| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | run r32 running |
+| ECO changes (own goal) | moved + resized base cells <= 400 | - | 46 (29 resized, 17 moved; 304 added) | - | 68 (45 resized, 23 moved; 287 added) |
+| profile throughput | profile cycles x lanes <= 147,456 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 | 73,728 x 2 |
 | equalizer cycles per occasion (interface specification 5) | at most 4,608 | 4,221 | - (the same equalizer RTL, not run) | 3,927 (`make equalizer-cycles`, RTL) | - (the same equalizer RTL, not run) |
-| function | bench, gate simulation, 90% coverage, mutants | pass (98.9% lines, 97.6% branches, 29 of 30 and 19 of 20 mutants) | pass (99.0% lines, 97.6% branches, 28 of 30 and 19 of 20 mutants) | pass (99.0% lines, 97.8% branches, 28 of 30 and 17 of 20 mutants) | run r32 running |
-| equivalence, structure, crossings | final = synthesized = RTL; crossings listed | pass | pass | pass | run r32 running |
-| routing, antenna, DRC, LVS | clean, no waiver | pass (DRC 4,420 s) | pass (DRC 5,268 s) | pass (DRC 6,744 s) | run r32 running |
-| own checks | scan flush, four-state, floorplan, compare with release 1.0, unit and reset race benches, hand-off scaling | pass | pass (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) | pass but the clock spread (flush, four-state, floorplan with the utilization open, room for ECOs, compare with release 1.0, register-file and reset race benches, hand-off scaling) | run r32 running |
-| sign-off | one `make signoff`, then `signoff run --release` | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release **PASS**, 31 | run r32 running |
+| function | bench, gate simulation, 90% coverage, mutants | pass (98.9% lines, 97.6% branches, 29 of 30 and 19 of 20 mutants) | pass (99.0% lines, 97.6% branches, 28 of 30 and 19 of 20 mutants) | pass (99.0% lines, 97.8% branches, 28 of 30 and 17 of 20 mutants) | pass (99.1% lines, 97.8% branches, 27 of 30 and 17 of 20 mutants) |
+| equivalence, structure, crossings | final = synthesized = RTL; crossings listed | pass | pass | pass | pass |
+| routing, antenna, DRC, LVS | clean, no waiver | pass (DRC 4,420 s) | pass (DRC 5,268 s) | pass (DRC 6,744 s) | pass (DRC 6,539 s) |
+| own checks | scan flush, four-state, floorplan, compare with release 1.0, unit and reset race benches, hand-off scaling | pass | pass (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) | pass but the clock spread (flush, four-state, floorplan with the utilization open, room for ECOs, compare with release 1.0, register-file and reset race benches, hand-off scaling) | pass but the clock spread (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) |
+| sign-off | one `make signoff`, then `signoff run --release` | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release **PASS**, 31 | **PASS**, 30 checks; release run running |
 
 ## Status
 
@@ -120,10 +120,10 @@ Open:
   to 52% +- 0.3 and reports it open under the row
   `otdoa_rx*:floorplan:utilization` of `signoff/pending`; the flow's own
   ceiling of 62% is met.
-- **The clip revision of release 1.3** had its ECO and layout in run r32 (setup +0.023 ns, hold +0.027 ns extracted; 45 base cells resized and 23 moved) and its sign-off run was still running at this commit.
 - **Core clock spread (own check, `make clock-report`).** On release 1.3's
   base the registers of `clk_core` spread over 1.687 ns at the slow corner
-  against the project's 1.0 ns (0.604 ns at the fast corner), on the
+  against the project's 1.0 ns (0.604 ns at the fast corner; the clip
+  revision 1.709 ns and 0.612 ns), on the
   sign-off extraction (run r32, `runs/r32_record/clock_report.txt`): 70 of
   8,764 register clock pins, all in the descrambler behind its clock gate
   (`u_equalizer.u_descrambler.gated_clk`), arrive up to 1.35 ns after the
@@ -136,12 +136,13 @@ Open:
   have. Sign-off's `clocks` check (port
   registers within 500 ps of the mean: 0.473 ns) and every slack pass, but
   `make signoff` ends with an error, since the clock report is one of its
-  own checks.
+  own checks (the clip revision's sign-off ends 0.476 ns from the mean).
 - **Power with the SRAMs counted by enable state.** Sign-off's power check
   reads 20.39 mW on release 1.3's base, within the goal of 21.5 mW;
   `make sram-power`, which counts each SRAM clock edge by its enable state
   where sign-off weighs it by the product of the enables' duty cycles,
-  gives 22.76 mW, over the goal (release 1.2: 21.10 mW). The stitch
+  gives 22.76 mW, over the goal (clip revision 20.47 mW and 22.83 mW;
+  release 1.2: 21.10 mW). The stitch
   predictor's logic is the difference (`runs/r32_record/sram_power_otdoa_rx.txt`).
 - **Two released cases miss with the predictor stitch** (review table
   W11): `clip_both` reports its first path at 16.36 bins for 17.4 (1.04
@@ -158,7 +159,9 @@ Open:
   normalization), 97 (`stitch_predictor.sv` line 458, `abort || clear`
   stuck at 0 in the logic of `moment_shift`) and 103 (`hop_equalizer.sv`
   line 705, `stitch_solve` without a reset) on both revisions (review
-  table W12). Both revisions meet the mutant bars (base 28 of 30 and 17 of 20 in run r32; clip 27 of 30 and 17 of 20 in the function checks of run r31).
+  table W12). Both revisions meet the mutant bars (run r32: base 28 of 30 and 17 of
+  20; clip 27 of 30 and 17 of 20, with its survivor 13 proved by `make
+  mutant-proof`, as is 104 on both).
 - The figures that the interface specification gives for DONE after
   the last element (690 us), ABORT and the demodulator reset (0.5 us),
   START before the first element (2.5 us) and CORE_DOWN were taken from the
