@@ -121,4 +121,5 @@ r32_record           sign-off     +0.039       0.000       +0.033      0        
 r32_record           ECO          +0.023       -           +0.027      0         -      -            clip: 45 resized, 23 moved
 r32_record           sign-off     +0.023       0.000       +0.027      0         0      1.577 mm2    clip --record: PASS, 30; spread 1.71
 r32_record           release      +0.039       0.000       +0.033      0         0      -            base --release: PASS, 31 checks
+r32_record           release      +0.023       0.000       +0.027      0         0      -            clip --release: PASS, 31 checks
 ===================  ===========  ===========  ==========  ==========  ========  =====  ===========  ==================================

@@ -134,6 +134,12 @@ levels, faults``, with ``record`` passing 18 of 18 figures; its DRC took
 cells leaves out. The project's own pending row (floorplan utilization)
 did not stop it.
 
+``signoff run --release`` of the clip revision ran the same way in a
+clone of ``1078a9d`` (both revisions' figures committed), with 10 jobs
+(``release_otdoa_rx_clip.txt``), and ended ``SIGNOFF PASS otdoa_rx_clip:
+31 passed; not applicable: rebuilt, levels, faults``, with ``record``
+passing 19 of 19 figures.
+
 5 Not done or not checked
 =========================
 

@@ -16,7 +16,7 @@ first path of a two-path channel no longer moves. Its layout is built from
 commit `676604c` by run r32 (`runs/r32_record/record.rst`): one `make
 signoff SIGNOFF_FLAGS=--record` from an empty build folder, in which the
 base and clip revisions both passed sign-off (`SIGNOFF PASS`, 30 checks
-each), and then `signoff run --release` (the base's passed, `SIGNOFF PASS`, 31 checks; the clip revision's was still running at this commit, so release 1.2 at `5db58c7` stays the released design until it passes). The run's
+each), and then `signoff run --release` (`SIGNOFF PASS`, 31 checks on each revision). The run's
 own clock report failed on both revisions (see Status), so `make signoff`
 ended with an error after both sign-off verdicts. The commits after
 `676604c` change the floorplan check, a comment in the flow's settings, the
@@ -86,7 +86,7 @@ own.
 | equivalence, structure, crossings | final = synthesized = RTL; crossings listed | pass | pass | pass | pass |
 | routing, antenna, DRC, LVS | clean, no waiver | pass (DRC 4,420 s) | pass (DRC 5,268 s) | pass (DRC 6,744 s) | pass (DRC 6,539 s) |
 | own checks | scan flush, four-state, floorplan, compare with release 1.0, unit and reset race benches, hand-off scaling | pass | pass (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) | pass but the clock spread (flush, four-state, floorplan with the utilization open, room for ECOs, compare with release 1.0, register-file and reset race benches, hand-off scaling) | pass but the clock spread (flush, four-state, compare with the base, combiner and register-file benches, spares, mutant proofs, hand-off scaling) |
-| sign-off | one `make signoff`, then `signoff run --release` | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release **PASS**, 31 | **PASS**, 30 checks; release run running |
+| sign-off | one `make signoff`, then `signoff run --release` | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release PASS, 31 | **PASS**, 30 checks; release **PASS**, 31 | **PASS**, 30 checks; release **PASS**, 31 |
 
 ## Status
 
